@@ -1,0 +1,26 @@
+{
+  "top": "ribwort_mpcp",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8},
+    {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "tod_clk", "period_ns": 8.0, "target_ns": 8.0},
+    {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_fab_n", "active": "low", "sync": false},
+    {"port": "rst_tod_n", "active": "low", "sync": false},
+    {"port": "rst_apb_n", "active": "low", "sync": false}
+  ],
+  "bench": {"top": "ribwort_mpcp_tb", "files": [], "inc": [], "data": [], "seconds": 40, "plusargs": []},
+  "spec": "doc/interface.rst",
+  "model": null,
+  "macros": ["dual_clock_ram_128x64", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_frame_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,709 @@
+Ribwort-MPCP interface
+======================
+
+Ribwort-MPCP takes Ethernet frames for eight 10G-EPON ports from the traffic
+manager, adds GATE and DISCOVERY MPCPDUs built from the DBA engine's grants,
+frames and stamps them, and hands one 72-bit TDM word per core cycle to the
+PCS. This note gives what is seen at the ports and the registers, fully enough
+to write a testbench from. The block level is ``ribwort_mpcp``.
+
+Conventions
+-----------
+
+- A transfer, sample or pulse happens at a rising edge of the named clock.
+  "Cycle *c*" of a clock is the interval that starts at its rising edge *c*.
+- Byte lane *i* of a bus is bits ``[8i+7:8i]``. Lane 0 is the first byte on the
+  line and the first byte of a frame.
+- Multi-byte fields inside frames are in network order (most significant byte
+  first). Register fields are little-endian bit vectors.
+- "Port *p*" is one of the eight PON ports, 0 to 7.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 6 10 62
+
+   * - Signal
+     - Dir
+     - Clock
+     - Meaning
+   * - ``core_clk``
+     - in
+     -
+     - 1.25 GHz line clock, from the PON SerDes PLL
+   * - ``rst_core_n``
+     - in
+     - async
+     - Core-side reset, active low
+   * - ``pcs_tx_word[71:0]``
+     - out
+     - core_clk
+     - TDM word to the PCS: data ``[63:0]``, one control bit per lane in ``[71:64]``
+   * - ``pcs_slot_strobe``
+     - in
+     - core_clk
+     - High in the cycle that carries port 0's word, once every 8 cycles
+   * - ``pcs_codeword_flag``
+     - in
+     - core_clk
+     - High in a port's slot when that slot starts a new RS(255,223) codeword
+   * - ``fab_clk``
+     - in
+     -
+     - 800 MHz fabric clock
+   * - ``rst_fab_n``
+     - in
+     - async
+     - Fabric-side reset, active low
+   * - ``fab_tdata[127:0]``
+     - in
+     - fab_clk
+     - AXI4-Stream data, 16 byte lanes
+   * - ``fab_tkeep[15:0]``
+     - in
+     - fab_clk
+     - Valid byte lanes
+   * - ``fab_tlast``
+     - in
+     - fab_clk
+     - Last beat of a frame
+   * - ``fab_tdest[2:0]``
+     - in
+     - fab_clk
+     - Port of the beat
+   * - ``fab_tuser[63:0]``
+     - in
+     - fab_clk
+     - LLID and PTP ingress time, valid on the first beat of a frame
+   * - ``fab_tvalid``
+     - in
+     - fab_clk
+     - Beat valid
+   * - ``fab_tready``
+     - out
+     - fab_clk
+     - Beat accepted when high with ``fab_tvalid``
+   * - ``fab_credit[7:0]``
+     - out
+     - fab_clk
+     - One pulse on bit *p* returns one queue entry of port *p*
+   * - ``dba_grant_data[63:0]``
+     - in
+     - core_clk
+     - Grant descriptor
+   * - ``dba_grant_port[2:0]``
+     - in
+     - core_clk
+     - Port of the descriptor
+   * - ``dba_grant_valid``
+     - in
+     - core_clk
+     - Descriptor valid
+   * - ``dba_grant_ready[7:0]``
+     - out
+     - core_clk
+     - Bit *p* high: a descriptor for port *p* is accepted
+   * - ``tod_clk``
+     - in
+     -
+     - 125 MHz clock of the SyncE-locked timing unit
+   * - ``rst_tod_n``
+     - in
+     - async
+     - Time-side reset, active low
+   * - ``tod_time[79:0]``
+     - in
+     - tod_clk
+     - Time of day: seconds in ``[79:32]``, nanoseconds in ``[31:0]``
+   * - ``tod_pps``
+     - in
+     - tod_clk
+     - Pulse per second
+   * - ``apb_clk``
+     - in
+     -
+     - 100 MHz control clock
+   * - ``rst_apb_n``
+     - in
+     - async
+     - Control-side reset, active low
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - apb_clk
+     - APB4 control
+   * - ``apb_paddr[11:0]``
+     - in
+     - apb_clk
+     - Byte address; bits ``[1:0]`` are ignored
+   * - ``apb_pwdata[31:0]``, ``apb_pstrb[3:0]``
+     - in
+     - apb_clk
+     - Write data and byte strobes
+   * - ``apb_pprot[2:0]``
+     - in
+     - apb_clk
+     - Ignored
+   * - ``apb_prdata[31:0]``
+     - out
+     - apb_clk
+     - Read data
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - apb_clk
+     - Access complete, and completed with an error
+   * - ``scan_clk``
+     - in
+     -
+     - Test clock, shift mode only
+   * - ``test_mode``
+     - in
+     - static
+     - 1 selects ``scan_clk`` on every clock tree
+   * - ``scan_en``
+     - in
+     - scan_clk
+     - Shift enable; also the test enable of every clock gate
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - scan_clk
+     - Scan chain inputs and outputs
+
+In functional operation ``test_mode`` and ``scan_en`` are 0. Every output is
+driven straight from a register.
+
+Resets
+------
+
+Each reset is asserted and released by the outside at any time. Inside the
+block both edges are taken through a two-flop synchronizer of plain flops, so
+a reset acts 2 to 3 cycles of its own clock after its pin changes, and every
+register of the domain sees the same edge. A reset must be held low for at
+least 8 cycles of its own clock. A joint reset of the fabric and core sides
+needs both ``rst_fab_n`` and ``rst_core_n`` low together for at least 40 ns.
+
+No port accepts a transfer while the logic behind it is in reset:
+``fab_tready`` is low during a fabric reset, ``dba_grant_ready`` during a core
+reset, and an APB access needs the control side out of reset (and the core
+side too, for every register but ``ID``).
+
+.. list-table:: What a reset of one side alone does
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Reset
+     - Fabric side
+     - Core side and east port
+     - Time side
+     - Control side
+   * - ``rst_fab_n``
+     - ``fab_tready`` and ``fab_credit`` low. Queue write pointers, frame-end
+       records and in-frame state are kept. After it, each frame that was
+       being received is ended as aborted, and its remaining beats, up to and
+       including ``fab_tlast``, are dropped with a credit each. Then one credit
+       is returned for each free entry of each port.
+     - Carries on. A frame ended as aborted is dropped if it has not started
+       on the line, else it ends with /E/. Either way it counts in
+       ``DROP_COUNT``.
+     - No effect.
+     - No effect.
+   * - ``rst_core_n``
+     - Carries on while it has credits. Credits flow again as entries are read
+       or dropped.
+     - East output idle, ``dba_grant_ready`` low. Grant rings, the stamp log,
+       the MPCP time, the ToD copy, every register in the core side and the
+       TDM and codeword alignment are cleared. Queue read pointers and in-frame
+       state are kept. After it, each frame whose header the reader had taken
+       is dropped up to its frame-end record, and counted.
+     - No effect.
+     - An access completes with ``apb_pslverr`` and has no effect.
+   * - ``rst_tod_n``
+     - No effect.
+     - The ToD copy becomes invalid until the first sample after the reset.
+       PTP event frames leave uncorrected meanwhile, logged and counted.
+     - Sampling stops.
+     - No effect.
+   * - ``rst_apb_n``
+     - No effect.
+     - No effect. No register write is lost, repeated or invented: an access
+       that had not reached the core side is dropped.
+     - No effect.
+     - Access in progress is abandoned; ``apb_pready`` low.
+
+Queue pointers, frame-end records, per-port in-frame state and the credit
+counts are cleared only by a joint reset (both ``rst_fab_n`` and
+``rst_core_n`` low, at power-up or together later). After it every queue is
+empty, and each port gets 64 credits.
+
+East interface
+--------------
+
+``pcs_tx_word`` carries one 64-bit word with eight control bits in every core
+cycle. Lane *i* is data ``[8i+7:8i]`` with its control bit ``[64+i]`` (1 for a
+control character). The characters used are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Character
+     - Code
+     - Use
+   * - /I/
+     - 0x07, control
+     - Idle
+   * - /S/
+     - 0xFB, control
+     - Start, always in lane 0
+   * - /T/
+     - 0xFD, control
+     - Terminate, in the lane after the last FCS byte
+   * - /E/
+     - 0xFE, control
+     - Error
+
+Slots
+~~~~~
+
+The PCS asserts ``pcs_slot_strobe`` in the cycle in which ``pcs_tx_word``
+carries port 0's word. The word of the following cycles belongs to ports 1, 2
+and so on, so the word of cycle *c* belongs to port ``(c - s) mod 8``, where *s*
+is a strobe cycle. The block aligns its TDM count to the first strobe after a
+core reset, and sends only idle words until then. A later strobe that
+disagrees with the count realigns it and increments
+``STROBE_REALIGN_COUNT``. A missing strobe is not an error.
+
+Each port's slots are grouped in codewords of 31. The first 27 slots carry the
+port's MAC stream, the last 4 are parity slots. The PCS asserts
+``pcs_codeword_flag`` in the slot that is the first of a new codeword. The
+block keeps a per-port codeword position aligned to the flag. Until a port has
+seen its first flag after a core reset it sends only idle words. A flag in a
+slot whose position is not 0 realigns the position and increments
+``CW_REALIGN_COUNT``; a missing flag is not an error. A realignment affects the
+port's next slot onwards.
+
+In a parity slot the block sends an idle word, which the PCS replaces with
+parity. Parity slots are not part of the MAC stream: gaps, latencies and
+throughput below count data slots only, unless they say otherwise.
+
+Framing
+~~~~~~~
+
+A port's MAC stream carries frames and MPCPDUs, each as:
+
+1. The preamble word: /S/, 0x55, 0xD5, 0x55, 0x55, LLID[15:8], LLID[7:0] and
+   CRC-8, in lanes 0 to 7.
+2. The frame's bytes, from the destination address to the last FCS byte, in
+   lane order, eight to a word.
+3. /T/ in the lane after the last FCS byte, and /I/ in the rest of that word. If
+   the last FCS byte is in lane 7, /T/ is in lane 0 of the next data slot.
+
+The CRC-8 covers lanes 2 to 6 of the preamble word. With the register *r* set
+to 0, each byte is taken lane 2 first, and within a byte bit 0 first. For each
+bit *b*: ``f = r[7] ^ b``, ``r = (r << 1) & 0xFF``, and if ``f`` then
+``r ^= 0x07``. Lane 7 holds *r* with its bits reversed (lane bit *i* is
+``r[7-i]``).
+
+The FCS is the Ethernet CRC-32 (reflected polynomial 0xEDB88320, start
+0xFFFFFFFF, final inversion) over the frame from the destination address to
+the last data byte, sent least significant byte first. It is computed over the
+bytes as sent, after stamping.
+
+A frame starts in lane 0 of a data slot. At least 12 /I/ characters of data
+slots separate the /T/ (or the /E/ word) of one frame from the /S/ of the
+next. With starts in lane 0 a frame of *n* bytes (preamble included) takes
+``8 * ceil((n + 13) / 8)`` bytes of data slots when the next frame is ready.
+
+A port ends a frame with a word of /E/ in all eight lanes when a data entry it
+needs has not arrived (an underrun) or when the frame was aborted on the
+fabric side after it started. Such a frame has no FCS or /T/, and the receiver
+discards it. Underruns count in ``UNDERRUN_COUNT``, aborted frames in
+``DROP_COUNT``.
+
+Merge order
+~~~~~~~~~~~
+
+At each frame boundary of an enabled port the block sends, in this order of
+preference:
+
+1. an MPCPDU, if the port's grant ring holds a descriptor;
+2. the frame at the head of the port's queue, if it may start;
+3. idle.
+
+A frame may start once its header and 32 data entries, or its whole frame, are
+queued, and (for a PTP event frame) a stamp context of the port is free. Each
+port's frames and MPCPDUs leave in the order they arrived. A frame that has
+started is never interleaved with another on its port.
+
+A port that is disabled in ``PORT_ENABLE`` finishes the frame or MPCPDU in
+progress and then sends idle words. Its queue keeps its frames (they hold the
+fabric's credits), its grant ring is emptied, and descriptors that arrive for
+it are accepted, discarded and counted in ``GRANT_DISCARD_COUNT``.
+
+Latency and stamps
+~~~~~~~~~~~~~~~~~~
+
+The block takes each port's merge decision 6 core cycles before the slot that
+will carry the preamble word. That word is on ``pcs_tx_word`` exactly 6 cycles
+after the decision, for every port and every frame, whatever parity slots
+follow. Stamps refer to the cycle in which the preamble word is on
+``pcs_tx_word``, the *departure cycle*.
+
+- An MPCPDU's timestamp is the MPCP time in its departure cycle, exactly.
+- A PTP event frame's correctionField is increased by its residence time plus
+  the port's ``ASYMMETRY`` value. The residence time is the departure time,
+  which is the ToD at the rising core_clk edge that starts the departure cycle,
+  less the frame's ingress time from ``fab_tuser``. The added value is within
+  800 ps of that exact sum.
+
+PTP event frames
+~~~~~~~~~~~~~~~~
+
+A frame is a PTP event frame when bytes 12 and 13 are 0x88F7 and the low
+nibble of byte 14 (messageType) is below 8, or when bytes 12 and 13 are 0x8100,
+bytes 16 and 17 are 0x88F7 and the low nibble of byte 18 is below 8. Its
+correctionField is the signed 64-bit field at bytes 22 to 29 (26 to 33 with the
+VLAN tag), in units of 2^-16 ns.
+
+The residence time is ``(s_d - s_i) * 10^9 + (n_d - n_i)`` ns, where ``s`` are
+the low 16 bits of the seconds (taken modulo 2^16) and ``n`` the nanoseconds of
+departure (*d*) and ingress (*i*), plus the departure time's fraction of a
+nanosecond. The correction added is ``round(residence * 2^16) + ASYMMETRY[p]``,
+to 64 bits. The frame leaves with its correctionField unchanged, logged as
+uncorrected and counted in ``PTP_UNCORRECTED_COUNT``, when the ToD copy is not
+valid, or when ``s_d - s_i`` modulo 2^16 is neither 0 nor 1.
+
+Each port has ``STAMP_CONTEXTS`` stamp contexts (a parameter, 2 in this
+design). One is taken when a PTP event frame is found at the head of the queue,
+and freed once the frame has left and its log entry is written or dropped. With
+none free, the port holds the frame and everything behind it. MPCPDUs need no
+context.
+
+MPCPDUs
+~~~~~~~
+
+An MPCPDU is a 64-byte frame (60 bytes and the FCS), 72 bytes with its
+preamble. Its preamble carries the descriptor's LLID. A descriptor with LLID
+0x7FFE (broadcast) gives a DISCOVERY GATE, any other a GATE.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - GATE
+     - DISCOVERY GATE
+   * - 0 to 5
+     - Destination
+     - 01-80-C2-00-00-01
+     - 01-80-C2-00-00-01
+   * - 6 to 11
+     - Source
+     - ``OLT_MAC``
+     - ``OLT_MAC``
+   * - 12 to 13
+     - Type
+     - 0x8808
+     - 0x8808
+   * - 14 to 15
+     - Opcode
+     - 0x0002
+     - 0x0002
+   * - 16 to 19
+     - Timestamp
+     - MPCP time at departure
+     - MPCP time at departure
+   * - 20
+     - Flags
+     - 0x01, or 0x11 when the port's ``FORCE_REPORT`` bit is set
+     - 0x09
+   * - 21 to 24
+     - Grant start time
+     - descriptor ``[47:16]``
+     - descriptor ``[47:16]``
+   * - 25 to 26
+     - Grant length
+     - descriptor ``[63:48]``
+     - descriptor ``[63:48]``
+   * - 27 to 28
+     - Sync time
+     - 0
+     - ``SYNC_TIME``
+   * - 29 to 30
+     - Discovery information
+     - 0
+     - ``DISCOVERY_INFO``
+   * - 31 to 59
+     - Pad
+     - 0
+     - 0
+   * - 60 to 63
+     - FCS
+     -
+     -
+
+Register fields are read when the word that holds them is formed. A write to
+``OLT_MAC_*``, ``SYNC_TIME``, ``DISCOVERY_INFO`` or ``FORCE_REPORT`` while
+MPCPDUs leave can give one MPCPDU a mix of old and new values, so software
+changes them with the ports that use them disabled.
+
+Fabric interface
+----------------
+
+A beat transfers when ``fab_tvalid`` and ``fab_tready`` are high at a fab_clk
+edge. ``fab_tready`` is a register output. It is low during a fabric reset and
+for one cycle after each transferred first beat of a frame, while the header
+entry is written. The source follows AXI4-Stream rules: it holds a beat until
+it transfers.
+
+A frame is 60 to 1518 bytes from the destination address up to the FCS, which
+the source does not send and the block adds. It is 4 to 95 beats on one
+``fab_tdest``. Every beat but the last has ``fab_tkeep`` all ones; the last has
+1 to 16 ones from lane 0 up. On the first beat ``fab_tuser[15:0]`` is the
+LLID, ``fab_tuser[47:16]`` the ingress nanoseconds and ``fab_tuser[63:48]``
+the low 16 bits of the ingress seconds, in the ToD's time scale. Beats of
+different ports may interleave in any order.
+
+Credits
+~~~~~~~
+
+Each port has 64 queue entries of 16 bytes. A frame of *b* beats takes *b* + 1
+entries (a header entry and one per beat), so a 1518-byte frame takes 96 and
+passes through the queue cut-through. The source spends one credit per entry:
+two on a frame's first beat, one on each later beat. It must not send a beat
+without the credits for it; such a beat is dropped and its frame is ended as
+aborted.
+
+A high cycle of ``fab_credit[p]`` returns one entry of port *p*. Entries
+return as the core side reads or drops them, at most one per port per cycle,
+some cycles after the read. The traffic manager clears its own count when
+``rst_fab_n`` is asserted. After each fabric reset (joint or alone) the block
+returns one credit per free entry of each port, one per cycle, so that the
+source's count equals the free entries. Beats dropped on the fabric side
+return their credits at once.
+
+Grant interface
+---------------
+
+A descriptor transfers when ``dba_grant_valid`` and
+``dba_grant_ready[dba_grant_port]`` are high at a core_clk edge. Its fields are
+the LLID in ``[15:0]``, the grant start time in ``[47:16]`` (MPCP time units)
+and the grant length in ``[63:48]``.
+
+Each port has a ring of 32 descriptors. ``dba_grant_ready[p]`` is a register
+output; it is high while the core side is out of reset and port *p*'s ring
+has room for one more descriptor, counting those accepted but not yet written.
+A full ring therefore holds back only its own port. Descriptors of one port
+leave as MPCPDUs in the order they were accepted. Descriptors for a disabled
+port are accepted and discarded.
+
+Time
+----
+
+``tod_time`` gives the ToD at each tod_clk edge: the value sampled at edge *e*
+is the time of edge *e*. Between edges the ToD advances with real time. The
+block samples it continuously and keeps a copy on core_clk that advances by
+0.8 ns per core cycle and is realigned from each sample. The copy is valid from
+the first sample after a reset of the time or core side. ``STATUS.TOD_VALID``
+shows it. A rising edge of ``tod_pps`` increments ``PPS_COUNT``.
+
+The MPCP time is a 32-bit count of 16 ns units. It is 0 after a core reset,
+advances every 20 core cycles, and is loaded by a write of ``MPCP_TIME``; it
+then advances 20 cycles after the load. The cycle in which a write takes effect
+is not fixed, but all stamps follow the count as it then runs.
+
+Registers
+---------
+
+All registers are 32 bits. Reads of bits that a register does not hold return
+0. A write honors ``apb_pstrb``. A write to a read-only register is ignored and
+completes without error. An address not listed completes with
+``apb_pslverr``, with no effect and ``apb_prdata`` 0.
+
+Every register but ``ID`` lives on the core side: an access waits (``apb_pready``
+low) until the core side has done it, which takes under 20 apb_clk cycles. An
+access while the core side is in reset completes with ``apb_pslverr`` and no
+effect. Core-side registers return to their reset values with ``rst_core_n``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 8 10 48
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D504350
+     - Block identifier
+   * - 0x004
+     - ``PORT_ENABLE``
+     - RW
+     - 0
+     - ``[7:0]`` port *p* sends frames and MPCPDUs
+   * - 0x008
+     - ``FORCE_REPORT``
+     - RW
+     - 0
+     - ``[7:0]`` force-report flag of port *p*'s GATEs
+   * - 0x00C
+     - ``OLT_MAC_LO``
+     - RW
+     - 0
+     - Source address bytes 2 to 5 (byte 2 in ``[31:24]``)
+   * - 0x010
+     - ``OLT_MAC_HI``
+     - RW
+     - 0
+     - ``[15:0]`` source address bytes 0 and 1 (byte 0 in ``[15:8]``)
+   * - 0x014
+     - ``SYNC_TIME``
+     - RW
+     - 0
+     - ``[15:0]`` DISCOVERY GATE sync time
+   * - 0x018
+     - ``DISCOVERY_INFO``
+     - RW
+     - 0
+     - ``[15:0]`` DISCOVERY GATE discovery information
+   * - 0x01C
+     - ``MPCP_TIME``
+     - RW
+     - 0
+     - Write loads the MPCP time; read returns it
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - ``[0]`` ToD copy valid, ``[1]`` TDM aligned, ``[15:8]`` port *p*
+       codeword aligned
+   * - 0x040 + 4 *p*
+     - ``ASYMMETRY[p]``
+     - RW
+     - 0
+     - Signed correction of port *p*, in 2^-16 ns
+   * - 0x080
+     - ``CW_REALIGN_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` codeword flags that realigned a port
+   * - 0x084
+     - ``STROBE_REALIGN_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` slot strobes that realigned the TDM count
+   * - 0x088
+     - ``UNDERRUN_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` frames ended by an underrun
+   * - 0x08C
+     - ``DROP_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` frames dropped or ended after an abort or a core reset
+   * - 0x090
+     - ``GRANT_DISCARD_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` descriptors discarded for disabled ports
+   * - 0x094
+     - ``LOG_OVERFLOW_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` stamps not logged because the log was full
+   * - 0x098
+     - ``PTP_UNCORRECTED_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` PTP event frames that left uncorrected
+   * - 0x09C
+     - ``PPS_COUNT``
+     - RO
+     - 0
+     - ``[15:0]`` rising edges of ``tod_pps``
+   * - 0x100
+     - ``LOG_HEAD_LO``
+     - RO
+     - 0
+     - Read: bits ``[31:0]`` of the oldest log entry, which leaves the log
+   * - 0x104
+     - ``LOG_HEAD_HI``
+     - RO
+     - 0
+     - Bits ``[63:32]`` of the entry taken by the last ``LOG_HEAD_LO`` read
+   * - 0x108
+     - ``LOG_COUNT``
+     - RO
+     - 0
+     - ``[8:0]`` entries in the log, 0 to 256
+
+Counters count core-side events, at most one per cycle, and wrap from 0xFFFF
+to 0. Reading does not clear them.
+
+Stamp log
+~~~~~~~~~
+
+Every MPCPDU and every PTP event frame that leaves writes one 64-bit entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[2:0]``
+     - Port
+   * - ``[3]``
+     - 1 for a PTP event frame, 0 for an MPCPDU
+   * - ``[4]``
+     - PTP frame left uncorrected
+   * - ``[15:5]``
+     - 0
+   * - ``[31:16]``
+     - Port's stamp sequence number
+   * - ``[63:32]``
+     - MPCPDU: its timestamp. PTP: bits ``[31:0]`` of the correction added
+       (0 if uncorrected)
+
+Each port numbers its stamped frames from 0 after a core reset, in departure
+order, wrapping at 2^16. The log holds 256 entries. When it is full a new
+entry is dropped, its sequence number is still used, and
+``LOG_OVERFLOW_COUNT`` increments. Entries of one port are logged in their
+departure order; the order among ports is free. A ``LOG_HEAD_LO`` read of an
+empty log returns 0 and sets ``LOG_HEAD_HI`` to 0.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Queue write and read of one port in the same cycle
+     - Independent: the writer publishes an entry only after writing it, and
+       the reader reads only published entries.
+   * - Frame end and cut-through
+     - A frame's last data entry is published only after its frame-end
+       record, so the reader never passes the end of a frame.
+   * - Grant ring write and read of one port
+     - Reads go first at the grant memory; a descriptor waits in the input
+       buffer. ``dba_grant_ready`` counts it, so it is never lost.
+   * - Stamp-log write and ``LOG_HEAD_LO`` read
+     - The read goes first; the write waits. An entry written in the cycle of
+       a read is counted by the next ``LOG_COUNT`` read.
+   * - APB write and the core's use of a register
+     - The core uses the old value up to the cycle of the write and the new one
+       after it. Each multi-field register is written whole in one cycle.
+   * - ``MPCP_TIME`` write and a departure in the same cycle
+     - Order free: the stamp is the old or the new count.
+   * - Counter event and APB read in the same cycle
+     - Order free: the read returns the value before or after the event.
+   * - Counter at 0xFFFF and an event
+     - It becomes 0.
+   * - Two ports' stamps and a log read together
+     - The read first, then the ports in any order.
