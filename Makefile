@@ -7,6 +7,6 @@ THREADS ?= 4
 .PHONY: all
 all: place
 
-include tools/tools.mk
-include flow/flow.mk
-include tb/bench.mk
+-include tools/tools.mk
+-include flow/flow.mk
+-include tb/bench.mk
