@@ -1,0 +1,163 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading it through three
+times: normal operation, then limits, errors and mode changes, then the
+budgets. A second reading later added R-15 and R-16. Each row gives the case
+that failed, what the plan now does, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R-1
+     - high
+     - A 1518-byte frame arrives as 95 beats with 10 bytes in the last. With
+       only 128 data bits per entry the core side cannot find the frame's
+       end, so it cannot place the FCS and /T/ or find the next merge point.
+     - Each port has a 16-entry two-clock FIFO of frame-end records (last
+       entry, valid bytes). The last entry is published only after its
+       record.
+     - Bench run ``test=lengths``: every length from 60 to 1518 bytes, bytes
+       and FCS checked.
+   * - R-2
+     - high
+     - A 96-entry frame never fits a 64-entry allowance. A source that sends
+       one port's beats back to back stalls the stream for about 470 ns per
+       frame; one that bursts to another port underruns a frame started
+       after two entries.
+     - The traffic manager interleaves ports beat by beat among those with
+       credit and has a started frame's rest ready. A frame starts with its
+       header and 32 data entries, or all of it, queued. An underrun ends the
+       frame with /E/ and is counted.
+     - ``test=workload`` with an interleaving source; ``test=errors``
+       starves a started frame and checks /E/ and ``UNDERRUN_COUNT``.
+   * - R-3
+     - high
+     - ``rst_core_n`` alone with 40 entries uncredited: a flush plus a fresh
+       allowance of 64 gives the traffic manager 88 credits for 64 entries.
+       A pointer reset from 37 to 0 changes five Gray bits at once.
+     - Queue pointers, in-frame state and credit counts reset only with both
+       resets. After every fabric-side reset the block returns one credit
+       per free entry.
+     - ``test=reset_fab`` and ``test=reset_core``: the bench's credit count
+       equals the free entries at the end.
+   * - R-4
+     - high
+     - ``rst_fab_n`` alone at beat 40 of 95: beat 41 is taken as a first beat
+       and 878 bytes leave with a good FCS. ``rst_core_n`` alone makes the
+       reader take a data entry as a header.
+     - The ingress ends each frame in progress as aborted and drops its rest
+       up to ``fab_tlast``; the reader drops every frame whose header it had
+       taken. Dropped entries return their credits.
+     - ``test=reset_fab`` and ``test=reset_core``: the frame in progress
+       never leaves with a /T/, and its credits return.
+   * - R-5
+     - high
+     - A toggle handshake whose sender is reset alone flips its toggle: a
+       ToD of 0 s is loaded, or an APB write is repeated or invented.
+     - Four-phase request and acknowledge, both reset to 0. A request found
+       high after the receiver's reset is acknowledged and dropped. The ToD
+       copy has a valid bit. An APB access whose core side is in reset ends
+       with ``apb_pslverr``.
+     - ``test=reset_tod_apb``; ``test=reset_core`` reads during the reset;
+       each reset run accesses the block in the first cycle after it.
+   * - R-6
+     - medium
+     - A ready that follows ``dba_grant_port`` in the same cycle costs 136 ps
+       pin to pin; registered, it lets a 33rd descriptor overwrite an unsent
+       grant. A burst of one descriptor a cycle starves the grant macro of
+       reads.
+     - Two-entry input buffer, ready from a register, builder reads first at
+       the macro.
+     - ``test=grants``; north ports register to pin in placed timing.
+   * - R-7
+     - medium
+     - With a VLAN tag the correctionField spans the second and third data
+       entries. A frame started after two entries can stamp its high bytes
+       before the low bytes arrive.
+     - The start rule of R-2 always holds the whole correctionField.
+     - ``test=ptp``: tagged and untagged event frames whose source pauses
+       after the first beats, across codeword boundaries.
+   * - R-8
+     - medium
+     - A goal of 68 Gb/s passes a scheduler that wastes a slot per frame and
+       fails a perfect one that sends two MPCPDUs per frame.
+     - The workload is fixed (1518-byte frames, one GATE per port every 16
+       frames, ideal 68.8 Gb/s), the goal is 68.6 Gb/s, and the bench
+       asserts that no data slot is left idle beyond the gap rule.
+     - ``test=workload`` (``FIGURE frame_gbps``) and ``test=small``.
+   * - R-9
+     - medium
+     - The outline was to come from the first synthesis, before
+       ``STAMP_CONTEXTS`` is chosen; one step moves utilization by 1.5 points.
+     - ``STAMP_CONTEXTS`` is set first; the outline comes from the frozen
+       RTL's synthesis.
+     - The sizing run in runs/.
+   * - R-10
+     - medium
+     - A fixed compensation leaves up to 800 ps of synchronizer error before
+       the tree offset.
+     - Compensation at the middle of the window, plus or minus 400 ps; the
+       rest of the 800 ps is divided in the plan.
+     - ``test=ptp`` at a constant phase and ``test=tod_sweep`` over a full
+       core period.
+   * - R-11
+     - medium
+     - 280 ps inside the block ignores uncertainty, OCV, clock-to-output and
+       setup: about 165 ps remain for the output and 210 ps for the input at
+       SS.
+     - East port registers in a narrow band at the east edge, each facing its
+       pin, within 20 ps of their mean arrival.
+     - Placed and routed SS timing of the ``pcs_`` paths; the east register
+       spread script.
+   * - R-12
+     - medium
+     - A 64-bit descriptor cannot carry a DISCOVERY GATE's sync time and
+       discovery information, and nothing held the GATE flags.
+     - The descriptor carries LLID, start and length; the broadcast LLID
+       selects a DISCOVERY GATE whose other fields, and the force-report
+       flag, come from registers.
+     - ``test=grants``: GATE and DISCOVERY GATE checked field by field.
+   * - R-13
+     - medium
+     - Counters in the APB domain miss core events 6.4 ns apart.
+     - Counters count in their own domain and are read by handshake.
+     - ``test=errors``: back-to-back codeword-flag disagreements counted
+       exactly.
+   * - R-14
+     - medium, not taken as stated
+     - Claim: one stamp context never delays a frame, so 2 and 3 add only
+       area.
+     - A context lives from header parse to the log write, which can wait
+       behind APB reads and other ports. Back-to-back event frames need a
+       second one. The sizing rule stays.
+     - ``test=contexts`` at the planned value; the separate one-context
+       bench shows the hold.
+   * - R-15
+     - high
+     - Port 3 is disabled with grants still coming. Its ring fills, the 33rd
+       descriptor waits at the head of the shared buffer, and no port gets
+       another grant.
+     - ``dba_grant_ready`` has one bit per port and counts descriptors in
+       the buffer, so a full ring holds back only its own port. Descriptors
+       for a disabled port are accepted, discarded and counted, and its ring
+       is emptied.
+     - ``test=grants``: a full ring on one port while the others take one
+       descriptor a cycle; a disabled port's descriptors counted.
+   * - R-16
+     - high
+     - A reset asserted asynchronously inside a setup window tears a queue
+       pointer from 7 to 15, since registers use synchronous resets and the
+       pointer must survive a core-only reset. Neither simulation nor timing
+       shows it.
+     - Reset synchronizers of plain flops synchronize assertion as well as
+       release, so every register sees a timed synchronous reset. The
+       minimum reset width is stated in the interface note.
+     - The structure check finds no register with an asynchronous set or
+       clear; the synchronized resets are timed as ordinary paths.
