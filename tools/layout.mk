@@ -1,0 +1,2 @@
+# LAYOUT RUNNER
+FLOW_RUN := laypnr -no_init -no_splash -exit
