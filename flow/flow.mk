@@ -1,0 +1,65 @@
+# LAYOUT FLOW
+FLOW_OUT ?= $(BUILD)/flow
+FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).synth.v
+FLOW_SDC ?= constraints/func.sdc
+FLOW_MACRO_LEFS ?= macros/dual_clock_ram_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+FLOW_MACRO_LIBS ?= macros/dual_clock_ram_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+FLOW_EXTRA_VTS ?=
+FLOW_PICTURE_RUN ?= openroad -no_init -no_splash -exit
+
+-include tools/layout.mk
+FLOW_RUN ?= openroad -no_init -no_splash -exit
+
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS
+
+FLOW_STAGES := floorplan pins macros pdn scan_swap place_global scan_stitch place_detail
+FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flow/setup.tcl
+
+# CONTENT STAMPS
+# A stage's stamp is rewritten only when the sums of its inputs or settings change, so editing a
+# file back, or touching it, does not rerun the stage.
+define flow_stamp
+$(FLOW_OUT)/inputs/$(1).sum: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call flow_stamp,floorplan,$(FLOW_LIBRARY_INPUTS) flow/floorplan.tcl,$(FLOW_EXTRA_VTS)))
+$(eval $(call flow_stamp,pins,flow/pins.tcl,))
+$(eval $(call flow_stamp,macros,flow/macros.tcl,))
+$(eval $(call flow_stamp,pdn,flow/pdn.tcl,))
+$(eval $(call flow_stamp,scan_swap,flow/scan_swap.tcl,))
+$(eval $(call flow_stamp,place_global,flow/place_global.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,scan_stitch,flow/scan_stitch.tcl,))
+$(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl $(FLOW_SDC),))
+
+# STAGES
+# Each stage reads the checkpoint of the one before and writes its own database and DEF.
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/inputs/floorplan.sum $(FLOW_LIBRARY_INPUTS)
+$(FLOW_OUT)/pins.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/inputs/pins.sum
+$(FLOW_OUT)/macros.odb: $(FLOW_OUT)/pins.odb $(FLOW_OUT)/inputs/macros.sum
+$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/macros.odb $(FLOW_OUT)/inputs/pdn.sum
+$(FLOW_OUT)/scan_swap.odb: $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/inputs/scan_swap.sum
+$(FLOW_OUT)/place_global.odb: $(FLOW_OUT)/scan_swap.odb $(FLOW_OUT)/inputs/place_global.sum
+$(FLOW_OUT)/scan_stitch.odb: $(FLOW_OUT)/place_global.odb $(FLOW_OUT)/inputs/scan_stitch.sum
+$(FLOW_OUT)/place_detail.odb: $(FLOW_OUT)/scan_stitch.odb $(FLOW_OUT)/inputs/place_detail.sum
+
+$(FLOW_OUT)/%.odb: flow/%.tcl
+	@mkdir -p $(@D)
+	$(FLOW_RUN) $< 2>&1 | tee $(FLOW_OUT)/$*.log; test $${PIPESTATUS[0]} -eq 0
+	@test -f $@
+
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/place_detail.odb flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(FLOW_OUT)/picture.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@test -f $@
+
+.PHONY: $(FLOW_STAGES) place check_floorplan FORCE
+$(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_OUT)/$(stage).odb))
+place: $(FLOW_OUT)/placed.png
+
+check_floorplan: $(FLOW_OUT)/place_detail.odb
+	python3 scripts/check_floorplan.py --out $(FLOW_OUT)
+
+FORCE:
