@@ -1,5 +1,5 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
-set out $::env(FLOW_OUT)
+set out [file normalize $::env(FLOW_OUT)]
 set top ribwort_mpcp
 file mkdir $out
 

@@ -1,0 +1,25 @@
+source [file join [file dirname [info script]] setup.tcl]
+set_thread_count 4
+
+load_stage scan_stitch
+timing_setup
+estimate_parasitics -placement
+
+# REPAIR
+# Slew, capacitance and fanout first, the scan enable's tree among them, then setup alone: hold
+# waits for the clock tree.
+repair_design
+repair_timing -setup -skip_last_gasp
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out/place_detail.paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/place_detail.electrical
+report_figures place_detail
+
+save_stage place_detail
+write_def $out/placed.def
