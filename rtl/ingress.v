@@ -1,0 +1,270 @@
+// Fabric ingress that writes the queues, ends frames with records, publishes pointers and returns credits.
+module ingress (
+    input          clk_fab,
+    input          fab_reset,
+    input          fab_joint_reset,
+    input  [127:0] fab_tdata,
+    input  [15:0]  fab_tkeep,
+    input          fab_tlast,
+    input  [2:0]   fab_tdest,
+    input  [63:0]  fab_tuser,
+    input          fab_tvalid,
+    output         fab_tready,
+    output [7:0]   fab_credit,
+    output [3:0]   wr_en,
+    output [6:0]   wr_addr,
+    output [127:0] wr_data,
+    output [55:0]  wr_ptr,
+    input  [55:0]  rd_ptr_fab,
+    output [7:0]   rec_push,
+    output [11:0]  rec_data,
+    input  [7:0]   rec_full
+);
+
+integer p;
+integer lane;
+
+// INPUT STAGE
+reg       ready_q;
+reg [7:0] in_frame;                     // first beat taken, fab_tlast not yet
+
+wire transfer = fab_tvalid & ready_q;
+wire first_in = ~in_frame[fab_tdest];
+
+always @(posedge clk_fab) begin
+    if (fab_joint_reset)
+        in_frame <= 8'd0;
+    else if (transfer)
+        in_frame[fab_tdest] <= ~fab_tlast;
+end
+
+// Beat register
+// The unit has no scan enable of its own, so the gate's test enable is tied
+// low and scan insertion connects it.
+wire        beat_clk;
+reg [127:0] beat_data;
+reg [63:0]  beat_user;
+reg [15:0]  beat_keep;
+reg         beat_last;
+reg [2:0]   beat_port;
+reg         beat_first;
+
+clock_gate u_beat_gate (
+    .clk       (clk_fab),
+    .enable    (transfer),
+    .scan_en   (1'b0),
+    .gated_clk (beat_clk)
+);
+
+always @(posedge beat_clk) begin
+    beat_data  <= fab_tdata;
+    beat_user  <= fab_tuser;
+    beat_keep  <= fab_tkeep;
+    beat_last  <= fab_tlast;
+    beat_port  <= fab_tdest;
+    beat_first <= first_in;
+end
+
+// PORT STATE
+reg [6:0] write_ptr [0:7];              // next entry to write
+reg [6:0] safe_ptr [0:7];               // entries below it may be published
+reg [6:0] publish_ptr [0:7];
+reg [6:0] owed [0:7];                   // credits still to return
+reg [6:0] read_ptr_last [0:7];
+reg [7:0] open;                         // header written, record not pushed
+reg [7:0] drop;                         // dropping beats up to fab_tlast
+reg [7:0] credit_q;
+reg [7:0] push_q;
+reg [11:0] record_q;
+reg       aborting;
+
+// BEAT STAGE
+reg beat_valid;
+reg header_done;
+
+wire [7:0] beat_select    = 8'd1 << beat_port;
+wire [6:0] port_write_ptr = write_ptr[beat_port];
+wire [6:0] port_read_ptr  = rd_ptr_fab[7*beat_port +: 7];
+wire [6:0] port_used      = port_write_ptr - port_read_ptr;
+wire       room_two       = port_used <= 7'd62;
+wire       room_one       = port_used <= 7'd63;
+wire       stage_active   = beat_valid & ~fab_reset;
+wire       header_phase   = beat_first & ~header_done;
+wire       continuing     = ~beat_first;
+wire       port_dropping  = drop[beat_port] | ~open[beat_port];
+wire       frame_room     = room_two & ~rec_full[beat_port];
+
+wire write_header   = stage_active & header_phase & frame_room;
+wire drop_first     = stage_active & header_phase & ~frame_room;
+wire write_data     = stage_active & ((beat_first & header_done) | (continuing & ~port_dropping & room_one));
+wire drop_continued = stage_active & continuing & port_dropping;
+wire overflow       = stage_active & continuing & ~port_dropping & ~room_one;
+wire end_frame      = write_data & beat_last;
+
+reg [3:0] last_lane;
+
+always @(*) begin
+    last_lane = 4'd0;
+    for (lane = 1; lane < 16; lane = lane + 1)
+        if (beat_keep[lane])
+            last_lane = lane[3:0];
+end
+
+always @(posedge clk_fab) begin
+    if (fab_reset) begin
+        beat_valid  <= 1'b0;
+        header_done <= 1'b0;
+    end else begin
+        beat_valid  <= transfer | write_header;
+        header_done <= write_header;
+    end
+end
+
+// QUEUE WRITE
+// The write goes to the macro straight from the beat register. A first beat
+// takes two cycles, the header and then its data, while fab_tready is low.
+wire write_any = write_header | write_data;
+
+assign wr_en   = {4{write_any}} & (4'd1 << beat_port[2:1]);
+assign wr_addr = {beat_port[0], port_write_ptr[5:0]};
+assign wr_data = header_phase ? {64'd0, beat_user} : beat_data;
+
+// ABORT SEQUENCE
+// A fabric reset ends every open frame as aborted, one record per cycle.
+wire       sequencer_on   = (fab_reset | aborting) & ~fab_joint_reset;
+wire [7:0] abort_pick     = open & (~open + 8'd1);
+wire       abort_push     = sequencer_on & (|open);
+wire       aborts_left    = |(open & ~abort_pick);
+reg  [2:0] abort_port;
+
+always @(*) begin
+    abort_port = 3'd0;
+    for (p = 7; p >= 0; p = p - 1)
+        if (abort_pick[p])
+            abort_port = p[2:0];
+end
+
+always @(posedge clk_fab) begin
+    if (fab_joint_reset)
+        aborting <= 1'b0;
+    else
+        aborting <= fab_reset | (aborting & aborts_left);
+end
+
+// RECORDS
+wire [6:0] abort_write_ptr = write_ptr[abort_port];
+
+always @(posedge clk_fab) begin
+    if (fab_joint_reset) begin
+        push_q <= 8'd0;
+    end else if (abort_push) begin
+        push_q   <= abort_pick;
+        record_q <= {1'b1, 4'hF, abort_write_ptr - 7'd1};
+    end else if (end_frame) begin
+        push_q   <= beat_select;
+        record_q <= {1'b0, last_lane, port_write_ptr};
+    end else if (overflow) begin
+        push_q   <= beat_select;
+        record_q <= {1'b1, 4'hF, port_write_ptr - 7'd1};
+    end else begin
+        push_q <= 8'd0;
+    end
+end
+
+// FRAME STATE
+always @(posedge clk_fab) begin
+    for (p = 0; p < 8; p = p + 1) begin
+        if (fab_joint_reset) begin
+            write_ptr[p] <= 7'd0;
+            open[p]      <= 1'b0;
+            drop[p]      <= 1'b0;
+        end else begin
+            if (write_any && beat_select[p])
+                write_ptr[p] <= write_ptr[p] + 7'd1;
+
+            if (abort_push && abort_pick[p])
+                open[p] <= 1'b0;
+            else if (write_header && beat_select[p])
+                open[p] <= 1'b1;
+            else if ((end_frame | overflow) && beat_select[p])
+                open[p] <= 1'b0;
+
+            if (fab_reset)
+                drop[p] <= in_frame[p];
+            else if ((drop_first | overflow) && ~beat_last && beat_select[p])
+                drop[p] <= 1'b1;
+            else if (drop_continued && beat_last && beat_select[p])
+                drop[p] <= 1'b0;
+        end
+    end
+end
+
+// PUBLISHED POINTERS
+// An entry is published once the next entry of its frame is written, and a
+// frame's last entry only from the cycle after its record left, so that it
+// appears at least two cycles after the record.
+always @(posedge clk_fab) begin
+    for (p = 0; p < 8; p = p + 1) begin
+        if (fab_joint_reset) begin
+            safe_ptr[p]    <= 7'd0;
+            publish_ptr[p] <= 7'd0;
+        end else begin
+            if (write_data && beat_select[p])
+                safe_ptr[p] <= write_ptr[p];
+            else if (push_q[p])
+                safe_ptr[p] <= write_ptr[p];
+            if (publish_ptr[p] != safe_ptr[p])
+                publish_ptr[p] <= publish_ptr[p] + 7'd1;
+        end
+    end
+end
+
+// CREDITS
+// While in reset the count owed is the free room of the port, which is what
+// a source that has cleared its count may use.
+reg [1:0] drop_credits;
+
+always @(*) begin
+    if (drop_first)
+        drop_credits = 2'd2;
+    else if (drop_continued | overflow)
+        drop_credits = 2'd1;
+    else
+        drop_credits = 2'd0;
+end
+
+always @(posedge clk_fab) begin
+    for (p = 0; p < 8; p = p + 1) begin
+        read_ptr_last[p] <= rd_ptr_fab[7*p +: 7];
+        if (fab_reset) begin
+            owed[p]     <= 7'd64 - (write_ptr[p] - rd_ptr_fab[7*p +: 7]);
+            credit_q[p] <= 1'b0;
+        end else begin
+            owed[p] <= owed[p]
+                       + (rd_ptr_fab[7*p +: 7] - read_ptr_last[p])
+                       + (beat_select[p] ? {5'd0, drop_credits} : 7'd0)
+                       - {6'd0, owed[p] != 7'd0};
+            credit_q[p] <= owed[p] != 7'd0;
+        end
+    end
+end
+
+// READY
+always @(posedge clk_fab) begin
+    ready_q <= ~fab_reset & ~(sequencer_on & aborts_left) & ~(transfer & first_in);
+end
+
+// OUTPUTS
+genvar port;
+generate
+for (port = 0; port < 8; port = port + 1) begin : pointer_out
+    assign wr_ptr[7*port +: 7] = publish_ptr[port];
+end
+endgenerate
+
+assign fab_tready = ready_q;
+assign fab_credit = credit_q;
+assign rec_push   = push_q;
+assign rec_data   = record_q;
+
+endmodule
