@@ -60,6 +60,8 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_OUT)/$(stage).odb))
 place: $(FLOW_OUT)/placed.png
 
 check_floorplan: $(FLOW_OUT)/place_detail.odb
-	python3 scripts/check_floorplan.py --out $(FLOW_OUT)
+	CHECK_DEF=$(FLOW_OUT)/placed.def CHECK_OUTLINE=$(FLOW_OUT)/outline.txt \
+	  CHECK_EAST_ORDER=$(FLOW_OUT)/east_pin_order.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 FORCE:

@@ -46,8 +46,22 @@ proc write_orientation {inst} {
   error "no pin of [$inst getName] traces back to fab_clk"
 }
 
+# The placer snaps each macro's pins onto the tracks, which can push it past the core's edge by
+# part of a track: step it back in by a track until it fits.
 proc place_fixed {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set core [[ord::get_db_block] getCoreArea]
+  for {set step 0} {$step < 4} {incr step} {
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    set dx [expr {([$box xMax] > [$core xMax]) - ([$box xMin] < [$core xMin])}]
+    set dy [expr {([$box yMax] > [$core yMax]) - ([$box yMin] < [$core yMin])}]
+    if {$dx == 0 && $dy == 0} {
+      break
+    }
+    set x [expr {$x - 0.048 * $dx}]
+    set y [expr {$y - 0.048 * $dy}]
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
   puts [format "%-48s %-4s at %8.3f %8.3f" [$inst getName] $orientation \

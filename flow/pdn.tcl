@@ -10,22 +10,27 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # MESH
-# M8 runs over every cell rail and M9 crosses it in straps, so M3 to M7 stay free for signals.
-# Rails reach M8 by via stacks every 5.4 um. M8 is parallel to the rails, so it cannot carry
-# straps of its own: a stack from M9 could then not pass it, and the rails beside it would be cut
-# off. The M8 to M9 vias are spaced 114 nm apart, where the default arrays break V8 spacing.
+# M9 straps reach the cell rails by via stacks at every crossing, two cuts wide so that the
+# vertical layers below keep most of their tracks. M8 straps lie only over the memories, where
+# there are no rails: the grid generator cannot take a stack from M9 to a rail past an M8 strap,
+# so M8 over the rows would cut off the rails beneath it. Every connection spaces its cuts
+# 114 nm apart, where the default arrays break the spacing of V6 and V8.
+set cut_pitch {0.114 0.114}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M8 -width 0.18 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
-add_pdn_connect -grid core -layers {M1 M8} -cut_pitch {5.4 5.4}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 
 # MACROS
-# Each memory's M4 supply straps join the M9 straps that cross it.
+# Each memory's M4 supply straps join the M9 straps that cross it, and M8 straps across it tie
+# those M9 straps together.
 define_pdn_grid -name memories -macro -cells {dual_clock_ram_128x64 fakeram_256x64} \
-  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch {0.114 0.114}
+  -voltage_domains CORE -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid memories -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $cut_pitch
+add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $cut_pitch
 
 pdngen
 

@@ -12,6 +12,8 @@ repair_design
 repair_timing -setup -skip_last_gasp
 
 # LEGALIZE
+# The east port registers may have grown in repair, so they move with the rest, by a site or two.
+place_east_registers PLACED
 detailed_placement
 check_placement -verbose
 

@@ -4,6 +4,11 @@ set_thread_count 4
 load_stage scan_swap
 timing_setup
 
+# EAST PORT REGISTERS
+# Each register on a pcs_ port stands level with its pin, at the east end of its row, and stays
+# there through global placement, so that the pipeline is built around the band.
+place_east_registers FIRM
+
 # GLOBAL PLACEMENT
 # Timing drives the placement with ideal clocks. The scan inputs are still open, so the shift
 # paths play no part in it.

@@ -222,3 +222,87 @@ proc clock_domain {iterm} {
   }
   return [dict get $::domain_of_net $id]
 }
+
+# EAST PORT REGISTERS
+# The register behind each pcs_ output and in front of each pcs_ input, found through buffers
+# and inverters.
+proc register_on_net {net direction} {
+  for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {$direction eq "output" && [$iterm isOutputSignal]} {
+        if {[regexp {^(DFF|SDF)} $master]} {
+          return $inst
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          set next [[$inst findITerm A] getNet]
+        }
+      } elseif {$direction eq "input" && [$iterm isInputSignal]} {
+        if {[regexp {^(DFF|SDF)} $master] && $pin eq "D"} {
+          return $inst
+        }
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
+proc east_port_registers {} {
+  set block [ord::get_db_block]
+  set pairs {}
+  foreach bterm [$block getBTerms] {
+    if {![string match pcs_* [$bterm getName]]} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "OUTPUT" ? "output" : "input"}]
+    set register [register_on_net [$bterm getNet] $direction]
+    if {$register eq "" && $direction eq "output"} {
+      error "no register drives port [$bterm getName]"
+    }
+    if {$register eq ""} {
+      puts "Port [$bterm getName] feeds logic before any register"
+      continue
+    }
+    set box [$bterm getBBox]
+    lappend pairs $register [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return $pairs
+}
+
+proc place_east_registers {status} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set row_height [$site getHeight]
+  set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
+  set done [dict create]
+  foreach {inst y} [east_port_registers] {
+    if {[dict exists $done $inst]} {
+      continue
+    }
+    dict set done $inst 1
+    $inst setPlacementStatus PLACED
+    set width [[$inst getMaster] getWidth]
+    set x [expr {[$core xMax] - $tap_width - $width}]
+    set x [expr {[$core xMin] + $site_width * (($x - [$core xMin]) / $site_width)}]
+    set row [expr {($y - [$core yMin]) / $row_height}]
+    set orientation [expr {$row % 2 ? "MX" : "R0"}]
+    foreach candidate [$block getRows] {
+      set origin [$candidate getOrigin]
+      if {[lindex $origin 1] == [$core yMin] + $row * $row_height && [[$candidate getBBox] xMax] == [$core xMax]} {
+        set orientation [$candidate getOrient]
+      }
+    }
+    $inst setOrient $orientation
+    $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $inst setPlacementStatus $status
+  }
+}
