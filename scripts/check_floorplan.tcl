@@ -276,7 +276,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 set placed_east [lmap entry [lsort -integer -index 0 $placed_east] {lindex $entry 1}]
-verdict [expr {$recorded eq $placed_east && [llength $recorded] > 0}] east_order "[llength $recorded] east pins in the recorded order"
+verdict [expr {$recorded eq $placed_east && [llength $recorded] > 0}] east_order \
+  [expr {$recorded eq $placed_east ? "[llength $recorded] east pins in the recorded order" : "[llength $placed_east] pins on the east edge differ from the [llength $recorded] recorded"}]
 
 proc driver_register {net} {
   for {set depth 0} {$depth < 6} {incr depth} {
