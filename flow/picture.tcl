@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+set_thread_count 4
 
 read_libraries
 read_def $out/placed.def

@@ -18,11 +18,6 @@ proc ports_like {patterns} {
   return $names
 }
 
-proc bit_of {name} {
-  regexp {\[(\d+)\]$} $name -> bit
-  return $bit
-}
-
 # SIDES
 # Each interface faces the unit that serves it, and each reset sits with its own clock. No pin
 # stands over the grant or log memory on the north and south edges.
@@ -70,7 +65,7 @@ if {[llength $missing]} {
 }
 
 # EAST PLACES
-# East pins stand four rows apart, centred on the edge, each on an M4 track.
+# East pins stand about four rows apart, centred on the edge, each on an M4 track.
 set die [$block getDieArea]
 set track 0.048
 set track_offset 0.012

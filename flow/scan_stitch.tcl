@@ -38,7 +38,7 @@ proc driver_through_buffers {net} {
 
 # FIRST STAGES
 # A synchronizer's first stage is named so in its wrapper. Any other flop whose data comes, through
-# buffers alone, from another domain's register or straight from an input port counts as one too.
+# buffers and inverters alone, from another domain's register or from an input port counts too.
 proc is_first_stage {inst domain} {
   if {[string match *first_stage* [$inst getName]]} {
     return 1

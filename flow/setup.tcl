@@ -55,7 +55,8 @@ proc save_stage {name} {
 }
 
 # TIMING
-# Weak, scan and gating cells stay out of repair; the scan swap places its flops by hand.
+# Repair may not use the weak cells, nor the scan flops and clock gates, which only the scan
+# swap and the RTL place.
 proc timing_setup {} {
   global platform
   read_sdc $::env(FLOW_SDC)
@@ -69,10 +70,6 @@ proc timing_setup {} {
 
 proc dbu {} {
   return [[ord::get_db_block] getDbUnitsPerMicron]
-}
-
-proc is_macro {inst} {
-  return [[$inst getMaster] isBlock]
 }
 
 proc is_physical_only {master} {
