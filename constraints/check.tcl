@@ -89,6 +89,32 @@ foreach line [split $setup_text "\n"] {
     }
 }
 
+# CROSSINGS
+# Every path between two clocks must end in a set_max_delay bound. A pair
+# with no path leaves its bound matching nothing.
+foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+        if {$launch eq $capture} {
+            continue
+        }
+        set from [get_name $launch]
+        set to [get_name $capture]
+        set kinds [path_kinds -from $launch -to $capture]
+        if {"clocked" in $kinds || "open" in $kinds} {
+            lappend failures "paths from $from to $to are timed as synchronous"
+        } elseif {[llength $kinds]} {
+            lappend notes "paths from $from to $to are bounded by set_max_delay"
+        } else {
+            lappend notes "no path from $from to $to"
+        }
+    }
+}
+
+# REGISTERS
+set registers [all_registers -edge_triggered -cells]
+set clocked [all_registers -edge_triggered -cells -clock [all_clocks]]
+lappend notes "[llength $clocked] of [llength $registers] registers are reached by a clock"
+
 # REPORTS
 puts "CLOCKS"
 report_clock_properties
