@@ -1,4 +1,4 @@
-lassign $argv design_file sdc_file out_dir
+lassign $argv design_file sdc_file out_dir view
 file mkdir $out_dir
 set_thread_count 4
 
@@ -37,8 +37,8 @@ set rtl_files [design_value $design files]
 set macros [design_value $design macros]
 
 # LIBRARIES
-# Slow corner in three flavours; the first file sets ps and fF. The macro
-# views come last, as their own units are ns and pF.
+# The first file sets the units to ps and fF, so the macros' views, which
+# are in ns and pF, come last.
 set platform $::env(FLOW_HOME)/platforms/asap7
 foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
@@ -76,11 +76,17 @@ set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
 # RTL
+# The module view keeps every module apart, optimized across the borders,
+# only to count cells and area by unit. The flat netlist is the one used.
+if {$view eq "modules"} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top $top $rtl_files
 link_design $top
 
 # Clock gates that the RTL places keep their cells, enabled or not.
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+puts "Clock gates kept: [llength $gates]"
 if {[llength $gates]} {
     set_dont_touch $gates
 }
@@ -89,6 +95,12 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # SYNTHESIS
 synthesize -effort medium
+
+if {$view eq "modules"} {
+    write_netlist -flat -paths $out_dir/$top.modules.v
+    report_cell_usage > $out_dir/cells.rpt
+    exit 0
+}
 
 write_netlist $out_dir/$top.synth.v
 report_results > $out_dir/results.rpt

@@ -35,6 +35,16 @@ $(SYNTH_NETLIST): tools/synth.tcl $(DESIGN) $(RTL_FILES) constraints/func.sdc $(
 		|| { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-2]|PROOF-001" $(SYNTH_DIR)/synth.log
 
+.PHONY: synth-modules
+synth-modules: $(SYNTH_DIR)/modules/summary.rpt
+
+$(SYNTH_DIR)/modules/summary.rpt: tools/synth.tcl tools/module_summary.py $(DESIGN) $(RTL_FILES) constraints/func.sdc $(MACRO_VIEWS)
+	mkdir -p $(@D)
+	$(SYNTHESIS) tools/synth.tcl $(DESIGN) constraints/func.sdc $(@D) modules > $(@D)/synth.log 2>&1 \
+		|| { tail -n 30 $(@D)/synth.log; exit 1; }
+	python3 tools/module_summary.py $(@D)/$(TOP).modules.v $(@D)/cells.rpt > $@
+	cat $@
+
 # CONSTRAINTS
 CONSTRAINT_DIR := $(BUILD)/constraints
 MODES := func shift
