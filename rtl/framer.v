@@ -1,0 +1,276 @@
+// Line coding of each slot with the preamble check byte and the frame check sequence.
+module framer (
+    input             clk,
+    input             core_reset,
+    input             scan_en,
+    input      [2:0]  look_port,           // port of the word one stage ahead
+    input             look_first,          // that word is the first data word of its frame
+    input      [2:0]  word_port,
+    input      [2:0]  word_kind,
+    input      [3:0]  word_bytes,
+    input             word_last,
+    input             word_frame_end,
+    input      [63:0] word_data,
+    output     [71:0] line_word,
+    output reg        frame_done,
+    output reg [2:0]  frame_done_port
+);
+
+localparam KIND_IDLE     = 3'd0;
+localparam KIND_PREAMBLE = 3'd1;
+localparam KIND_DATA     = 3'd2;
+localparam KIND_TAIL     = 3'd3;
+localparam KIND_ERROR    = 3'd4;
+
+localparam [7:0] CHAR_IDLE      = 8'h07;
+localparam [7:0] CHAR_START     = 8'hFB;
+localparam [7:0] CHAR_TERMINATE = 8'hFD;
+localparam [7:0] CHAR_ERROR     = 8'hFE;
+
+integer i;
+
+// CRC FUNCTIONS
+// The frame check register is kept uninverted and reflected, one bit per
+// step, so a byte enters least significant bit first.
+function [31:0] crc_bytes;
+    input [31:0] state;
+    input [63:0] data;
+    input integer count;
+    integer byte_index;
+    integer bit_index;
+    reg [31:0] value;
+    begin
+        value = state;
+        for (byte_index = 0; byte_index < count; byte_index = byte_index + 1)
+            for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+                value = (value >> 1) ^ ({32{value[0] ^ data[8 * byte_index + bit_index]}} & 32'hEDB88320);
+        crc_bytes = value;
+    end
+endfunction
+
+function [7:0] preamble_check;
+    input [15:0] llid;
+    reg [39:0] covered;
+    reg [7:0] value;
+    reg feedback;
+    integer bit_index;
+    begin
+        covered = {llid[7:0], llid[15:8], 8'h55, 8'h55, 8'hD5};
+        value = 8'd0;
+        for (bit_index = 0; bit_index < 40; bit_index = bit_index + 1) begin
+            feedback = value[7] ^ covered[bit_index];
+            value = {value[6:0], 1'b0} ^ {5'd0, feedback, feedback, feedback};
+        end
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+            preamble_check[bit_index] = value[7 - bit_index];
+    end
+endfunction
+
+// STATE READ
+// The port's check register is read one stage early, so the next stage
+// starts from a plain register.
+reg  [31:0] crc_state_read;
+wire [31:0] crc_state [0:7];
+reg  [31:0] crc_state_look;
+
+always @* begin
+    crc_state_look = 32'd0;
+    for (i = 0; i < 8; i = i + 1)
+        crc_state_look = crc_state_look | (crc_state[i] & {32{look_port == i[2:0]}});
+end
+
+always @(posedge clk)
+    crc_state_read <= look_first ? 32'hFFFFFFFF : crc_state_look;
+
+// STAGE ONE
+// The register part is advanced over the word's byte count, and the data
+// part is taken from a zero start with the bytes moved to the end of the
+// word, where leading zero bytes do not change it.
+reg  [31:0] state_part;
+wire [63:0] data_aligned = word_data << (8 * (4'd8 - word_bytes));
+wire [31:0] data_part_next = crc_bytes(32'd0, data_aligned, 8);
+
+always @* begin
+    case (word_bytes)
+        4'd1: state_part = crc_bytes(crc_state_read, 64'd0, 1);
+        4'd2: state_part = crc_bytes(crc_state_read, 64'd0, 2);
+        4'd3: state_part = crc_bytes(crc_state_read, 64'd0, 3);
+        4'd4: state_part = crc_bytes(crc_state_read, 64'd0, 4);
+        4'd5: state_part = crc_bytes(crc_state_read, 64'd0, 5);
+        4'd6: state_part = crc_bytes(crc_state_read, 64'd0, 6);
+        4'd7: state_part = crc_bytes(crc_state_read, 64'd0, 7);
+        default: state_part = crc_bytes(crc_state_read, 64'd0, 8);
+    endcase
+end
+
+reg [31:0] second_state_part;
+reg [31:0] second_data_part;
+reg [31:0] second_stored_fcs;
+reg [7:0]  second_check;
+reg [63:0] second_data;
+reg [2:0]  second_port;
+reg [2:0]  second_kind;
+reg [3:0]  second_bytes;
+reg        second_last;
+reg        second_frame_end;
+
+always @(posedge clk) begin
+    if (core_reset) begin
+        second_kind <= KIND_IDLE;
+        second_frame_end <= 1'b0;
+    end else begin
+        second_kind <= word_kind;
+        second_frame_end <= word_frame_end;
+    end
+    second_state_part <= state_part;
+    second_data_part <= data_part_next;
+    second_stored_fcs <= ~crc_state_read;
+    second_check <= preamble_check(word_data[15:0]);
+    second_data <= word_data;
+    second_port <= word_port;
+    second_bytes <= word_bytes;
+    second_last <= word_last;
+end
+
+// STAGE TWO
+wire [31:0] crc_next = second_state_part ^ second_data_part;
+wire        second_is_data = (second_kind == KIND_DATA);
+
+genvar port;
+generate
+    for (port = 0; port < 8; port = port + 1) begin : g_crc
+        wire gated_clk;
+        reg [31:0] state_reg;
+
+        clock_gate u_gate (
+            .clk(clk),
+            .enable(second_is_data && second_port == port),
+            .scan_en(scan_en),
+            .gated_clk(gated_clk)
+        );
+
+        always @(posedge gated_clk)
+            state_reg <= crc_next;
+
+        assign crc_state[port] = state_reg;
+    end
+endgenerate
+
+// Lane plan of the coding stage. Each lane takes a byte of the word, a
+// byte of the check sequence or a fixed character.
+reg [7:0]  lane_word;
+reg [31:0] lane_fcs;                   // lane i takes check byte j at bit 4i+j
+reg [63:0] lane_fixed;
+reg [7:0]  lane_control;
+reg [63:0] coded_data;
+reg [3:0]  tail_lanes;
+integer    bytes;
+integer    tail_count;
+
+always @* begin
+    lane_word = 8'd0;
+    lane_fcs = 32'd0;
+    lane_fixed = 64'd0;
+    lane_control = 8'd0;
+    coded_data = second_data;
+    tail_lanes = second_bytes - 4'd4;
+    bytes = {28'd0, second_bytes};
+    tail_count = {28'd0, tail_lanes};
+    case (second_kind)
+        KIND_PREAMBLE: begin
+            lane_word = 8'hFF;
+            lane_control = 8'b0000_0001;
+            coded_data = {second_check, second_data[7:0], second_data[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, CHAR_START};
+        end
+        KIND_DATA: begin
+            for (i = 0; i < 8; i = i + 1) begin
+                if (i < bytes || !second_last) begin
+                    lane_word[i] = 1'b1;
+                end else if (i < bytes + 4) begin
+                    lane_fcs[4 * i + (i - bytes)] = 1'b1;
+                end else if (i == bytes + 4) begin
+                    lane_fixed[8 * i +: 8] = CHAR_TERMINATE;
+                    lane_control[i] = 1'b1;
+                end else begin
+                    lane_fixed[8 * i +: 8] = CHAR_IDLE;
+                    lane_control[i] = 1'b1;
+                end
+            end
+        end
+        KIND_TAIL: begin
+            for (i = 0; i < 8; i = i + 1) begin
+                if (i < tail_count) begin
+                    lane_fcs[4 * i + (i + 8 - bytes)] = 1'b1;
+                end else if (i == tail_count) begin
+                    lane_fixed[8 * i +: 8] = CHAR_TERMINATE;
+                    lane_control[i] = 1'b1;
+                end else begin
+                    lane_fixed[8 * i +: 8] = CHAR_IDLE;
+                    lane_control[i] = 1'b1;
+                end
+            end
+        end
+        KIND_ERROR: begin
+            lane_fixed = {8{CHAR_ERROR}};
+            lane_control = 8'hFF;
+        end
+        default: begin
+            lane_fixed = {8{CHAR_IDLE}};
+            lane_control = 8'hFF;
+        end
+    endcase
+end
+
+reg [63:0] third_data;
+reg [31:0] third_fcs;
+reg [7:0]  third_word;
+reg [31:0] third_select_fcs;
+reg [63:0] third_fixed;
+reg [7:0]  third_control;
+reg        third_frame_end;
+reg [2:0]  third_port;
+
+always @(posedge clk) begin
+    if (core_reset) begin
+        third_word <= 8'd0;
+        third_select_fcs <= 32'd0;
+        third_fixed <= {8{CHAR_IDLE}};
+        third_control <= 8'hFF;
+        third_frame_end <= 1'b0;
+    end else begin
+        third_word <= lane_word;
+        third_select_fcs <= lane_fcs;
+        third_fixed <= lane_fixed;
+        third_control <= lane_control;
+        third_frame_end <= second_frame_end;
+    end
+    third_data <= coded_data;
+    third_fcs <= (second_kind == KIND_TAIL) ? second_stored_fcs : ~crc_next;
+    third_port <= second_port;
+end
+
+// STAGE THREE
+// Coding into the east output register, a plain selection per lane.
+reg [63:0] line_data;
+
+always @* begin
+    for (i = 0; i < 8; i = i + 1)
+        line_data[8 * i +: 8] = (third_data[8 * i +: 8] & {8{third_word[i]}})
+                              | (third_fcs[7:0] & {8{third_select_fcs[4 * i]}})
+                              | (third_fcs[15:8] & {8{third_select_fcs[4 * i + 1]}})
+                              | (third_fcs[23:16] & {8{third_select_fcs[4 * i + 2]}})
+                              | (third_fcs[31:24] & {8{third_select_fcs[4 * i + 3]}})
+                              | third_fixed[8 * i +: 8];
+end
+
+assign line_word = {third_control, line_data};
+
+always @(posedge clk) begin
+    if (core_reset)
+        frame_done <= 1'b0;
+    else
+        frame_done <= third_frame_end;
+    frame_done_port <= third_port;
+end
+
+endmodule
