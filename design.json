@@ -1,6 +1,26 @@
 {
   "top": "ribwort_mpcp",
-  "files": [],
+  "files": [
+    "rtl/clock_mux.v",
+    "rtl/clock_gate.v",
+    "rtl/synchronizer.v",
+    "rtl/reset_synchronizer.v",
+    "rtl/queue_ram.v",
+    "rtl/single_port_ram.v",
+    "rtl/ingress.v",
+    "rtl/queue_pair.v",
+    "rtl/grant_store.v",
+    "rtl/time_base.v",
+    "rtl/apb_regs.v",
+    "rtl/stamp_log.v",
+    "rtl/tdm_scheduler.v",
+    "rtl/queue_reader.v",
+    "rtl/mpcpdu_builder.v",
+    "rtl/stamper.v",
+    "rtl/framer.v",
+    "rtl/east_port.v",
+    "rtl/ribwort_mpcp.v"
+  ],
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 0.8, "target_ns": 0.8},
@@ -20,7 +40,7 @@
   "model": null,
   "macros": ["dual_clock_ram_128x64", "fakeram_256x64"],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_frame_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
