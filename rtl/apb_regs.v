@@ -52,6 +52,7 @@ localparam [9:0] DISCOVERY_INFO_ADDR = 10'h006;
 localparam [9:0] MPCP_TIME_ADDR      = 10'h007;
 localparam [9:0] STATUS_ADDR         = 10'h008;
 localparam [9:0] ASYMMETRY_ADDR      = 10'h010;
+localparam [9:0] COUNTER_ADDR        = 10'h020;
 localparam [9:0] LOG_HEAD_LO_ADDR    = 10'h040;
 localparam [9:0] LOG_HEAD_HI_ADDR    = 10'h041;
 localparam [9:0] LOG_COUNT_ADDR      = 10'h042;
@@ -189,12 +190,13 @@ end
 // A request found high when the core side leaves its reset may have been
 // abandoned on the control side. It is acknowledged with an error and not
 // carried out.
-localparam [1:0] CORE_IDLE   = 2'd0;
-localparam [1:0] CORE_ACCESS = 2'd1;
-localparam [1:0] CORE_LOG    = 2'd2;
-localparam [1:0] CORE_DONE   = 2'd3;
+localparam [2:0] CORE_IDLE   = 3'd0;
+localparam [2:0] CORE_ACCESS = 3'd1;
+localparam [2:0] CORE_READ   = 3'd2;
+localparam [2:0] CORE_LOG    = 3'd3;
+localparam [2:0] CORE_DONE   = 3'd4;
 
-reg  [1:0]  core_state;
+reg  [2:0]  core_state;
 reg         stale;
 reg  [9:0]  access_addr;
 reg  [31:0] access_wdata;
@@ -205,7 +207,9 @@ reg         load_q;
 reg  [31:0] load_value;
 reg  [31:0] log_head_hi;
 reg  [31:0] read_value;
-reg         mapped;
+reg  [25:0] source_q;                   // register to read, decoded
+integer     index_bit;
+reg         mapped_q;
 wire        access_clk;
 wire        response_clk;
 wire        load_clk;
@@ -216,7 +220,8 @@ wire drop      = (core_state == CORE_IDLE) & request_core & ~ack & stale;
 wire accessing = core_state == CORE_ACCESS;
 wire log_read  = accessing & ~access_write & (access_addr == LOG_HEAD_LO_ADDR);
 wire log_taken = (core_state == CORE_LOG) & log_rd_valid;
-wire answer    = drop | (accessing & ~log_read) | log_taken;
+wire reading   = core_state == CORE_READ;
+wire answer    = drop | reading | log_taken;
 wire write_now = accessing & access_write;
 
 clock_gate u_access_gate (
@@ -255,10 +260,12 @@ always @(posedge clk_core) begin
             CORE_ACCESS: begin
                 if (log_read)
                     core_state <= CORE_LOG;
-                else begin
-                    ack        <= 1'b1;
-                    core_state <= CORE_DONE;
-                end
+                else
+                    core_state <= CORE_READ;
+            end
+            CORE_READ: begin
+                ack        <= 1'b1;
+                core_state <= CORE_DONE;
             end
             CORE_LOG: begin
                 if (log_rd_valid) begin
@@ -291,7 +298,7 @@ always @(posedge response_clk) begin
     end else if (log_taken) begin
         resp_data <= log_rd_data[31:0];
         resp_err  <= 1'b0;
-    end else if (drop | ~mapped) begin
+    end else if (drop | ~mapped_q) begin
         resp_data <= 32'd0;
         resp_err  <= 1'b1;
     end else begin
@@ -367,19 +374,44 @@ always @(posedge clk_core) begin
 end
 
 // COUNTERS
+// Events are registered first. Each counter counts in two bytes, and the
+// high byte steps on a registered flag that the low byte is at 255, so no
+// carry runs through 16 bits in one cycle.
 wire [7:0]   events = {ev_pps, ev_ptp_uncorrected, ev_log_overflow, ev_grant_discard,
                        ev_drop, ev_underrun, ev_strobe_realign, ev_cw_realign};
-reg  [15:0]  counter [0:7];
-integer      index;
+reg  [7:0]   events_q;
+wire [127:0] counters;
 
 always @(posedge clk_core) begin
-    for (index = 0; index < 8; index = index + 1) begin
-        if (core_reset)
-            counter[index] <= 16'd0;
-        else if (events[index])
-            counter[index] <= counter[index] + 16'd1;
-    end
+    if (core_reset)
+        events_q <= 8'd0;
+    else
+        events_q <= events;
 end
+
+genvar index;
+generate
+for (index = 0; index < 8; index = index + 1) begin : event_counter
+    reg [7:0] low;
+    reg [7:0] high;
+    reg       low_full;
+
+    always @(posedge clk_core) begin
+        if (core_reset) begin
+            low      <= 8'd0;
+            high     <= 8'd0;
+            low_full <= 1'b0;
+        end else if (events_q[index]) begin
+            low      <= low + 8'd1;
+            low_full <= low == 8'd254;
+            if (low_full)
+                high <= high + 8'd1;
+        end
+    end
+
+    assign counters[16*index +: 16] = {high, low};
+end
+endgenerate
 
 // LOG HEAD
 clock_gate u_log_head_gate (
@@ -397,39 +429,58 @@ always @(posedge log_head_clk) begin
 end
 
 // READ DATA
+// The address is decoded in the access cycle and the value selected in the
+// next, so that neither step holds the whole read mux.
+wire [831:0] sources;
+wire [25:0]  source_hit;
+
+assign sources[31:0]    = {24'd0, config_bytes[7:0]};
+assign sources[63:32]   = {24'd0, config_bytes[15:8]};
+assign sources[95:64]   = config_bytes[47:16];
+assign sources[127:96]  = {16'd0, config_bytes[63:48]};
+assign sources[159:128] = {16'd0, config_bytes[79:64]};
+assign sources[191:160] = {16'd0, config_bytes[95:80]};
+assign sources[223:192] = mpcp_time;
+assign sources[255:224] = {16'd0, cw_aligned, 6'd0, tdm_aligned, tod_valid};
+assign sources[511:256] = config_bytes[351:96];
+assign sources[767:512] = {16'd0, counters[127:112], 16'd0, counters[111:96],
+                           16'd0, counters[95:80],   16'd0, counters[79:64],
+                           16'd0, counters[63:48],   16'd0, counters[47:32],
+                           16'd0, counters[31:16],   16'd0, counters[15:0]};
+assign sources[799:768] = log_head_hi;
+assign sources[831:800] = {23'd0, log_count};
+
+genvar source;
+generate
+for (source = 0; source < 26; source = source + 1) begin : read_source
+    localparam [9:0] SOURCE_ADDR = (source < 8)  ? source + 1 :
+                                   (source < 16) ? ASYMMETRY_ADDR + (source - 8) :
+                                   (source < 24) ? COUNTER_ADDR + (source - 16) :
+                                                   LOG_HEAD_HI_ADDR + (source - 24);
+
+    assign source_hit[source] = access_addr == SOURCE_ADDR;
+end
+endgenerate
+
+always @(posedge clk_core) begin
+    if (accessing)
+        source_q <= source_hit;
+end
+
+always @(posedge clk_core) begin
+    if (accessing)
+        mapped_q <= (access_addr == LOG_HEAD_LO_ADDR)
+                    | (access_addr >= PORT_ENABLE_ADDR && access_addr <= STATUS_ADDR)
+                    | (access_addr >= ASYMMETRY_ADDR && access_addr <= ASYMMETRY_ADDR + 10'd7)
+                    | (access_addr >= COUNTER_ADDR && access_addr <= COUNTER_ADDR + 10'd7)
+                    | (access_addr == LOG_HEAD_HI_ADDR)
+                    | (access_addr == LOG_COUNT_ADDR);
+end
+
 always @(*) begin
-    mapped     = 1'b1;
     read_value = 32'd0;
-    case (access_addr)
-        PORT_ENABLE_ADDR:    read_value = {24'd0, config_bytes[7:0]};
-        FORCE_REPORT_ADDR:   read_value = {24'd0, config_bytes[15:8]};
-        OLT_MAC_LO_ADDR:     read_value = config_bytes[47:16];
-        OLT_MAC_HI_ADDR:     read_value = {16'd0, config_bytes[63:48]};
-        SYNC_TIME_ADDR:      read_value = {16'd0, config_bytes[79:64]};
-        DISCOVERY_INFO_ADDR: read_value = {16'd0, config_bytes[95:80]};
-        MPCP_TIME_ADDR:      read_value = mpcp_time;
-        STATUS_ADDR:         read_value = {16'd0, cw_aligned, 6'd0, tdm_aligned, tod_valid};
-        10'h010:             read_value = config_bytes[127:96];
-        10'h011:             read_value = config_bytes[159:128];
-        10'h012:             read_value = config_bytes[191:160];
-        10'h013:             read_value = config_bytes[223:192];
-        10'h014:             read_value = config_bytes[255:224];
-        10'h015:             read_value = config_bytes[287:256];
-        10'h016:             read_value = config_bytes[319:288];
-        10'h017:             read_value = config_bytes[351:320];
-        10'h020:             read_value = {16'd0, counter[0]};
-        10'h021:             read_value = {16'd0, counter[1]};
-        10'h022:             read_value = {16'd0, counter[2]};
-        10'h023:             read_value = {16'd0, counter[3]};
-        10'h024:             read_value = {16'd0, counter[4]};
-        10'h025:             read_value = {16'd0, counter[5]};
-        10'h026:             read_value = {16'd0, counter[6]};
-        10'h027:             read_value = {16'd0, counter[7]};
-        LOG_HEAD_LO_ADDR:    read_value = 32'd0;
-        LOG_HEAD_HI_ADDR:    read_value = log_head_hi;
-        LOG_COUNT_ADDR:      read_value = {23'd0, log_count};
-        default:             mapped = 1'b0;
-    endcase
+    for (index_bit = 0; index_bit < 26; index_bit = index_bit + 1)
+        read_value = read_value | ({32{source_q[index_bit]}} & sources[32*index_bit +: 32]);
 end
 
 // OUTPUTS

@@ -46,6 +46,7 @@ wire       discard    = accepted & ~port_enable[cap_port];
 // INPUT BUFFER
 reg  [1:0]  slot_valid;
 reg  [2:0]  slot_port [0:1];
+reg  [7:0]  slot_select [0:1];          // slot_port decoded
 wire [63:0] slot_data [0:1];
 reg         write_slot;
 reg         read_slot;
@@ -53,8 +54,9 @@ reg         read_q;                     // grant macro reads in this cycle
 reg  [7:0]  read_addr;
 
 wire [2:0]  head_port    = slot_port[read_slot];
+wire [7:0]  head_select  = slot_select[read_slot];
 wire        head_valid   = slot_valid[read_slot];
-wire        head_enabled = port_enable[head_port];
+wire        head_enabled = |(head_select & port_enable);
 wire        write_go     = head_valid & head_enabled & ~read_q;
 wire        pop          = head_valid & (~head_enabled | ~read_q);
 
@@ -87,7 +89,8 @@ always @(posedge clk_core) begin
         read_slot  <= 1'b0;
     end else begin
         if (enter) begin
-            slot_port[write_slot] <= cap_port;
+            slot_port[write_slot]   <= cap_port;
+            slot_select[write_slot] <= cap_select;
             write_slot            <= ~write_slot;
         end
         if (pop)
@@ -101,13 +104,17 @@ reg  [4:0] ring_head [0:7];
 reg  [4:0] ring_tail [0:7];
 reg  [5:0] ring_count [0:7];
 reg  [7:0] nonempty_q;
+reg  [7:0] written;                     // ring written at the last edge
 wire [7:0] read_select  = {8{rd_req}} & (8'd1 << rd_port);
-wire [7:0] write_select = {8{write_go}} & (8'd1 << head_port);
-reg  [5:0] count_next [0:7];
+wire [7:0] write_select = {8{write_go}} & head_select;
 
-always @(*) begin
-    for (p = 0; p < 8; p = p + 1)
-        count_next[p] = ring_count[p] + {5'd0, write_select[p]} - {5'd0, read_select[p]};
+// A written descriptor counts in its ring one cycle after the write, which
+// keeps the count off the buffer's head path and only delays its first read.
+always @(posedge clk_core) begin
+    if (core_reset)
+        written <= 8'd0;
+    else
+        written <= write_select & port_enable;
 end
 
 always @(posedge clk_core) begin
@@ -122,10 +129,18 @@ always @(posedge clk_core) begin
             ring_count[p] <= 6'd0;
             nonempty_q[p] <= 1'b0;
         end else begin
-            ring_head[p]  <= ring_head[p] + {4'd0, read_select[p]};
-            ring_tail[p]  <= ring_tail[p] + {4'd0, write_select[p]};
-            ring_count[p] <= count_next[p];
-            nonempty_q[p] <= count_next[p] != 6'd0;
+            if (read_select[p])
+                ring_head[p] <= ring_head[p] + 5'd1;
+            if (write_select[p])
+                ring_tail[p] <= ring_tail[p] + 5'd1;
+            case ({written[p], read_select[p]})
+                2'b10:   ring_count[p] <= ring_count[p] + 6'd1;
+                2'b01:   ring_count[p] <= ring_count[p] - 6'd1;
+                default: ring_count[p] <= ring_count[p];
+            endcase
+            nonempty_q[p] <= (ring_count[p] > 6'd1)
+                             | written[p]
+                             | ((ring_count[p] == 6'd1) & ~read_select[p]);
         end
     end
 end
@@ -159,29 +174,45 @@ single_port_ram u_ram (
 // A ready shown now may take a descriptor at this edge that is not seen
 // until the next cycle, so it is counted as taken. The buffer likewise keeps
 // room for it, since a read in the next cycle holds the buffer's head.
+// Each port's count of descriptors in its ring and the buffer is kept in a
+// register, so that the request of this cycle only selects the outcome.
+reg  [5:0] held [0:7];
 reg  [1:0] buffer_next;
-reg        buffer_room;
-reg  [5:0] port_total [0:7];
+reg  [1:0] buffer_room;                 // [0] without a read next cycle, [1] with one
 reg  [7:0] ready_next;
-wire       any_ready = |ready_q;
-wire [7:0] enter_select = {8{enter}} & cap_select;
-wire [7:0] slot_0_select = {8{slot_valid[0]}} & (8'd1 << slot_port[0]);
-wire [7:0] slot_1_select = {8{slot_valid[1]}} & (8'd1 << slot_port[1]);
+wire       any_ready     = |ready_q;
+wire [7:0] enter_select  = {8{enter}} & cap_select;
+wire [7:0] pop_select    = {8{pop}} & head_select;
+wire [7:0] slot_0_select = {8{slot_valid[0]}} & slot_select[0];
+wire [7:0] slot_1_select = {8{slot_valid[1]}} & slot_select[1];
+
+always @(posedge clk_core) begin
+    for (p = 0; p < 8; p = p + 1) begin
+        if (core_reset)
+            held[p] <= 6'd0;
+        else if (~port_enable[p])
+            held[p] <= {5'd0, slot_0_select[p]} + {5'd0, slot_1_select[p]} - {5'd0, pop_select[p]};
+        else if (enter_select[p] & ~read_select[p])
+            held[p] <= held[p] + 6'd1;
+        else if (~enter_select[p] & read_select[p])
+            held[p] <= held[p] - 6'd1;
+    end
+end
 
 always @(*) begin
     buffer_next = {1'b0, slot_valid[0]} + {1'b0, slot_valid[1]} + {1'b0, enter} - {1'b0, pop};
     case (buffer_next)
-        2'd0:    buffer_room = 1'b1;
-        2'd1:    buffer_room = ~any_ready | ~rd_req;
-        default: buffer_room = ~any_ready & ~rd_req;
+        2'd0:    buffer_room = 2'b11;
+        2'd1:    buffer_room = {~any_ready, 1'b1};
+        default: buffer_room = {1'b0, ~any_ready};
     endcase
     for (p = 0; p < 8; p = p + 1) begin
-        port_total[p] = ring_count[p]
-                        + {5'd0, slot_0_select[p]}
-                        + {5'd0, slot_1_select[p]}
-                        + {5'd0, enter_select[p]}
-                        + {5'd0, ready_q[p]};
-        ready_next[p] = buffer_room & (~port_enable[p] | (port_total[p] - {5'd0, read_select[p]} <= 6'd31));
+        case ({enter_select[p], ready_q[p]})
+            2'b00:   ready_next[p] = (held[p] <= 6'd31) | read_select[p];
+            2'b11:   ready_next[p] = (held[p] <= 6'd29) | ((held[p] == 6'd30) & read_select[p]);
+            default: ready_next[p] = (held[p] <= 6'd30) | ((held[p] == 6'd31) & read_select[p]);
+        endcase
+        ready_next[p] = (rd_req ? buffer_room[1] : buffer_room[0]) & (~port_enable[p] | ready_next[p]);
     end
 end
 

@@ -84,21 +84,19 @@ reg header_done;
 
 wire [7:0] beat_select    = 8'd1 << beat_port;
 wire [6:0] port_write_ptr = write_ptr[beat_port];
-wire [6:0] port_read_ptr  = rd_ptr_fab[7*beat_port +: 7];
-wire [6:0] port_used      = port_write_ptr - port_read_ptr;
-wire       room_two       = port_used <= 7'd62;
-wire       room_one       = port_used <= 7'd63;
+reg  [7:0] room_two;                    // port has two free entries
+reg  [7:0] room_one;
 wire       stage_active   = beat_valid & ~fab_reset;
 wire       header_phase   = beat_first & ~header_done;
 wire       continuing     = ~beat_first;
 wire       port_dropping  = drop[beat_port] | ~open[beat_port];
-wire       frame_room     = room_two & ~rec_full[beat_port];
+wire       frame_room     = room_two[beat_port] & ~rec_full[beat_port];
 
 wire write_header   = stage_active & header_phase & frame_room;
 wire drop_first     = stage_active & header_phase & ~frame_room;
-wire write_data     = stage_active & ((beat_first & header_done) | (continuing & ~port_dropping & room_one));
+wire write_data     = stage_active & ((beat_first & header_done) | (continuing & ~port_dropping & room_one[beat_port]));
 wire drop_continued = stage_active & continuing & port_dropping;
-wire overflow       = stage_active & continuing & ~port_dropping & ~room_one;
+wire overflow       = stage_active & continuing & ~port_dropping & ~room_one[beat_port];
 wire end_frame      = write_data & beat_last;
 
 reg [3:0] last_lane;
@@ -129,20 +127,46 @@ assign wr_en   = {4{write_any}} & (4'd1 << beat_port[2:1]);
 assign wr_addr = {beat_port[0], port_write_ptr[5:0]};
 assign wr_data = header_phase ? {64'd0, beat_user} : beat_data;
 
+// ROOM
+// The free room of every port is registered, counting this cycle's write,
+// so that the beat decision only selects a flag. A read pointer that moves
+// meanwhile only adds room.
+reg [6:0] used_now [0:7];
+
+always @(*) begin
+    for (p = 0; p < 8; p = p + 1)
+        used_now[p] = write_ptr[p] - rd_ptr_fab[7*p +: 7];
+end
+
+always @(posedge clk_fab) begin
+    for (p = 0; p < 8; p = p + 1) begin
+        if (write_any && beat_select[p]) begin
+            room_two[p] <= used_now[p] <= 7'd61;
+            room_one[p] <= used_now[p] <= 7'd62;
+        end else begin
+            room_two[p] <= used_now[p] <= 7'd62;
+            room_one[p] <= used_now[p] <= 7'd63;
+        end
+    end
+end
+
 // ABORT SEQUENCE
 // A fabric reset ends every open frame as aborted, one record per cycle.
 wire       sequencer_on   = (fab_reset | aborting) & ~fab_joint_reset;
-wire [7:0] abort_pick     = open & (~open + 8'd1);
 wire       abort_push     = sequencer_on & (|open);
-wire       aborts_left    = |(open & ~abort_pick);
-reg  [2:0] abort_port;
+reg  [7:0] abort_pick;                  // lowest open port
+reg  [6:0] abort_last;                  // its last written entry
 
 always @(*) begin
-    abort_port = 3'd0;
-    for (p = 7; p >= 0; p = p - 1)
-        if (abort_pick[p])
-            abort_port = p[2:0];
+    abort_pick = 8'd0;
+    abort_last = 7'd0;
+    for (p = 0; p < 8; p = p + 1) begin
+        abort_pick[p] = open[p] & ~(|(open & ((8'd1 << p) - 8'd1)));
+        abort_last    = abort_last | ({7{abort_pick[p]}} & (write_ptr[p] - 7'd1));
+    end
 end
+
+wire aborts_left = |(open & ~abort_pick);
 
 always @(posedge clk_fab) begin
     if (fab_joint_reset)
@@ -152,14 +176,12 @@ always @(posedge clk_fab) begin
 end
 
 // RECORDS
-wire [6:0] abort_write_ptr = write_ptr[abort_port];
-
 always @(posedge clk_fab) begin
     if (fab_joint_reset) begin
         push_q <= 8'd0;
     end else if (abort_push) begin
         push_q   <= abort_pick;
-        record_q <= {1'b1, 4'hF, abort_write_ptr - 7'd1};
+        record_q <= {1'b1, 4'hF, abort_last};
     end else if (end_frame) begin
         push_q   <= beat_select;
         record_q <= {1'b0, last_lane, port_write_ptr};
@@ -221,8 +243,11 @@ end
 
 // CREDITS
 // While in reset the count owed is the free room of the port, which is what
-// a source that has cleared its count may use.
+// a source that has cleared its count may use. Credits of dropped beats are
+// added one cycle late, off the beat decision's path.
 reg [1:0] drop_credits;
+reg [1:0] drop_credits_q;
+reg [7:0] drop_select_q;
 
 always @(*) begin
     if (drop_first)
@@ -234,6 +259,11 @@ always @(*) begin
 end
 
 always @(posedge clk_fab) begin
+    drop_credits_q <= drop_credits;
+    drop_select_q  <= beat_select;
+end
+
+always @(posedge clk_fab) begin
     for (p = 0; p < 8; p = p + 1) begin
         read_ptr_last[p] <= rd_ptr_fab[7*p +: 7];
         if (fab_reset) begin
@@ -242,7 +272,7 @@ always @(posedge clk_fab) begin
         end else begin
             owed[p] <= owed[p]
                        + (rd_ptr_fab[7*p +: 7] - read_ptr_last[p])
-                       + (beat_select[p] ? {5'd0, drop_credits} : 7'd0)
+                       + (drop_select_q[p] ? {5'd0, drop_credits_q} : 7'd0)
                        - {6'd0, owed[p] != 7'd0};
             credit_q[p] <= owed[p] != 7'd0;
         end

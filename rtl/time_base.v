@@ -16,13 +16,24 @@ module time_base (
     output        pps_event
 );
 
-localparam [29:0] LAST_NS = 30'd999999999;
+localparam [29:0] LAST_NS       = 30'd999999999;
+localparam [29:0] NS_PER_SECOND = 30'd1000000000;
+localparam [29:0] OFFSET_NS     = 30'd10;
 
 reg ack;                                // core side, back to the sample side
 
 // MPCP TIME
+// The count steps once every 20 cycles, so its increment is taken from
+// registers filled in the cycles between, in two halves of 16 bits.
 reg [31:0] mpcp_count;
 reg [4:0]  prescale;
+reg [16:0] mpcp_low_plus;               // low half plus one, with its carry
+reg [15:0] mpcp_high_plus;
+
+always @(posedge clk_core) begin
+    mpcp_low_plus  <= {1'b0, mpcp_count[15:0]} + 17'd1;
+    mpcp_high_plus <= mpcp_count[31:16] + 16'd1;
+end
 
 always @(posedge clk_core) begin
     if (core_reset) begin
@@ -32,7 +43,7 @@ always @(posedge clk_core) begin
         mpcp_count <= mpcp_load_value;
         prescale   <= 5'd0;
     end else if (prescale == 5'd19) begin
-        mpcp_count <= mpcp_count + 32'd1;
+        mpcp_count <= {mpcp_low_plus[16] ? mpcp_high_plus : mpcp_count[31:16], mpcp_low_plus[15:0]};
         prescale   <= 5'd0;
     end else begin
         prescale   <= prescale + 5'd1;
@@ -40,19 +51,25 @@ always @(posedge clk_core) begin
 end
 
 // SAMPLE SIDE
-// A sample is taken at the edge that raises the request and held until the
-// next one, so it is the time of that edge.
+// The pins are sampled at one edge, and at the next the sample plus the
+// offset is held and the request raised.
 reg         request;
+reg         adding;                     // sample taken, offset being added
 reg         pps_last;
 reg         pps_pending;
 wire        ack_tod;
 wire        sample_clk;
+wire        held_clk;
 reg  [15:0] sample_sec;
 reg  [29:0] sample_ns;
 reg         sample_pps;
+reg  [15:0] held_sec;
+reg  [29:0] held_ns;
+reg         held_pps;
 
 wire pps_rise     = tod_pps & ~pps_last;
-wire sample_start = ~tod_reset & ~request & ~ack_tod;
+wire sample_start = ~tod_reset & ~request & ~adding & ~ack_tod;
+wire sample_wraps = sample_ns >= (LAST_NS - OFFSET_NS + 30'd1);
 
 synchronizer #(
     .WIDTH (1)
@@ -66,11 +83,13 @@ always @(posedge clk_tod) begin
     pps_last <= tod_pps;
     if (tod_reset) begin
         request     <= 1'b0;
+        adding      <= 1'b0;
         pps_pending <= 1'b0;
     end else begin
+        adding <= sample_start;
         if (request & ack_tod)
             request <= 1'b0;
-        else if (sample_start)
+        else if (adding)
             request <= 1'b1;
         if (sample_start)
             pps_pending <= 1'b0;
@@ -94,17 +113,30 @@ always @(posedge sample_clk) begin
     sample_pps <= pps_pending | pps_rise;
 end
 
+clock_gate u_held_gate (
+    .clk       (clk_tod),
+    .enable    (adding),
+    .scan_en   (1'b0),
+    .gated_clk (held_clk)
+);
+
+always @(posedge held_clk) begin
+    held_pps <= sample_pps;
+    if (sample_wraps) begin
+        held_sec <= sample_sec + 16'd1;
+        held_ns  <= sample_ns - (NS_PER_SECOND - OFFSET_NS);
+    end else begin
+        held_sec <= sample_sec;
+        held_ns  <= sample_ns + OFFSET_NS;
+    end
+end
+
 // CAPTURE SIDE
 // After a core reset a request that is already high may carry an old
 // sample. It is acknowledged without being taken.
-wire        request_core;
-wire        tod_reset_core;
-wire        capture_clk;
-reg         stale;
-reg         load;
-reg  [15:0] held_sec;
-reg  [29:0] held_ns;
-reg         held_pps;
+wire request_core;
+wire tod_reset_core;
+reg  stale;
 
 wire capture = request_core & ~ack & ~stale;
 
@@ -120,65 +152,74 @@ always @(posedge clk_core) begin
     if (core_reset) begin
         ack   <= 1'b0;
         stale <= 1'b1;
-        load  <= 1'b0;
     end else begin
-        ack  <= request_core;
-        load <= capture;
+        ack <= request_core;
         if (~request_core)
             stale <= 1'b0;
     end
 end
 
-clock_gate u_capture_gate (
-    .clk       (clk_core),
-    .enable    (capture),
-    .scan_en   (1'b0),
-    .gated_clk (capture_clk)
-);
-
-always @(posedge capture_clk) begin
-    held_sec <= sample_sec;
-    held_ns  <= sample_ns;
-    held_pps <= sample_pps;
-end
-
 // TIME OF DAY COPY
-// The copy is loaded with the sample plus 2.8 ns, the mean delay from the
-// sampling tod_clk edge to the core edge that shows the copy. The request
-// reaches the capture edge 2 to 3 core cycles after the sampling edge,
-// 2.5 cycles on average over the phases, and the load adds one cycle, so
-// 3.5 cycles of 0.8 ns. The phase then leaves an error within 400 ps.
+// The copy takes the held value at the capture edge. That edge comes 2 to
+// 3 core cycles after the request rose, 2.0 ns on average over the phases,
+// and the request rose one tod_clk period after the sampling edge, so the
+// offset is 8 + 2.0 ns and the phase leaves an error within 400 ps.
+// Nanoseconds count in a low byte and two parts of 11 bits above it. The
+// upper parts and the seconds change at most once in 256 steps, so their
+// increments and the last-nanosecond match are registered ahead of use.
 reg  [15:0] copy_sec;
-reg  [29:0] copy_ns;
+reg  [10:0] copy_top;
+reg  [10:0] copy_mid;
+reg  [7:0]  copy_low;
 reg  [2:0]  copy_frac;
+reg         low_full;                   // low byte at 255
+reg         mid_full;
+reg         upper_last;                 // upper parts of the last nanosecond
+reg  [10:0] top_plus;
+reg  [10:0] mid_plus;
+reg  [15:0] sec_plus;
 reg         valid_q;
 reg         pps_q;
 
-wire       held_wraps = held_ns >= (LAST_NS - 30'd1);
-wire       ns_step    = copy_frac != 3'd0;
-wire       ns_last    = copy_ns == LAST_NS;
+wire step = copy_frac != 3'd0;
+
+always @(posedge clk_core) begin
+    top_plus   <= copy_top + 11'd1;
+    mid_plus   <= copy_mid + 11'd1;
+    sec_plus   <= copy_sec + 16'd1;
+    mid_full   <= copy_mid == 11'h7FF;
+    upper_last <= {copy_top, copy_mid} == LAST_NS[29:8];
+end
 
 always @(posedge clk_core) begin
     if (core_reset) begin
         copy_sec  <= 16'd0;
-        copy_ns   <= 30'd0;
+        copy_top  <= 11'd0;
+        copy_mid  <= 11'd0;
+        copy_low  <= 8'd0;
         copy_frac <= 3'd0;
-    end else if (load) begin
-        copy_frac <= 3'd4;
-        if (held_wraps) begin
-            copy_sec <= held_sec + 16'd1;
-            copy_ns  <= {29'd0, held_ns[0]};
-        end else begin
-            copy_sec <= held_sec;
-            copy_ns  <= held_ns + 30'd2;
-        end
+        low_full  <= 1'b0;
+    end else if (capture) begin
+        copy_sec  <= held_sec;
+        copy_top  <= held_ns[29:19];
+        copy_mid  <= held_ns[18:8];
+        copy_low  <= held_ns[7:0];
+        copy_frac <= 3'd0;
+        low_full  <= held_ns[7:0] == 8'd255;
     end else begin
-        copy_frac <= ns_step ? copy_frac - 3'd1 : 3'd4;
-        if (ns_step & ns_last) begin
-            copy_sec <= copy_sec + 16'd1;
-            copy_ns  <= 30'd0;
-        end else if (ns_step) begin
-            copy_ns  <= copy_ns + 30'd1;
+        copy_frac <= step ? copy_frac - 3'd1 : 3'd4;
+        if (step) begin
+            copy_low <= copy_low + 8'd1;
+            low_full <= copy_low == 8'd254;
+            if (low_full & upper_last) begin
+                copy_top <= 11'd0;
+                copy_mid <= 11'd0;
+                copy_sec <= sec_plus;
+            end else if (low_full) begin
+                copy_mid <= mid_plus;
+                if (mid_full)
+                    copy_top <= top_plus;
+            end
         end
     end
 end
@@ -186,7 +227,7 @@ end
 always @(posedge clk_core) begin
     if (core_reset | tod_reset_core)
         valid_q <= 1'b0;
-    else if (load)
+    else if (capture)
         valid_q <= 1'b1;
 end
 
@@ -194,14 +235,14 @@ always @(posedge clk_core) begin
     if (core_reset)
         pps_q <= 1'b0;
     else
-        pps_q <= load & held_pps;
+        pps_q <= capture & held_pps;
 end
 
 // OUTPUTS
 assign mpcp_time = mpcp_count;
 assign tod_valid = valid_q;
 assign tod_sec   = copy_sec;
-assign tod_ns    = copy_ns;
+assign tod_ns    = {copy_top, copy_mid, copy_low};
 assign tod_frac  = copy_frac;
 assign pps_event = pps_q;
 
