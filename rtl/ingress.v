@@ -222,9 +222,10 @@ always @(posedge clk_fab) begin
 end
 
 // PUBLISHED POINTERS
-// An entry is published once the next entry of its frame is written, and a
-// frame's last entry only from the cycle after its record left, so that it
-// appears at least two cycles after the record.
+// An entry becomes safe once the next entry of its frame is written, and a
+// frame's last entry in the cycle after its record left. The published
+// pointer follows the safe one a step per cycle, which puts the last entry
+// two cycles after the record and keeps the Gray code to one bit a cycle.
 always @(posedge clk_fab) begin
     for (p = 0; p < 8; p = p + 1) begin
         if (fab_joint_reset) begin

@@ -112,6 +112,9 @@ for (port = 0; port < 2; port = port + 1) begin : port_side
             wr_gray <= gray_of(wr_ptr_ports[7*port +: 7]);
     end
 
+    assert property (@(posedge clk_fab) disable iff (fab_joint_reset)
+        wr_ptr_ports[7*port +: 7] - binary_of(wr_gray) <= 7'd1);
+
     synchronizer #(
         .WIDTH (7)
     ) u_wr_sync (
