@@ -24,8 +24,8 @@ proc ports_like {patterns} {
 set plan [macro_plan]
 set single_x [lindex [dict get $plan grant] 0]
 set single_width [lindex [dict get $plan single_size] 0]
-set before [format %.2f [expr {$single_x - 1.0}]]
-set after [format %.2f [expr {$single_x + $single_width + 1.0}]]
+set before [expr {$single_x - 1.0}]
+set after [expr {$single_x + $single_width + 1.0}]
 set west [ports_like {fab_* fab_clk rst_fab_n}]
 set north_time [ports_like {tod_* tod_clk rst_tod_n}]
 set north_grant [ports_like {dba_*}]
@@ -64,29 +64,58 @@ if {[llength $missing]} {
   error "ports with no side: $missing"
 }
 
-# EAST PLACES
-# East pins stand about four rows apart, centred on the edge, each on an M4 track.
+# PLACES
+# Every pin stands on a track of its edge's layer, M4 on the east and west edges and M5 on the
+# north and south ones, and the pins of a group are spread evenly over their stretch of edge.
 set die [$block getDieArea]
+set die_width [expr {[$die dx] / double([dbu])}]
+set die_height [expr {[$die dy] / double([dbu])}]
 set track 0.048
 set track_offset 0.012
-set pitch [expr {23 * $track}]
-set centre [expr {([$die yMin] + [$die yMax]) / 2.0 / [dbu]}]
-set bottom [expr {$centre - $pitch * ([llength $east] - 1) / 2.0}]
-set x [expr {[$die xMax] / double([dbu]) - 0.1}]
-set index 0
-foreach name $east {
-  set y [expr {$bottom + $index * $pitch}]
-  set y [expr {$track_offset + $track * round(($y - $track_offset) / $track)}]
-  place_pin -pin_name $name -layer M4 -location [list $x $y] -pin_size {0.2 0.024} -force_to_die_boundary
-  incr index
+set corner 2.0
+
+proc place_group {names side low high} {
+  global die_width die_height track track_offset
+  set count [llength $names]
+  set pitch [expr {$count > 1 ? ($high - $low) / ($count - 1) : 0.0}]
+  if {$count > 1 && $pitch < 2 * $track} {
+    error "[lindex $names 0] and [expr {$count - 1}] more do not fit between $low and $high um"
+  }
+  set index 0
+  foreach name $names {
+    set along [expr {$count > 1 ? $low + $index * $pitch : ($low + $high) / 2.0}]
+    set along [expr {$track_offset + $track * round(($along - $track_offset) / $track)}]
+    switch $side {
+      east {place_pin -pin_name $name -layer M4 -location [list [expr {$die_width - 0.1}] $along] -pin_size {0.2 0.024} -force_to_die_boundary}
+      west {place_pin -pin_name $name -layer M4 -location [list 0.1 $along] -pin_size {0.2 0.024} -force_to_die_boundary}
+      north {place_pin -pin_name $name -layer M5 -location [list $along [expr {$die_height - 0.1}]] -pin_size {0.024 0.2} -force_to_die_boundary}
+      south {place_pin -pin_name $name -layer M5 -location [list $along 0.1] -pin_size {0.024 0.2} -force_to_die_boundary}
+    }
+    incr index
+  }
 }
 
-set_io_pin_constraint -pin_names $west -region left:*
-set_io_pin_constraint -pin_names $north_time -region top:0-$before
-set_io_pin_constraint -pin_names $north_grant -region top:$after-*
-set_io_pin_constraint -pin_names $south_test -region bottom:0-$before
-set_io_pin_constraint -pin_names $south_control -region bottom:$after-*
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# East pins stand about four rows apart, centred on the edge.
+set pitch [expr {23 * $track}]
+set span [expr {$pitch * ([llength $east] - 1) / 2.0}]
+place_group $east east [expr {$die_height / 2.0 - $span}] [expr {$die_height / 2.0 + $span}]
+
+# The west clock and reset sit in the middle of the edge, the stream's ports around them in bus
+# order.
+set west_data [lsort -dictionary [lsearch -all -inline -not -exact [ports_like {fab_*}] fab_clk]]
+set west_middle [expr {[llength $west_data] / 2}]
+set west_order [concat [lrange $west_data 0 [expr {$west_middle - 1}]] [ports_like {rst_fab_n fab_clk}] \
+  [lrange $west_data $west_middle end]]
+place_group $west_order west $corner [expr {$die_height - $corner}]
+
+# North and south, the pins west of the single memories spread over that stretch. The grant and
+# control pins start just east of their memories, eight tracks apart.
+place_group [lsort -dictionary $north_time] north $corner $before
+place_group [lsort -dictionary $south_test] south $corner $before
+foreach {names side} [list $north_grant north $south_control south] {
+  set length [expr {8 * $track * ([llength $names] - 1)}]
+  place_group [lsort -dictionary $names] $side $after [expr {min($after + $length, $die_width - $corner)}]
+}
 
 # EAST RECORD
 set rows {}
