@@ -44,13 +44,15 @@ evenly on its edge's tracks, and the grant and control pins start 1 um east
 of their memories. Setup stayed met.
 
 The worst paths, at global placement and after repair alike, run from the
-stamper's ``word_bytes`` register through the byte mask into the framer's
-first CRC half, and end on ``second_data_part``. The cells of each path sit
-together, so wire is not the cause. The logic is 26 cells deep, 18 of them an
-unbalanced chain of XOR gates, where a balanced tree over one CRC half needs
-about seven. This is an RTL cause, for the framer: writing the half as a
-balanced sum of terms, or moving the byte mask a cycle earlier, would give
-back about 100 ps.
+stamper's ``word_bytes`` register into the framer's ``second_data_part``. The
+cells of each path sit together, so wire is not the cause. In the framer the
+byte count first shifts the word into place, and the shifted 64 bits then go
+through the CRC of the data part in the same cycle. The netlist builds that
+CRC as a chain of 18 XOR gates on the worst path, where a balanced tree over
+64 inputs needs six, and the path is 26 cells deep in all. This is reported as
+an RTL cause for the framer: registering the shifted word a stage earlier, or
+writing the data part as a balanced sum of terms, would leave room at the
+clock tree stage, where placed slack of 3 ps will not hold.
 
 The same RTL cause as in run r02 remains: 182 clock gates have their test
 enable tied low, and the floorplan check fails on them.
