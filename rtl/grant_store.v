@@ -234,7 +234,8 @@ always @(posedge clk_core) begin
 end
 
 // CHECKS
-assert property (@(posedge clk_core) disable iff (core_reset) rd_req |-> nonempty_q[rd_port]);
+// The check waits for a known reset level, so that it holds from power-up.
+assert property (@(posedge clk_core) disable iff (core_reset !== 1'b0) rd_req |-> nonempty_q[rd_port]);
 
 // OUTPUTS
 assign dba_grant_ready = ready_q;

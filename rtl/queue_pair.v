@@ -32,14 +32,14 @@ module queue_pair (
 );
 
 // GRAY CODE
-function [6:0] gray_of;
+function automatic [6:0] gray_of;
     input [6:0] value;
     begin
         gray_of = value ^ (value >> 1);
     end
 endfunction
 
-function [6:0] binary_of;
+function automatic [6:0] binary_of;
     input [6:0] gray;
     integer bit_index;
     begin
@@ -49,7 +49,7 @@ function [6:0] binary_of;
     end
 endfunction
 
-function [4:0] record_binary_of;
+function automatic [4:0] record_binary_of;
     input [4:0] gray;
     integer bit_index;
     begin
@@ -112,7 +112,8 @@ for (port = 0; port < 2; port = port + 1) begin : port_side
             wr_gray <= gray_of(wr_ptr_ports[7*port +: 7]);
     end
 
-    assert property (@(posedge clk_fab) disable iff (fab_joint_reset)
+    // The check waits for a known reset level, so that it holds from power-up.
+    assert property (@(posedge clk_fab) disable iff (fab_joint_reset !== 1'b0)
         wr_ptr_ports[7*port +: 7] - binary_of(wr_gray) <= 7'd1);
 
     synchronizer #(
@@ -171,6 +172,7 @@ for (port = 0; port < 2; port = port + 1) begin : port_side
     assign rd_ptr_fab_ports[7*port +: 7] = rd_ptr_fab_q;
 
     // RECORD FIFO WRITE SIDE
+    reg  [4:0]   rec_rd_gray;                // read side, back to the write side
     reg  [4:0]   rec_wr_index;
     reg  [4:0]   rec_wr_gray;
     reg          rec_full_q;
@@ -232,7 +234,6 @@ for (port = 0; port < 2; port = port + 1) begin : port_side
     // The head record sits in a register loaded when the synchronized write
     // pointer shows a new record, so the record words cross as held data.
     reg  [4:0]  rec_rd_index;
-    reg  [4:0]  rec_rd_gray;
     reg         rec_valid_q;
     reg  [11:0] rec_head;
     wire [4:0]  rec_wr_gray_core;
