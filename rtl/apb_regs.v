@@ -1,4 +1,4 @@
-// APB register slave with the ID on the control side and every other register on the core side.
+// Control registers behind the APB slave.
 module apb_regs (
     input          clk_apb,
     input          apb_reset,

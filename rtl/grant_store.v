@@ -1,4 +1,4 @@
-// Grant rings of the eight ports in the grant macro, fed through a two-entry buffer.
+// Grant rings of the eight ports.
 module grant_store (
     input         clk_core,
     input         core_reset,

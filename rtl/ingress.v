@@ -1,4 +1,4 @@
-// Fabric ingress that writes the queues, ends frames with records, publishes pointers and returns credits.
+// Fabric ingress of the eight port queues.
 module ingress (
     input          clk_fab,
     input          fab_reset,

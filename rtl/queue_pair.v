@@ -1,4 +1,4 @@
-// Queue store of two ports with their pointer crossings and frame-end record FIFOs.
+// Queue store and frame-end records of two ports.
 module queue_pair (
     input          clk_fab,
     input          fab_joint_reset,

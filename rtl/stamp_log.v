@@ -1,4 +1,4 @@
-// Stamp log of 256 entries in the log macro, read before written.
+// Stamp log in the log macro.
 module stamp_log (
     input         clk_core,
     input         core_reset,

@@ -1,4 +1,4 @@
-// MPCP time and the core-side copy of the time of day with its PPS flag.
+// MPCP time and the core-side copy of the time of day.
 module time_base (
     input         clk_tod,
     input         tod_reset,
@@ -160,13 +160,11 @@ always @(posedge clk_core) begin
 end
 
 // TIME OF DAY COPY
-// The copy takes the held value at the capture edge. That edge comes 2 to
-// 3 core cycles after the request rose, 2.0 ns on average over the phases,
-// and the request rose one tod_clk period after the sampling edge, so the
-// offset is 8 + 2.0 ns and the phase leaves an error within 400 ps.
-// Nanoseconds count in a low byte and two parts of 11 bits above it. The
-// upper parts and the seconds change at most once in 256 steps, so their
-// increments and the last-nanosecond match are registered ahead of use.
+// The offset is 10 ns. The request rises one tod_clk period after the
+// sampling edge, and the copy takes the held value 2 to 3 core cycles
+// later, 2.0 ns on average over the phases, which leaves 400 ps either way.
+// Above a low byte the nanoseconds and the seconds step at most once in 256
+// cycles, so their increments are registered ahead of use.
 reg  [15:0] copy_sec;
 reg  [10:0] copy_top;
 reg  [10:0] copy_mid;
