@@ -11,10 +11,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # MESH
 # M9 straps reach the cell rails by via stacks at every crossing, two cuts wide so that the
-# vertical layers below keep most of their tracks. M8 straps lie only over the memories, where
-# there are no rails: the grid generator cannot take a stack from M9 to a rail past an M8 strap,
-# so M8 over the rows would cut off the rails beneath it. Every connection spaces its cuts
-# 114 nm apart, where the default arrays break the spacing of V6 and V8.
+# vertical layers below keep most of their tracks. Every connection spaces its cuts 114 nm apart,
+# where the default arrays break the spacing of V6 and V8.
 set cut_pitch {0.114 0.114}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -33,6 +31,42 @@ add_pdn_connect -grid memories -layers {M4 M9} -cut_pitch $cut_pitch
 add_pdn_connect -grid memories -layers {M8 M9} -cut_pitch $cut_pitch
 
 pdngen
+
+# M8 STRAPS
+# The grid generator cannot take a stack from M9 to a rail past an M8 strap, so it would cut off
+# the rails beneath one. The M8 straps over the rows are drawn afterwards instead, each along a
+# rail of its own net, every 10.8 um for each net. Each is 0.3 um wide: it merges with its own
+# net's stacks on that rail and keeps at least 80 nm from the other net's stacks beside it.
+set block [ord::get_db_block]
+set strap_width [expr {round(0.3 * [dbu])}]
+set strap_every 20
+foreach net_name {VSS VDD} first {0 10} {
+  set net [$block findNet $net_name]
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2" && [$box getWireShapeType] eq "FOLLOWPIN"} {
+        lappend rails [list [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set levels [lsort -integer -unique [lmap rail $rails {lindex $rail 0}]]
+  set chosen {}
+  for {set index $first} {$index < [llength $levels]} {incr index $strap_every} {
+    lappend chosen [lindex $levels $index]
+  }
+  set straps [odb::dbSWire_create $net ROUTED]
+  set layer [[ord::get_db_tech] findLayer M8]
+  set count 0
+  foreach rail $rails {
+    lassign $rail y x_low x_high
+    if {$y in $chosen} {
+      odb::dbSBox_create $straps $layer $x_low [expr {$y - $strap_width / 2}] $x_high [expr {$y + $strap_width / 2}] STRIPE
+      incr count
+    }
+  }
+  puts "$net_name: $count M8 straps over [llength $chosen] rails"
+}
 
 foreach net {VDD VSS} {
   check_power_grid -net $net -error_file $out/pdn_$net.rpt

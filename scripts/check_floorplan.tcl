@@ -500,7 +500,24 @@ foreach net [$block getNets] {
     }
   }
 }
-verdict [expr {[llength $straps] == 0}] supply_shapes [expr {[llength $straps] ? "[llength $straps] supply wires on signal layers, such as [lindex $straps 0]" : "no supply strap below M8 but the rails"}]
+set mesh {}
+foreach net_name {VDD VSS} {
+  foreach layer {M8 M9} {
+    set long 0
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer && max([$box getDX], [$box getDY]) > 20 * $dbu} {
+          incr long
+        }
+      }
+    }
+    lappend mesh "$net_name $layer $long"
+    if {$long == 0} {
+      lappend straps "no $layer strap on $net_name"
+    }
+  }
+}
+verdict [expr {[llength $straps] == 0}] supply_shapes [expr {[llength $straps] ? "[llength $straps] faults in the supply shapes, such as [lindex $straps 0]" : "straps over 20 um on M8 and M9 for both nets ([join $mesh {, }]), none below M8 but the rails"}]
 set high_signals 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
