@@ -46,7 +46,7 @@ reg [127:0] beat_data;
 reg [63:0]  beat_user;
 reg [15:0]  beat_keep;
 reg         beat_last;
-reg [2:0]   beat_port;
+reg [7:0]   beat_select;                // port of the beat, one-hot
 reg         beat_first;
 
 clock_gate u_beat_gate (
@@ -61,12 +61,13 @@ always @(posedge beat_clk) begin
     beat_user  <= fab_tuser;
     beat_keep  <= fab_tkeep;
     beat_last  <= fab_tlast;
-    beat_port  <= fab_tdest;
-    beat_first <= first_in;
+    beat_select <= 8'd1 << fab_tdest;
+    beat_first  <= first_in;
 end
 
 // PORT STATE
 reg [6:0] write_ptr [0:7];              // next entry to write
+reg [6:0] last_ptr [0:7];               // last entry written
 reg [6:0] safe_ptr [0:7];               // entries below it may be published
 reg [6:0] publish_ptr [0:7];
 reg [6:0] owed [0:7];                   // credits still to return
@@ -82,21 +83,33 @@ reg       aborting;
 reg beat_valid;
 reg header_done;
 
-wire [7:0] beat_select    = 8'd1 << beat_port;
-wire [6:0] port_write_ptr = write_ptr[beat_port];
 reg  [7:0] room_two;                    // port has two free entries
 reg  [7:0] room_one;
+reg  [6:0] port_write_ptr;
+reg  [6:0] port_last_ptr;
 wire       stage_active   = beat_valid & ~fab_reset;
 wire       header_phase   = beat_first & ~header_done;
 wire       continuing     = ~beat_first;
-wire       port_dropping  = drop[beat_port] | ~open[beat_port];
-wire       frame_room     = room_two[beat_port] & ~rec_full[beat_port];
+wire       port_dropping  = |(beat_select & (drop | ~open));
+wire       frame_room     = |(beat_select & room_two & ~rec_full);
+wire       port_room      = |(beat_select & room_one);
+
+// The beat's port selects its state by a one-hot AND-OR, which keeps the
+// port's decode off the wide per-port muxes.
+always @(*) begin
+    port_write_ptr = 7'd0;
+    port_last_ptr  = 7'd0;
+    for (p = 0; p < 8; p = p + 1) begin
+        port_write_ptr = port_write_ptr | ({7{beat_select[p]}} & write_ptr[p]);
+        port_last_ptr  = port_last_ptr | ({7{beat_select[p]}} & last_ptr[p]);
+    end
+end
 
 wire write_header   = stage_active & header_phase & frame_room;
 wire drop_first     = stage_active & header_phase & ~frame_room;
-wire write_data     = stage_active & ((beat_first & header_done) | (continuing & ~port_dropping & room_one[beat_port]));
+wire write_data     = stage_active & ((beat_first & header_done) | (continuing & ~port_dropping & port_room));
 wire drop_continued = stage_active & continuing & port_dropping;
-wire overflow       = stage_active & continuing & ~port_dropping & ~room_one[beat_port];
+wire overflow       = stage_active & continuing & ~port_dropping & ~port_room;
 wire end_frame      = write_data & beat_last;
 
 reg [3:0] last_lane;
@@ -123,8 +136,9 @@ end
 // takes two cycles, the header and then its data, while fab_tready is low.
 wire write_any = write_header | write_data;
 
-assign wr_en   = {4{write_any}} & (4'd1 << beat_port[2:1]);
-assign wr_addr = {beat_port[0], port_write_ptr[5:0]};
+assign wr_en   = {4{write_any}} & {beat_select[7] | beat_select[6], beat_select[5] | beat_select[4],
+                                    beat_select[3] | beat_select[2], beat_select[1] | beat_select[0]};
+assign wr_addr = {|(beat_select & 8'hAA), port_write_ptr[5:0]};
 assign wr_data = header_phase ? {64'd0, beat_user} : beat_data;
 
 // ROOM
@@ -162,7 +176,7 @@ always @(*) begin
     abort_last = 7'd0;
     for (p = 0; p < 8; p = p + 1) begin
         abort_pick[p] = open[p] & ~(|(open & ((8'd1 << p) - 8'd1)));
-        abort_last    = abort_last | ({7{abort_pick[p]}} & (write_ptr[p] - 7'd1));
+        abort_last    = abort_last | ({7{abort_pick[p]}} & last_ptr[p]);
     end
 end
 
@@ -187,7 +201,7 @@ always @(posedge clk_fab) begin
         record_q <= {1'b0, last_lane, port_write_ptr};
     end else if (overflow) begin
         push_q   <= beat_select;
-        record_q <= {1'b1, 4'hF, port_write_ptr - 7'd1};
+        record_q <= {1'b1, 4'hF, port_last_ptr};
     end else begin
         push_q <= 8'd0;
     end
@@ -198,11 +212,14 @@ always @(posedge clk_fab) begin
     for (p = 0; p < 8; p = p + 1) begin
         if (fab_joint_reset) begin
             write_ptr[p] <= 7'd0;
+            last_ptr[p]  <= 7'd127;
             open[p]      <= 1'b0;
             drop[p]      <= 1'b0;
         end else begin
-            if (write_any && beat_select[p])
+            if (write_any && beat_select[p]) begin
                 write_ptr[p] <= write_ptr[p] + 7'd1;
+                last_ptr[p]  <= write_ptr[p];
+            end
 
             if (abort_push && abort_pick[p])
                 open[p] <= 1'b0;
