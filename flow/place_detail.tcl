@@ -29,3 +29,10 @@ write_def $out/placed.def
 # CONGESTION
 # A trial global route after the checkpoint is written tells whether the placement will route.
 global_route -allow_congestion -verbose -congestion_report_file $out/place_detail.congestion
+
+# DROP ESTIMATE
+# An input activity of 0.1 shows where the grid is thin, well before the workload's figure.
+set_power_activity -input -activity 0.1
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -voltage_file $out/place_detail.$net.voltage.csv
+}
