@@ -11,15 +11,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # MESH
 # M9 straps reach the cell rails by via stacks at every crossing, two cuts wide so that the
-# vertical layers below keep most of their tracks. Each net has a strap every 5.4 um: the rails
-# are thin, and at 10.8 um the dense CRC logic of the framer dropped 40% of the supply in the
-# drop estimate after placement, against 19% now. Every connection spaces its cuts 114 nm apart,
-# where the default arrays break the spacing of V6 and V8.
+# vertical layers below keep most of their tracks. Each net has a strap every 2.7 um: the rails
+# and the stacks are resistive, and with a strap every 10.8 um the dense CRC logic of the framer
+# dropped 40% of the supply in the estimate after placement, against 9% at 2.7 um. Every
+# connection spaces its cuts 114 nm apart, where the default arrays break the spacing of V6 and V8.
 set cut_pitch {0.114 0.114}
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 0.8 -spacing 0.55 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch $cut_pitch -max_columns 2
 

@@ -4,3 +4,4 @@ r02-preview,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8491.2
 r03-trial,2026-12-20,place_detail,0.0,0.0,-8.8,0,,8611.1
 r04-synth,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8614.5
 r05-mesh,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8596.4
+r06-pitch,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8596.4
