@@ -50,7 +50,7 @@ foreach macro {dual_clock_ram_128x64 fakeram_256x64} {
 
 # PORT ELECTRICAL
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

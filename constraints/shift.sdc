@@ -38,7 +38,7 @@ foreach macro {dual_clock_ram_128x64 fakeram_256x64} {
 
 # PORT ELECTRICAL
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 
 # PORT DELAYS
 # The tester drives and samples every data port on scan_clk, half a period
