@@ -1,10 +1,13 @@
 include = "signoff/ribwort_mpcp.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/final"
+
 [files]
 synth = "build/synth/ribwort_mpcp.synth.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
@@ -14,6 +17,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# Every port is driven by a four-times buffer and loads 4 fF, in both modes.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# In shift mode the tester drives and samples every data port half a scan
+# period from the edge.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
 
 # MACROS
 [[macro]]
@@ -35,3 +53,49 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan, and the chains are stitched by location after the first global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pair*.u_queue_pair.port_side*.wr_gray*", "g_pair*.u_queue_pair.port_side*.rd_gray*"]
+reason = "queue write and read pointers in Gray code, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_pair*.u_queue_pair.port_side*.rec_wr_gray*", "g_pair*.u_queue_pair.port_side*.rec_rd_gray*"]
+reason = "frame-end record FIFO pointers in Gray code, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_time_base.request", "u_time_base.ack", "u_apb_regs.request", "u_apb_regs.ack"]
+reason = "request and acknowledge of four-phase handshakes, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tod_reset.u_sync.second_stage", "u_core_reset.u_sync.second_stage"]
+reason = "a synchronized reset read as a level on the other side, held for at least 8 cycles of its own clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_fab_n", "rst_tod_n", "rst_apb_n"]
+reason = "raw reset pins, asserted and released at any time, taken as data by two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_pair*.u_queue_pair.port_side*.record_entry*"]
+reason = "frame-end records, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_time_base.held_sec*", "u_time_base.held_ns*", "u_time_base.held_pps"]
+reason = "ToD sample held from before the request rises until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.hold_addr*", "u_apb_regs.hold_wdata*", "u_apb_regs.hold_strb*", "u_apb_regs.hold_write"]
+reason = "APB access held from before the request rises until it is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.resp_data*", "u_apb_regs.resp_err"]
+reason = "read data and error held from before the acknowledge rises until the request falls"
