@@ -17,9 +17,10 @@ FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flo
 
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the sums of its inputs or settings change, so editing a
-# file back, or touching it, does not rerun the stage.
+# file back, or touching it, does not rerun the stage. The inputs are brought up to date first,
+# the netlist by synthesis among them.
 define flow_stamp
-$(FLOW_OUT)/inputs/$(1).sum: FORCE
+$(FLOW_OUT)/inputs/$(1).sum: FORCE | $(2)
 	@mkdir -p $$(@D)
 	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
@@ -36,7 +37,7 @@ $(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl $(F
 
 # STAGES
 # Each stage reads the checkpoint of the one before and writes its own database and DEF.
-$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/inputs/floorplan.sum $(FLOW_LIBRARY_INPUTS)
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/inputs/floorplan.sum
 $(FLOW_OUT)/pins.odb: $(FLOW_OUT)/floorplan.odb $(FLOW_OUT)/inputs/pins.sum
 $(FLOW_OUT)/macros.odb: $(FLOW_OUT)/pins.odb $(FLOW_OUT)/inputs/macros.sum
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/macros.odb $(FLOW_OUT)/inputs/pdn.sum
@@ -45,12 +46,12 @@ $(FLOW_OUT)/place_global.odb: $(FLOW_OUT)/scan_swap.odb $(FLOW_OUT)/inputs/place
 $(FLOW_OUT)/scan_stitch.odb: $(FLOW_OUT)/place_global.odb $(FLOW_OUT)/inputs/scan_stitch.sum
 $(FLOW_OUT)/place_detail.odb: $(FLOW_OUT)/scan_stitch.odb $(FLOW_OUT)/inputs/place_detail.sum
 
-$(FLOW_OUT)/%.odb: flow/%.tcl
+$(FLOW_OUT)/%.odb:
 	@mkdir -p $(@D)
-	$(FLOW_RUN) $< 2>&1 | tee $(FLOW_OUT)/$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(FLOW_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_OUT)/$*.log; test $${PIPESTATUS[0]} -eq 0
 	@test -f $@
 
-$(FLOW_OUT)/placed.png: $(FLOW_OUT)/place_detail.odb flow/picture.tcl
+$(FLOW_OUT)/placed.png: $(FLOW_OUT)/place_detail.odb
 	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(FLOW_OUT)/picture.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 	@test -f $@
