@@ -26,8 +26,7 @@ report_figures place_detail
 save_stage place_detail
 write_def $out/placed.def
 
-# CONGESTION
-# A trial global route after the checkpoint is written tells whether the placement will route.
+# TRIAL ROUTE
 global_route -allow_congestion -verbose -congestion_report_file $out/place_detail.congestion
 
 # DROP ESTIMATE

@@ -3,8 +3,7 @@ set out [file normalize $::env(FLOW_OUT)]
 set top ribwort_mpcp
 file mkdir $out
 
-# VOLTAGE THRESHOLDS
-# Read the flavours that the netlist uses, plus any that repair may add.
+# CELL FLAVOURS
 proc netlist_flavours {} {
   set file [open $::env(FLOW_NETLIST)]
   set text [read $file]
@@ -120,9 +119,8 @@ proc report_figures {stage} {
 }
 
 # MACRO PLAN
-# The queue memories stand in two columns of four beside a west strip for the ingress, with a
-# channel between the columns. The grant and log memories sit on the north and south edges, one
-# channel east of the columns, so that the pins of both edges can pass beside them.
+# The grant and log memories stand one channel east of the queue columns, so that the pins of
+# the north and south edges can pass beside them.
 set west_strip 10.0
 set column_channel 10.0
 
@@ -221,8 +219,6 @@ proc clock_domain {iterm} {
 }
 
 # EAST PORT REGISTERS
-# The register behind each pcs_ output and in front of each pcs_ input, found through buffers
-# and inverters.
 proc register_on_net {net direction} {
   for {set depth 0} {$depth < 6 && $net ne "NULL"} {incr depth} {
     set next "NULL"

@@ -116,7 +116,7 @@ foreach inst $macros {
 }
 verdict [expr {[llength $loose] == 0}] macro_placement [expr {[llength $loose] ? [lindex $loose 0] : "all fixed, on grid, inside the core, apart"}]
 
-# Columns: pairs 0 and 1 west, 2 and 3 east, a strip of about 10 um and a channel of 10 um.
+# COLUMNS
 set column_x {{} {}}
 foreach entry $rams {
   lassign $entry pair inst
@@ -130,6 +130,7 @@ set channel [expr {[llength $west] == 1 && [llength $east] == 1 ? [um [expr {$ea
 verdict [expr {abs($strip - 10.0) <= 1.0 && abs($channel - 10.0) <= 0.5}] columns \
   [format "west strip %.2f um, channel %.2f um, one x per column" $strip $channel]
 
+# WRITE PINS
 # A write port faces west when its write clock pin, which fab_clk must reach, lies on the west edge.
 set traced [dict create]
 proc clock_port_of {net} {
@@ -182,6 +183,7 @@ foreach entry $rams {
 }
 verdict [expr {[llength $facing] == 0}] write_pins_west [expr {[llength $facing] ? "not west: $facing" : "all eight queue memories"}]
 
+# SINGLE MEMORIES
 proc port_centre {name} {
   set box [[[ord::get_db_block] findBTerm $name] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -261,7 +263,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {[llength $misplaced] == 0}] pin_sides [expr {[llength $misplaced] ? "[llength $misplaced] wrong, such as [lindex $misplaced 0]" : "every port on its interface's edge"}]
 
-# East order as recorded, and each output register level with its pin.
+# EAST ORDER
 set recorded {}
 foreach line [split [read [open $east_file]] \n] {
   if {[regexp {^[0-9.]+ (\S+)$} $line -> name]} {
@@ -279,6 +281,7 @@ set placed_east [lmap entry [lsort -integer -index 0 $placed_east] {lindex $entr
 verdict [expr {$recorded eq $placed_east && [llength $recorded] > 0}] east_order \
   [expr {$recorded eq $placed_east ? "[llength $recorded] east pins in the recorded order" : "[llength $placed_east] pins on the east edge differ from the [llength $recorded] recorded"}]
 
+# EAST REGISTERS
 proc driver_register {net} {
   for {set depth 0} {$depth < 6} {incr depth} {
     set driver ""
@@ -431,6 +434,7 @@ dict for {domain counts} $lengths {
 }
 verdict [expr {[llength $problems] == 0}] scan_chains [expr {[llength $problems] ? [join [lrange $problems 0 3] "; "] : "16 chains, each in one domain, balanced, none ending on a first stage: $lengths"}]
 
+# SCAN ENABLE
 # Every scan enable, of flops and clock gates alike, hangs on scan_en through buffers and
 # inverters alone.
 set reached [dict create]
@@ -465,10 +469,11 @@ verdict [expr {$missing == 0 && [dict size $reached] > 0}] scan_enable "[dict si
 # Signals may use M1 to M7 and the supply mesh M8 and M9. Supply shapes on M2 to M7 may only be
 # the rails and the pads of via stacks, never straps.
 set setup [read [open flow/setup.tcl]]
-set signal ""
 regexp -- {set_routing_layers -signal (M[0-9])-(M[0-9])} $setup -> low high
 verdict [expr {[info exists high] && $high eq "M7" && [string range $low 1 end] >= 1}] signal_layers \
   [expr {[info exists high] ? "signals on $low to $high" : "no signal layer range in the flow"}]
+
+# SUPPLY LAYERS
 set pdn [read [open flow/pdn.tcl]]
 set wrong {}
 foreach line [split $pdn \n] {
@@ -481,6 +486,7 @@ foreach line [split $pdn \n] {
 }
 verdict [expr {[llength $wrong] == 0 && [string match {*-layer M9*} $pdn]}] supply_layers \
   [expr {[llength $wrong] ? "straps on $wrong" : "rails on M1 and M2, straps on M8 and M9 alone"}]
+# SUPPLY SHAPES
 set straps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {
@@ -500,6 +506,7 @@ foreach net [$block getNets] {
     }
   }
 }
+# MESH
 set mesh {}
 foreach net_name {VDD VSS} {
   foreach layer {M8 M9} {
@@ -518,6 +525,8 @@ foreach net_name {VDD VSS} {
   }
 }
 verdict [expr {[llength $straps] == 0}] supply_shapes [expr {[llength $straps] ? "[llength $straps] faults in the supply shapes, such as [lindex $straps 0]" : "straps over 20 um on M8 and M9 for both nets ([join $mesh {, }]), none below M8 but the rails"}]
+
+# SIGNAL WIRES
 set high_signals 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
