@@ -60,7 +60,17 @@ $(CONSTRAINT_DIR)/%.log: constraints/%.sdc constraints/check.tcl $(SYNTH_NETLIST
 	sed -n '/^NOTES/,$$p' $@
 
 # SIGN-OFF CONFIGURATION
-.PHONY: check-signoff-design
+# The early run and the crossing search want the scan chains stitched, so
+# they read the placed layout unless told otherwise.
+PLACED_LAYOUT ?= $(BUILD)/flow/place_detail
+
+.PHONY: check-signoff-design check-signoff-early check-crossings
 check-signoff-design:
 	signoff validate signoff/$(TOP).toml
 	signoff run signoff/$(TOP).toml --only lock,design --out $(BUILD)/signoff-design
+
+check-signoff-early:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --early $(PLACED_LAYOUT).def --out $(CONSTRAINT_DIR)/signoff-early
+
+check-crossings:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only crossings -D layout=$(PLACED_LAYOUT) --out $(CONSTRAINT_DIR)/signoff-crossings
