@@ -22,6 +22,11 @@ $(MACRO_VIEWS) &: $(MACRO_GENERATOR)
 check-macros:
 	python3 $(MACRO_GENERATOR) --out $(SYNTH_DIR)/macros
 	for view in $(notdir $(MACRO_VIEWS)); do cmp macros/$$view $(SYNTH_DIR)/macros/$$view || exit 1; done
+	openroad -no_init -exit macros/check_views.tcl > $(SYNTH_DIR)/macros/check_views.log 2>&1 \
+		|| { tail -n 5 $(SYNTH_DIR)/macros/check_views.log; exit 1; }
+	tail -n 1 $(SYNTH_DIR)/macros/check_views.log
+	yosys -q -p "read_liberty -lib macros/dual_clock_ram_128x64.lib; read_verilog rtl/queue_ram.v; hierarchy -check -top queue_ram"
+	verilator --lint-only -Wall --top-module queue_ram rtl/queue_ram.v macros/dual_clock_ram_128x64.v
 
 # SYNTHESIS
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
