@@ -26,8 +26,8 @@ if {$::clock_tree_built} {
 }
 
 # MODE
-# Functional operation: the clock muxes pass the four functional clocks, and
-# every clock gate and scan flop follows its functional enable and data.
+# In functional operation the clock muxes pass the four functional clocks,
+# and every clock gate and scan flop follows its functional enable and data.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -104,7 +104,8 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
 
 # ToD samples and the PPS flag cross by four-phase handshake with the data
-# held. One core period keeps the held data ahead of the synchronized request.
+# held, and the time side's reset state through a two-flop synchronizer. One
+# core period keeps the held data ahead of the synchronized request.
 set_max_delay -ignore_clock_latency -from [get_clocks tod_clk] -to [get_clocks core_clk] 800
 set_false_path -hold -from [get_clocks tod_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tod_clk] 800

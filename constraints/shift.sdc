@@ -14,7 +14,7 @@ if {$::clock_tree_built} {
 }
 
 # MODE
-# Scan shift: the clock muxes pass scan_clk to all four trees, every clock
+# In scan shift the clock muxes pass scan_clk to all four trees, every clock
 # gate is open and every scan flop takes its scan input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
