@@ -30,3 +30,8 @@ The drop is still above the 3% limit under the framer's CRC logic at the
 estimate's activity, and stays open until sign-off judges it with the
 workload. Wider stacks there would cost more vertical tracks, where routing
 has room to spare today.
+
+An early sign-off run on this placed design passed every check it runs: the
+taps, by the rows and by all 44,842 cells on them, and the constraints, their
+exceptions and the endpoints they leave timed. Its verdict is partial, as an
+early run's always is.
