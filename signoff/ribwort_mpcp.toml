@@ -19,7 +19,8 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # PORTS
-# Every port is driven by a four-times buffer and loads 4 fF, in both modes.
+# Every input is driven by a four-times buffer and every output drives 4 fF,
+# in both modes.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
