@@ -10,3 +10,5 @@ all: place
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include scripts/checks.mk
+-include ci.mk
