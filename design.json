@@ -35,7 +35,8 @@
     {"port": "rst_tod_n", "active": "low", "sync": false},
     {"port": "rst_apb_n", "active": "low", "sync": false}
   ],
-  "bench": {"top": "ribwort_mpcp_tb", "files": [], "inc": [], "data": [], "seconds": 40, "plusargs": []},
+  "bench": {"top": "ribwort_mpcp_tb", "files": ["tb/mpcp_model.sv", "tb/mpcp_harness.sv", "tb/ribwort_mpcp_tb.sv"], "inc": [], "data": [], "seconds": 30,
+            "plusargs": ["+test=workload", "+test=small", "+test=lengths", "+test=ptp", "+test=tod_sweep", "+test=reset_fab", "+test=reset_core", "+test=reset_tod_apb", "+test=grants", "+test=errors", "+test=contexts", "+test=registers"]},
   "spec": "doc/interface.rst",
   "model": null,
   "macros": ["dual_clock_ram_128x64", "fakeram_256x64"],

@@ -1,0 +1,200 @@
+Verification
+============
+
+The testbench ``ribwort_mpcp_tb`` drives ``ribwort_mpcp`` at its ports only
+and judges every output against a reference model written from the interface
+note (Ribwort-MPCP interface). It never looks inside the block, so the same
+runs serve the RTL, the synthesized netlist and the routed netlist. It builds
+with Verilator (``--binary --timing``) and keeps to constructs that a
+four-state simulator also runs.
+
+A run is chosen with ``+test=NAME``. ``+period_ns`` sets the core_clk period
+(0.8 ns), and ``+seed``, ``+codewords`` and ``+watchdog_ns`` are optional. A
+run ends with the line ``BENCH PASS`` only when every check passed. A failed
+check prints ``BENCH FAIL`` with the time, the port, and what was expected and
+seen, and the run ends with a count of failures by kind.
+
+Stimulus
+--------
+
+- The traffic manager runs on fab_clk. It counts the credits that
+  ``fab_credit`` returns, clears its count while ``rst_fab_n`` is low, spends
+  two credits on a first beat and one on each later beat, and interleaves the
+  ports beat by beat among those with credit. It holds each beat until it
+  transfers. Frames carry random LLIDs, and the ingress time in ``fab_tuser``
+  is taken from the same time scale as the ToD source.
+- The DBA engine offers descriptors one per cycle to ports whose
+  ``dba_grant_ready`` bit is high, and in some runs also to ports that are not
+  ready, which must not take them.
+- The PCS model raises ``pcs_slot_strobe`` every 8 cycles and
+  ``pcs_codeword_flag`` in the first slot of each port's codeword of 31, each
+  port at its own random phase. Runs can add flags that disagree, or move the
+  strobe.
+- The ToD source drives ``tod_time`` with the true time of each tod_clk edge
+  and pulses ``tod_pps`` at each second. Every run starts 20 to 60 us before a
+  second boundary whose low 16 bits of seconds wrap from 0xFFFF to 0.
+- The APB master makes APB4 accesses with random ``apb_pprot`` and checks that
+  each completes within 20 apb_clk cycles.
+
+Checks made in every run
+------------------------
+
+The PCS model reads every word of every port. Before alignment, in parity
+slots, and during a core reset every word must be idle. In data slots it
+rebuilds each port's stream and checks the preamble and its CRC-8, the start
+in lane 0, at least 12 idle characters between frames, the /T/ placement, the
+FCS over the bytes as sent, and every byte against the frame the fabric sent
+or the MPCPDU the model builds. Frames of a port must leave in the order they
+arrived and MPCPDUs in the order their descriptors were accepted; any
+interleaving of the two is accepted, but a frame may not leave while a
+descriptor accepted at least 64 cycles before its merge decision is still
+waiting. Where a run asks for it, a port that has a frame ready (its header
+and 32 data beats, or all of it, transferred 80 ns before the decision) or a
+waiting descriptor may not leave a data slot idle beyond the gap rule.
+
+MPCPDU timestamps must equal the MPCP time of the departure cycle exactly.
+The bench does not assume the cycle in which the count starts after a reset
+or a load. It keeps the range of start cycles that agrees with every stamp so
+far and narrows it with each one, so after a few stamps from different
+departure cycles each later stamp is checked to the cycle.
+
+A PTP event frame's correctionField must grow by the residence time plus the
+port's ``ASYMMETRY``, within 800 ps of the exact value computed from the true
+ToD at the departure edge. Frames that the rules send uncorrected must leave
+unchanged. Every stamped departure creates an expected stamp log entry, and
+each entry read through ``LOG_HEAD_LO`` and ``LOG_HEAD_HI`` must match the
+next expected entry of its port.
+
+At the end of every run the sources stop, every frame and MPCPDU must have
+left, the traffic manager must hold 64 credits per port, the log is drained,
+and every counter must equal the bench's own count.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 36 14
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - ``workload``
+     - Untagged 1518-byte frames on all eight ports, one GATE per port every
+       16 frames
+     - ``FIGURE frame_gbps`` over 115 codewords of every port once all ports
+       send; fails below 68.6 Gb/s; no idle data slot beyond the gap rule
+     - R-2, R-8
+   * - ``small``
+     - 64-byte frames on all ports
+     - ``FIGURE small_frame_gbps`` over 88 codewords against its ideal of
+       57.0 Gb/s, with the same margin as the workload
+     - R-8
+   * - ``lengths``
+     - One frame of every length from 60 to 1518 bytes from the fabric, so
+       every ``fab_tkeep`` pattern of a last beat, and some GATEs
+     - Bytes and FCS of every frame, gap rule
+     - R-1
+   * - ``ptp``
+     - Event and general PTP frames, tagged and untagged, and non-PTP frames;
+       sources that pause after the first beats; ingress times two seconds
+       old, one second ahead and just under one second old; a random
+       asymmetry per port; ToD at a constant phase
+     - Corrections within 800 ps, uncorrected frames left unchanged and
+       counted, at least six corrections that cross parity slots
+     - R-7, R-10
+   * - ``tod_sweep``
+     - Back-to-back event frames with tod_clk at 8.004 ns, which moves its
+       phase through a full core period every 1.6 us
+     - Corrections within 800 ps at every eighth of the core period
+     - R-10
+   * - ``reset_fab``
+     - ``rst_fab_n`` alone at beat 40 of a 1518-byte frame on a backlogged
+       port, and again later
+     - The cut frame ends with /E/ or is absent, counted in ``DROP_COUNT``;
+       later frames whole; credits balance
+     - R-3, R-4, R-5
+   * - ``reset_core``
+     - ``rst_core_n`` alone mid-traffic; APB reads during it; a descriptor and
+       an APB access in the first cycle after it
+     - Idle east output and low ready during the reset; the register read
+       ends with ``apb_pslverr`` and ``ID`` still reads; dropped frames
+       counted; MPCP time restarts at 0; credits balance
+     - R-3, R-4, R-5
+   * - ``reset_tod_apb``
+     - ``rst_tod_n`` alone with event frames flowing; ``rst_apb_n`` alone in
+       the middle of an ``ASYMMETRY`` write and of an ``MPCP_TIME`` write;
+       an APB write in the first cycle after it
+     - Event frames leave uncorrected, logged and counted while the ToD copy
+       is invalid, and correct again after; the interrupted writes take effect
+       once or not at all
+     - R-5
+   * - ``grants``
+     - A burst of one descriptor per cycle into a full ring and into others;
+       descriptors to a disabled port; a port disabled in mid-frame; new
+       MPCPDU fields; an ``MPCP_TIME`` load
+     - No grant lost or reordered, a full ring holds back only its own port,
+       GATE and DISCOVERY GATE field by field, ``GRANT_DISCARD_COUNT``
+     - R-6, R-12, R-15
+   * - ``errors``
+     - A started frame whose source starves; codeword flags that disagree in
+       back-to-back slots of one port and in adjacent cycles of two ports; a
+       slot strobe that moves on an idle line
+     - /E/ and ``UNDERRUN_COUNT``; ``CW_REALIGN_COUNT`` exact;
+       ``STROBE_REALIGN_COUNT``; traffic correct after realignment
+     - R-2, R-13
+   * - ``contexts``
+     - Back-to-back event frames on every port while APB reads the log, then
+       more than 256 stamped departures with no reads
+     - No data slot lost; ``LOG_COUNT`` 256 and ``LOG_OVERFLOW_COUNT`` exact;
+       every logged entry read back
+     - R-14
+   * - ``registers``
+     - Every register and a set of unmapped addresses
+     - Reset values, byte strobes, read-only registers, ``apb_pslverr`` with
+       data 0, address bits 1:0 ignored, ``PPS_COUNT``, an empty log read, and
+       ``CW_REALIGN_COUNT`` wrapping after 65,536 realignments
+     - R-13
+
+A second top, ``contexts_tb``, builds the block with ``STAMP_CONTEXTS`` set to
+1 and runs ``+test=contexts`` on it. There each event frame that follows an
+event frame must not be decided before the earlier one has left, and the
+corrections and log entries of both must still be right. It runs from the
+make include only.
+
+Readings of the interface note
+------------------------------
+
+Where the note leaves a choice, the bench takes these readings:
+
+- A frame from the fabric is 60 to 1518 bytes without its FCS, so 64 to 1522
+  bytes on the line.
+- The first strobe and the first codeword flag after a core reset align
+  without counting. A flag on a port whose position is not 0 counts once.
+- After a strobe that moves the TDM count, each port's codeword position is
+  unknown until its next flag, so ``CW_REALIGN_COUNT`` is read again then.
+  The strobe is moved only on an idle line.
+- ``dba_grant_ready`` may drop for up to three cycles for a port whose ring
+  has room. A longer drop fails.
+- A core reset drops the frame in progress on each port and at most one more
+  whose header the reader may hold. Each counts in ``DROP_COUNT``.
+- The rest of a starved frame is discarded without counting in
+  ``DROP_COUNT``.
+- The MPCP time starts counting from 0 within 20 cycles before and 60 after
+  ``rst_core_n`` rises.
+- The ToD copy may be valid or not from ``rst_tod_n`` or ``rst_core_n``
+  falling until 60 ns later, and from the release until 150 ns later.
+- An access "in the first cycle after a reset ends" is placed in the third
+  cycle of that clock after the pin rises. A read of a core-side register at
+  once after a core reset may end either way, but must end.
+- Near a second boundary (2 ns either side) an event frame may be corrected
+  or left uncorrected if the seconds rule flips across it.
+
+Local runs
+----------
+
+``make bench`` builds the bench into ``build/bench/`` with the RTL listed in
+the design description and runs every run, four at a time, printing each
+run's verdict, time and figure and a closing ``N passed, M failed``.
+``make bench-contexts`` builds and runs the one-context top.
