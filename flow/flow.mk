@@ -28,12 +28,12 @@ endef
 
 $(eval $(call flow_stamp,floorplan,$(FLOW_LIBRARY_INPUTS) flow/floorplan.tcl,$(FLOW_EXTRA_VTS)))
 $(eval $(call flow_stamp,pins,flow/pins.tcl,))
-$(eval $(call flow_stamp,macros,flow/macros.tcl,))
-$(eval $(call flow_stamp,pdn,flow/pdn.tcl,))
+$(eval $(call flow_stamp,macros,flow/macros.tcl scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,pdn,flow/pdn.tcl scripts/flow_checks.tcl,))
 $(eval $(call flow_stamp,scan_swap,flow/scan_swap.tcl,))
-$(eval $(call flow_stamp,place_global,flow/place_global.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,place_global,flow/place_global.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
 $(eval $(call flow_stamp,scan_stitch,flow/scan_stitch.tcl,))
-$(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
 
 # STAGES
 # Each stage reads the checkpoint of the one before and writes its own database and DEF.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source scripts/flow_checks.tcl
 set_thread_count 4
 
 load_stage pins
@@ -115,5 +116,7 @@ set channel [odb::dbBlockage_create $block \
   [expr {round($channel_x * [dbu])}] [expr {round($column_y * [dbu])}] \
   [expr {round(($channel_x + $column_channel) * [dbu])}] [expr {round(($column_y + 4 * $ram_height) * [dbu])}]]
 $channel setSoft
+
+check_macros
 
 save_stage macros

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
+source scripts/flow_checks.tcl
 set_thread_count 4
 
 load_stage macros
@@ -70,8 +71,6 @@ foreach net_name {VSS VDD} first {0 10} {
   puts "$net_name: $count M8 straps over [llength $chosen] rails"
 }
 
-foreach net {VDD VSS} {
-  check_power_grid -net $net -error_file $out/pdn_$net.rpt
-}
+check_supplies $out/pdn
 
 save_stage pdn

@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] setup.tcl]
+source scripts/flow_checks.tcl
 set_thread_count 4
 
 load_stage scan_swap
-timing_setup
+stop_on_unmatched timing_setup
 
 # EAST PORT REGISTERS
 # Each register on a pcs_ port stands level with its pin, at the east end of its row, and stays
