@@ -490,12 +490,18 @@ A descriptor transfers when ``dba_grant_valid`` and
 the LLID in ``[15:0]``, the grant start time in ``[47:16]`` (MPCP time units)
 and the grant length in ``[63:48]``.
 
-Each port has a ring of 32 descriptors. ``dba_grant_ready[p]`` is a register
-output; it is high while the core side is out of reset and port *p*'s ring
-has room for one more descriptor, counting those accepted but not yet written.
-A full ring therefore holds back only its own port. Descriptors of one port
-leave as MPCPDUs in the order they were accepted. Descriptors for a disabled
-port are accepted and discarded.
+Each port has a ring of 32 descriptors in the grant memory. Descriptors
+enter a shared two-entry buffer, which writes one into the memory in every
+cycle in which the MPCPDU builder does not read it. ``dba_grant_ready[p]`` is
+a register output. It is high while the core side is out of reset, port *p*'s
+ring has room for one more descriptor (counting those accepted but not yet
+written), and the buffer has room. A full ring therefore holds back only its
+own port. The buffer holds back every port only while reads take the memory:
+at most one cycle for each descriptor read, so the number of cycles in which a
+port with room sees its ready low never exceeds the number of descriptors
+read so far plus two. Descriptors of one port leave as MPCPDUs in the order
+they were accepted. Descriptors for a disabled port are accepted and
+discarded.
 
 Time
 ----
