@@ -496,10 +496,12 @@ cycle in which the MPCPDU builder does not read it. ``dba_grant_ready[p]`` is
 a register output. It is high while the core side is out of reset, port *p*'s
 ring has room for one more descriptor (counting those accepted but not yet
 written), and the buffer has room. A full ring therefore holds back only its
-own port. The buffer holds back every port only while reads take the memory:
-at most one cycle for each descriptor read, so the number of cycles in which a
-port with room sees its ready low never exceeds the number of descriptors
-read so far plus two. Descriptors of one port leave as MPCPDUs in the order
+own port. Since the inputs are registered before the block sees them, a ring
+with room for exactly one more shows its ready in every other cycle. The
+buffer holds back every port only while reads take the memory, at most one
+cycle for each descriptor read. So the number of cycles in which a port with
+room for two or more sees its ready low never exceeds the number of
+descriptors read so far plus two. Descriptors of one port leave as MPCPDUs in the order
 they were accepted. Descriptors for a disabled port are accepted and
 discarded.
 
