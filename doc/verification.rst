@@ -186,8 +186,14 @@ Where the note leaves a choice, the bench takes these readings:
 - The ToD copy may be valid or not from ``rst_tod_n`` or ``rst_core_n``
   falling until 60 ns later, and from the release until 150 ns later.
 - An access "in the first cycle after a reset ends" is placed in the third
-  cycle of that clock after the pin rises. A read of a core-side register at
-  once after a core reset may end either way, but must end.
+  cycle of that clock after the pin rises, since the reset acts 2 to 3 cycles
+  after the pin. After ``rst_fab_n`` the traffic manager sends as soon as the
+  block returns its first credit. A read of a core-side register at once
+  after a core reset may end with or without ``apb_pslverr``, but must end.
+- With one stamp context, the second of two back-to-back event frames is only
+  required not to be decided before the first has left. The gap rule already
+  keeps it that far back, so the one-context top also compares how soon such
+  frames follow each other with the two-context runs.
 - Near a second boundary (2 ns either side) an event frame may be corrected
   or left uncorrected if the seconds rule flips across it.
 
