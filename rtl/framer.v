@@ -7,16 +7,16 @@ module framer (
     input             look_first,          // that word is the first data word of its frame
     input      [2:0]  word_port,
     input      [2:0]  word_kind,
-    input      [3:0]  word_bytes,
     input             word_last,
     input             word_frame_end,
     input      [63:0] word_data,
+    input      [63:0] word_aligned,        // short word with its bytes moved up to end in lane 7
+    input      [7:0]  word_count,          // one-hot byte count, bit k-1 for k bytes
     output     [71:0] line_word,
     output reg        frame_done,
     output reg [2:0]  frame_done_port
 );
 
-localparam KIND_IDLE     = 3'd0;
 localparam KIND_PREAMBLE = 3'd1;
 localparam KIND_DATA     = 3'd2;
 localparam KIND_TAIL     = 3'd3;
@@ -85,22 +85,57 @@ always @(posedge clk)
 // STAGE ONE
 // The register part is advanced over the word's byte count, and the data
 // part is taken from a zero start with the bytes moved to the end of the
-// word, where leading zero bytes do not change it.
+// word, where leading zero bytes do not change it. Each output bit is a flat
+// parity of a constant mask, so every tree is balanced.
+function [31:0] advance_mask;
+    input integer count;
+    input [4:0] out_bit;
+    integer in_bit;
+    reg [31:0] moved;
+    begin
+        for (in_bit = 0; in_bit < 32; in_bit = in_bit + 1) begin
+            moved = crc_bytes(32'd1 << in_bit, 64'd0, count);
+            advance_mask[in_bit] = moved[out_bit];
+        end
+    end
+endfunction
+
+function [63:0] data_mask;
+    input [4:0] out_bit;
+    integer in_bit;
+    reg [31:0] moved;
+    begin
+        for (in_bit = 0; in_bit < 64; in_bit = in_bit + 1) begin
+            moved = crc_bytes(32'd0, 64'd1 << in_bit, 8);
+            data_mask[in_bit] = moved[out_bit];
+        end
+    end
+endfunction
+
+wire [31:0] advanced [0:7];
+wire [31:0] data_part_next;
 reg  [31:0] state_part;
-wire [63:0] data_aligned = word_data << (8 * (4'd8 - word_bytes));
-wire [31:0] data_part_next = crc_bytes(32'd0, data_aligned, 8);
+
+genvar count;
+genvar out_bit;
+generate
+    for (count = 1; count <= 8; count = count + 1) begin : g_advance
+        for (out_bit = 0; out_bit < 32; out_bit = out_bit + 1) begin : g_bit
+            localparam [31:0] MASK = advance_mask(count, out_bit);
+            assign advanced[count - 1][out_bit] = ^(crc_state_read & MASK);
+        end
+    end
+
+    for (out_bit = 0; out_bit < 32; out_bit = out_bit + 1) begin : g_data
+        localparam [63:0] MASK = data_mask(out_bit);
+        assign data_part_next[out_bit] = ^(((word_data & {64{word_count[7]}}) | word_aligned) & MASK);
+    end
+endgenerate
 
 always @* begin
-    case (word_bytes)
-        4'd1: state_part = crc_bytes(crc_state_read, 64'd0, 1);
-        4'd2: state_part = crc_bytes(crc_state_read, 64'd0, 2);
-        4'd3: state_part = crc_bytes(crc_state_read, 64'd0, 3);
-        4'd4: state_part = crc_bytes(crc_state_read, 64'd0, 4);
-        4'd5: state_part = crc_bytes(crc_state_read, 64'd0, 5);
-        4'd6: state_part = crc_bytes(crc_state_read, 64'd0, 6);
-        4'd7: state_part = crc_bytes(crc_state_read, 64'd0, 7);
-        default: state_part = crc_bytes(crc_state_read, 64'd0, 8);
-    endcase
+    state_part = 32'd0;
+    for (i = 0; i < 8; i = i + 1)
+        state_part = state_part | (advanced[i] & {32{word_count[i]}});
 end
 
 reg [31:0] second_state_part;
@@ -109,17 +144,26 @@ reg [31:0] second_stored_fcs;
 reg [7:0]  second_check;
 reg [63:0] second_data;
 reg [2:0]  second_port;
-reg [2:0]  second_kind;
-reg [3:0]  second_bytes;
+reg        second_preamble;
+reg        second_is_data;
+reg        second_tail;
+reg        second_error;
+reg [7:0]  second_count;
 reg        second_last;
 reg        second_frame_end;
 
 always @(posedge clk) begin
     if (core_reset) begin
-        second_kind <= KIND_IDLE;
+        second_preamble <= 1'b0;
+        second_is_data <= 1'b0;
+        second_tail <= 1'b0;
+        second_error <= 1'b0;
         second_frame_end <= 1'b0;
     end else begin
-        second_kind <= word_kind;
+        second_preamble <= (word_kind == KIND_PREAMBLE);
+        second_is_data <= (word_kind == KIND_DATA);
+        second_tail <= (word_kind == KIND_TAIL);
+        second_error <= (word_kind == KIND_ERROR);
         second_frame_end <= word_frame_end;
     end
     second_state_part <= state_part;
@@ -128,13 +172,12 @@ always @(posedge clk) begin
     second_check <= preamble_check(word_data[15:0]);
     second_data <= word_data;
     second_port <= word_port;
-    second_bytes <= word_bytes;
+    second_count <= word_count;
     second_last <= word_last;
 end
 
 // STAGE TWO
 wire [31:0] crc_next = second_state_part ^ second_data_part;
-wire        second_is_data = (second_kind == KIND_DATA);
 
 genvar port;
 generate
@@ -157,68 +200,66 @@ generate
 endgenerate
 
 // Lane plan of the coding stage. Each lane takes a byte of the word, a
-// byte of the check sequence or a fixed character.
+// byte of the check sequence or a fixed character, chosen from the one-hot
+// byte count k (bit k-1).
 reg [7:0]  lane_word;
 reg [31:0] lane_fcs;                   // lane i takes check byte j at bit 4i+j
+reg [7:0]  lane_terminate;
+reg [7:0]  lane_idle;
 reg [63:0] lane_fixed;
 reg [7:0]  lane_control;
 reg [63:0] coded_data;
-reg [3:0]  tail_lanes;
-integer    bytes;
-integer    tail_count;
+reg        count_at_least;
+reg        count_below;
+integer    j;
+integer    m;
 
 always @* begin
     lane_word = 8'd0;
     lane_fcs = 32'd0;
+    lane_terminate = 8'd0;
+    lane_idle = 8'd0;
     lane_fixed = 64'd0;
-    lane_control = 8'd0;
+    count_at_least = 1'b0;
+    count_below = 1'b0;
     coded_data = second_data;
-    tail_lanes = second_bytes - 4'd4;
-    bytes = {28'd0, second_bytes};
-    tail_count = {28'd0, tail_lanes};
-    case (second_kind)
-        KIND_PREAMBLE: begin
-            lane_word = 8'hFF;
-            lane_control = 8'b0000_0001;
-            coded_data = {second_check, second_data[7:0], second_data[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, CHAR_START};
+    if (second_preamble) begin
+        lane_word = 8'hFF;
+        coded_data = {second_check, second_data[7:0], second_data[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, CHAR_START};
+    end else if (second_is_data) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            count_at_least = 1'b0;
+            for (m = i; m < 8; m = m + 1)
+                count_at_least = count_at_least | second_count[m];
+            count_below = 1'b0;
+            for (m = 0; m < i - 5; m = m + 1)
+                count_below = count_below | second_count[m];
+            lane_word[i] = !second_last || count_at_least;
+            for (j = 0; j < 4; j = j + 1)
+                if (i - j >= 1)
+                    lane_fcs[4 * i + j] = second_last && second_count[i - j - 1];
+            if (i >= 5)
+                lane_terminate[i] = second_last && second_count[i - 5];
+            lane_idle[i] = second_last && count_below;
         end
-        KIND_DATA: begin
-            for (i = 0; i < 8; i = i + 1) begin
-                if (i < bytes || !second_last) begin
-                    lane_word[i] = 1'b1;
-                end else if (i < bytes + 4) begin
-                    lane_fcs[4 * i + (i - bytes)] = 1'b1;
-                end else if (i == bytes + 4) begin
-                    lane_fixed[8 * i +: 8] = CHAR_TERMINATE;
-                    lane_control[i] = 1'b1;
-                end else begin
-                    lane_fixed[8 * i +: 8] = CHAR_IDLE;
-                    lane_control[i] = 1'b1;
-                end
-            end
+    end else if (second_tail) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            count_below = 1'b0;
+            for (m = 0; m < i + 3 && m < 8; m = m + 1)
+                count_below = count_below | second_count[m];
+            for (j = i; j < 4; j = j + 1)
+                lane_fcs[4 * i + j] = second_count[i + 7 - j];
+            if (i <= 4)
+                lane_terminate[i] = second_count[i + 3];
+            lane_idle[i] = count_below;
         end
-        KIND_TAIL: begin
-            for (i = 0; i < 8; i = i + 1) begin
-                if (i < tail_count) begin
-                    lane_fcs[4 * i + (i + 8 - bytes)] = 1'b1;
-                end else if (i == tail_count) begin
-                    lane_fixed[8 * i +: 8] = CHAR_TERMINATE;
-                    lane_control[i] = 1'b1;
-                end else begin
-                    lane_fixed[8 * i +: 8] = CHAR_IDLE;
-                    lane_control[i] = 1'b1;
-                end
-            end
-        end
-        KIND_ERROR: begin
-            lane_fixed = {8{CHAR_ERROR}};
-            lane_control = 8'hFF;
-        end
-        default: begin
-            lane_fixed = {8{CHAR_IDLE}};
-            lane_control = 8'hFF;
-        end
-    endcase
+    end else if (!second_error) begin
+        lane_idle = 8'hFF;
+    end
+    for (i = 0; i < 8; i = i + 1)
+        lane_fixed[8 * i +: 8] = (CHAR_TERMINATE & {8{lane_terminate[i]}}) | (CHAR_IDLE & {8{lane_idle[i]}})
+                               | (CHAR_ERROR & {8{second_error}});
+    lane_control = lane_terminate | lane_idle | {8{second_error}} | {7'd0, second_preamble};
 end
 
 reg [63:0] third_data;
@@ -245,7 +286,7 @@ always @(posedge clk) begin
         third_frame_end <= second_frame_end;
     end
     third_data <= coded_data;
-    third_fcs <= (second_kind == KIND_TAIL) ? second_stored_fcs : ~crc_next;
+    third_fcs <= second_tail ? second_stored_fcs : ~crc_next;
     third_port <= second_port;
 end
 

@@ -79,12 +79,16 @@ generate
         reg [6:0] read_pointer;
         reg       fetch_in_frame;
         reg [2:0] taken;
+        reg       header_counted;          // header taken in the cycle before
         reg       fetch_skip;
         reg [2:0] doomed;
 
         // BUFFER STATE
         reg [3:0] head;                    // one-hot
+        reg [3:0] tail;                    // one-hot, next entry to fill
         reg [2:0] count;
+        reg       empty;
+        reg       full;
         reg       dropping;
         reg       head_open;               // fetched header not yet started or dropped
         reg [6:0] header_pointer;
@@ -106,30 +110,29 @@ generate
 
         // SEND SIDE
         wire send_pop = active && ((read_data && slot_pop) || read_start || slot_abort || slot_drop);
-        wire drop_pop = active && dropping && (count != 3'd0);
+        wire drop_pop = active && dropping && !empty;
         wire pop = send_pop || drop_pop;
         wire leaving = active && (read_start || slot_drop);
         wire [2:0] count_after_pop = count - {2'd0, pop};
 
         // FETCH SIDE
-        wire available = read_pointer != write_pointer;
-        wire record_match = rec_valid[port] && (record[6:0] == read_pointer);
+        // Both compares are taken a cycle early. The read pointer moves only
+        // in the port's own cycle, and a write pointer or record one cycle
+        // old only delays a fetch.
+        reg available;
+        reg record_match;
+
+        always @(posedge clk) begin
+            available <= read_pointer != write_pointer;
+            record_match <= rec_valid[port] && (record[6:0] == read_pointer);
+        end
+
         wire next_header = !fetch_in_frame;
         wire held = next_header && head_open && !leaving;
         wire skip = active && fetch_skip && available;
-        wire take = active && !fetch_skip && available && (count_after_pop != 3'd4) && !held;
+        wire take = active && !fetch_skip && available && (!full || pop) && !held;
         wire advance = skip || take;
         wire header_taken = take && next_header;
-
-        reg [3:0] tail;
-        always @* begin
-            case (count[1:0])
-                2'd0: tail = head;
-                2'd1: tail = head_second;
-                2'd2: tail = head_third;
-                default: tail = head_fourth;
-            endcase
-        end
 
         assign fetch[port] = take;
         assign fetch_pointer[port] = read_pointer;
@@ -140,18 +143,24 @@ generate
         wire count_doomed = active && (doomed != 3'd0) && !slot_drop && !slot_abort;
         assign doomed_counted[port] = count_doomed;
 
+        // A taken header counts one cycle late, also in a reset's first
+        // cycle, and a reset lasts long enough for the count to settle.
         always @(posedge clk) begin
             if (core_joint_reset) begin
                 read_pointer <= 7'd0;
                 fetch_in_frame <= 1'b0;
                 taken <= 3'd0;
-            end else if (!core_reset) begin
-                if (advance) begin
+                header_counted <= 1'b0;
+            end else begin
+                header_counted <= header_taken && !core_reset;
+                if (!core_reset && advance) begin
                     read_pointer <= read_pointer + 7'd1;
                     fetch_in_frame <= !record_match;
                 end
-                taken <= taken + {2'd0, header_taken} - {2'd0, done_here}
-                       - {2'd0, active && slot_drop} - {2'd0, count_doomed};
+                taken <= taken + {2'd0, header_counted}
+                       - {2'd0, done_here && !core_reset}
+                       - {2'd0, active && slot_drop}
+                       - {2'd0, count_doomed};
             end
         end
 
@@ -173,7 +182,10 @@ generate
         always @(posedge clk) begin
             if (core_reset) begin
                 head <= 4'b0001;
+                tail <= 4'b0001;
                 count <= 3'd0;
+                empty <= 1'b1;
+                full <= 1'b0;
                 dropping <= 1'b0;
                 head_open <= 1'b0;
                 record_seen <= 1'b0;
@@ -182,7 +194,11 @@ generate
             end else begin
                 if (pop)
                     head <= head_second;
+                if (take)
+                    tail <= {tail[2:0], tail[3]};
                 count <= count_after_pop + {2'd0, take};
+                empty <= (count_after_pop == 3'd0) && !take;
+                full <= ((count_after_pop == 3'd3) && take) || (count_after_pop == 3'd4);
 
                 if (header_taken) begin
                     head_open <= 1'b1;
@@ -269,15 +285,15 @@ generate
         wire        aborted_known = record_seen ? record_aborted : record[11];
         wire [6:0]  queued = write_pointer - header_pointer;
         wire        queued_enough = queued[6] || (queued[5] && queued[4:0] != 5'd0);
-        wire        at_header = (count != 3'd0) && head_is_header && !dropping;
+        wire        at_header = !empty && head_is_header && !dropping;
 
         always @(posedge clk) begin
-            head_valid[port] <= count != 3'd0;
+            head_valid[port] <= !empty;
             head_header[port] <= head_is_header;
             head_last[port] <= head_is_last;
             head_aborted[port] <= |(head & tag_aborted);
             head_bytes[4 * port +: 4] <= head_bytes_now;
-            frame_ready[port] <= at_header && (count == 3'd4)
+            frame_ready[port] <= at_header && full
                                && (record_known ? !aborted_known : queued_enough);
             frame_drop[port] <= at_header && record_known && aborted_known;
             frame_ptp[port] <= untagged_event || tagged_event;

@@ -325,10 +325,11 @@ wire [2:0]  look_port;
 wire        look_first;
 wire [2:0]  word_port;
 wire [2:0]  word_kind;
-wire [3:0]  word_bytes;
 wire        word_last;
 wire        word_frame_end;
 wire [63:0] word_data;
+wire [63:0] word_aligned;
+wire [7:0]  word_count;
 wire [71:0] line_word;
 wire        frame_done;
 wire [2:0]  frame_done_port;
@@ -464,10 +465,11 @@ stamper #(.CONTEXTS(STAMP_CONTEXTS)) u_stamper (
     .look_first(look_first),
     .word_port(word_port),
     .word_kind(word_kind),
-    .word_bytes(word_bytes),
     .word_last(word_last),
     .word_frame_end(word_frame_end),
     .word_data(word_data),
+    .word_aligned(word_aligned),
+    .word_count(word_count),
     .log_valid(log_valid),
     .log_entry(log_entry),
     .log_ready(log_ready),
@@ -482,10 +484,11 @@ framer u_framer (
     .look_first(look_first),
     .word_port(word_port),
     .word_kind(word_kind),
-    .word_bytes(word_bytes),
     .word_last(word_last),
     .word_frame_end(word_frame_end),
     .word_data(word_data),
+    .word_aligned(word_aligned),
+    .word_count(word_count),
     .line_word(line_word),
     .frame_done(frame_done),
     .frame_done_port(frame_done_port)

@@ -30,10 +30,11 @@ module stamper #(
     output reg        look_first,
     output reg [2:0]  word_port,
     output reg [2:0]  word_kind,
-    output reg [3:0]  word_bytes,
     output reg        word_last,
     output reg        word_frame_end,
     output reg [63:0] word_data,
+    output reg [63:0] word_aligned,        // short word with its bytes moved up to end in lane 7
+    output reg [7:0]  word_count,          // one-hot byte count
     output reg        log_valid,
     output reg [63:0] log_entry,
     input             log_ready,
@@ -100,13 +101,14 @@ reg [7:0]       in_select;
 reg [2:0]       in_kind;
 reg             in_mpcpdu;
 reg [3:0]       in_index;
-reg [3:0]       in_bytes;
 reg             in_last;
 reg             in_frame_end;
 reg             in_ptp;
 reg             in_tagged;
 reg [SLOTS-1:0] in_claim;
+reg [SLOTS-1:0] in_claim_load;                     // context that takes this frame
 reg [SLOTS-1:0] in_context;
+reg [7:0]       in_count;
 
 always @(posedge clk) begin
     if (core_reset) begin
@@ -120,11 +122,16 @@ always @(posedge clk) begin
     in_select <= slot_select;
     in_mpcpdu <= slot_mpcpdu;
     in_index <= slot_index;
-    in_bytes <= slot_bytes;
     in_last <= slot_last;
     in_ptp <= slot_ptp;
     in_tagged <= slot_tagged;
     in_claim <= claim_next;
+    if (core_reset)
+        in_claim_load <= {SLOTS{1'b0}};
+    else
+        in_claim_load <= claim_next & {SLOTS{slot_kind == KIND_PREAMBLE && !slot_mpcpdu && slot_ptp}};
+    for (i = 0; i < 8; i = i + 1)
+        in_count[i] <= ({28'd0, slot_bytes} == i + 1);
     for (i = 0; i < SLOTS; i = i + 1)
         in_context[i] <= current[i] && slot_select[i / CONTEXTS];
 end
@@ -174,6 +181,18 @@ always @* begin
     end
 end
 
+// The check sequence takes a short last word with its bytes moved to the
+// top lanes. Stamped words are always whole, so only the unstamped word
+// needs moving, and a whole word leaves this one zero.
+wire [63:0] unstamped = in_mpcpdu ? build_word : read_word;
+reg  [63:0] aligned;
+
+always @* begin
+    aligned = 64'd0;
+    for (i = 0; i < 7; i = i + 1)
+        aligned = aligned | ((unstamped << (8 * (7 - i))) & {64{in_count[i]}});
+end
+
 always @(posedge clk) begin
     if (core_reset) begin
         word_kind <= KIND_IDLE;
@@ -183,9 +202,10 @@ always @(posedge clk) begin
         word_frame_end <= in_frame_end;
     end
     word_port <= in_port;
-    word_bytes <= in_bytes;
     word_last <= in_last;
     word_data <= stamped;
+    word_aligned <= aligned;
+    word_count <= in_count;
 end
 
 // DEPARTURE
@@ -423,12 +443,34 @@ always @(posedge clk) begin
     step12_added <= step11_added;
 end
 
-wire result_ptp = add_valid[12] && !add_mpcpdu[12] && !core_reset;
-wire result_corrected = result_ptp && add_corrected[12];
+// Result register, so that the contexts load from flops.
+reg             result_valid;
+reg             result_mpcpdu;
+reg [2:0]       result_port;
+reg [SLOTS-1:0] result_context;
+reg             result_good;
+reg [63:0]      result_total;
+reg [31:0]      result_added;
+
+always @(posedge clk) begin
+    if (core_reset)
+        result_valid <= 1'b0;
+    else
+        result_valid <= add_valid[12];
+    result_mpcpdu <= add_mpcpdu[12];
+    result_port <= add_port[12];
+    result_context <= add_context[12];
+    result_good <= add_corrected[12];
+    result_total <= total_result;
+    result_added <= step12_added;
+end
+
+wire result_ptp = result_valid && !result_mpcpdu && !core_reset;
+wire result_corrected = result_ptp && result_good;
 
 // CONTEXTS
-wire [SLOTS-1:0] claim_load = in_claim & {SLOTS{claim}};
-wire [SLOTS-1:0] result_load = add_context[12] & {SLOTS{result_ptp}};
+wire [SLOTS-1:0] claim_load = in_claim_load & {SLOTS{!core_reset}};
+wire [SLOTS-1:0] result_load = result_context & {SLOTS{result_ptp}};
 
 genvar slot;
 generate
@@ -452,8 +494,8 @@ generate
                 correction_reg <= read_correction;
             end else begin
                 if (result_corrected)
-                    correction_reg <= total_result;
-                added_reg <= result_corrected ? step12_added : 32'd0;
+                    correction_reg <= result_total;
+                added_reg <= result_corrected ? result_added : 32'd0;
                 uncorrected_reg <= !result_corrected;
             end
         end
@@ -483,83 +525,103 @@ endgenerate
 
 // LOG ORDER
 // Stamps join one queue in departure order, each naming its port and
-// context, so a port's entries reach the log in departure order.
+// context, so a port's entries reach the log in departure order. The
+// contexts and MPCPDU stamps bound the queue, so it never fills, and equal
+// pointers mean empty.
 localparam POINTER = (DEPTH > 16) ? 5 : 4;
+localparam ENTRY = 4 + SLOT_BITS;
 localparam [POINTER-1:0] QUEUE_LAST = DEPTH[POINTER-1:0] - 1'b1;
-localparam [POINTER:0]   QUEUE_FULL = DEPTH[POINTER:0];
 
-reg [5:0]         queue_entry [0:DEPTH-1];     // {mpcpdu, context, port}
+reg [ENTRY-1:0]   queue_entry [0:DEPTH-1];     // {mpcpdu, context slot, port}
 reg [POINTER-1:0] queue_write;
 reg [POINTER-1:0] queue_read;
-reg [POINTER:0]   queue_count;
 
-reg [1:0] result_context_index;
+reg [SLOT_BITS-1:0] result_slot;
 
 always @* begin
-    result_context_index = 2'd0;
-    for (i = 0; i < 8; i = i + 1)
-        for (j = 0; j < CONTEXTS; j = j + 1)
-            if (add_context[12][i * CONTEXTS + j])
-                result_context_index = j[1:0];
+    result_slot = {SLOT_BITS{1'b0}};
+    for (i = 0; i < SLOTS; i = i + 1)
+        if (result_context[i])
+            result_slot = i[SLOT_BITS-1:0];
 end
 
-wire queue_push = add_valid[12] && !core_reset;
-wire [5:0] queue_head = queue_entry[queue_read];
-wire [2:0] head_port = queue_head[2:0];
-wire [1:0] head_context = queue_head[4:3];
-wire       head_mpcpdu = queue_head[5];
-wire       queue_pop = (queue_count != 0) && (!log_valid || log_ready);
+reg  next_valid;
+wire next_move;
+wire [POINTER-1:0] queue_write_next = (queue_write == QUEUE_LAST) ? {POINTER{1'b0}} : queue_write + 1'b1;
+wire               queue_push = result_valid && !core_reset;
+wire [ENTRY-1:0]   queue_head = queue_entry[queue_read];
+wire [2:0]         head_port = queue_head[2:0];
+wire [SLOT_BITS-1:0] head_slot = queue_head[SLOT_BITS+2:3];
+wire               head_mpcpdu = queue_head[ENTRY-1];
+wire               queue_pop = (queue_read != queue_write) && (!next_valid || next_move);
 
 always @(posedge clk) begin
     if (core_reset) begin
         queue_write <= {POINTER{1'b0}};
         queue_read <= {POINTER{1'b0}};
-        queue_count <= {(POINTER+1){1'b0}};
     end else begin
         if (queue_push) begin
-            queue_entry[queue_write] <= {add_mpcpdu[12], result_context_index, add_port[12]};
-            queue_write <= (queue_write == QUEUE_LAST) ? {POINTER{1'b0}} : queue_write + 1'b1;
+            queue_entry[queue_write] <= {result_mpcpdu, result_slot, result_port};
+            queue_write <= queue_write_next;
         end
         if (queue_pop)
             queue_read <= (queue_read == QUEUE_LAST) ? {POINTER{1'b0}} : queue_read + 1'b1;
-        queue_count <= queue_count + queue_push - queue_pop;
     end
 end
 
 // LOG ENTRY
-reg [15:0] sequence_number [0:7];
-reg [2:0]  log_port;
-reg        log_mpcpdu;
-reg [1:0]  log_context;
+// The queue head moves into a register first, and the entry is formed from
+// that register, so the sequence count sees a plain port number.
+reg [15:0]          sequence_number [0:7];
+reg [2:0]           next_port;
+reg [7:0]           next_select;
+reg                 next_mpcpdu;
+reg [SLOT_BITS-1:0] next_slot;
+reg [2:0]           log_port;
+reg                 log_mpcpdu;
+reg [SLOT_BITS-1:0] log_slot;
 
-wire [SLOT_BITS-1:0] head_slot = head_port * CONTEXTS[SLOT_BITS-1:0] + {{(SLOT_BITS-2){1'b0}}, head_context};
-wire [31:0] head_value = head_mpcpdu ? mpcp_stamp[head_port] : added[head_slot];
-wire        head_uncorrected = !head_mpcpdu && uncorrected[head_slot];
+assign next_move = next_valid && (!log_valid || log_ready);
+wire [31:0] next_value = next_mpcpdu ? mpcp_stamp[next_port] : added[next_slot];
+wire        next_uncorrected = !next_mpcpdu && uncorrected[next_slot];
 
 always @(posedge clk) begin
     if (core_reset) begin
+        next_valid <= 1'b0;
         log_valid <= 1'b0;
         for (i = 0; i < 8; i = i + 1)
             sequence_number[i] <= 16'd0;
     end else begin
-        if (queue_pop) begin
+        if (queue_pop)
+            next_valid <= 1'b1;
+        else if (next_move)
+            next_valid <= 1'b0;
+        for (i = 0; i < 8; i = i + 1)
+            if (next_move && next_select[i])
+                sequence_number[i] <= sequence_number[i] + 16'd1;
+        if (next_move) begin
             log_valid <= 1'b1;
-            sequence_number[head_port] <= sequence_number[head_port] + 16'd1;
         end else if (log_ready) begin
             log_valid <= 1'b0;
         end
     end
     if (queue_pop) begin
-        log_entry <= {head_value, sequence_number[head_port], 11'd0, head_uncorrected, !head_mpcpdu, head_port};
-        log_port <= head_port;
-        log_mpcpdu <= head_mpcpdu;
-        log_context <= head_context;
+        next_select <= 8'd1 << head_port;
+        next_port <= head_port;
+        next_mpcpdu <= head_mpcpdu;
+        next_slot <= head_slot;
+    end
+    if (next_move) begin
+        log_entry <= {next_value, sequence_number[next_port], 11'd0, next_uncorrected, !next_mpcpdu, next_port};
+        log_port <= next_port;
+        log_mpcpdu <= next_mpcpdu;
+        log_slot <= next_slot;
     end
 end
 
 // CONTEXT AND STAMP RELEASE
 wire             released = log_valid && log_ready && !core_reset;
-wire [SLOTS-1:0] release_context = {{(SLOTS-1){1'b0}}, released && !log_mpcpdu} << (log_port * CONTEXTS[SLOT_BITS-1:0] + {{(SLOT_BITS-2){1'b0}}, log_context});
+wire [SLOTS-1:0] release_context = {{(SLOTS-1){1'b0}}, released && !log_mpcpdu} << log_slot;
 wire [7:0]       release_stamp = {7'd0, released && log_mpcpdu} << log_port;
 
 always @(posedge clk) begin
@@ -589,7 +651,7 @@ end
 always @(posedge clk) begin
     if (!core_reset) begin
         assert (!claim || (in_claim != {SLOTS{1'b0}}));
-        assert (!queue_push || queue_count != QUEUE_FULL || queue_pop);
+        assert (!queue_push || queue_write_next != queue_read || queue_pop);
     end
 end
 

@@ -132,9 +132,29 @@ always @* begin
         head_bytes_now = head_bytes_now | (head_bytes[4*i +: 4] & {4{pre_select[i]}});
 end
 
-wire [4:0] position_previous = codeword_flag ? 5'd0 : position_now;
-wire [4:0] position_next = (position_previous == 5'd30) ? 5'd0 : position_previous + 5'd1;
+// Every port's next position is worked out in parallel, and the pre-stage
+// port picks its own, so the selection is the last step.
+reg  [4:0] position_next_of [0:7];
+reg  [7:0] data_next_of;
+reg  [4:0] position_next;
+reg        data_next;
 wire       aligned_next = aligned_now | codeword_flag;
+
+always @* begin
+    position_next = 5'd0;
+    data_next = 1'b0;
+    for (i = 0; i < 8; i = i + 1) begin
+        if (codeword_flag)
+            position_next_of[i] = 5'd1;
+        else if (position[i] == 5'd30)
+            position_next_of[i] = 5'd0;
+        else
+            position_next_of[i] = position[i] + 5'd1;
+        data_next_of[i] = position_next_of[i] < 5'd27;
+        position_next = position_next | (position_next_of[i] & {5{pre_select[i]}});
+        data_next = data_next | (data_next_of[i] & pre_select[i]);
+    end
+end
 
 always @(posedge clk) begin
     if (core_reset) begin
@@ -155,6 +175,10 @@ always @(posedge clk) begin
 end
 
 // DECISION INPUTS
+// No decision runs while the hold count that the decision cycle will see
+// is above zero.
+wire hold_ends = (hold_count <= 4'd1) && !(strobe && tdm_aligned && !pre_select[0]);
+
 reg [7:0] decide_select;
 reg [2:0] decide_port;
 reg       decide_data;
@@ -180,7 +204,7 @@ always @(posedge clk) begin
     end else begin
         decide_select <= pre_select;
         decide_port <= pre_port;
-        decide_data <= tdm_aligned && aligned_next && (position_next < 5'd27);
+        decide_data <= tdm_aligned && aligned_next && data_next && hold_ends;
     end
     decide_enable <= enable_now;
     decide_descriptor <= descriptor_now;
@@ -207,6 +231,39 @@ wire       item_mpcpdu [0:7];
 wire       item_ptp [0:7];
 wire       item_tagged [0:7];
 
+// The pre-stage reads the port's state. Its last write was seven cycles
+// before, and after a realignment no decision runs until every port's
+// state has settled again.
+reg [2:0] mode_read;
+reg       half_read;
+reg [3:0] index_read;
+reg [3:0] tail_read;
+reg       gap_two_read;
+reg       mpcpdu_read;
+reg       ptp_read;
+reg       tagged_read;
+
+always @* begin
+    mode_read = 3'd0;
+    half_read = 1'b0;
+    index_read = 4'd0;
+    tail_read = 4'd0;
+    gap_two_read = 1'b0;
+    mpcpdu_read = 1'b0;
+    ptp_read = 1'b0;
+    tagged_read = 1'b0;
+    for (i = 0; i < 8; i = i + 1) begin
+        mode_read = mode_read | (mode[i] & {3{pre_select[i]}});
+        half_read = half_read | (half[i] & pre_select[i]);
+        index_read = index_read | (index[i] & {4{pre_select[i]}});
+        tail_read = tail_read | (tail_bytes[i] & {4{pre_select[i]}});
+        gap_two_read = gap_two_read | (gap_two[i] & pre_select[i]);
+        mpcpdu_read = mpcpdu_read | (item_mpcpdu[i] & pre_select[i]);
+        ptp_read = ptp_read | (item_ptp[i] & pre_select[i]);
+        tagged_read = tagged_read | (item_tagged[i] & pre_select[i]);
+    end
+end
+
 reg [2:0] mode_now;
 reg       half_now;
 reg [3:0] index_now;
@@ -216,29 +273,19 @@ reg       mpcpdu_now;
 reg       ptp_now;
 reg       tagged_now;
 
-always @* begin
-    mode_now = 3'd0;
-    half_now = 1'b0;
-    index_now = 4'd0;
-    tail_now = 4'd0;
-    gap_two_now = 1'b0;
-    mpcpdu_now = 1'b0;
-    ptp_now = 1'b0;
-    tagged_now = 1'b0;
-    for (i = 0; i < 8; i = i + 1) begin
-        mode_now = mode_now | (mode[i] & {3{decide_select[i]}});
-        half_now = half_now | (half[i] & decide_select[i]);
-        index_now = index_now | (index[i] & {4{decide_select[i]}});
-        tail_now = tail_now | (tail_bytes[i] & {4{decide_select[i]}});
-        gap_two_now = gap_two_now | (gap_two[i] & decide_select[i]);
-        mpcpdu_now = mpcpdu_now | (item_mpcpdu[i] & decide_select[i]);
-        ptp_now = ptp_now | (item_ptp[i] & decide_select[i]);
-        tagged_now = tagged_now | (item_tagged[i] & decide_select[i]);
-    end
+always @(posedge clk) begin
+    mode_now <= mode_read;
+    half_now <= half_read;
+    index_now <= index_read;
+    tail_now <= tail_read;
+    gap_two_now <= gap_two_read;
+    mpcpdu_now <= mpcpdu_read;
+    ptp_now <= ptp_read;
+    tagged_now <= tagged_read;
 end
 
 // MERGE DECISION
-wire       decide = decide_data && (hold_count == 4'd0);
+wire       decide = decide_data;
 wire [4:0] entry_bytes = {1'b0, decide_head_bytes} + 5'd1;
 wire       start_mpcpdu = decide_enable && decide_descriptor && decide_stamp_free;
 wire       start_frame = decide_enable && decide_frame_ready && (!decide_frame_ptp || decide_context_free);
