@@ -134,8 +134,9 @@ Runs
      - A burst of one descriptor per cycle into a full ring and into others;
        descriptors to a disabled port; a port disabled in mid-frame; new
        MPCPDU fields; an ``MPCP_TIME`` load
-     - No grant lost or reordered, a full ring holds back only its own port,
-       GATE and DISCOVERY GATE field by field, ``GRANT_DISCARD_COUNT``
+     - No grant lost or reordered, a full ring holds back only its own port
+       while the others take descriptors, GATE and DISCOVERY GATE field by
+       field, ``GRANT_DISCARD_COUNT``
      - R-6, R-12, R-15
    * - ``errors``
      - A started frame whose source starves; codeword flags that disagree in
@@ -175,8 +176,11 @@ Where the note leaves a choice, the bench takes these readings:
 - After a strobe that moves the TDM count, each port's codeword position is
   unknown until its next flag, so ``CW_REALIGN_COUNT`` is read again then.
   The strobe is moved only on an idle line.
-- ``dba_grant_ready`` may drop for up to three cycles for a port whose ring
-  has room. A longer drop fails.
+- The grant memory's reads can hold ``dba_grant_ready`` low for a port whose
+  ring has room. The bench cannot see the reads, so it bounds them by the
+  descriptors accepted since the core reset: a port whose ring surely has room
+  for two or more (at most 30 descriptors not yet sent) may see its ready low
+  in no more cycles than that count plus two.
 - A core reset drops the frame in progress on each port and at most one more
   whose header the reader may hold. Each counts in ``DROP_COUNT``.
 - The rest of a starved frame is discarded without counting in
