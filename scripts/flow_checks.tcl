@@ -28,7 +28,7 @@ proc check_endpoints {} {
       lappend listed [string trim $line]
     }
   }
-  if {[llength $listed] != $count} {
+  if {[llength $listed] != $count || ($count == 0 && [string match -nocase *unconstrained* $text])} {
     error "check_setup counts $count unconstrained endpoints but lists [llength $listed]"
   }
 
