@@ -1,5 +1,5 @@
 # PROJECT CHECKS
-CHECKS := scan_shift four_state slvt_share utilization
+CHECKS := scan_shift four_state hold_buffers slvt_share clock_tree utilization east_spread
 CHECKS_DIR := $(BUILD)/checks
 CHECK_OUT_DIR ?= $(BUILD)/flow
 CHECK_KIT := $(FLOW_HOME)/platforms/asap7
@@ -9,7 +9,7 @@ CHECK_LEFS := $(CHECK_KIT)/lef/asap7_tech_1x_201209.lef \
 	macros/dual_clock_ram_128x64.lef $(CHECK_KIT)/lef/fakeram_256x64.lef
 
 -include tools/simulate.mk
-SIMULATE_RTL ?= iverilog -g2005 -o $(CHECKS_DIR)/$(2).vvp -c $(1) -s $(2) && vvp -n $(CHECKS_DIR)/$(2).vvp $(3)
+SIMULATE_RTL ?= echo "ERROR no simulator command, which tools/simulate.mk gives"; false
 SIMULATE_NETLIST ?= $(SIMULATE_RTL)
 
 # INPUTS
@@ -17,15 +17,22 @@ SIMULATE_NETLIST ?= $(SIMULATE_RTL)
 # flow writes them, the tree stage's layout before routing, and the placed layout before that.
 # What synthesis and the flow write is read as it stands and never rebuilt from here.
 FINAL_NETLIST ?= $(CHECK_OUT_DIR)/final.v
-PLACED_NETLIST := $(CHECKS_DIR)/place_detail.v
+PLACED_NETLIST := $(CHECKS_DIR)/netlists/place_detail.v
 SCAN_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(PLACED_NETLIST))
 SCAN_CHAIN_LIST ?= $(CHECK_OUT_DIR)/scan_chains.txt
 SLVT_NETLIST ?= $(SCAN_NETLIST)
+CHECK_LAYOUT ?= $(basename $(firstword $(wildcard $(addprefix $(CHECK_OUT_DIR)/,final.def route.def cts.def)) \
+	$(CHECK_OUT_DIR)/place_detail.def))
 UTILIZATION_NETLIST ?= $(BUILD)/synth/$(TOP).synth.v
 UTILIZATION_FLOORPLAN ?= $(CHECK_OUT_DIR)/floorplan.def
-OWN_INPUTS = $(filter $(PLACED_NETLIST),$(1))
+OWN_INPUTS = $(filter $(CHECKS_DIR)/netlists/%,$(1))
 FOUR_STATE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOUR_STATE_SWAP ?=
+FOUR_STATE_FILES = $(if $(FOUR_STATE_SWAP),$(patsubst $(word 1,$(subst :, ,$(FOUR_STATE_SWAP))),$(word 2,$(subst :, ,$(FOUR_STATE_SWAP))),$(FOUR_STATE_RTL)),$(FOUR_STATE_RTL))
 
+CHECK_CORNERS := SS TT FF
+CHECK_MODES := func shift
+TIMING_DIR := $(CHECKS_DIR)/timing/$(notdir $(CHECK_LAYOUT))
 KIT_RAM_MODEL := $(CHECK_KIT)/verilog/fakeram_256x64.v
 
 # Run a check's command and keep its report. It passes on a zero exit with as many PASS lines as
@@ -46,10 +53,11 @@ checks:
 	echo "$$(( $(words $(CHECKS)) - failed )) passed, $$failed failed"; test $$failed -eq 0
 
 # NETLISTS AND CELL MODELS
-$(PLACED_NETLIST): $(CHECK_OUT_DIR)/place_detail.def scripts/write_netlist.tcl
+# The netlist of any stage is written from its layout.
+$(CHECKS_DIR)/netlists/%.v: $(CHECK_OUT_DIR)/%.def scripts/write_netlist.tcl
 	@mkdir -p $(@D)
-	CHECK_DEF=$< CHECK_NETLIST=$@.part $(CHECK_TIMER) scripts/write_netlist.tcl > $(CHECKS_DIR)/place_detail.netlist.log 2>&1 \
-	  || { tail -n 5 $(CHECKS_DIR)/place_detail.netlist.log; exit 1; }
+	CHECK_DEF=$< CHECK_NETLIST=$@.part $(CHECK_TIMER) scripts/write_netlist.tcl > $(@:.v=.log) 2>&1 \
+	  || { tail -n 5 $(@:.v=.log); exit 1; }
 	mv $@.part $@
 
 $(CHECKS_DIR)/cells.v: scripts/cell_models.py
@@ -73,10 +81,37 @@ FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
 
 four_state: $(CHECKS_DIR)/cells.v
 	@mkdir -p $(FOUR_STATE_DIR)
-	@printf '%s\n' $(abspath scripts/four_state_tb.v $(FOUR_STATE_RTL) macros/dual_clock_ram_128x64.v \
+	@printf '%s\n' $(abspath scripts/four_state_tb.v $(FOUR_STATE_FILES) macros/dual_clock_ram_128x64.v \
 	  $(CHECKS_DIR)/cells.v) $(KIT_RAM_MODEL) > $(FOUR_STATE_DIR)/files.f
 	$(call judge,four_state,$(call SIMULATE_RTL,$(FOUR_STATE_DIR)/files.f,four_state_tb,) \
 	  && $(call SIMULATE_RTL,$(FOUR_STATE_DIR)/files.f,four_state_tb,+line),2)
+
+# LAYOUT TIMING
+# One extraction serves every corner. Each corner and mode is timed in a session of its own.
+$(TIMING_DIR)/parasitics.spef: $(CHECK_LAYOUT).def scripts/parasitics.tcl scripts/layout_timing.tcl
+	@mkdir -p $(@D)
+	CHECK_DEF=$< CHECK_SPEF=$@.part $(CHECK_TIMER) scripts/parasitics.tcl > $(@D)/parasitics.log 2>&1 \
+	  || { tail -n 5 $(@D)/parasitics.log; exit 1; }
+	mv $@.part $@
+
+$(TIMING_DIR)/clocks_%.txt: $(TIMING_DIR)/parasitics.spef scripts/clock_arrivals.tcl scripts/layout_timing.tcl constraints/func.sdc
+	CHECK_DEF=$(CHECK_LAYOUT).def CHECK_SPEF=$< CHECK_CORNER=$* CHECK_OUT=$@.part \
+	  $(CHECK_TIMER) scripts/clock_arrivals.tcl > $(@:.txt=.log) 2>&1 || { grep -i -m 5 '^error' $(@:.txt=.log); exit 1; }
+	mv $@.part $@
+
+$(TIMING_DIR)/holds_%.txt: $(TIMING_DIR)/parasitics.spef scripts/hold_buffers.tcl scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
+	CHECK_DEF=$(CHECK_LAYOUT).def CHECK_SPEF=$< CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
+	  CHECK_OUT=$@.part $(CHECK_TIMER) scripts/hold_buffers.tcl > $(@:.txt=.log) 2>&1 || { grep -i -m 5 '^error' $(@:.txt=.log); exit 1; }
+	mv $@.part $@
+
+hold_buffers: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(TIMING_DIR)/holds_$(corner)_$(mode).txt))
+	$(call judge,hold_buffers,python3 scripts/hold_buffers.py $(TIMING_DIR))
+
+clock_tree: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).txt)
+	$(call judge,clock_tree,python3 scripts/clock_tree.py $(TIMING_DIR))
+
+east_spread: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).txt)
+	$(call judge,east_spread,python3 scripts/east_spread.py $(TIMING_DIR))
 
 # NETLIST AND FLOORPLAN FIGURES
 slvt_share: $(call OWN_INPUTS,$(SLVT_NETLIST))
@@ -84,3 +119,55 @@ slvt_share: $(call OWN_INPUTS,$(SLVT_NETLIST))
 
 utilization:
 	$(call judge,utilization,python3 scripts/utilization.py $(UTILIZATION_NETLIST) $(UTILIZATION_FLOORPLAN) $(CHECK_LEFS))
+
+# BAD INPUTS
+# Each check runs once on a copy of its input with a planted defect, and must give its own FAIL
+# verdict there. A check that passes or cannot run on its bad input is reported.
+FAULTS_DIR := $(CHECKS_DIR)/faults
+FAULT_RUNS := scan_shift:SCAN_NETLIST=$(FAULTS_DIR)/scan_enable_low.v \
+	four_state:FOUR_STATE_SWAP=rtl/east_port.v:$(FAULTS_DIR)/east_port.v \
+	hold_buffers:CHECK_LAYOUT=$(FAULTS_DIR)/buffers_as_hold \
+	slvt_share:SLVT_NETLIST=$(FAULTS_DIR)/all_slvt.v \
+	clock_tree:CHECK_LAYOUT=$(FAULTS_DIR)/east_clock_from_port \
+	utilization:UTILIZATION_FLOORPLAN=$(FAULTS_DIR)/half_die.def \
+	east_spread:CHECK_LAYOUT=$(FAULTS_DIR)/east_clock_from_port
+FAULT_INPUTS := $(addprefix $(FAULTS_DIR)/,scan_enable_low.v east_port.v buffers_as_hold.def all_slvt.v \
+	east_clock_from_port.def half_die.def)
+
+$(FAULTS_DIR)/scan_enable_low.v: $(call OWN_INPUTS,$(SCAN_NETLIST)) scripts/plant_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/plant_fault.py scan_enable_low $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $@
+
+$(FAULTS_DIR)/east_port.v: rtl/east_port.v scripts/plant_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/plant_fault.py east_port_unreset $< $@
+
+$(FAULTS_DIR)/all_slvt.v: $(call OWN_INPUTS,$(SLVT_NETLIST)) scripts/plant_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/plant_fault.py all_slvt $(SLVT_NETLIST) $@
+
+$(FAULTS_DIR)/half_die.def: scripts/plant_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/plant_fault.py half_die $(UTILIZATION_FLOORPLAN) $@
+
+$(FAULTS_DIR)/buffers_as_hold.def: $(filter-out $(FAULTS_DIR)/%,$(CHECK_LAYOUT).def) scripts/plant_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/plant_fault.py buffers_as_hold $(CHECK_LAYOUT).def $@
+
+$(FAULTS_DIR)/east_clock_from_port.def: $(filter-out $(FAULTS_DIR)/%,$(CHECK_LAYOUT).def) scripts/plant_fault.py
+	@mkdir -p $(@D)
+	python3 scripts/plant_fault.py east_clock_from_port $(CHECK_LAYOUT).def $@
+
+.PHONY: checks-faults
+checks-faults: $(FAULT_INPUTS)
+	@caught=0; missed=0; for run in $(FAULT_RUNS); do \
+	  check=$${run%%:*}; setting=$${run#*:}; log=$(FAULTS_DIR)/$$check.log; \
+	  $(MAKE) --no-print-directory $$check $$setting > $$log 2>&1; status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^FIGURE' $$log && grep -q "^FAIL $$check:" $$log \
+	    && ! grep -q "^FAIL $$check: the check did not finish" $$log; then \
+	    caught=$$((caught + 1)); echo "caught  $$check: $$(grep -m 1 "^FAIL $$check:" $$log)"; \
+	  else \
+	    missed=$$((missed + 1)); echo "MISSED  $$check with $$setting, see $$log"; \
+	  fi; \
+	done; \
+	echo "$$caught passed, $$missed failed"; test $$missed -eq 0

@@ -1,0 +1,82 @@
+import sys
+
+LIMIT_PCT = 8.0
+CORNERS = ["SS", "TT", "FF"]
+MODES = ["func", "shift"]
+
+
+def fail(message):
+    print(f"ERROR {message}")
+    sys.exit(2)
+
+
+def read_scene(path):
+    scene = {"holds": {}}
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    for line in lines:
+        fields = line.split()
+        if fields[:1] in (["corner"], ["mode"], ["layout"]) and len(fields) == 2:
+            scene[fields[0]] = fields[1]
+        elif fields[:1] == ["cells"] and len(fields) == 3:
+            scene["cells"] = (int(fields[1]), float(fields[2]))
+        elif fields[:1] == ["hold"] and len(fields) == 7:
+            name, master, area, head, slack, delay = fields[1:]
+            scene["holds"][name] = (master, float(area), head,
+                                    None if slack == "none" else float(slack),
+                                    0.0 if delay == "none" else float(delay))
+        else:
+            fail(f"unparsed line in {path}: {line}")
+    if "cells" not in scene or "layout" not in scene:
+        fail(f"{path} lacks its cell or layout line")
+    return scene
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) == 2 else fail("usage: hold_buffers.py TIMING_FOLDER")
+    scenes = {(corner, mode): read_scene(f"{folder}/holds_{corner}_{mode}.txt") for corner in CORNERS for mode in MODES}
+    first = scenes[(CORNERS[0], MODES[0])]
+    for key, scene in scenes.items():
+        if scene["layout"] != first["layout"] or scene["cells"] != first["cells"] or scene["holds"].keys() != first["holds"].keys():
+            fail(f"scene {key[0]} {key[1]} read another layout than {first['layout']}")
+
+    # NEED BY SCENE
+    # A buffer is needed in a scene when the hold slack through it, less the delay of its chain
+    # of hold buffers there, is negative.
+    print(f"layout {first['layout']}")
+    print(f"{'corner':6s} {'mode':6s} {'needed':>7s} {'area um2':>9s} {'worst slack ps':>15s}")
+    needed_anywhere = set()
+    for (corner, mode), scene in scenes.items():
+        chain_delay = {}
+        for master, area, head, slack, delay in scene["holds"].values():
+            chain_delay[head] = chain_delay.get(head, 0.0) + delay
+        needed = [name for name, (master, area, head, slack, delay) in scene["holds"].items()
+                  if slack is not None and slack - chain_delay[head] < 0]
+        needed_anywhere.update(needed)
+        slacks = [entry[3] for entry in scene["holds"].values() if entry[3] is not None]
+        area = sum(scene["holds"][name][1] for name in needed)
+        worst = f"{min(slacks):.1f}" if slacks else "-"
+        print(f"{corner:6s} {mode:6s} {len(needed):7d} {area:9.2f} {worst:>15s}")
+
+    # TALLY
+    holds = first["holds"]
+    count, cell_area = first["cells"]
+    hold_area = sum(entry[1] for entry in holds.values())
+    spare = len(holds) - len(needed_anywhere)
+    share = 100.0 * hold_area / cell_area
+    masters = {}
+    for entry in holds.values():
+        masters[entry[0]] = masters.get(entry[0], 0) + 1
+    print(f"{len(holds)} hold buffers, {len(needed_anywhere)} needed in some scene, {spare} in none")
+    print("cells " + ", ".join(f"{name} {number}" for name, number in sorted(masters.items())))
+    print(f"FIGURE hold_buffer_area_pct {share:.3f}")
+    verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
+    print(f"{verdict} hold_buffers: {hold_area:.2f} um2 of hold buffers is {share:.2f}% of {cell_area:.1f} um2 "
+          f"of standard cells, limit {LIMIT_PCT:.0f}%")
+    sys.exit(0 if verdict == "PASS" else 1)
+
+
+if __name__ == "__main__":
+    main()
