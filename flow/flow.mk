@@ -2,6 +2,7 @@
 FLOW_OUT ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).synth.v
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 FLOW_MACRO_LEFS ?= macros/dual_clock_ram_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 FLOW_MACRO_LIBS ?= macros/dual_clock_ram_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 FLOW_EXTRA_VTS ?=
@@ -10,9 +11,9 @@ FLOW_PICTURE_RUN ?= openroad -no_init -no_splash -exit
 -include tools/layout.mk
 FLOW_RUN ?= openroad -no_init -no_splash -exit
 
-export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS
 
-FLOW_STAGES := floorplan pins macros pdn scan_swap place_global scan_stitch place_detail
+FLOW_STAGES := floorplan pins macros pdn scan_swap place_global scan_stitch place_detail cts
 FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flow/setup.tcl
 
 # CONTENT STAMPS
@@ -34,6 +35,7 @@ $(eval $(call flow_stamp,scan_swap,flow/scan_swap.tcl,))
 $(eval $(call flow_stamp,place_global,flow/place_global.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
 $(eval $(call flow_stamp,scan_stitch,flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,cts,flow/cts.tcl scripts/flow_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC),))
 
 # STAGES
 # Each stage reads the checkpoint of the one before and writes its own database and DEF.
@@ -45,6 +47,7 @@ $(FLOW_OUT)/scan_swap.odb: $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/inputs/scan_swap.sum
 $(FLOW_OUT)/place_global.odb: $(FLOW_OUT)/scan_swap.odb $(FLOW_OUT)/inputs/place_global.sum
 $(FLOW_OUT)/scan_stitch.odb: $(FLOW_OUT)/place_global.odb $(FLOW_OUT)/inputs/scan_stitch.sum
 $(FLOW_OUT)/place_detail.odb: $(FLOW_OUT)/scan_stitch.odb $(FLOW_OUT)/inputs/place_detail.sum
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place_detail.odb $(FLOW_OUT)/inputs/cts.sum
 
 $(FLOW_OUT)/%.odb:
 	@mkdir -p $(@D)

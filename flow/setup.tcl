@@ -22,29 +22,44 @@ proc netlist_flavours {} {
   return $flavours
 }
 
-proc read_libraries {} {
+# With more than one corner, each gets its own scene of the same name and its own Liberty. The
+# memories have one view, which serves every corner.
+set corner_libraries [dict create]
+
+proc read_libraries {{corners SS}} {
   global platform
   read_lef $platform/lef/asap7_tech_1x_201209.lef
+  set several [expr {[llength $corners] > 1}]
+  if {$several} {
+    define_corners {*}$corners
+  }
   set flavours [netlist_flavours]
   puts "Cell flavours: $flavours"
   foreach tag $flavours {
     read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
     set name [dict get {R RVT L LVT SL SLVT} $tag]
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_SS_nldm_*.lib*]] 0]
+    foreach corner $corners {
+      foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set file [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${name}_${corner}_nldm_*.lib*]] 0]
+        read_liberty {*}[expr {$several ? [list -corner $corner] : {}}] $file
+        dict lappend ::corner_libraries $corner $file
+      }
     }
   }
   foreach lef $::env(FLOW_MACRO_LEFS) {
     read_lef $lef
   }
-  foreach lib $::env(FLOW_MACRO_LIBS) {
-    read_liberty $lib
+  foreach corner $corners {
+    foreach lib $::env(FLOW_MACRO_LIBS) {
+      read_liberty {*}[expr {$several ? [list -corner $corner] : {}}] $lib
+      dict lappend ::corner_libraries $corner $lib
+    }
   }
 }
 
 # CHECKPOINTS
-proc load_stage {name} {
-  read_libraries
+proc load_stage {name {corners SS}} {
+  read_libraries $corners
   read_db $::out/$name.odb
 }
 
@@ -54,17 +69,40 @@ proc save_stage {name} {
 }
 
 # TIMING
+proc timing_setup {} {
+  read_sdc $::env(FLOW_SDC)
+  wire_setup
+}
+
 # Repair may not use the weak cells, nor the scan flops and clock gates, which only the scan
 # swap and the RTL place.
-proc timing_setup {} {
+proc wire_setup {} {
   global platform
-  read_sdc $::env(FLOW_SDC)
   source $platform/setRC.tcl
   # The kit leaves M8 and M9 without resistance, which stops drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
   set_routing_layers -signal M2-M7 -clock M2-M7
+  # Clock nets are priced on M5, where the tree's wires run, instead of the platform's average
+  # of all layers, which is more than twice as resistive.
+  set_wire_rc -clock -layer M5
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* DFFASR*}
+}
+
+# MODES
+# The functional mode times every corner as loaded, and the shift mode gets a scene at each corner
+# too, so that repair sees the scan chains' hold. Both modes and their scenes stand before either
+# file is read: the port budgets measure the mean arrival in the scenes of their own mode, and find
+# none in a mode without scenes.
+proc read_modes {} {
+  set_mode func
+  set_mode shift
+  dict for {corner files} $::corner_libraries {
+    define_scene shift_$corner -mode shift -liberty $files
+  }
+  read_sdc -mode func $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  set_mode func
 }
 
 proc dbu {} {
@@ -298,4 +336,182 @@ proc place_east_registers {status} {
     $inst setLocation $x [expr {[$core yMin] + $row * $row_height}]
     $inst setPlacementStatus $status
   }
+}
+
+# CLOCK ARRIVALS
+# A register's arrival is the middle of its early and late rising edge, as the port budgets take
+# it. Memories and clock gates are left out, as sign-off leaves them out of the mean.
+proc register_arrivals {scene} {
+  set found [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} {
+      continue
+    }
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    foreach {match clock early late} [regexp -all -inline {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+      dict set found $clock $name [expr {($early + $late) / 2.0}]
+    }
+  }
+  return $found
+}
+
+proc pin_arrival {name scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 [get_pins $name]}
+  if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text match clock early late]} {
+    return [expr {($early + $late) / 2.0}]
+  }
+  return ""
+}
+
+# Registers that take an input port or drive an output port, clock ports, the scan ports and the
+# test controls left out.
+proc port_register_pins {} {
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {![regexp {^(scan_|test_mode)} [get_full_name $port]]} {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![regexp {^scan_} [get_full_name $port]]} {
+      lappend outputs $port
+    }
+  }
+  set names [dict create]
+  foreach cell [concat [get_fanout -from $inputs -endpoints_only -only_cells] \
+                       [get_fanin -to $outputs -startpoints_only -only_cells]] {
+    set name [get_full_name $cell]
+    if {$name ne ""} {
+      dict set names "$name/CLK" 1
+    }
+  }
+  return $names
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
+}
+
+# One line per clock and scene: registers, mean, earliest, latest and their spread, the port
+# register furthest from the mean, and the spread of the east port registers about their own mean.
+proc report_clock_arrivals {file scenes} {
+  set ports [port_register_pins]
+  set east [dict create]
+  foreach {inst y} [east_port_registers] {
+    dict set east "[string map {\\ {}} [$inst getName]]/CLK" 1
+  }
+  set lines [list [format "%-8s %-9s %6s %8s %8s %8s %7s %9s %9s" \
+    clock scene pins mean_ps early_ps late_ps skew_ps port_off east_off]]
+  foreach scene $scenes {
+    dict for {clock pins} [register_arrivals $scene] {
+      set values [dict values $pins]
+      set average [mean $values]
+      set port_off 0.0
+      set east_values {}
+      dict for {pin time} $pins {
+        if {[dict exists $ports $pin]} {
+          set port_off [expr {max($port_off, abs($time - $average))}]
+        }
+        if {[dict exists $east $pin]} {
+          lappend east_values $time
+        }
+      }
+      set east_off 0.0
+      foreach time $east_values {
+        set east_off [expr {max($east_off, abs($time - [mean $east_values]))}]
+      }
+      lappend lines [format "%-8s %-9s %6d %8.1f %8.1f %8.1f %7.1f %9.1f %9s" $clock $scene [llength $values] \
+        $average [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+        [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $port_off \
+        [expr {[llength $east_values] ? [format %.1f $east_off] : "-"}]]
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+# Setup and hold at each scene, beside the totals of report_figures.
+proc report_scenes {stage} {
+  set lines {}
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    lappend lines [format "%-9s setup_worst_ps %8.1f  hold_worst_ps %8.1f" $name \
+      [worst_slack -max -scene $name] [worst_slack -min -scene $name]]
+  }
+  set handle [open $::out/$stage.scenes w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+# HOLD REPAIR
+# The kit's hold cells are barred with the other weak cells, but for hold they give the same delay
+# as a chain of the smallest buffers in about half the area, so hold repair alone may use them.
+# Every cell that a repair adds counts against 8% of the standard-cell area, summed over the
+# repairs of all stages in hold.tally.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+proc repair_hold {stage args} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set base [cell_area_um2]
+  unset_dont_use $::hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $::hold_cells
+  set count 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      set master [$inst getMaster]
+      incr count
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ([dbu] * [dbu])}]
+    }
+  }
+  set handle [open $::out/hold.tally a]
+  puts $handle [format "%s %d %.1f %.1f" $stage $count $area $base]
+  close $handle
+  return [hold_tally]
+}
+
+# A stage that runs again first takes the lines of its own and of later stages off the tally.
+proc start_tally {stage} {
+  set order {cts route}
+  set later [lrange $order [lsearch $order $stage] end]
+  set kept {}
+  if {[file exists $::out/hold.tally]} {
+    set handle [open $::out/hold.tally]
+    foreach line [split [string trim [read $handle]] \n] {
+      if {$line ne "" && [lindex $line 0] ni $later} {
+        lappend kept $line
+      }
+    }
+    close $handle
+  }
+  set handle [open $::out/hold.tally w]
+  puts -nonewline $handle [join [lmap line $kept {string cat $line \n}] ""]
+  close $handle
+}
+
+proc hold_tally {} {
+  set count 0
+  set area 0.0
+  set base 0.0
+  set handle [open $::out/hold.tally]
+  foreach line [split [string trim [read $handle]] \n] {
+    lassign $line stage cells cell_area stage_base
+    incr count $cells
+    set area [expr {$area + $cell_area}]
+    if {$base == 0.0} {
+      set base $stage_base
+    }
+  }
+  close $handle
+  return [format "hold_cells %d\nhold_area_um2 %.1f\nhold_share_pct %.2f" $count $area [expr {100.0 * $area / $base}]]
 }

@@ -1,0 +1,260 @@
+source [file join [file dirname [info script]] setup.tcl]
+source scripts/flow_checks.tcl
+set_thread_count 4
+
+load_stage place_detail {SS FF}
+stop_on_unmatched read_modes
+wire_setup
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+
+# CLOCK MUXES
+# Placement leaves each clock mux at the centre of its registers, at the end of a long net from
+# its pin. Each mux stands beside its functional clock pin instead, so that the pin's net is a
+# short plain wire and the tree starts at the mux.
+foreach port $functional_clocks {
+  set bterm [$block findBTerm $port]
+  set box [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y))}]
+    $inst setLocation $x $y
+    puts [format "%s mux %s moved to %.2f %.2f" $port [$inst getName] [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]]
+  }
+}
+detailed_placement
+
+# MEMORY CLOCK PINS
+# The tree builder gives the memories a branch of their own, which clocked the queue memories'
+# read ports 55 ps after the registers that read them. Their clock pins leave the net while the
+# tree is built and are hung on the register tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [get_property [get_pins [$iterm getName]] is_clock]} {
+      lappend memory_pins [list $iterm [$iterm getNet] [clock_domain $iterm]]
+    }
+  }
+}
+foreach entry $memory_pins {
+  [lindex $entry 0] disconnect
+}
+puts "[llength $memory_pins] memory clock pins off the tree"
+
+# TREE
+# The functional clock pins' nets are left as plain wires: the tree builder would otherwise
+# build a tree of three buffers on each, 80 ps ahead of the mux. The scan clock keeps its tree
+# to the four muxes, which the builder uses to bring the four trees level in shift. Leaves aim at
+# 50 ps of slew at the slow corner, which keeps the typical corner under 60 ps with fewer levels
+# than the libraries' own aim, and the tree's skew bound leaves half of the 80 ps allowed for
+# routing and the memory pins.
+set_cts_config -skip_nets [lmap port $functional_clocks {[[$block findBTerm $port] getNet] getName}]
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -max_skew 40 \
+  -max_slew 50
+report_cts -out_file $out/cts.tree
+
+# MEMORIES ON THE TREE
+# Each memory clock pin gets a buffer of its own beside a leaf buffer of the register tree, fed
+# from the same net and of the same size, always below the pin's own net without a gate between,
+# so that the memory keeps its ungated clock. Of the leaves within reach of the pin, the one whose
+# registers are clocked nearest the mean of the registers that talk to the memory is taken.
+proc tree_leaves {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^BUF} $master]} {
+        lappend queue [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {[regexp {^(DFF|SDF)} $master]} {
+        lappend registers $iterm
+      }
+    }
+    if {[llength $registers]} {
+      lappend leaves [list $net $registers]
+    }
+  }
+  return $leaves
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc mean_arrival {iterms scene} {
+  return [mean [lmap iterm $iterms {pin_arrival [$iterm getName] $scene}]]
+}
+
+proc talking_clock_pins {inst domain} {
+  set name [$inst getName]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set cells [concat \
+    [get_fanin -to $inputs -startpoints_only -only_cells] \
+    [get_fanout -from $outputs -endpoints_only -only_cells]]
+  set found {}
+  foreach cell $cells {
+    set register [$::block findInst [get_full_name $cell]]
+    if {$register eq "NULL" || ![regexp {^(DFF|SDF)} [[$register getMaster] getName]]} {
+      continue
+    }
+    set clock [$register findITerm CLK]
+    if {[clock_domain $clock] eq $domain} {
+      lappend found $clock
+    }
+  }
+  return $found
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+estimate_parasitics -placement
+set reach [expr {20 * [dbu]}]
+set hung {}
+set index 0
+foreach entry $memory_pins {
+  lassign $entry iterm root domain
+  set inst [$iterm getInst]
+  set pin_xy [lrange [$iterm getAvgXY] 1 2]
+  set talking [talking_clock_pins $inst $domain]
+  set target [expr {[llength $talking] ? [mean_arrival $talking SS] : ""}]
+  set nearest ""
+  set chosen ""
+  foreach leaf [tree_leaves $root] {
+    lassign $leaf net registers
+    set d [distance [[net_driver $net] getLocation] $pin_xy]
+    if {$nearest eq "" || $d < [lindex $nearest 1]} {
+      set nearest [list $net $d $registers]
+    }
+    if {$d <= $reach && $target ne ""} {
+      set gap [expr {abs([mean_arrival $registers SS] - $target)}]
+      if {$chosen eq "" || $gap < [lindex $chosen 1]} {
+        set chosen [list $net $gap $registers]
+      }
+    }
+  }
+  if {$chosen eq ""} {
+    set chosen $nearest
+  }
+  set leaf [net_driver [lindex $chosen 0]]
+  set box [$inst getBBox]
+  set step [expr {round(1.5 * [dbu])}]
+  set x [expr {[lindex $pin_xy 0] < ([$box xMin] + [$box xMax]) / 2 ? [$box xMin] - $step - [[$leaf getMaster] getWidth] : [$box xMax] + $step}]
+  set feed [[$leaf findITerm A] getNet]
+  set parent [net_driver $feed]
+
+  # A pin far from its leaf gets a copy of the leaf's parent as well, beside that parent, so that
+  # the long wire runs between the two new buffers and the pin's 25 fF hangs on a short one:
+  # the pin at the end of 55 um of wire from one buffer came 37 ps late.
+  set far [expr {[distance [$leaf getLocation] $pin_xy] > $reach}]
+  if {$far && $parent ne "" && [regexp {^BUF} [[$parent getMaster] getName]]} {
+    set upper [odb::dbInst_create $block [$parent getMaster] "clkbuf_memory_${index}_upper"]
+    set upper_net [odb::dbNet_create $block "clknet_memory_${index}_upper"]
+    $upper_net setSigType CLOCK
+    $upper setLocation {*}[$parent getLocation]
+    $upper setPlacementStatus PLACED
+    [$upper findITerm A] connect [[$parent findITerm A] getNet]
+    [$upper findITerm Y] connect $upper_net
+    set feed $upper_net
+    set location [list $x [lindex $pin_xy 1]]
+  } else {
+    set location [$leaf getLocation]
+  }
+  set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_memory_$index"]
+  set net [odb::dbNet_create $block "clknet_memory_$index"]
+  $net setSigType CLOCK
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  lappend hung [list $iterm $leaf $talking [expr {[distance [$leaf getLocation] $pin_xy] / double([dbu])}]]
+  incr index
+}
+global_connect
+detailed_placement
+
+# Each memory clock pin against the mean of the registers that talk to it, at each scene.
+proc report_memory_clocks {file scenes} {
+  set lines [list [format "%-44s %-9s %-28s %8s %8s %8s %8s" pin scene leaf leaf_um talkers pin_ps their_ps]]
+  foreach row $::hung {
+    lassign $row iterm leaf talking reach
+    foreach scene $scenes {
+      set own [pin_arrival [$iterm getName] $scene]
+      set theirs [expr {[llength $talking] ? [mean_arrival $talking $scene] : ""}]
+      if {$own eq "" || $theirs eq ""} {
+        continue
+      }
+      lappend lines [format "%-44s %-9s %-28s %8.1f %8d %8.1f %8.1f" [$iterm getName] $scene [$leaf getName] \
+        $reach [llength $talking] $own $theirs]
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+set ::clock_tree_built 1
+read_sdc -mode func $::env(FLOW_SDC)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+estimate_parasitics -placement
+report_clock_arrivals $out/cts.tree_clocks [lmap scene [get_scenes] {get_name $scene}]
+
+# SETUP
+repair_design
+repair_timing -setup -setup_margin 10
+
+# HOLD
+# Hold is repaired at both corners of both modes at once. Nearly all of it is at input ports,
+# which the port budgets time from the mean register without reconvergence credit, at the memory
+# inputs and at the scan inputs.
+start_tally cts
+repair_hold cts -hold_margin 5
+
+# The weak hold cells can be left driving long nets: mend their slews and repair the few ends
+# that this takes under the margin, without padding the others again.
+repair_design
+puts [repair_hold cts -hold_margin 5 -hold_missed_only]
+
+# LEGALIZE
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out/cts.paths
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 1 > $out/cts.hold_paths
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts.electrical
+report_clock_arrivals $out/cts.clocks [lmap scene [get_scenes] {get_name $scene}]
+report_memory_clocks $out/cts.memories {SS FF}
+report_figures cts
+report_scenes cts
+set handle [open $out/cts.figures a]
+puts $handle [hold_tally]
+close $handle
+
+save_stage cts
