@@ -45,7 +45,7 @@ rebuilds each port's stream and checks the preamble and its CRC-8, the start
 in lane 0, at least 12 idle characters between frames, the /T/ placement, the
 FCS over the bytes as sent, and every byte against the frame the fabric sent
 or the MPCPDU the model builds. Frames of a port must leave in the order they
-arrived and MPCPDUs in the order their descriptors were accepted; any
+arrived and MPCPDUs in the order their descriptors were accepted. Any
 interleaving of the two is accepted, but a frame may not leave while a
 descriptor accepted at least 64 cycles before its merge decision is still
 waiting. Where a run asks for it, a port that has a frame ready (its header
@@ -81,81 +81,84 @@ Runs
      - Checks
      - Covers
    * - ``workload``
-     - Untagged 1518-byte frames on all eight ports, one GATE per port every
-       16 frames
+     - Untagged 1518-byte frames on all eight ports, with one GATE per port
+       every 16 frames.
      - ``FIGURE frame_gbps`` over 115 codewords of every port once all ports
-       send; fails below 68.6 Gb/s; no idle data slot beyond the gap rule
+       send, which fails below 68.6 Gb/s. No data slot is left idle beyond the
+       gap rule.
      - R-2, R-8
    * - ``small``
-     - 64-byte frames on all ports
+     - 64-byte frames on all ports.
      - ``FIGURE small_frame_gbps`` over 88 codewords against its ideal of
-       57.0 Gb/s, with the same margin as the workload
+       57.0 Gb/s, with the workload's margin.
      - R-8
    * - ``lengths``
-     - One frame of every length from 60 to 1518 bytes from the fabric, so
-       every ``fab_tkeep`` pattern of a last beat, and some GATEs
-     - Bytes and FCS of every frame, gap rule
+     - One frame of every length from 60 to 1518 bytes from the fabric, which
+       gives every ``fab_tkeep`` pattern of a last beat, and some GATEs.
+     - Bytes and FCS of every frame, and the gap rule.
      - R-1
    * - ``ptp``
-     - Event and general PTP frames, tagged and untagged, and non-PTP frames;
-       sources that pause after the first beats; ingress times two seconds
-       old, one second ahead and just under one second old; a random
-       asymmetry per port; ToD at a constant phase
-     - Corrections within 800 ps, uncorrected frames left unchanged and
-       counted, at least six corrections that cross parity slots
+     - Event and general PTP frames, tagged and untagged, and other frames.
+       Some sources pause after the first beats. Some ingress times are two
+       seconds old, one second ahead or just under one second old. Each port
+       has a random asymmetry, and the ToD keeps a constant phase.
+     - Corrections within 800 ps, including at least six whose
+       correctionField follows a parity slot. Uncorrected frames leave
+       unchanged and are counted.
      - R-7, R-10
    * - ``tod_sweep``
      - Back-to-back event frames with tod_clk at 8.004 ns, which moves its
-       phase through a full core period every 1.6 us
-     - Corrections within 800 ps at every eighth of the core period
+       phase through a full core period every 1.6 us.
+     - Corrections within 800 ps in every eighth of the core period.
      - R-10
    * - ``reset_fab``
      - ``rst_fab_n`` alone at beat 40 of a 1518-byte frame on a backlogged
-       port, and again later
-     - The cut frame ends with /E/ or is absent, counted in ``DROP_COUNT``;
-       later frames whole; credits balance
+       port, and again later.
+     - The cut frame ends with /E/ or is absent and counts in
+       ``DROP_COUNT``. Later frames are whole and the credits balance.
      - R-3, R-4, R-5
    * - ``reset_core``
-     - ``rst_core_n`` alone mid-traffic; APB reads during it; a descriptor and
-       an APB access in the first cycle after it
-     - Idle east output and low ready during the reset; the register read
-       ends with ``apb_pslverr`` and ``ID`` still reads; dropped frames
-       counted; MPCP time restarts at 0; credits balance
+     - ``rst_core_n`` alone in mid-traffic, with APB reads during it and a
+       descriptor and an APB access in the first cycle after it.
+     - Idle east output and low ready during the reset. The register read
+       ends with ``apb_pslverr`` while ``ID`` still reads. Registers return to
+       their reset values, dropped frames are counted, the MPCP time restarts
+       at 0 and the credits balance.
      - R-3, R-4, R-5
    * - ``reset_tod_apb``
-     - ``rst_tod_n`` alone with event frames flowing; ``rst_apb_n`` alone in
-       the middle of an ``ASYMMETRY`` write and of an ``MPCP_TIME`` write;
-       an APB write in the first cycle after it
+     - ``rst_tod_n`` alone with event frames flowing. ``rst_apb_n`` alone in
+       the middle of an ``ASYMMETRY`` write and of an ``MPCP_TIME`` write,
+       then an APB write in the first cycle after it.
      - Event frames leave uncorrected, logged and counted while the ToD copy
-       is invalid, and correct again after; the interrupted writes take effect
-       once or not at all
+       is invalid, and are corrected again after. Each interrupted write takes
+       effect once or not at all, and every other register keeps its value.
      - R-5
    * - ``grants``
-     - A burst of one descriptor per cycle into a full ring and into others;
-       descriptors to a disabled port; a port disabled in mid-frame; new
-       MPCPDU fields; an ``MPCP_TIME`` load
-     - No grant lost or reordered, a full ring holds back only its own port
-       while the others take descriptors, GATE and DISCOVERY GATE field by
-       field, ``GRANT_DISCARD_COUNT``
+     - A burst of one descriptor per cycle that fills one ring while the
+       others take descriptors. Descriptors to a disabled port, a port
+       disabled in mid-frame, new MPCPDU fields and an ``MPCP_TIME`` load.
+     - No grant is lost or reordered and a full ring holds back only its own
+       port. GATE and DISCOVERY GATE are checked field by field, and
+       ``GRANT_DISCARD_COUNT`` exactly.
      - R-6, R-12, R-15
    * - ``errors``
-     - A started frame whose source starves; codeword flags that disagree in
-       back-to-back slots of one port and in adjacent cycles of two ports; a
-       slot strobe that moves on an idle line
-     - /E/ and ``UNDERRUN_COUNT``; ``CW_REALIGN_COUNT`` exact;
-       ``STROBE_REALIGN_COUNT``; traffic correct after realignment
+     - A started frame whose source starves. Codeword flags that disagree in
+       back-to-back slots of one port and in adjacent cycles of two ports. A
+       slot strobe that moves on an idle line.
+     - /E/ and ``UNDERRUN_COUNT``, ``CW_REALIGN_COUNT`` exactly and
+       ``STROBE_REALIGN_COUNT``. Traffic is right after each realignment.
      - R-2, R-13
    * - ``contexts``
      - Back-to-back event frames on every port while APB reads the log, then
-       more than 256 stamped departures with no reads
-     - No data slot lost; ``LOG_COUNT`` 256 and ``LOG_OVERFLOW_COUNT`` exact;
-       every logged entry read back
+       more than 256 stamped departures with no reads.
+     - No data slot is lost. ``LOG_COUNT`` reads 256, ``LOG_OVERFLOW_COUNT``
+       is exact, and every logged entry is read back.
      - R-14
    * - ``registers``
-     - Every register and a set of unmapped addresses
+     - Every register and a set of unmapped addresses.
      - Reset values, byte strobes, read-only registers, ``apb_pslverr`` with
-       data 0, address bits 1:0 ignored, ``PPS_COUNT``, an empty log read, and
-       ``CW_REALIGN_COUNT`` wrapping after 65,536 realignments
+       data 0, address bits 1:0 ignored, ``PPS_COUNT``, an empty log read,
+       and ``CW_REALIGN_COUNT`` wrapping after 65,536 realignments.
      - R-13
 
 A second top, ``contexts_tb``, builds the block with ``STAMP_CONTEXTS`` set to
