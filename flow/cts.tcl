@@ -51,16 +51,13 @@ puts "[llength $memory_pins] memory clock pins off the tree"
 # TREE
 # The functional clock pins' nets are left as plain wires: the tree builder would otherwise
 # build a tree of three buffers on each, 80 ps ahead of the mux. The scan clock keeps its tree
-# to the four muxes, which the builder uses to bring the four trees level in shift. Leaves aim at
-# 50 ps of slew at the slow corner, which keeps the typical corner under 60 ps with fewer levels
-# than the libraries' own aim, and the tree's skew bound leaves half of the 80 ps allowed for
-# routing and the memory pins.
+# to the four muxes, which the builder uses to bring the four trees level in shift. Bounds on
+# skew and slew come from the layout tool's hooks, where it has them.
 set_cts_config -skip_nets [lmap port $functional_clocks {[[$block findBTerm $port] getNet] getName}]
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -max_skew 40 \
-  -max_slew 50
+  {*}[step_options clock_tree]
 report_cts -out_file $out/cts.tree
 
 # MEMORIES ON THE TREE
@@ -234,10 +231,10 @@ repair_timing -setup -setup_margin 10
 start_tally cts
 repair_hold cts -hold_margin 5
 
-# The weak hold cells can be left driving long nets: mend their slews and repair the few ends
-# that this takes under the margin, without padding the others again.
+# The weak hold cells can be left driving long nets: mend their slews, and repair hold again
+# where that took it.
 repair_design
-puts [repair_hold cts -hold_margin 5 -hold_missed_only]
+puts [repair_hold cts -hold_margin 5 {*}[step_options hold_again]]
 
 # LEGALIZE
 detailed_placement

@@ -3,6 +3,27 @@ set out [file normalize $::env(FLOW_OUT)]
 set top ribwort_mpcp
 file mkdir $out
 
+# HOOKS
+# A layout tool may add options and checks of its own to some steps, in the file that FLOW_HOOKS
+# names. Without it every step runs with the plain commands.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc step_options {step} {
+  if {[info procs ::hook_options] eq ""} {
+    return {}
+  }
+  return [hook_options $step]
+}
+
+proc wiring_faults {} {
+  if {[info procs ::hook_wiring_faults] eq ""} {
+    return "unchecked"
+  }
+  return [hook_wiring_faults]
+}
+
 # CELL FLAVOURS
 proc netlist_flavours {} {
   set file [open $::env(FLOW_NETLIST)]
