@@ -13,7 +13,7 @@ FLOW_RUN ?= openroad -no_init -no_splash -exit
 
 export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS
 
-FLOW_STAGES := floorplan pins macros pdn scan_swap place_global scan_stitch place_detail cts
+FLOW_STAGES := floorplan pins macros pdn scan_swap place_global scan_stitch place_detail cts route final
 FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flow/setup.tcl
 
 # CONTENT STAMPS
@@ -36,6 +36,8 @@ $(eval $(call flow_stamp,place_global,flow/place_global.tcl scripts/flow_checks.
 $(eval $(call flow_stamp,scan_stitch,flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
 $(eval $(call flow_stamp,cts,flow/cts.tcl scripts/flow_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC),))
+$(eval $(call flow_stamp,route,flow/route.tcl scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,final,flow/final.tcl scripts/flow_checks.tcl,))
 
 # STAGES
 # Each stage reads the checkpoint of the one before and writes its own database and DEF.
@@ -48,6 +50,8 @@ $(FLOW_OUT)/place_global.odb: $(FLOW_OUT)/scan_swap.odb $(FLOW_OUT)/inputs/place
 $(FLOW_OUT)/scan_stitch.odb: $(FLOW_OUT)/place_global.odb $(FLOW_OUT)/inputs/scan_stitch.sum
 $(FLOW_OUT)/place_detail.odb: $(FLOW_OUT)/scan_stitch.odb $(FLOW_OUT)/inputs/place_detail.sum
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place_detail.odb $(FLOW_OUT)/inputs/cts.sum
+$(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/inputs/route.sum
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb $(FLOW_OUT)/inputs/final.sum
 
 $(FLOW_OUT)/%.odb:
 	@mkdir -p $(@D)
@@ -59,9 +63,38 @@ $(FLOW_OUT)/placed.png: $(FLOW_OUT)/place_detail.odb
 	  test $${PIPESTATUS[0]} -eq 0
 	@test -f $@
 
-.PHONY: $(FLOW_STAGES) place check_floorplan FORCE
+# ROUTED VIEWS
+# The GDS takes the kit's drawn cells and the platform's layer map at run time. The memories
+# have no drawn layout and stay as abstracts.
+FLOW_PLATFORM := $(FLOW_HOME)/platforms/asap7
+FLOW_GDS_LEFS := $(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(FLOW_MACRO_LEFS)
+FLOW_GDS_CELLS := $(foreach vt,R L SL,$(FLOW_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/gds.py
+	GDS_DEF=$(FLOW_OUT)/final.def GDS_OUT=$@ GDS_TECH=$(FLOW_PLATFORM)/KLayout/asap7.lyt \
+	  GDS_LEFS="$(FLOW_GDS_LEFS)" GDS_CELLS="$(FLOW_GDS_CELLS)" \
+	  klayout -zz -r flow/gds.py 2>&1 | tee $(FLOW_OUT)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	@test -f $@
+
+$(FLOW_OUT)/routed.png: $(FLOW_OUT)/final.odb flow/routed_picture.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_PICTURE_RUN) flow/routed_picture.tcl 2>&1 | tee $(FLOW_OUT)/routed_picture.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	@test -f $@
+
+$(FLOW_OUT)/timing.figures: $(FLOW_OUT)/final.odb flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	$(FLOW_RUN) flow/timing.tcl 2>&1 | tee $(FLOW_OUT)/timing.log; test $${PIPESTATUS[0]} -eq 0
+	@test -f $@
+
+.PHONY: $(FLOW_STAGES) place layout timing check_floorplan signoff-timing FORCE
 $(foreach stage,$(FLOW_STAGES),$(eval $(stage): $(FLOW_OUT)/$(stage).odb))
 place: $(FLOW_OUT)/placed.png
+timing: $(FLOW_OUT)/timing.figures
+layout: $(FLOW_OUT)/final.gds $(FLOW_OUT)/routed.png timing
+
+# The routed layout's slack, electrical limits and clock trees, short of a whole sign-off run.
+signoff-timing: $(FLOW_OUT)/final.odb
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff-timing
 
 check_floorplan: $(FLOW_OUT)/place_detail.odb
 	CHECK_DEF=$(FLOW_OUT)/placed.def CHECK_OUTLINE=$(FLOW_OUT)/outline.txt \
