@@ -65,7 +65,10 @@ def main():
     count, cell_area = first["cells"]
     hold_area = sum(entry[1] for entry in holds.values())
     spare = len(holds) - len(needed_anywhere)
-    share = 100.0 * hold_area / cell_area
+
+    # The share is taken of the other standard cells, as they stood before any hold repair.
+    base_area = cell_area - hold_area
+    share = 100.0 * hold_area / base_area
     masters = {}
     for entry in holds.values():
         masters[entry[0]] = masters.get(entry[0], 0) + 1
@@ -73,8 +76,8 @@ def main():
     print("cells " + ", ".join(f"{name} {number}" for name, number in sorted(masters.items())))
     print(f"FIGURE hold_buffer_area_pct {share:.3f}")
     verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
-    print(f"{verdict} hold_buffers: {hold_area:.2f} um2 of hold buffers is {share:.2f}% of {cell_area:.1f} um2 "
-          f"of standard cells, limit {LIMIT_PCT:.0f}%")
+    print(f"{verdict} hold_buffers: {hold_area:.2f} um2 of hold buffers is {share:.2f}% of the {base_area:.1f} um2 "
+          f"of other standard cells, limit {LIMIT_PCT:.0f}%")
     sys.exit(0 if verdict == "PASS" else 1)
 
 

@@ -68,9 +68,9 @@ def half_die(floorplan, out):
 
 
 def buffers_as_hold(layout, out):
-    """Every buffer of the layout carries the name that hold repair gives."""
+    """Every buffer and inverter of the layout carries the name that hold repair gives."""
     text = read(layout)
-    names = re.findall(r"^\s+- (\S+) BUF\w+_ASAP7_75t_\w+ ", text, flags=re.M)
+    names = re.findall(r"^\s+- (\S+) (?:BUF|INV|HB)\w+_ASAP7_75t_\w+ ", text, flags=re.M)
     if not names:
         fail(f"no buffers in {layout}")
     renamed = {name: f"hold{900000 + index}" for index, name in enumerate(names)}
