@@ -144,9 +144,12 @@ Runs
    * - ``errors``
      - A started frame whose source starves. Codeword flags that disagree in
        back-to-back slots of one port and in adjacent cycles of two ports. A
-       slot strobe that moves on an idle line.
+       beat sent without credit into a disabled port's full queue. A slot
+       strobe that moves on an idle line.
      - /E/ and ``UNDERRUN_COUNT``, ``CW_REALIGN_COUNT`` exactly and
-       ``STROBE_REALIGN_COUNT``. Traffic is right after each realignment.
+       ``STROBE_REALIGN_COUNT``. The beat without credit returns its credit
+       at once and its frame is dropped and counted in ``DROP_COUNT``.
+       Traffic is right after each realignment.
      - R-2, R-13
    * - ``contexts``
      - Back-to-back event frames on every port while APB reads the log, then
@@ -188,6 +191,8 @@ Where the note leaves a choice, the bench takes these readings:
   whose header the reader may hold. Each counts in ``DROP_COUNT``.
 - The rest of a starved frame is discarded without counting in
   ``DROP_COUNT``.
+- A frame ended by a beat sent without credit loses the rest of its beats up
+  to ``fab_tlast``, as after a fabric reset, and the next frame is whole.
 - The MPCP time starts counting from 0 within 20 cycles before and 60 after
   ``rst_core_n`` rises.
 - The ToD copy may be valid or not from ``rst_tod_n`` or ``rst_core_n``
