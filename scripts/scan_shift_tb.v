@@ -71,7 +71,7 @@ reg     [31:0] lfsr [0:CHAINS-1];
 integer        checked [0:CHAINS-1];
 integer        wrong [0:CHAINS-1];
 integer        unknown [0:CHAINS-1];
-reg     [1023:0] chain_file;
+reg     [8*256-1:0] chain_file;
 integer        longest;
 integer        pattern_bits;
 integer        shifts;
@@ -105,8 +105,8 @@ task check_outputs;
                     unknown[chain] = unknown[chain] + 1;
                 else if (scan_out[chain] !== (sent[chain][index] ^ invert[chain])) begin
                     if (wrong[chain] == 0)
-                        $display("chain %0d: bit %0d came out as %b after %0d shifts, sent %b", chain, index,
-                                 scan_out[chain], cycle + 1, sent[chain][index]);
+                        $display("chain %0d: bit %0d came out as %b after %0d shifts, expected %b", chain, index,
+                                 scan_out[chain], cycle + 1, sent[chain][index] ^ invert[chain]);
                     wrong[chain] = wrong[chain] + 1;
                 end
             end
