@@ -24,6 +24,7 @@ module mpcpdu_builder (
 
 localparam KIND_PREAMBLE = 3'd1;
 localparam KIND_DATA     = 3'd2;
+localparam KIND_ERROR    = 3'd4;
 
 localparam [15:0] BROADCAST_LLID = 16'h7FFE;
 
@@ -33,7 +34,7 @@ integer i;
 // A descriptor stays in its slot until the last word that uses it has been
 // formed, and only then is the next one fetched.
 wire       starting = slot_mpcpdu && (slot_kind == KIND_PREAMBLE);
-wire       finishing = slot_mpcpdu && (slot_kind == KIND_DATA) && (slot_index == 4'd4);
+wire       finishing = slot_mpcpdu && (((slot_kind == KIND_DATA) && (slot_index == 4'd4)) || (slot_kind == KIND_ERROR));
 reg  [7:0] busy;
 reg  [7:0] requested;
 reg  [2:0] arrival_port_first;

@@ -21,6 +21,7 @@ module queue_reader (
     input              slot_underrun,
     input              slot_abort,
     input              slot_drop,
+    input              slot_cut,
     input              frame_done,          // a frame's last word is in the output register
     input      [2:0]   frame_done_port,
     output reg [7:0]   head_valid,
@@ -214,7 +215,7 @@ generate
                     end
                 end
 
-                if (active && slot_underrun)
+                if (active && (slot_underrun || slot_cut))
                     dropping <= 1'b1;
                 else if (active && slot_drop)
                     dropping <= !head_is_last;

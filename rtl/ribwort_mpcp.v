@@ -306,6 +306,7 @@ wire        slot_tagged;
 wire        slot_underrun;
 wire        slot_abort;
 wire        slot_drop;
+wire        slot_cut;
 wire [7:0]  descriptor_ready;
 wire [7:0]  stamp_free;
 wire [7:0]  context_free;
@@ -368,6 +369,7 @@ tdm_scheduler u_tdm_scheduler (
     .slot_underrun(slot_underrun),
     .slot_abort(slot_abort),
     .slot_drop(slot_drop),
+    .slot_cut(slot_cut),
     .tdm_aligned(tdm_aligned),
     .cw_aligned(cw_aligned),
     .ev_cw_realign(ev_cw_realign),
@@ -396,6 +398,7 @@ queue_reader u_queue_reader (
     .slot_underrun(slot_underrun),
     .slot_abort(slot_abort),
     .slot_drop(slot_drop),
+    .slot_cut(slot_cut),
     .frame_done(frame_done),
     .frame_done_port(frame_done_port),
     .head_valid(head_valid),

@@ -33,6 +33,7 @@ module tdm_scheduler (
     output reg        slot_underrun,
     output reg        slot_abort,
     output reg        slot_drop,
+    output reg        slot_cut,            // frame ended after a realignment, rest dropped
     output reg        tdm_aligned,
     output reg [7:0]  cw_aligned,
     output reg        ev_cw_realign,
@@ -61,6 +62,8 @@ integer i;
 reg [7:0] pre_select;
 reg [2:0] pre_port;
 reg [3:0] hold_count;
+reg [7:0] cut_pending;                 // port still to end its item after a realignment
+wire      decide;
 
 always @(posedge clk) begin
     if (core_reset) begin
@@ -190,11 +193,16 @@ reg       decide_head_valid;
 reg       decide_head_header;
 reg       decide_head_last;
 reg       decide_head_aborted;
-reg [3:0] decide_head_bytes;
+reg       decide_fits_first;           // head entry ends within its first word
+reg [3:0] decide_first_bytes;          // bytes in the first word when it ends there
+reg [3:0] decide_second_bytes;         // bytes in the second word
+reg       decide_first_tail;           // a last word of that many bytes needs a tail word
+reg       decide_second_tail;
 reg       decide_frame_ready;
 reg       decide_frame_ptp;
 reg       decide_frame_tagged;
 reg       decide_frame_drop;
+reg       decide_cut;
 
 always @(posedge clk) begin
     if (core_reset) begin
@@ -214,11 +222,27 @@ always @(posedge clk) begin
     decide_head_header <= head_header_now;
     decide_head_last <= head_last_now;
     decide_head_aborted <= head_aborted_now;
-    decide_head_bytes <= head_bytes_now;
+    decide_fits_first <= head_bytes_now <= 4'd7;
+    decide_first_bytes <= head_bytes_now + 4'd1;
+    decide_second_bytes <= head_bytes_now - 4'd7;
+    decide_first_tail <= head_bytes_now >= 4'd3;
+    decide_second_tail <= head_bytes_now >= 4'd11;
     decide_frame_ready <= frame_ready_now;
     decide_frame_ptp <= frame_ptp_now;
     decide_frame_tagged <= frame_tagged_now;
     decide_frame_drop <= frame_drop_now;
+    decide_cut <= |(cut_pending & pre_select);
+end
+
+// Words already in flight went to other ports' slots, so after the hold
+// each port ends the frame or MPCPDU it was sending with /E/.
+always @(posedge clk) begin
+    if (core_reset)
+        cut_pending <= 8'd0;
+    else if (strobe && tdm_aligned && !pre_select[0])
+        cut_pending <= 8'hFF;
+    else if (decide)
+        cut_pending <= cut_pending & ~decide_select;
 end
 
 // PORT STATE
@@ -285,8 +309,7 @@ always @(posedge clk) begin
 end
 
 // MERGE DECISION
-wire       decide = decide_data;
-wire [4:0] entry_bytes = {1'b0, decide_head_bytes} + 5'd1;
+assign     decide = decide_data;
 wire       start_mpcpdu = decide_enable && decide_descriptor && decide_stamp_free;
 wire       start_frame = decide_enable && decide_frame_ready && (!decide_frame_ptp || decide_context_free);
 wire       drop_frame = decide_enable && decide_frame_drop;
@@ -312,6 +335,7 @@ reg       word_half;
 reg       underrun;
 reg       abort;
 reg       drop;
+reg       cut;
 
 always @* begin
     mode_next = mode_now;
@@ -335,8 +359,15 @@ always @* begin
     underrun = 1'b0;
     abort = 1'b0;
     drop = 1'b0;
+    cut = 1'b0;
 
-    if (decide) begin
+    if (decide && decide_cut && mode_now != MODE_IDLE && mode_now != MODE_GAP) begin
+        kind = KIND_ERROR;
+        word_end = !mpcpdu_now;
+        cut = (mode_now == MODE_FRAME);
+        mode_next = MODE_GAP;
+        gap_two_next = 1'b1;
+    end else if (decide) begin
         case (mode_now)
             MODE_IDLE: begin
                 if (start_mpcpdu) begin
@@ -394,11 +425,11 @@ always @* begin
                 end else begin
                     kind = KIND_DATA;
                     index_next = (index_now == 4'd15) ? 4'd15 : index_now + 4'd1;
-                    if (decide_head_last && (half_now || entry_bytes <= 5'd8)) begin
+                    if (decide_head_last && (half_now || decide_fits_first)) begin
                         word_last = 1'b1;
                         word_pop = 1'b1;
-                        word_bytes = half_now ? entry_bytes[3:0] - 4'd8 : entry_bytes[3:0];
-                        if (word_bytes >= 4'd4) begin
+                        word_bytes = half_now ? decide_second_bytes : decide_first_bytes;
+                        if (half_now ? decide_second_tail : decide_first_tail) begin
                             mode_next = MODE_TAIL;
                             tail_next = word_bytes;
                         end else begin
@@ -493,6 +524,7 @@ always @(posedge clk) begin
         slot_underrun <= 1'b0;
         slot_abort <= 1'b0;
         slot_drop <= 1'b0;
+        slot_cut <= 1'b0;
     end else begin
         slot_select <= decide_select;
         slot_port <= decide_port;
@@ -502,6 +534,7 @@ always @(posedge clk) begin
         slot_underrun <= underrun;
         slot_abort <= abort;
         slot_drop <= drop;
+        slot_cut <= cut;
     end
     slot_mpcpdu <= word_mpcpdu;
     slot_index <= word_index;
