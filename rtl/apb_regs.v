@@ -37,7 +37,8 @@ module apb_regs (
     output         log_rd_req,
     input          log_rd_valid,
     input  [63:0]  log_rd_data,
-    input  [8:0]   log_count
+    input  [8:0]   log_count,
+    input          scan_en
 );
 
 localparam [31:0] ID_VALUE = 32'h4D504350;
@@ -175,7 +176,7 @@ end
 clock_gate u_hold_gate (
     .clk       (clk_apb),
     .enable    (start),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (hold_clk)
 );
 
@@ -227,7 +228,7 @@ wire write_now = accessing & access_write;
 clock_gate u_access_gate (
     .clk       (clk_core),
     .enable    (take),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (access_clk)
 );
 
@@ -287,7 +288,7 @@ end
 clock_gate u_response_gate (
     .clk       (clk_core),
     .enable    (answer | core_reset),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (response_clk)
 );
 
@@ -333,7 +334,7 @@ for (lane = 0; lane < 44; lane = lane + 1) begin : config_lane
     clock_gate u_gate (
         .clk       (clk_core),
         .enable    (core_reset | (write_now && access_addr == LANE_ADDR && access_strb[LANE_BYTE])),
-        .scan_en   (1'b0),
+        .scan_en   (scan_en),
         .gated_clk (lane_clk)
     );
 
@@ -355,7 +356,7 @@ wire load_now = write_now & (access_addr == MPCP_TIME_ADDR);
 clock_gate u_load_gate (
     .clk       (clk_core),
     .enable    (load_now),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (load_clk)
 );
 
@@ -417,7 +418,7 @@ endgenerate
 clock_gate u_log_head_gate (
     .clk       (clk_core),
     .enable    (log_taken | core_reset),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (log_head_clk)
 );
 

@@ -12,7 +12,8 @@ module grant_store (
     output        rd_valid,
     output [63:0] rd_data,
     output [7:0]  ring_nonempty,
-    output        discard_event
+    output        discard_event,
+    input         scan_en
 );
 
 integer p;
@@ -71,7 +72,7 @@ for (slot = 0; slot < 2; slot = slot + 1) begin : buffer_slot
     clock_gate u_gate (
         .clk       (clk_core),
         .enable    (enter && write_slot == slot),
-        .scan_en   (1'b0),
+        .scan_en   (scan_en),
         .gated_clk (slot_clk)
     );
 

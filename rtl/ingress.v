@@ -18,7 +18,8 @@ module ingress (
     input  [55:0]  rd_ptr_fab,
     output [7:0]   rec_push,
     output [11:0]  rec_data,
-    input  [7:0]   rec_full
+    input  [7:0]   rec_full,
+    input          scan_en
 );
 
 integer p;
@@ -52,7 +53,7 @@ reg         beat_first;
 clock_gate u_beat_gate (
     .clk       (clk_fab),
     .enable    (transfer),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (beat_clk)
 );
 

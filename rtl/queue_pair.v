@@ -28,7 +28,8 @@ module queue_pair (
     output [11:0]  rec_data_0,
     output [11:0]  rec_data_1,
     input          rec_pop_0,
-    input          rec_pop_1
+    input          rec_pop_1,
+    input          scan_en
 );
 
 // GRAY CODE
@@ -212,7 +213,7 @@ for (port = 0; port < 2; port = port + 1) begin : port_side
         clock_gate u_gate (
             .clk       (clk_fab),
             .enable    (push_ports[port] && rec_wr_index[3:0] == entry),
-            .scan_en   (1'b0),
+            .scan_en   (scan_en),
             .gated_clk (entry_clk)
         );
 

@@ -113,7 +113,8 @@ ingress u_ingress (
     .rd_ptr_fab(rd_ptr_fab),
     .rec_push(rec_push),
     .rec_data(rec_push_data),
-    .rec_full(rec_full)
+    .rec_full(rec_full),
+    .scan_en(scan_en)
 );
 
 wire [3:0]   pair_rd_en;
@@ -157,7 +158,8 @@ generate
             .rec_data_0(rec_data[24 * pair +: 12]),
             .rec_data_1(rec_data[24 * pair + 12 +: 12]),
             .rec_pop_0(rec_pop[2 * pair]),
-            .rec_pop_1(rec_pop[2 * pair + 1])
+            .rec_pop_1(rec_pop[2 * pair + 1]),
+            .scan_en(scan_en)
         );
     end
 endgenerate
@@ -212,7 +214,8 @@ grant_store u_grant_store (
     .rd_valid(grant_rd_valid),
     .rd_data(grant_rd_data),
     .ring_nonempty(ring_nonempty),
-    .discard_event(ev_grant_discard)
+    .discard_event(ev_grant_discard),
+    .scan_en(scan_en)
 );
 
 time_base u_time_base (
@@ -229,7 +232,8 @@ time_base u_time_base (
     .tod_sec(tod_sec),
     .tod_ns(tod_ns),
     .tod_frac(tod_frac),
-    .pps_event(ev_pps)
+    .pps_event(ev_pps),
+    .scan_en(scan_en)
 );
 
 apb_regs u_apb_regs (
@@ -270,7 +274,8 @@ apb_regs u_apb_regs (
     .log_rd_req(log_rd_req),
     .log_rd_valid(log_rd_valid),
     .log_rd_data(log_rd_data),
-    .log_count(log_count)
+    .log_count(log_count),
+    .scan_en(scan_en)
 );
 
 stamp_log u_stamp_log (
@@ -283,7 +288,8 @@ stamp_log u_stamp_log (
     .rd_valid(log_rd_valid),
     .rd_data(log_rd_data),
     .count(log_count),
-    .overflow_event(ev_log_overflow)
+    .overflow_event(ev_log_overflow),
+    .scan_en(scan_en)
 );
 
 // CORE PIPELINE

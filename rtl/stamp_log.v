@@ -9,7 +9,8 @@ module stamp_log (
     output        rd_valid,
     output [63:0] rd_data,
     output [8:0]  count,
-    output        overflow_event
+    output        overflow_event,
+    input         scan_en
 );
 
 // CONTROL
@@ -82,7 +83,7 @@ end
 clock_gate u_write_gate (
     .clk       (clk_core),
     .enable    (store),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (write_clk)
 );
 

@@ -13,7 +13,8 @@ module time_base (
     output [15:0] tod_sec,
     output [29:0] tod_ns,
     output [2:0]  tod_frac,
-    output        pps_event
+    output        pps_event,
+    input         scan_en
 );
 
 localparam [29:0] LAST_NS       = 30'd999999999;
@@ -103,7 +104,7 @@ end
 clock_gate u_sample_gate (
     .clk       (clk_tod),
     .enable    (sample_start),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (sample_clk)
 );
 
@@ -116,7 +117,7 @@ end
 clock_gate u_held_gate (
     .clk       (clk_tod),
     .enable    (adding),
-    .scan_en   (1'b0),
+    .scan_en   (scan_en),
     .gated_clk (held_clk)
 );
 
