@@ -6,24 +6,100 @@ load_stage place_detail {SS FF}
 stop_on_unmatched read_modes
 wire_setup
 set block [ord::get_db_block]
-set core [$block getCoreArea]
+
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own at the pin, which sign-off asks for: an
+# input drives one buffer that drives all its loads, and an output is driven by a buffer that
+# drives nothing else. Clock pins get a clock buffer. Ports that already meet buffers alone are
+# left as they are, and so are the test controls, which stay constant in every mode. Repair may
+# not take these buffers out.
+proc pin_location {bterm master} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  return [list $x $y]
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+set db [ord::get_db]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || $name in {scan_en test_mode}} {
+    continue
+  }
+  set bare 0
+  foreach iterm [$net getITerms] {
+    if {![is_buffer [$iterm getInst]]} {
+      set bare 1
+    }
+  }
+  if {!$bare} {
+    continue
+  }
+  set master [$db findMaster [expr {$name in [concat $functional_clocks scan_clk] ? "BUFx16f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_R"}]]
+  # The port keeps its own net, and the cells on it move to a new net behind the buffer.
+  set buffer [odb::dbInst_create $block $master "port_buffer_$port_buffers"]
+  set inner [odb::dbNet_create $block "port_net_$port_buffers"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+  } else {
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $net
+  }
+  if {$name in [concat $functional_clocks scan_clk]} {
+    $inner setSigType CLOCK
+  }
+  $buffer setLocation {*}[pin_location $bterm $master]
+  $buffer setPlacementStatus PLACED
+  set_dont_touch [get_cells [$buffer getName]]
+  incr port_buffers
+}
+global_connect
+puts "$port_buffers ports given a buffer"
 
 # CLOCK MUXES
 # Placement leaves each clock mux at the centre of its registers, at the end of a long net from
-# its pin. Each mux stands beside its functional clock pin instead, so that the pin's net is a
-# short plain wire and the tree starts at the mux.
+# its pin. Each mux stands beside its functional clock pin instead, so that the pin's nets are
+# short plain wires and the tree starts at the mux.
+proc clock_pin_nets {port} {
+  set nets {}
+  set muxes {}
+  set queue [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[is_buffer $inst]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } else {
+        lappend muxes $inst
+      }
+    }
+  }
+  return [list $nets [lsort -unique $muxes]]
+}
+
+set pin_nets {}
 foreach port $functional_clocks {
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  foreach iterm [[$bterm getNet] getITerms] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $pin_x))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $pin_y))}]
-    $inst setLocation $x $y
-    puts [format "%s mux %s moved to %.2f %.2f" $port [$inst getName] [expr {$x / double([dbu])}] [expr {$y / double([dbu])}]]
+  lassign [clock_pin_nets $port] nets muxes
+  lappend pin_nets {*}$nets
+  foreach inst $muxes {
+    $inst setLocation {*}[pin_location [$block findBTerm $port] [$inst getMaster]]
+    puts "$port mux [$inst getName] moved beside its pin"
   }
 }
 detailed_placement
@@ -53,7 +129,7 @@ puts "[llength $memory_pins] memory clock pins off the tree"
 # build a tree of three buffers on each, 80 ps ahead of the mux. The scan clock keeps its tree
 # to the four muxes, which the builder uses to bring the four trees level in shift. Bounds on
 # skew and slew come from the layout tool's hooks, where it has them.
-set_cts_config -skip_nets [lmap port $functional_clocks {[[$block findBTerm $port] getNet] getName}]
+set_cts_config -skip_nets [lmap net $pin_nets {$net getName}]
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \

@@ -22,8 +22,10 @@ foreach scene [get_scenes] {
 }
 
 # REPAIR ON GLOBAL ROUTES
+# Slews keep a tenth of their limit in hand: the routed wires of the scan enable's tree came out
+# up to 4% over the limit where the global routes had them under it.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 puts [repair_hold route -hold_margin 5]
 detailed_placement
@@ -52,11 +54,33 @@ set antennas [check_antennas -report_file $out/route.antenna]
 puts "antenna violations on global routes: $antennas"
 
 # DETAILED ROUTE
-detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -output_drc $out/route.drc \
-  -verbose 1
+proc route_in_detail {} {
+  detailed_route \
+    -bottom_routing_layer M2 \
+    -top_routing_layer M7 \
+    -output_drc $::out/route.drc \
+    -verbose 1
+}
+route_in_detail
+
+# HOLD ON THE ROUTES
+# The extracted routes took up to 2 ps of hold back from the estimate. An end that then misses
+# hold is repaired alone on the extracted wires, and the changed nets are routed again: a repair
+# that padded every end within its margin added 1,521 cells and still left the end that missed,
+# whose setup has no room for a hold cell. The extraction here leaves the router's patches in place.
+extract_routes $out/route.spef
+foreach scene [get_scenes] {
+  puts [format "extracted routes, %s: setup %.1f ps, hold %.1f ps" [get_name $scene] \
+    [worst_slack -max -scene [get_name $scene]] [worst_slack -min -scene [get_name $scene]]]
+}
+if {[worst_slack -min] < 0.0} {
+  global_route -start_incremental
+  puts [repair_hold route -hold_margin 2 {*}[step_options hold_again]]
+  detailed_placement
+  global_route -end_incremental
+  route_in_detail
+  extract_routes $out/route.spef
+}
 
 # FILL
 # Each flavour's rows take fillers of their own implant.

@@ -359,6 +359,28 @@ proc place_east_registers {status} {
   }
 }
 
+# EXTRACTION
+# The kit has one set of extraction rules, which serves both corners. Its technology gives the
+# cuts no resistance, so each via layer takes the platform's value per cut, in kilohms there.
+# The timer reads the result back from the file. The port budgets are then measured again on
+# the extracted tree, and since the constraints set the port loads, which are timed right only
+# once the parasitics are read after them, the file is read once more.
+proc extract_routes {spef} {
+  global platform
+  set handle [open $platform/setRC.tcl]
+  foreach {match layer kilohms} [regexp -all -inline -line {set_layer_rc -via (\S+) -resistance (\S+)} [read $handle]] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {1000.0 * $kilohms}]
+  }
+  close $handle
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef $spef
+  read_sdc -mode func $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  set_mode func
+  read_spef $spef
+}
+
 # CLOCK ARRIVALS
 # A register's arrival is the middle of its early and late rising edge, as the port budgets take
 # it. Memories and clock gates are left out, as sign-off leaves them out of the mean.

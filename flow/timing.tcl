@@ -7,16 +7,7 @@ read_modes
 wire_setup
 
 # EXTRACTION
-# The kit has one set of extraction rules, which serves both corners.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/final.spef
-read_spef $out/final.spef
-
-# The port budgets are measured again on the extracted tree. The constraints set the port loads,
-# which are timed right only once the parasitics are read after them.
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-read_spef $out/final.spef
+extract_routes $out/final.spef
 
 # REPORTS
 foreach scene [lmap scene [get_scenes] {get_name $scene}] {
