@@ -5,3 +5,5 @@ r03-trial,2026-12-20,place_detail,0.0,0.0,-8.8,0,,8611.1
 r04-synth,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8614.5
 r05-mesh,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8596.4
 r06-pitch,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8596.4
+r07-cts,2026-12-20,cts,0.0,0.0,7.6,,,9379.7
+r08-route,2026-12-20,route,0.0,0.0,6.6,0,2336,9470.9
