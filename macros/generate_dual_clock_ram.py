@@ -16,7 +16,6 @@ TRACK_PITCH = 0.048
 PIN_TRACKS = 3  # pins on every third track, 0.144 um apart
 GROUP_GAP_TRACKS = 14
 PIN_SIZE = 0.024
-SPACING = 0.024
 STRIPE_WIDTH = 0.096
 STRIPE_PITCH = 0.768
 STRIPE_INSET = 0.048
@@ -114,17 +113,10 @@ def write_lef(path):
     for layer in ("M1", "M2", "M3"):
         lines += [f"    LAYER {layer} ;", "      " + rect(0.0, 0.0, MACRO_WIDTH, MACRO_HEIGHT)]
 
-    # M4 is left open only at the edge pins and their spacing, so that the
-    # router reaches each pin straight from outside on its own track.
-    lines += ["    LAYER M4 ;", "      " + rect(STRIPE_INSET, 0.0, MACRO_WIDTH - STRIPE_INSET, MACRO_HEIGHT)]
-    for x0, pins in ((0.0, west), (MACRO_WIDTH - STRIPE_INSET, east)):
-        bottom = 0.0
-        for _, _, centre in pins:
-            top = centre - half - SPACING
-            if top > bottom:
-                lines.append("      " + rect(x0, bottom, x0 + STRIPE_INSET, top))
-            bottom = centre + half + SPACING
-        lines.append("      " + rect(x0, bottom, x0 + STRIPE_INSET, MACRO_HEIGHT))
+    # M4 is obstructed whole, pins included, as in the kit's memory abstracts.
+    # Fingers of obstruction between the pins were narrower than the spacing
+    # rule beside wide metal, and every routed pin broke it.
+    lines += ["    LAYER M4 ;", "      " + rect(0.0, 0.0, MACRO_WIDTH, MACRO_HEIGHT)]
     lines += ["  END", f"END {NAME}", "", "END LIBRARY", ""]
 
     with open(path, "w") as handle:
