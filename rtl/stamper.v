@@ -160,10 +160,11 @@ end
 
 wire [63:0] correction_lanes = network_order(context_value);
 wire [31:0] stamp_lanes = {port_stamp[7:0], port_stamp[15:8], port_stamp[23:16], port_stamp[31:24]};
+wire [63:0] unstamped = in_mpcpdu ? build_word : read_word;
 reg  [63:0] stamped;
 
 always @* begin
-    stamped = in_mpcpdu ? build_word : read_word;
+    stamped = unstamped;
     if (in_kind == KIND_DATA) begin
         if (in_mpcpdu) begin
             if (in_index == 4'd3)
@@ -184,7 +185,6 @@ end
 // The check sequence takes a short last word with its bytes moved to the
 // top lanes. Stamped words are always whole, so only the unstamped word
 // needs moving, and a whole word leaves this one zero.
-wire [63:0] unstamped = in_mpcpdu ? build_word : read_word;
 reg  [63:0] aligned;
 
 always @* begin
@@ -245,7 +245,7 @@ always @(posedge clk) begin
         depart_sec_next[i] <= depart_sec_next[i - 1];
 end
 
-// Time in the departure cycle.
+// Time in the departure cycle
 reg             taken_valid;
 reg             taken_mpcpdu;
 reg [2:0]       taken_port;
@@ -278,10 +278,10 @@ end
 wire [7:0] mpcp_capture = {8{depart_valid[6] && depart_mpcpdu[6] && !core_reset}} & (8'd1 << depart_port[6]);
 
 // CORRECTION
-// correction = residence * 2^16 rounded, plus the port's asymmetry; the
-// fraction of a nanosecond is in fifths, whose scaled values are rounded
-// constants. The sum goes through a carry-save stage and then a 64-bit add
-// in 16-bit steps, one per cycle.
+// The correction is the residence in 2^-16 ns, rounded, plus the port's
+// asymmetry. The departure fraction comes in fifths of a nanosecond, and
+// their scaled values are rounded constants. The sum goes through a
+// carry-save stage and then a 64-bit add in 16-bit steps, one per cycle.
 reg [15:0] fraction_scaled;
 
 always @* begin
