@@ -12,3 +12,13 @@ all: place
 -include tb/bench.mk
 -include scripts/checks.mk
 -include ci.mk
+
+# SIGN-OFF
+# The whole flow to GDS, the project's own checks, then every check of the
+# sign-off command. A failed own check does not stop the sign-off run.
+SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
+
+.PHONY: signoff
+signoff: layout
+	-$(MAKE) --no-print-directory -k checks
+	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)

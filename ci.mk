@@ -2,8 +2,8 @@
 CI_DIR := $(BUILD)/ci
 CI_LOGS := $(CI_DIR)/logs
 
-# Mutants join once the bench passes on the RTL: lock,design,bench,mutants.
-CI_FUNCTION_CHECKS ?= lock,design,bench
+# The bench passes on the RTL, so mutants run with it.
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 -include tools/equivalence.mk
 
