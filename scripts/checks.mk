@@ -134,6 +134,8 @@ FAULT_RUNS := scan_shift:SCAN_NETLIST=$(FAULTS_DIR)/scan_enable_low.v \
 FAULT_INPUTS := $(addprefix $(FAULTS_DIR)/,scan_enable_low.v east_port.v buffers_as_hold.def all_slvt.v \
 	east_clock_from_port.def half_die.def)
 
+# The bad inputs are written from the real ones before the runs, never inside a run that reads them.
+ifndef IN_FAULT_RUN
 $(FAULTS_DIR)/scan_enable_low.v: $(call OWN_INPUTS,$(SCAN_NETLIST)) scripts/plant_fault.py
 	@mkdir -p $(@D)
 	python3 scripts/plant_fault.py scan_enable_low $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $@
@@ -146,23 +148,24 @@ $(FAULTS_DIR)/all_slvt.v: $(call OWN_INPUTS,$(SLVT_NETLIST)) scripts/plant_fault
 	@mkdir -p $(@D)
 	python3 scripts/plant_fault.py all_slvt $(SLVT_NETLIST) $@
 
-$(FAULTS_DIR)/half_die.def: scripts/plant_fault.py
+$(FAULTS_DIR)/half_die.def: $(UTILIZATION_FLOORPLAN) scripts/plant_fault.py
 	@mkdir -p $(@D)
-	python3 scripts/plant_fault.py half_die $(UTILIZATION_FLOORPLAN) $@
+	python3 scripts/plant_fault.py half_die $< $@
 
-$(FAULTS_DIR)/buffers_as_hold.def: $(filter-out $(FAULTS_DIR)/%,$(CHECK_LAYOUT).def) scripts/plant_fault.py
+$(FAULTS_DIR)/buffers_as_hold.def: $(CHECK_LAYOUT).def scripts/plant_fault.py
 	@mkdir -p $(@D)
-	python3 scripts/plant_fault.py buffers_as_hold $(CHECK_LAYOUT).def $@
+	python3 scripts/plant_fault.py buffers_as_hold $< $@
 
-$(FAULTS_DIR)/east_clock_from_port.def: $(filter-out $(FAULTS_DIR)/%,$(CHECK_LAYOUT).def) scripts/plant_fault.py
+$(FAULTS_DIR)/east_clock_from_port.def: $(CHECK_LAYOUT).def scripts/plant_fault.py
 	@mkdir -p $(@D)
-	python3 scripts/plant_fault.py east_clock_from_port $(CHECK_LAYOUT).def $@
+	python3 scripts/plant_fault.py east_clock_from_port $< $@
+endif
 
 .PHONY: checks-faults
 checks-faults: $(FAULT_INPUTS)
 	@caught=0; missed=0; for run in $(FAULT_RUNS); do \
 	  check=$${run%%:*}; setting=$${run#*:}; log=$(FAULTS_DIR)/$$check.log; \
-	  $(MAKE) --no-print-directory $$check $$setting > $$log 2>&1; status=$$?; \
+	  $(MAKE) --no-print-directory $$check $$setting IN_FAULT_RUN=1 > $$log 2>&1; status=$$?; \
 	  if [ $$status -ne 0 ] && grep -q '^FIGURE' $$log && grep -q "^FAIL $$check:" $$log \
 	    && ! grep -q "^FAIL $$check: the check did not finish" $$log; then \
 	    caught=$$((caught + 1)); echo "caught  $$check: $$(grep -m 1 "^FAIL $$check:" $$log)"; \
