@@ -13,6 +13,13 @@ all: place
 -include scripts/checks.mk
 -include ci.mk
 
+# RESETS
+# Every register must take its reset synchronously, so that a reset asserted
+# at any time can never tear a register that survives it.
+.PHONY: async_resets
+async_resets: $(BUILD)/synth/$(TOP).synth.v
+	python3 scripts/check_async_resets.py $<
+
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks, then every check of the
 # sign-off command. A failed own check does not stop the sign-off run.
@@ -20,5 +27,5 @@ SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 .PHONY: signoff
 signoff: layout
-	-$(MAKE) --no-print-directory -k checks
+	-$(MAKE) --no-print-directory -k checks async_resets
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)

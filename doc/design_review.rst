@@ -159,5 +159,6 @@ that failed, what the plan now does, and the test or run that covers it.
      - Reset synchronizers of plain flops synchronize assertion as well as
        release, so every register sees a timed synchronous reset. The
        minimum reset width is stated in the interface note.
-     - The structure check finds no register with an asynchronous set or
-       clear; the synchronized resets are timed as ordinary paths.
+     - ``make async_resets`` finds no register with an asynchronous clear or
+       preset in the synthesized netlist (and fails on a netlist given one);
+       the synchronized resets are timed as ordinary paths.
