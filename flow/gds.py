@@ -12,6 +12,7 @@ cells = [os.path.abspath(path) for path in os.environ["GDS_CELLS"].split()]
 # READ
 # The technology file gives the layer map. Its LEF list counts from the DEF's folder, so the LEFs
 # are named here in full instead, or the vias of the routes would be lost with only a warning.
+# Placement blockages and regions are no layout and stay out of the GDS.
 technology = pya.Technology()
 technology.load(os.environ["GDS_TECH"])
 options = technology.load_layout_options
@@ -19,6 +20,8 @@ config = options.lefdef_config
 config.lef_files = lefs
 config.read_lef_with_def = False
 config.macro_layout_files = cells
+config.produce_placement_blockages = False
+config.produce_regions = False
 options.lefdef_config = config
 
 layout = pya.Layout()
