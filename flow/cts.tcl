@@ -311,6 +311,7 @@ repair_hold cts -hold_margin 5
 # where that took it.
 repair_design
 puts [repair_hold cts -hold_margin 5 {*}[step_options hold_again]]
+mend_hold_ends cts
 
 # LEGALIZE
 detailed_placement

@@ -22,12 +22,23 @@ foreach scene [get_scenes] {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Slews keep a tenth of their limit in hand: the routed wires of the scan enable's tree came out
-# up to 4% over the limit where the global routes had them under it.
+# Both modes hold the scan enable and test mode constant, and the timer then skips the slews of
+# their buffer trees, which sign-off still checks and found 48 ps over the limit. Their slews are
+# repaired with the two ports free, keeping a tenth of each limit in hand, and the constraints are
+# read again.
 global_route -start_incremental
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
 repair_design -slew_margin 10
+read_sdc -mode func $::env(FLOW_SDC)
+read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+set_mode func
 repair_timing -setup -setup_margin 5
 puts [repair_hold route -hold_margin 5]
+mend_hold_ends route
 detailed_placement
 global_route -end_incremental
 
@@ -76,6 +87,7 @@ foreach scene [get_scenes] {
 if {[worst_slack -min] < 0.0} {
   global_route -start_incremental
   puts [repair_hold route -hold_margin 2 {*}[step_options hold_again]]
+  mend_hold_ends route
   detailed_placement
   global_route -end_incremental
   route_in_detail

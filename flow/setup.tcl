@@ -558,3 +558,52 @@ proc hold_tally {} {
   close $handle
   return [format "hold_cells %d\nhold_area_um2 %.1f\nhold_share_pct %.2f" $count $area [expr {100.0 * $area / $base}]]
 }
+
+# HOLD ENDS
+# Hold repair can leave an end whose setup has no room for the delay of the cell that it picks,
+# as at the PCS inputs, whose window between setup at SS and hold in shift at FF is a few
+# picoseconds wide. Each such end tries every hold cell and the smallest buffers of every flavour
+# in front of its pin, and keeps the one that meets hold with setup still met, if any.
+proc mend_hold_ends {stage} {
+  set candidates {}
+  foreach flavour [netlist_flavours] {
+    foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
+      lappend candidates ${name}_ASAP7_75t_$flavour
+    }
+  }
+  set ends [dict create]
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+    dict set ends [get_full_name [get_property $end endpoint]] 1
+  }
+  set count 0
+  set area 0.0
+  set base [cell_area_um2]
+  unset_dont_use $::hold_cells
+  foreach name [dict keys $ends] {
+    set pin [get_pins $name]
+    set best ""
+    foreach master $candidates {
+      set inst [insert_buffer -buffer_cell $master -load_pins $pin -buffer_name hold_end -net_name hold_end_net]
+      set hold [get_property $pin slack_min]
+      set setup [get_property $pin slack_max]
+      if {$hold >= 0 && $setup >= 0 && ($best eq "" || $setup > [lindex $best 1])} {
+        set best [list $master $setup $hold]
+      }
+      remove_buffers [get_cells [get_full_name $inst]]
+    }
+    if {$best eq ""} {
+      puts "hold end $name: no cell meets hold with setup met"
+      continue
+    }
+    set inst [insert_buffer -buffer_cell [lindex $best 0] -load_pins $pin -buffer_name hold_end -net_name hold_end_net]
+    set master [[ord::get_db] findMaster [lindex $best 0]]
+    incr count
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ([dbu] * [dbu])}]
+    puts [format "hold end %s: %s, setup %.1f ps, hold %.1f ps" $name {*}$best]
+  }
+  set_dont_use $::hold_cells
+  set handle [open $::out/hold.tally a]
+  puts $handle [format "%s %d %.1f %.1f" $stage $count $area $base]
+  close $handle
+  return $count
+}

@@ -20,3 +20,12 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/timi
 report_clock_arrivals $out/timing.clocks [lmap scene [get_scenes] {get_name $scene}]
 report_figures timing
 report_scenes timing
+
+# The modes hold the scan enable and test mode constant, which hides the slews of their trees
+# from the timer: a second report has them free.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+set_mode func
+report_check_types -max_slew -max_capacitance -violators > $out/timing.electrical_free
