@@ -9,10 +9,10 @@ with Verilator (``--binary --timing``) and keeps to constructs that a
 four-state simulator also runs.
 
 A run is chosen with ``+test=NAME``. ``+period_ns`` sets the core_clk period
-(0.8 ns), and ``+seed``, ``+codewords`` and ``+watchdog_ns`` are optional. A
-run ends with the line ``BENCH PASS`` only when every check passed. A failed
-check prints ``BENCH FAIL`` with the time, the port, and what was expected and
-seen, and the run ends with a count of failures by kind.
+(0.8 ns), and ``+seed``, ``+codewords``, ``+watchdog_ns`` and ``+scan`` are
+optional. A run ends with the line ``BENCH PASS`` only when every check
+passed. A failed check prints ``BENCH FAIL`` with the time, the port, and what
+was expected and seen, and the run ends with a count of failures by kind.
 
 Stimulus
 --------
@@ -34,7 +34,8 @@ Stimulus
   and pulses ``tod_pps`` at each second. Every run starts 20 to 60 us before a
   second boundary whose low 16 bits of seconds wrap from 0xFFFF to 0.
 - The APB master makes APB4 accesses with random ``apb_pprot`` and checks that
-  each completes within 20 apb_clk cycles.
+  each completes within 20 apb_clk cycles. Accesses queued together run back
+  to back, each set up in the cycle after the last one completes.
 
 Checks made in every run
 ------------------------
@@ -48,9 +49,12 @@ or the MPCPDU the model builds. Frames of a port must leave in the order they
 arrived and MPCPDUs in the order their descriptors were accepted. Any
 interleaving of the two is accepted, but a frame may not leave while a
 descriptor accepted at least 64 cycles before its merge decision is still
-waiting. Where a run asks for it, a port that has a frame ready (its header
-and 32 data beats, or all of it, transferred 80 ns before the decision) or a
-waiting descriptor may not leave a data slot idle beyond the gap rule.
+waiting. No frame may be decided before the fabric has sent its first 32
+beats, or all of them for a shorter frame, and a frame aborted before its
+32nd beat must not reach the line at all. Where a run asks for it, a port
+that has a frame ready (its header and 32 data beats, or all of it,
+transferred 80 ns before the decision) or a waiting descriptor may not leave
+a data slot idle beyond the gap rule.
 
 MPCPDU timestamps must equal the MPCP time of the departure cycle exactly.
 The bench does not assume the cycle in which the count starts after a reset
@@ -64,6 +68,11 @@ ToD at the departure edge. Frames that the rules send uncorrected must leave
 unchanged. Every stamped departure creates an expected stamp log entry, and
 each entry read through ``LOG_HEAD_LO`` and ``LOG_HEAD_HI`` must match the
 next expected entry of its port.
+
+A port whose ring has room for two or more descriptors may see its
+``dba_grant_ready`` low in no more cycles than the descriptors read so far,
+plus two. The bench takes as possibly read every descriptor accepted for an
+enabled port, less those beyond two that each port still owes.
 
 At the end of every run the sources stop, every frame and MPCPDU must have
 left, the traffic manager must hold 64 credits per port, the log is drained,
@@ -113,17 +122,24 @@ Runs
      - R-10
    * - ``reset_fab``
      - ``rst_fab_n`` alone at beat 40 of a 1518-byte frame on a backlogged
-       port, and again later.
-     - The cut frame ends with /E/ or is absent and counts in
-       ``DROP_COUNT``. Later frames are whole and the credits balance.
+       port, and again later. Then on every port a frame cut after its
+       first one or two beats, whose header the core side has fetched, while
+       the port sends MPCPDUs.
+     - The frame cut at beat 40 ends with /E/ or is absent, and a frame cut
+       before its 32nd beat is absent. Each counts in ``DROP_COUNT``. Later frames are
+       whole and the credits balance.
      - R-3, R-4, R-5
    * - ``reset_core``
-     - ``rst_core_n`` alone in mid-traffic, with APB reads during it and a
-       descriptor and an APB access in the first cycle after it.
-     - Idle east output and low ready during the reset. The register read
-       ends with ``apb_pslverr`` while ``ID`` still reads. Registers return to
-       their reset values, dropped frames are counted, the MPCP time restarts
-       at 0 and the credits balance.
+     - First 26 core resets of minimum length, each released 0.4 ns later
+       against the request of an APB read of a core-side register, with
+       codeword flags stopped. Then ``rst_core_n`` alone in mid-traffic, with
+       APB reads during it and a descriptor and an APB access in the first
+       cycle after it.
+     - Each read across a short reset ends within 20 cycles with the reset
+       value or ``apb_pslverr``. Idle east output and low ready during the
+       reset. The register read ends with ``apb_pslverr`` while ``ID`` still
+       reads. Registers return to their reset values, dropped frames are
+       counted, the MPCP time restarts at 0 and the credits balance.
      - R-3, R-4, R-5
    * - ``reset_tod_apb``
      - ``rst_tod_n`` alone with event frames flowing. ``rst_apb_n`` alone in
@@ -145,11 +161,14 @@ Runs
      - A started frame whose source starves. Codeword flags that disagree in
        back-to-back slots of one port and in adjacent cycles of two ports. A
        beat sent without credit into a disabled port's full queue. A slot
-       strobe that moves on an idle line.
+       strobe that moves on an idle line. Then on every port at once a
+       1518-byte frame whose source pauses before its 32nd beat, and one
+       that starves after 40 beats.
      - /E/ and ``UNDERRUN_COUNT``, ``CW_REALIGN_COUNT`` exactly and
        ``STROBE_REALIGN_COUNT``. The beat without credit returns its credit
        at once and its frame is dropped and counted in ``DROP_COUNT``.
-       Traffic is right after each realignment.
+       Traffic is right after each realignment. The paused frames wait for
+       their beats and leave whole, and the starved ones end with /E/.
      - R-2, R-13
    * - ``contexts``
      - Back-to-back event frames on every port while APB reads the log, then
@@ -158,11 +177,21 @@ Runs
        is exact, and every logged entry is read back.
      - R-14
    * - ``registers``
-     - Every register and a set of unmapped addresses.
+     - Every register and a set of unmapped addresses, accesses back to
+       back, and ``MPCP_TIME`` loads with byte strobes.
      - Reset values, byte strobes, read-only registers, ``apb_pslverr`` with
        data 0, address bits 1:0 ignored, ``PPS_COUNT``, an empty log read,
        and ``CW_REALIGN_COUNT`` wrapping after 65,536 realignments.
      - R-13
+
+With ``+scan`` a run first takes every side through a joint reset in test
+mode, with ``scan_clk`` at 10 ns on every tree and ``scan_en`` low, and makes
+a few register accesses timed to ``scan_clk``. It checks 64 credits per port,
+high ready and idle east output, the register values, and that every output
+changes only just after a rising edge of ``scan_clk``. Then every side goes
+back into reset, the clocks stop, and the run goes on in function. The
+sign-off runs leave it out, since the design description gives ``scan_clk``
+no period and sign-off fails a run that toggles such a clock.
 
 A second top, ``contexts_tb``, builds the block with ``STAMP_CONTEXTS`` set to
 1 and runs ``+test=contexts`` on it. There each event frame that follows an
@@ -184,9 +213,27 @@ Where the note leaves a choice, the bench takes these readings:
   The strobe is moved only on an idle line.
 - The grant memory's reads can hold ``dba_grant_ready`` low for a port whose
   ring has room. The bench cannot see the reads, so it bounds them by the
-  descriptors accepted since the core reset: a port whose ring surely has room
-  for two or more (at most 30 descriptors not yet sent) may see its ready low
-  in no more cycles than that count plus two.
+  descriptors accepted for enabled ports since the core reset, less those
+  surely unread. It takes from the plan (Ribwort-MPCP plan, Units and their
+  interfaces) that each port prefetches one descriptor, so of the
+  descriptors a port still owes, all but the one on its line and the one
+  prefetched are unread. A port whose ring surely has room for two or more
+  (at most 30 descriptors not yet sent) may see its ready low in no more
+  cycles than that bound plus two.
+- A frame aborted on the fabric side before its 32nd data beat was sent has
+  neither its 32 data entries nor all of its entries queued, so it cannot
+  have started, and the note then wants it dropped without /E/.
+- An ``MPCP_TIME`` write honors ``apb_pstrb``: a byte left out keeps the
+  running count's byte. Since the load may restart the 20-cycle step under
+  way, the low bytes after a load of the top byte alone may lag the old
+  count by one step.
+- Test mode with ``scan_en`` low runs every side on ``scan_clk`` as in
+  function, since ``test_mode`` selects ``scan_clk`` on every tree and the
+  clock gates then follow their enables. The bench takes ``scan_clk`` as the
+  named clock of every port there, so transfers happen at its rising edges
+  and the outputs, each driven from a register, change only just after them.
+  It sets ``test_mode`` only while every clock is stopped and every side is
+  in reset.
 - A core reset drops the frame in progress on each port and at most one more
   whose header the reader may hold. Each counts in ``DROP_COUNT``.
 - The rest of a starved frame is discarded without counting in
