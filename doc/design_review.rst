@@ -137,8 +137,11 @@ that failed, what the plan now does, and the test or run that covers it.
      - A context lives from header parse to the log write, which can wait
        behind APB reads and other ports. Back-to-back event frames need a
        second one. The sizing rule stays.
-     - ``test=contexts`` at the planned value; the separate one-context
-       bench shows the hold.
+     - ``test=contexts`` at the planned value loses no data slot. The
+       one-context top (``make bench-contexts``) checks that the second frame
+       is not decided before the first has left. On this design the gap rule
+       already keeps it that far back, so the hold does not show on the line
+       as a lost slot.
    * - R-15
      - high
      - Port 3 is disabled with grants still coming. Its ring fills, the 33rd
