@@ -301,6 +301,14 @@ generate
             frame_tagged[port] <= tagged_event;
         end
 
+        // CHECKS
+        always @(posedge clk) begin
+            if (!core_reset) begin
+                assert (!(pop && empty));
+                assert (!(take && full && !pop));
+            end
+        end
+
         // WORD SELECTION
         assign port_word[port] = {64{slot_select[port]}}
                                & (slot_half ? head_entry_data[127:64] : head_entry_data[63:0]);
