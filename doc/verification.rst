@@ -134,7 +134,8 @@ Runs
        against the request of an APB read of a core-side register, with
        codeword flags stopped. Then ``rst_core_n`` alone in mid-traffic, with
        APB reads during it and a descriptor and an APB access in the first
-       cycle after it.
+       cycle after it, and again among 1518-byte frames half a round of
+       slots later in phase.
      - Each read across a short reset ends within 20 cycles with the reset
        value or ``apb_pslverr``. Idle east output and low ready during the
        reset. The register read ends with ``apb_pslverr`` while ``ID`` still
