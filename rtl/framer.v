@@ -138,6 +138,66 @@ always @* begin
         state_part = state_part | (advanced[i] & {32{word_count[i]}});
 end
 
+// Lane plan of the coding stage, made one stage ahead. Each lane takes a
+// byte of the word, a byte of the check sequence or a fixed character,
+// chosen from the one-hot byte count k (bit k-1).
+reg [7:0]  lane_word;
+reg [31:0] lane_fcs;                   // lane i takes check byte j at bit 4i+j
+reg [7:0]  lane_terminate;
+reg [7:0]  lane_idle;
+reg [63:0] lane_fixed;
+reg [7:0]  lane_control;
+reg        count_at_least;
+reg        count_below;
+integer    j;
+integer    m;
+
+always @* begin
+    lane_word = 8'd0;
+    lane_fcs = 32'd0;
+    lane_terminate = 8'd0;
+    lane_idle = 8'd0;
+    lane_fixed = 64'd0;
+    count_at_least = 1'b0;
+    count_below = 1'b0;
+    if (word_kind == KIND_PREAMBLE) begin
+        lane_word = 8'hFF;
+    end else if (word_kind == KIND_DATA) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            count_at_least = 1'b0;
+            for (m = i; m < 8; m = m + 1)
+                count_at_least = count_at_least | word_count[m];
+            count_below = 1'b0;
+            for (m = 0; m < i - 5; m = m + 1)
+                count_below = count_below | word_count[m];
+            lane_word[i] = !word_last || count_at_least;
+            for (j = 0; j < 4; j = j + 1)
+                if (i - j >= 1)
+                    lane_fcs[4 * i + j] = word_last && word_count[i - j - 1];
+            if (i >= 5)
+                lane_terminate[i] = word_last && word_count[i - 5];
+            lane_idle[i] = word_last && count_below;
+        end
+    end else if (word_kind == KIND_TAIL) begin
+        for (i = 0; i < 8; i = i + 1) begin
+            count_below = 1'b0;
+            for (m = 0; m < i + 3 && m < 8; m = m + 1)
+                count_below = count_below | word_count[m];
+            for (j = i; j < 4; j = j + 1)
+                lane_fcs[4 * i + j] = word_count[i + 7 - j];
+            if (i <= 4)
+                lane_terminate[i] = word_count[i + 3];
+            lane_idle[i] = count_below;
+        end
+    end else if (word_kind != KIND_ERROR) begin
+        lane_idle = 8'hFF;
+    end
+    for (i = 0; i < 8; i = i + 1)
+        lane_fixed[8 * i +: 8] = (CHAR_TERMINATE & {8{lane_terminate[i]}}) | (CHAR_IDLE & {8{lane_idle[i]}})
+                               | (CHAR_ERROR & {8{word_kind == KIND_ERROR}});
+    lane_control = lane_terminate | lane_idle | {8{word_kind == KIND_ERROR}} | {7'd0, word_kind == KIND_PREAMBLE};
+end
+
 reg [31:0] second_state_part;
 reg [31:0] second_data_part;
 reg [31:0] second_stored_fcs;
@@ -147,9 +207,10 @@ reg [2:0]  second_port;
 reg        second_preamble;
 reg        second_is_data;
 reg        second_tail;
-reg        second_error;
-reg [7:0]  second_count;
-reg        second_last;
+reg [7:0]  second_word;
+reg [31:0] second_select_fcs;
+reg [63:0] second_fixed;
+reg [7:0]  second_control;
 reg        second_frame_end;
 
 always @(posedge clk) begin
@@ -157,13 +218,19 @@ always @(posedge clk) begin
         second_preamble <= 1'b0;
         second_is_data <= 1'b0;
         second_tail <= 1'b0;
-        second_error <= 1'b0;
+        second_word <= 8'd0;
+        second_select_fcs <= 32'd0;
+        second_fixed <= {8{CHAR_IDLE}};
+        second_control <= 8'hFF;
         second_frame_end <= 1'b0;
     end else begin
         second_preamble <= (word_kind == KIND_PREAMBLE);
         second_is_data <= (word_kind == KIND_DATA);
         second_tail <= (word_kind == KIND_TAIL);
-        second_error <= (word_kind == KIND_ERROR);
+        second_word <= lane_word;
+        second_select_fcs <= lane_fcs;
+        second_fixed <= lane_fixed;
+        second_control <= lane_control;
         second_frame_end <= word_frame_end;
     end
     second_state_part <= state_part;
@@ -172,8 +239,6 @@ always @(posedge clk) begin
     second_check <= preamble_check(word_data[15:0]);
     second_data <= word_data;
     second_port <= word_port;
-    second_count <= word_count;
-    second_last <= word_last;
 end
 
 // STAGE TWO
@@ -199,69 +264,6 @@ generate
     end
 endgenerate
 
-// Lane plan of the coding stage. Each lane takes a byte of the word, a
-// byte of the check sequence or a fixed character, chosen from the one-hot
-// byte count k (bit k-1).
-reg [7:0]  lane_word;
-reg [31:0] lane_fcs;                   // lane i takes check byte j at bit 4i+j
-reg [7:0]  lane_terminate;
-reg [7:0]  lane_idle;
-reg [63:0] lane_fixed;
-reg [7:0]  lane_control;
-reg [63:0] coded_data;
-reg        count_at_least;
-reg        count_below;
-integer    j;
-integer    m;
-
-always @* begin
-    lane_word = 8'd0;
-    lane_fcs = 32'd0;
-    lane_terminate = 8'd0;
-    lane_idle = 8'd0;
-    lane_fixed = 64'd0;
-    count_at_least = 1'b0;
-    count_below = 1'b0;
-    coded_data = second_data;
-    if (second_preamble) begin
-        lane_word = 8'hFF;
-        coded_data = {second_check, second_data[7:0], second_data[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, CHAR_START};
-    end else if (second_is_data) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            count_at_least = 1'b0;
-            for (m = i; m < 8; m = m + 1)
-                count_at_least = count_at_least | second_count[m];
-            count_below = 1'b0;
-            for (m = 0; m < i - 5; m = m + 1)
-                count_below = count_below | second_count[m];
-            lane_word[i] = !second_last || count_at_least;
-            for (j = 0; j < 4; j = j + 1)
-                if (i - j >= 1)
-                    lane_fcs[4 * i + j] = second_last && second_count[i - j - 1];
-            if (i >= 5)
-                lane_terminate[i] = second_last && second_count[i - 5];
-            lane_idle[i] = second_last && count_below;
-        end
-    end else if (second_tail) begin
-        for (i = 0; i < 8; i = i + 1) begin
-            count_below = 1'b0;
-            for (m = 0; m < i + 3 && m < 8; m = m + 1)
-                count_below = count_below | second_count[m];
-            for (j = i; j < 4; j = j + 1)
-                lane_fcs[4 * i + j] = second_count[i + 7 - j];
-            if (i <= 4)
-                lane_terminate[i] = second_count[i + 3];
-            lane_idle[i] = count_below;
-        end
-    end else if (!second_error) begin
-        lane_idle = 8'hFF;
-    end
-    for (i = 0; i < 8; i = i + 1)
-        lane_fixed[8 * i +: 8] = (CHAR_TERMINATE & {8{lane_terminate[i]}}) | (CHAR_IDLE & {8{lane_idle[i]}})
-                               | (CHAR_ERROR & {8{second_error}});
-    lane_control = lane_terminate | lane_idle | {8{second_error}} | {7'd0, second_preamble};
-end
-
 reg [63:0] third_data;
 reg [31:0] third_fcs;
 reg [7:0]  third_word;
@@ -279,13 +281,14 @@ always @(posedge clk) begin
         third_control <= 8'hFF;
         third_frame_end <= 1'b0;
     end else begin
-        third_word <= lane_word;
-        third_select_fcs <= lane_fcs;
-        third_fixed <= lane_fixed;
-        third_control <= lane_control;
+        third_word <= second_word;
+        third_select_fcs <= second_select_fcs;
+        third_fixed <= second_fixed;
+        third_control <= second_control;
         third_frame_end <= second_frame_end;
     end
-    third_data <= coded_data;
+    third_data <= second_preamble ? {second_check, second_data[7:0], second_data[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, CHAR_START}
+                                  : second_data;
     third_fcs <= second_tail ? second_stored_fcs : ~crc_next;
     third_port <= second_port;
 end

@@ -143,8 +143,8 @@ end
 
 // STAMP INSERTION
 wire in_preamble = (in_kind == KIND_PREAMBLE);
-wire claim = in_preamble && !in_mpcpdu && in_ptp && !core_reset;
-wire mpcpdu_start = in_preamble && in_mpcpdu && !core_reset;
+wire claim = in_preamble && !in_mpcpdu && in_ptp;
+wire mpcpdu_start = in_preamble && in_mpcpdu;
 
 reg [63:0] context_value;
 reg [31:0] port_stamp;
@@ -275,7 +275,7 @@ always @(posedge clk) begin
     taken_tod_frac <= tod_frac;
 end
 
-wire [7:0] mpcp_capture = {8{depart_valid[6] && depart_mpcpdu[6] && !core_reset}} & (8'd1 << depart_port[6]);
+wire [7:0] mpcp_capture = {8{depart_valid[6] && depart_mpcpdu[6]}} & (8'd1 << depart_port[6]);
 
 // CORRECTION
 // The correction is the residence in 2^-16 ns, rounded, plus the port's
@@ -465,11 +465,13 @@ always @(posedge clk) begin
     result_added <= step12_added;
 end
 
-wire result_ptp = result_valid && !result_mpcpdu && !core_reset;
+wire result_ptp = result_valid && !result_mpcpdu;
 wire result_corrected = result_ptp && result_good;
 
 // CONTEXTS
-wire [SLOTS-1:0] claim_load = in_claim_load & {SLOTS{!core_reset}};
+// The stores load without regard to the core reset. A load in a reset's
+// first cycle is harmless, since every context is free after it.
+wire [SLOTS-1:0] claim_load = in_claim_load;
 wire [SLOTS-1:0] result_load = result_context & {SLOTS{result_ptp}};
 
 genvar slot;
@@ -548,7 +550,7 @@ end
 reg  next_valid;
 wire next_move;
 wire [POINTER-1:0] queue_write_next = (queue_write == QUEUE_LAST) ? {POINTER{1'b0}} : queue_write + 1'b1;
-wire               queue_push = result_valid && !core_reset;
+wire               queue_push = result_valid;
 wire [ENTRY-1:0]   queue_head = queue_entry[queue_read];
 wire [2:0]         head_port = queue_head[2:0];
 wire [SLOT_BITS-1:0] head_slot = queue_head[SLOT_BITS+2:3];
@@ -620,7 +622,7 @@ always @(posedge clk) begin
 end
 
 // CONTEXT AND STAMP RELEASE
-wire             released = log_valid && log_ready && !core_reset;
+wire             released = log_valid && log_ready;
 wire [SLOTS-1:0] release_context = {{(SLOTS-1){1'b0}}, released && !log_mpcpdu} << log_slot;
 wire [7:0]       release_stamp = {7'd0, released && log_mpcpdu} << log_port;
 
