@@ -20,12 +20,17 @@ all: place
 async_resets: $(BUILD)/synth/$(TOP).synth.v
 	python3 scripts/check_async_resets.py $<
 
+# PICTURE
+# The README's picture is the routed layout, scaled down.
+doc/layout.png: $(FLOW_OUT)/routed.png
+	convert $< -resize 330x -colors 64 $@
+
 # SIGN-OFF
 # The whole flow to GDS, the project's own checks, then every check of the
 # sign-off command. A failed own check does not stop the sign-off run.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 
 .PHONY: signoff
-signoff: layout
+signoff: layout check-macros
 	-$(MAKE) --no-print-directory -k checks async_resets
 	signoff run signoff/$(TOP).toml -j $(THREADS) --out $(SIGNOFF_OUT)
