@@ -272,8 +272,8 @@ is a strobe cycle. The block aligns its TDM count to the first strobe after a
 core reset, and sends only idle words until then. A later strobe that
 disagrees with the count realigns it and increments
 ``STROBE_REALIGN_COUNT``. Every frame or MPCPDU in progress then ends with an
-/E/ word, the rest of a cut frame's entries are dropped, and each port sends
-nothing new until its next codeword flag. A missing strobe is not an error.
+/E/ word, and the rest of a cut frame's entries are dropped. A missing strobe
+is not an error.
 
 Each port's slots are grouped in codewords of 31. The first 27 slots carry the
 port's MAC stream, the last 4 are parity slots. The PCS asserts
