@@ -161,13 +161,15 @@ Runs
    * - ``errors``
      - A started frame whose source starves. Codeword flags that disagree in
        back-to-back slots of one port and in adjacent cycles of two ports. A
-       beat sent without credit into a disabled port's full queue. A slot
+       beat sent without credit into a disabled port's full queue, inside a
+       frame and as a frame's first beat. A slot
        strobe that moves on an idle line. Then on every port at once a
        1518-byte frame whose source pauses before its 32nd beat, and one
        that starves after 40 beats.
      - /E/ and ``UNDERRUN_COUNT``, ``CW_REALIGN_COUNT`` exactly and
-       ``STROBE_REALIGN_COUNT``. The beat without credit returns its credit
-       at once and its frame is dropped and counted in ``DROP_COUNT``.
+       ``STROBE_REALIGN_COUNT``. Each beat without credit returns its
+       credits at once and its frame is dropped and counted in
+       ``DROP_COUNT``.
        Traffic is right after each realignment. The paused frames wait for
        their beats and leave whole, and the starved ones end with /E/.
      - R-2, R-13
