@@ -100,3 +100,29 @@ reason = "APB access held from before the request rises until it is acknowledged
 scheme = "qualified"
 from = ["u_apb_regs.resp_data*", "u_apb_regs.resp_err"]
 reason = "read data and error held from before the acknowledge rises until the request falls"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are whole words, so the byte offset is ignored, and protection is not checked"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts at apb_psel and apb_pready rises only after the core-side handshake, several cycles after the setup phase"
+
+[[allow]]
+what = "unread_input"
+names = ["fab_tkeep[0]"]
+reason = "every beat holds at least one byte from lane 0, so lane 0 is always valid"
+
+[[allow]]
+what = "unread_input"
+names = ["tod_time[30]", "tod_time[31]"]
+reason = "nanoseconds stay below 10^9, so the two top bits are always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["tod_time[48]", "tod_time[49]", "tod_time[50]", "tod_time[51]", "tod_time[52]", "tod_time[53]", "tod_time[54]", "tod_time[55]", "tod_time[56]", "tod_time[57]", "tod_time[58]", "tod_time[59]", "tod_time[60]", "tod_time[61]", "tod_time[62]", "tod_time[63]", "tod_time[64]", "tod_time[65]", "tod_time[66]", "tod_time[67]", "tod_time[68]", "tod_time[69]", "tod_time[70]", "tod_time[71]", "tod_time[72]", "tod_time[73]", "tod_time[74]", "tod_time[75]", "tod_time[76]", "tod_time[77]", "tod_time[78]", "tod_time[79]"]
+reason = "residence times need only the low 16 bits of the seconds, as the ingress time carries"
