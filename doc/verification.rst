@@ -168,8 +168,8 @@ Runs
        that starves after 40 beats.
      - /E/ and ``UNDERRUN_COUNT``, ``CW_REALIGN_COUNT`` exactly and
        ``STROBE_REALIGN_COUNT``. Each beat without credit returns its
-       credits at once and its frame is dropped and counted in
-       ``DROP_COUNT``.
+       credits at once and its frame is dropped, and the frame cut inside
+       counts in ``DROP_COUNT``.
        Traffic is right after each realignment. The paused frames wait for
        their beats and leave whole, and the starved ones end with /E/.
      - R-2, R-13
@@ -243,6 +243,9 @@ Where the note leaves a choice, the bench takes these readings:
   ``DROP_COUNT``.
 - A frame ended by a beat sent without credit loses the rest of its beats up
   to ``fab_tlast``, as after a fabric reset, and the next frame is whole.
+- A frame whose first beat is sent without credit never reaches the queue.
+  Counters count core-side events, so it does not count in ``DROP_COUNT``,
+  while a frame cut after its first beat does.
 - The MPCP time starts counting from 0 within 20 cycles before and 60 after
   ``rst_core_n`` rises.
 - The ToD copy may be valid or not from ``rst_tod_n`` or ``rst_core_n``
