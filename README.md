@@ -65,7 +65,7 @@ design. `build/` holds every result.
 | `make ci` | the test command: bench and mutants through `signoff`, the flow through detailed placement, the floorplan check, equivalence of the placed netlist with the RTL, and an early sign-off run |
 | `make bench` | the twelve bench runs in Verilator |
 | `make place` | synthesis and layout to detailed placement |
-| `make final` | clock trees, routing, the final database and GDS |
+| `make layout` | the whole flow to the routed database, GDS and picture |
 | `make checks` | the project's own checks (scan shift, four-state reset, hold buffers, SLVT share, clock trees, utilization, east register spread) |
 | `make signoff` | the whole flow from a clean checkout and a full `signoff` run |
 
