@@ -171,8 +171,6 @@ end
 
 // Held access. These registers have no reset, so that a control-side reset
 // never changes what the core side may be taking.
-// The unit has no scan enable of its own, so every gate's test enable is
-// tied low and scan insertion connects it.
 clock_gate u_hold_gate (
     .clk       (clk_apb),
     .enable    (start),

@@ -67,8 +67,6 @@ for (slot = 0; slot < 2; slot = slot + 1) begin : buffer_slot
     wire       slot_clk;
     reg [63:0] data;
 
-    // The unit has no scan enable of its own, so the gate's test enable is
-    // tied low and scan insertion connects it.
     clock_gate u_gate (
         .clk       (clk_core),
         .enable    (enter && write_slot == slot),

@@ -40,8 +40,6 @@ always @(posedge clk_fab) begin
 end
 
 // Beat register
-// The unit has no scan enable of its own, so the gate's test enable is tied
-// low and scan insertion connects it.
 wire        beat_clk;
 reg [127:0] beat_data;
 reg [63:0]  beat_user;

@@ -204,8 +204,7 @@ for (port = 0; port < 2; port = port + 1) begin : port_side
 
     assign full_ports[port] = rec_full_q;
 
-    // One gate per record word. The unit has no scan enable of its own, so
-    // the test enable is tied low and scan insertion connects it.
+    // One gate per record word
     for (entry = 0; entry < 16; entry = entry + 1) begin : record_entry
         wire       entry_clk;
         reg [11:0] word;

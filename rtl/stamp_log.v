@@ -78,8 +78,6 @@ always @(posedge clk_core) begin
     end
 end
 
-// The unit has no scan enable of its own, so the gate's test enable is tied
-// low and scan insertion connects it.
 clock_gate u_write_gate (
     .clk       (clk_core),
     .enable    (store),

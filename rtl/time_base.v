@@ -99,8 +99,6 @@ always @(posedge clk_tod) begin
     end
 end
 
-// The unit has no scan enable of its own, so the gates' test enables are
-// tied low and scan insertion connects them.
 clock_gate u_sample_gate (
     .clk       (clk_tod),
     .enable    (sample_start),
