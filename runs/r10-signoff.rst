@@ -74,9 +74,20 @@ From the sign-off report::
 - The macro views are compared with a copy rebuilt under ``build/``, which
   ``make layout`` does not make. ``make signoff`` now rebuilds them first.
 
+Gate-level simulation failed as well::
+
+    FAIL  gatesim      16 of 24 items passed
+            fail synth/test=ptp: fails from seed1, seed3, ones: BENCH FAIL 1536.800 ns: port 2 PTP
+            frame 4 departing 1389.200 ns, 6.627 ns after a tod_clk edge: correction added -1240909386,
+            exact -1241445011.9, off by 8173.0 ps
+
+The same four runs (ptp, tod_sweep, reset_tod_apb, contexts) fail on both
+netlists, with corrections one tod_clk period high, while the second random
+start and the RTL pass. The cause is not yet found. Open.
+
 What was not checked
 --------------------
 
 The RTL moved on after this commit (3acf2a7), so this run does not stand for
-the RTL at the head of the branch. Routing, gatesim, mutants, goals and record
-had not reported when the record was written.
+the RTL at the head of the branch. Routing, mutants, goals and record had not
+reported when the record was written.

@@ -94,8 +94,14 @@ These failed in r10:
 - `rebuilt` could not run, because the macro views had not been regenerated
   under `build/`; `make signoff` now does that first.
 
-Not finished in r10 when this README was written: routing, gatesim, mutants,
-goals and record. The mutant check passes in CI on the bench as it now stands
+- `gatesim`: on the synthesized and the final netlist, the four runs with PTP
+  corrections fail from three of the four starts, with corrections one
+  tod_clk period (8 ns) high. The RTL passes every run, and so do both
+  netlists in the other eight runs. Open in `signoff/pending`; the cause is
+  not yet found.
+
+Not finished in r10 when this README was written: routing, mutants, goals and
+record. The mutant check passes in CI on the bench as it now stands
 (27 of 30 caught in the full draw, 26 needed).
 
 The RTL changed after r10 (commit 3acf2a7: the framer plans its lanes a stage
