@@ -78,8 +78,8 @@ Stamps are taken in the departure cycle *d* + 6 by reading the MPCP time and
 the ToD copy in that cycle, and written into the frame's later words. The
 first stamped byte is in line word 3 (the MPCP timestamp at frame bytes 16 to
 19, and the untagged correctionField from byte 22), which leaves at least 16
-cycles after the departure cycle. The correction is computed in a four-stage
-adder pipeline per stamp context in that time.
+cycles after the departure cycle. In that time the correction goes through
+one carry-save stage and a 64-bit add in 16-bit steps, one step a cycle.
 
 Queues
 ~~~~~~
@@ -290,7 +290,8 @@ Wrappers: ``clock_mux``, ``clock_gate``, ``synchronizer``,
 
 ``STAMP_CONTEXTS`` is a parameter of ``ribwort_mpcp``. It is set once, after
 the first synthesis and before the outline is derived, to the value in 1 to 3
-that comes nearest 50,000 placed instances.
+that comes nearest 50,000 placed instances. That value is 2: a step costs
+about 4,000 synthesized cells, and 2 gave 49,351 placed instances.
 
 Memories
 --------
