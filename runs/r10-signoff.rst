@@ -89,5 +89,7 @@ What was not checked
 --------------------
 
 The RTL moved on after this commit (3acf2a7), so this run does not stand for
-the RTL at the head of the branch. Routing, mutants, goals and record had not
-reported when the record was written.
+the RTL at the head of the branch. The run ended SIGNOFF FAIL with 23 groups
+passed. Mutants failed only on a stale pending row, and record could not run,
+since runs/signoff.csv is written by a whole run with --record on the frozen
+RTL.

@@ -71,9 +71,10 @@ design. `build/` holds every result.
 
 ## What is closed and what is open
 
-Run r10 passed these groups of `signoff run`: lock, design, bench, coverage,
-size, equivalence, rtl, crossings, placement, macros, grid, power, ir, lvs,
-corners, parasitics, slack, clocks, sdc, constrained and exceptions. Every
+Run r10 passed 23 groups of `signoff run`: lock, design, bench, coverage,
+size, equivalence, rtl, crossings, placement, macros, grid, routing, power,
+ir, lvs, corners, parasitics, slack, clocks, sdc, constrained, exceptions
+and goals. Every
 project check passed too: scan shift through all 16 chains, the four-state
 reset run, hold buffers, SLVT share, clock trees, utilization, the east
 register spread, and no register with an asynchronous clear or preset.
@@ -100,9 +101,15 @@ These failed in r10:
   netlists in the other eight runs. Open in `signoff/pending`; the cause is
   not yet found.
 
-Not finished in r10 when this README was written: routing, mutants, goals and
-record. The mutant check passes in CI on the bench as it now stands
-(27 of 30 caught in the full draw, 26 needed).
+- `record`: `runs/signoff.csv` does not exist yet. It is written by a whole
+  run with `--record`, which waits for the frozen RTL. Open in
+  `signoff/pending`.
+- `mutants` failed only because the pending list still held a mutant row
+  that nothing failed under; the row is gone. CI catches 27 of 30 in the full
+  draw and 20 of 20 in control logic.
+
+Routing (no marker, no open or short), goals (frame throughput) and the other
+groups above passed. Power on the workload was 115.4 mW.
 
 The RTL changed after r10 (commit 3acf2a7: the framer plans its lanes a stage
 earlier, and the core reset is kept off store enables), so r10's figures are
