@@ -18,19 +18,23 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/capture.sdc"]
+
 # PORTS
 # Every input is driven by a four-times buffer and every output drives 4 fF,
-# in both modes.
+# in every mode.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
-# In shift mode the tester drives and samples every data port half a scan
-# period from the edge.
+# In the shift and capture modes the tester drives and samples every data
+# port, scan_en included, half a scan period from the edge.
 [[timing.port]]
 name = ["*"]
-modes = ["shift"]
+modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
