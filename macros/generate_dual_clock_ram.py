@@ -18,7 +18,7 @@ GROUP_GAP_TRACKS = 14
 PIN_SIZE = 0.024
 STRIPE_WIDTH = 0.096
 STRIPE_PITCH = 0.768
-STRIPE_INSET = 0.048
+STRIPE_INSET = 0.096  # M4.S.2 wants 40 nm from a signal pin's end to a supply strap's
 
 # TIMING (ns, pF)
 SLEW_INDEX = (0.009, 0.227)
