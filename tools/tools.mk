@@ -52,7 +52,7 @@ $(SYNTH_DIR)/modules/summary.rpt: tools/synth.tcl tools/module_summary.py $(DESI
 
 # CONSTRAINTS
 CONSTRAINT_DIR := $(BUILD)/constraints
-MODES := func shift
+MODES := func shift capture
 
 .PHONY: check-constraints
 check-constraints: $(addprefix $(CONSTRAINT_DIR)/,$(addsuffix .log,$(MODES)))
