@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 # Every port that switches meets a buffer of its own at the pin, which sign-off asks for: an
 # input drives one buffer that drives all its loads, and an output is driven by a buffer that
 # drives nothing else. Clock pins get a clock buffer. A port whose net already holds just such a
-# buffer keeps it, and the test controls, which stay constant in every mode, are left as they are.
+# buffer keeps it, and test_mode, which stays constant in every mode, is left as it is.
 # Each buffer, inserted or found, and each port net are dont_touch. A reset pin whose buffer had
 # been left free once came out of repair after the tree with its synchronizer back on the pin.
 proc pin_location {bterm master} {
@@ -310,10 +310,10 @@ proc report_memory_clocks {file scenes} {
 }
 
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+read_mode_sdcs
 estimate_parasitics -placement
 report_clock_arrivals $out/cts.tree_clocks [lmap scene [get_scenes] {get_name $scene}]
+report_hold_ends $out/cts.hold_before_repair
 
 # SETUP
 repair_design
@@ -323,14 +323,13 @@ repair_timing -setup -setup_margin 10
 # Hold is repaired at both corners of both modes at once. Nearly all of it is at input ports,
 # which the port budgets time from the mean register without reconvergence credit, at the memory
 # inputs and at the scan inputs.
-start_tally cts
-repair_hold cts -hold_margin 5
+puts [repair_hold -hold_margin 5]
 
 # The weak hold cells can be left driving long nets: mend their slews, and repair hold again
 # where that took it.
 repair_design
-puts [repair_hold cts -hold_margin 5 {*}[step_options hold_again]]
-mend_hold_ends cts
+puts [repair_hold -hold_margin 5 {*}[step_options hold_again]]
+mend_hold_ends
 
 # LEGALIZE
 detailed_placement
@@ -348,7 +347,7 @@ report_memory_clocks $out/cts.memories {SS FF}
 report_figures cts
 report_scenes cts
 set handle [open $out/cts.figures a]
-puts $handle [hold_tally]
+puts $handle [record_hold_tally cts]
 close $handle
 
 save_stage cts

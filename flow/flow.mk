@@ -3,6 +3,7 @@ FLOW_OUT ?= $(BUILD)/flow
 FLOW_NETLIST ?= $(BUILD)/synth/$(TOP).synth.v
 FLOW_SDC ?= constraints/func.sdc
 FLOW_SHIFT_SDC ?= constraints/shift.sdc
+FLOW_CAPTURE_SDC ?= constraints/capture.sdc
 FLOW_MACRO_LEFS ?= macros/dual_clock_ram_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 FLOW_MACRO_LIBS ?= macros/dual_clock_ram_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 FLOW_EXTRA_VTS ?=
@@ -11,7 +12,7 @@ FLOW_PICTURE_RUN ?= openroad -no_init -no_splash -exit
 -include tools/layout.mk
 FLOW_RUN ?= openroad -no_init -no_splash -exit
 
-export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_CAPTURE_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS
 
 FLOW_STAGES := floorplan pins macros pdn scan_swap place_global scan_stitch place_detail cts route final
 FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flow/setup.tcl
@@ -35,8 +36,8 @@ $(eval $(call flow_stamp,scan_swap,flow/scan_swap.tcl,))
 $(eval $(call flow_stamp,place_global,flow/place_global.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
 $(eval $(call flow_stamp,scan_stitch,flow/scan_stitch.tcl,))
 $(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
-$(eval $(call flow_stamp,cts,flow/cts.tcl scripts/flow_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC),))
-$(eval $(call flow_stamp,route,flow/route.tcl scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,cts,flow/cts.tcl scripts/flow_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC),))
+$(eval $(call flow_stamp,route,flow/route.tcl scripts/flow_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC),))
 $(eval $(call flow_stamp,final,flow/final.tcl scripts/flow_checks.tcl,))
 
 # STAGES
@@ -82,7 +83,7 @@ $(FLOW_OUT)/routed.png: $(FLOW_OUT)/final.odb flow/routed_picture.tcl
 	  test $${PIPESTATUS[0]} -eq 0
 	@test -f $@
 
-$(FLOW_OUT)/timing.figures: $(FLOW_OUT)/final.odb flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(FLOW_OUT)/timing.figures: $(FLOW_OUT)/final.odb flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC)
 	$(FLOW_RUN) flow/timing.tcl 2>&1 | tee $(FLOW_OUT)/timing.log; test $${PIPESTATUS[0]} -eq 0
 	@test -f $@
 

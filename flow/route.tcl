@@ -7,7 +7,6 @@ set ::clock_tree_built 1
 stop_on_unmatched read_modes
 wire_setup
 set block [ord::get_db_block]
-start_tally route
 
 # GLOBAL ROUTE
 # Signals and clocks keep to M2 to M7, and M1 serves only to reach the cells' pins. The route
@@ -22,23 +21,17 @@ foreach scene [get_scenes] {
 }
 
 # REPAIR ON GLOBAL ROUTES
-# Both modes hold the scan enable and test mode constant, and the timer then skips the slews of
-# their buffer trees, which sign-off still checks and found 48 ps over the limit. Their slews are
-# repaired with the two ports free, keeping a tenth of each limit in hand, and the constraints are
-# read again.
+# The modes hold test mode constant, and two of them the scan enable too, and the timer then skips
+# the slews of their buffer trees, which sign-off still checks and found 48 ps over the limit. Their
+# slews are repaired with the two ports free, keeping a tenth of each limit in hand, and the
+# constraints are read again.
 global_route -start_incremental
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set_mode func
+free_test_controls
 repair_design -slew_margin 10
-read_sdc -mode func $::env(FLOW_SDC)
-read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-set_mode func
+read_mode_sdcs
 repair_timing -setup -setup_margin 5
-puts [repair_hold route -hold_margin 5]
-mend_hold_ends route
+puts [repair_hold -hold_margin 5]
+mend_hold_ends
 detailed_placement
 global_route -end_incremental
 
@@ -86,8 +79,8 @@ foreach scene [get_scenes] {
 }
 if {[worst_slack -min] < 0.0} {
   global_route -start_incremental
-  puts [repair_hold route -hold_margin 2 {*}[step_options hold_again]]
-  mend_hold_ends route
+  puts [repair_hold -hold_margin 2 {*}[step_options hold_again]]
+  mend_hold_ends
   detailed_placement
   global_route -end_incremental
   route_in_detail
@@ -123,6 +116,7 @@ puts $handle "drc_markers $markers"
 puts $handle "antenna_violations $antennas"
 puts $handle "wiring_faults $wiring"
 puts $handle [format "wire_length_um %.0f" $length]
+puts $handle [record_hold_tally route]
 close $handle
 puts [format "DRC markers %d, antenna violations %d, wiring faults %s, wire length %.0f um" $markers $antennas $wiring $length]
 check_port_buffers

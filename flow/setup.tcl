@@ -111,19 +111,41 @@ proc wire_setup {} {
 }
 
 # MODES
-# The functional mode times every corner as loaded, and the shift mode gets a scene at each corner
-# too, so that repair sees the scan chains' hold. Both modes and their scenes stand before either
-# file is read: the port budgets measure the mean arrival in the scenes of their own mode, and find
-# none in a mode without scenes.
-proc read_modes {} {
-  set_mode func
-  set_mode shift
-  dict for {corner files} $::corner_libraries {
-    define_scene shift_$corner -mode shift -liberty $files
-  }
+# The functional mode times every corner as loaded, and the two test modes get a scene at each
+# corner too, so that repair sees the scan chains' hold in shift and the paths between the trees
+# in capture. Every mode and its scenes stand before any file is read: the port budgets measure
+# the mean arrival in the scenes of their own mode, and find none in a mode without scenes.
+set test_modes {shift capture}
+
+proc read_mode_sdcs {} {
   read_sdc -mode func $::env(FLOW_SDC)
   read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  read_sdc -mode capture $::env(FLOW_CAPTURE_SDC)
   set_mode func
+}
+
+# Capture leaves the scan enable free already.
+proc free_test_controls {} {
+  foreach mode [concat func $::test_modes] {
+    set_mode $mode
+    foreach port {scan_en test_mode} {
+      if {$mode ne "capture" || $port ne "scan_en"} {
+        unset_case_analysis [get_ports $port]
+      }
+    }
+  }
+  set_mode func
+}
+
+proc read_modes {} {
+  set_mode func
+  foreach mode $::test_modes {
+    set_mode $mode
+    dict for {corner files} $::corner_libraries {
+      define_scene ${mode}_$corner -mode $mode -liberty $files
+    }
+  }
+  read_mode_sdcs
 }
 
 proc dbu {} {
@@ -375,9 +397,7 @@ proc extract_routes {spef} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $spef
   read_spef $spef
-  read_sdc -mode func $::env(FLOW_SDC)
-  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
-  set_mode func
+  read_mode_sdcs
   read_spef $spef
 }
 
@@ -494,69 +514,133 @@ proc report_scenes {stage} {
 # HOLD REPAIR
 # The kit's hold cells are barred with the other weak cells, but for hold they give the same delay
 # as a chain of the smallest buffers in about half the area, so hold repair alone may use them.
-# Every cell that a repair adds counts against 8% of the standard-cell area, summed over the
-# repairs of all stages in hold.tally.
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 
-proc repair_hold {stage args} {
+proc repair_hold {args} {
   set block [ord::get_db_block]
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  set base [cell_area_um2]
+  set before [llength [hold_instances]]
   unset_dont_use $::hold_cells
   repair_timing -hold {*}$args
   set_dont_use $::hold_cells
-  set count 0
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      set master [$inst getMaster]
-      incr count
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ([dbu] * [dbu])}]
-    }
-  }
-  set handle [open $::out/hold.tally a]
-  puts $handle [format "%s %d %.1f %.1f" $stage $count $area $base]
-  close $handle
-  return [hold_tally]
+  return "hold cells added: [expr {[llength [hold_instances]] - $before}]"
 }
 
-# A stage that runs again first takes the lines of its own and of later stages off the tally.
-proc start_tally {stage} {
+# HOLD TALLY
+# Every hold cell counts against 8% of the other standard cells. The setup repair inserts hold
+# cells as well, under the same names (108 in the tree stage of one run), and later sizing changes
+# their area, so the tally counts the named cells as each stage leaves them rather than summing
+# what each repair reported. The layout check counts the same cells the same way.
+proc hold_instances {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold(_end)?\d*$} [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc is_standard_cell {master} {
+  return [expr {![$master isBlock] && ![is_physical_only $master]
+    && ![regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]}]
+}
+
+proc record_hold_tally {stage} {
+  set scale [expr {double([dbu]) * [dbu]}]
+  set count 0
+  set area 0.0
+  foreach inst [hold_instances] {
+    incr count
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / $scale}]
+  }
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[is_standard_cell $master]} {
+      set total [expr {$total + [$master getWidth] * [$master getHeight] / $scale}]
+    }
+  }
+
   set order {cts route}
-  set later [lrange $order [lsearch $order $stage] end]
   set kept {}
   if {[file exists $::out/hold.tally]} {
     set handle [open $::out/hold.tally]
     foreach line [split [string trim [read $handle]] \n] {
-      if {$line ne "" && [lindex $line 0] ni $later} {
+      if {$line ne "" && [lsearch $order [lindex $line 0]] < [lsearch $order $stage]} {
         lappend kept $line
       }
     }
     close $handle
   }
+  lappend kept [format "%s %d %.1f %.1f" $stage $count $area [expr {$total - $area}]]
   set handle [open $::out/hold.tally w]
-  puts -nonewline $handle [join [lmap line $kept {string cat $line \n}] ""]
+  puts $handle [join $kept \n]
   close $handle
+  return [hold_tally]
 }
 
 proc hold_tally {} {
-  set count 0
-  set area 0.0
-  set base 0.0
   set handle [open $::out/hold.tally]
-  foreach line [split [string trim [read $handle]] \n] {
-    lassign $line stage cells cell_area stage_base
-    incr count $cells
-    set area [expr {$area + $cell_area}]
-    if {$base == 0.0} {
-      set base $stage_base
+  set last [lindex [split [string trim [read $handle]] \n] end]
+  close $handle
+  lassign $last stage count area base
+  return [format "hold_cells %d\nhold_area_um2 %.1f\nhold_share_pct %.2f" $count $area [expr {100.0 * $area / $base}]]
+}
+
+# HOLD ENDS BEFORE REPAIR
+# Endpoints that miss hold in each scene, and how far, as the tree leaves them.
+proc report_hold_ends {file} {
+  set bins {10 25 50 100}
+  set lines [list [format "%-11s %6s %9s %10s  %s" scene ends worst_ps total_ps "ends missing by <10 <25 <50 <100 >=100 ps"]]
+  set ends_by_scene [dict create]
+  foreach scene [lmap scene [get_scenes] {get_name $scene}] {
+    set slacks [dict create]
+    foreach path [find_timing_paths -scenes $scene -path_delay min -slack_max 0 \
+                    -group_path_count 100000 -endpoint_path_count 1] {
+      dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    dict set ends_by_scene $scene [dict keys $slacks]
+    set counts [lrepeat [expr {[llength $bins] + 1}] 0]
+    set worst 0.0
+    set total 0.0
+    dict for {end slack} $slacks {
+      set worst [expr {min($worst, $slack)}]
+      set total [expr {$total + $slack}]
+      set bin 0
+      while {$bin < [llength $bins] && -$slack >= [lindex $bins $bin]} {
+        incr bin
+      }
+      lset counts $bin [expr {[lindex $counts $bin] + 1}]
+    }
+    lappend lines [format "%-11s %6d %9.1f %10.1f  %s" $scene [dict size $slacks] $worst $total $counts]
+  }
+
+  # Ends that miss in capture alone, which the other modes' repair would not mend.
+  set others {}
+  foreach scene [dict keys $ends_by_scene] {
+    if {![string match capture_* $scene]} {
+      lappend others {*}[dict get $ends_by_scene $scene]
     }
   }
+  foreach scene [dict keys $ends_by_scene] {
+    if {[string match capture_* $scene]} {
+      set own {}
+      foreach end [dict get $ends_by_scene $scene] {
+        if {$end ni $others} {
+          lappend own $end
+        }
+      }
+      lappend lines "$scene: [llength $own] ends miss in capture alone"
+      foreach end [lrange $own 0 29] {
+        lappend lines "  $end"
+      }
+    }
+  }
+  set handle [open $file w]
+  puts $handle [join $lines \n]
   close $handle
-  return [format "hold_cells %d\nhold_area_um2 %.1f\nhold_share_pct %.2f" $count $area [expr {100.0 * $area / $base}]]
+  puts [join $lines \n]
 }
 
 # HOLD ENDS
@@ -564,7 +648,7 @@ proc hold_tally {} {
 # as at the PCS inputs, whose window between setup at SS and hold in shift at FF is a few
 # picoseconds wide. Each such end tries every hold cell and the smallest buffers of every flavour
 # in front of its pin, and keeps the one that meets hold with setup still met, if any.
-proc mend_hold_ends {stage} {
+proc mend_hold_ends {} {
   set candidates {}
   foreach flavour [netlist_flavours] {
     foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67 BUFx2} {
@@ -576,8 +660,6 @@ proc mend_hold_ends {stage} {
     dict set ends [get_full_name [get_property $end endpoint]] 1
   }
   set count 0
-  set area 0.0
-  set base [cell_area_um2]
   unset_dont_use $::hold_cells
   foreach name [dict keys $ends] {
     set pin [get_pins $name]
@@ -596,14 +678,9 @@ proc mend_hold_ends {stage} {
       continue
     }
     set inst [insert_buffer -buffer_cell [lindex $best 0] -load_pins $pin -buffer_name hold_end -net_name hold_end_net]
-    set master [[ord::get_db] findMaster [lindex $best 0]]
     incr count
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ([dbu] * [dbu])}]
     puts [format "hold end %s: %s, setup %.1f ps, hold %.1f ps" $name {*}$best]
   }
   set_dont_use $::hold_cells
-  set handle [open $::out/hold.tally a]
-  puts $handle [format "%s %d %.1f %.1f" $stage $count $area $base]
-  close $handle
   return $count
 }

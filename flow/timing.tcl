@@ -23,9 +23,5 @@ report_scenes timing
 
 # The modes hold the scan enable and test mode constant, which hides the slews of their trees
 # from the timer: a second report has them free.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-set_mode func
+free_test_controls
 report_check_types -max_slew -max_capacitance -violators > $out/timing.electrical_free

@@ -31,7 +31,7 @@ FOUR_STATE_SWAP ?=
 FOUR_STATE_FILES = $(if $(FOUR_STATE_SWAP),$(patsubst $(word 1,$(subst :, ,$(FOUR_STATE_SWAP))),$(word 2,$(subst :, ,$(FOUR_STATE_SWAP))),$(FOUR_STATE_RTL)),$(FOUR_STATE_RTL))
 
 CHECK_CORNERS := SS TT FF
-CHECK_MODES := func shift
+CHECK_MODES := func shift capture
 TIMING_DIR := $(CHECKS_DIR)/timing/$(notdir $(CHECK_LAYOUT))
 KIT_RAM_MODEL := $(CHECK_KIT)/verilog/fakeram_256x64.v
 
@@ -99,13 +99,13 @@ $(TIMING_DIR)/clocks_%.txt: $(TIMING_DIR)/parasitics.spef scripts/clock_arrivals
 	  $(CHECK_TIMER) scripts/clock_arrivals.tcl > $(@:.txt=.log) 2>&1 || { grep -i -m 5 '^error' $(@:.txt=.log); exit 1; }
 	mv $@.part $@
 
-$(TIMING_DIR)/holds_%.txt: $(TIMING_DIR)/parasitics.spef scripts/hold_buffers.tcl scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc
+$(TIMING_DIR)/holds_%.txt: $(TIMING_DIR)/parasitics.spef scripts/hold_buffers.tcl scripts/layout_timing.tcl constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 	CHECK_DEF=$(CHECK_LAYOUT).def CHECK_SPEF=$< CHECK_CORNER=$(word 1,$(subst _, ,$*)) CHECK_MODE=$(word 2,$(subst _, ,$*)) \
 	  CHECK_OUT=$@.part $(CHECK_TIMER) scripts/hold_buffers.tcl > $(@:.txt=.log) 2>&1 || { grep -i -m 5 '^error' $(@:.txt=.log); exit 1; }
 	mv $@.part $@
 
 hold_buffers: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(TIMING_DIR)/holds_$(corner)_$(mode).txt))
-	$(call judge,hold_buffers,python3 scripts/hold_buffers.py $(TIMING_DIR))
+	$(call judge,hold_buffers,python3 scripts/hold_buffers.py $(TIMING_DIR) $(CHECKS_DIR)/hold_buffers.table)
 
 clock_tree: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).txt)
 	$(call judge,clock_tree,python3 scripts/clock_tree.py $(TIMING_DIR))

@@ -166,8 +166,9 @@ proc check_supplies {report} {
 # PORT BUFFERS
 # Each input that switches drives one buffer and nothing else, and each output is driven by a
 # buffer that drives nothing else. Buffer and port net must both be dont_touch, or a later repair
-# may split the net again. The test controls stay constant in every mode and are left out.
-set constant_ports {scan_en test_mode}
+# may split the net again. test_mode stays constant in every mode and is left out; scan_en
+# switches in capture.
+set constant_ports {test_mode}
 
 proc check_port_buffers {} {
   set held 0

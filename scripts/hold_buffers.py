@@ -2,7 +2,7 @@ import sys
 
 LIMIT_PCT = 8.0
 CORNERS = ["SS", "TT", "FF"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 
 
 def fail(message):
@@ -35,7 +35,10 @@ def read_scene(path):
 
 
 def main():
-    folder = sys.argv[1] if len(sys.argv) == 2 else fail("usage: hold_buffers.py TIMING_FOLDER")
+    if len(sys.argv) not in (2, 3):
+        fail("usage: hold_buffers.py TIMING_FOLDER [TABLE]")
+    folder = sys.argv[1]
+    table = [f"{'corner':6s} {'mode':8s} {'needed':>7s} {'area_um2':>9s} {'worst_slack_ps':>15s}"]
     scenes = {(corner, mode): read_scene(f"{folder}/holds_{corner}_{mode}.txt") for corner in CORNERS for mode in MODES}
     first = scenes[(CORNERS[0], MODES[0])]
     for key, scene in scenes.items():
@@ -46,7 +49,7 @@ def main():
     # A buffer is needed in a scene when the hold slack through it, less the delay of its chain
     # of hold buffers there, is negative.
     print(f"layout {first['layout']}")
-    print(f"{'corner':6s} {'mode':6s} {'needed':>7s} {'area um2':>9s} {'worst slack ps':>15s}")
+    print(f"{'corner':6s} {'mode':8s} {'needed':>7s} {'area um2':>9s} {'worst slack ps':>15s}")
     needed_anywhere = set()
     for (corner, mode), scene in scenes.items():
         chain_delay = {}
@@ -58,7 +61,8 @@ def main():
         slacks = [entry[3] for entry in scene["holds"].values() if entry[3] is not None]
         area = sum(scene["holds"][name][1] for name in needed)
         worst = f"{min(slacks):.1f}" if slacks else "-"
-        print(f"{corner:6s} {mode:6s} {len(needed):7d} {area:9.2f} {worst:>15s}")
+        print(f"{corner:6s} {mode:8s} {len(needed):7d} {area:9.2f} {worst:>15s}")
+        table.append(f"{corner:6s} {mode:8s} {len(needed):7d} {area:9.2f} {worst:>15s}")
 
     # TALLY
     holds = first["holds"]
@@ -75,6 +79,10 @@ def main():
     print(f"{len(holds)} hold buffers, {len(needed_anywhere)} needed in some scene, {spare} in none")
     print("cells " + ", ".join(f"{name} {number}" for name, number in sorted(masters.items())))
     print(f"FIGURE hold_buffer_area_pct {share:.3f}")
+    if len(sys.argv) == 3:
+        table.append(f"all {len(holds)} {hold_area:.2f} {share:.2f}")
+        with open(sys.argv[2], "w") as handle:
+            handle.write("\n".join(table) + "\n")
     verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
     print(f"{verdict} hold_buffers: {hold_area:.2f} um2 of hold buffers is {share:.2f}% of the {base_area:.1f} um2 "
           f"of other standard cells, limit {LIMIT_PCT:.0f}%")

@@ -7,7 +7,8 @@ load_mode $mode
 set block [ord::get_db_block]
 
 # CELLS
-# Hold repair names each buffer it adds hold and a number, and no other step uses that name.
+# Hold repair names each buffer it adds hold and a number, and the mended ends hold_end, and no
+# other step uses those names. The flow's tally counts the same cells.
 set cell_area 0.0
 set cell_count 0
 set holds {}
@@ -18,7 +19,7 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [area_um2 $master]}]
   incr cell_count
-  if {[regexp {^hold\d+$} [$inst getName]]} {
+  if {[regexp {^hold(_end)?\d*$} [$inst getName]]} {
     lappend holds $inst
   }
 }
@@ -36,7 +37,7 @@ proc successor {inst} {
       lappend loads [$iterm getInst]
     }
   }
-  if {[llength $loads] == 1 && [regexp {^hold\d+$} [[lindex $loads 0] getName]]} {
+  if {[llength $loads] == 1 && [regexp {^hold(_end)?\d*$} [[lindex $loads 0] getName]]} {
     return [lindex $loads 0]
   }
   return ""
