@@ -199,11 +199,60 @@ proc report_figures {stage} {
   puts [join $lines \n]
 }
 
+# MESH
+# Each supply net has an M9 strap every 2.7 um, the two nets 1.35 um apart. The offset is that
+# of the first strap's centre from the core's edge.
+set mesh_width 0.8
+set mesh_spacing 0.55
+set mesh_pitch 2.7
+set mesh_offset 1.0
+
 # MACRO PLAN
 # The grant and log memories stand one channel east of the queue columns, so that the pins of
 # the north and south edges can pass beside them.
 set west_strip 10.0
 set column_channel 10.0
+
+# A mesh strap that covers the end of a memory's M4 supply strap in part gets a via array of a
+# few cuts there, whose M4 pad breaks M4.W.3 in the GDS, where the abstract's strap is not drawn,
+# and came 24 nm from a signal pin's wire (M4.S.2). Each memory is moved east from x until both
+# ends of its straps lie between two mesh straps of their own net, 50 nm clear.
+proc clear_of_mesh {x master} {
+  set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([dbu])}]
+  set ends {}
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M4"} {
+          lappend ends [expr {[$box xMin] / double([dbu])}] [expr {[$box xMax] / double([dbu])}]
+        }
+      }
+    }
+  }
+  set ends [lsort -real -unique $ends]
+  set step 0.001
+  for {set shift 0.0} {$shift < $::mesh_pitch} {set shift [expr {$shift + $step}]} {
+    set clear 1
+    foreach end $ends {
+      foreach net {0 1} {
+        set centre [expr {$core_x + $::mesh_offset + $net * ($::mesh_width + $::mesh_spacing)}]
+        set phase [expr {fmod($x + $shift + $end - $centre, $::mesh_pitch)}]
+        set phase [expr {$phase < 0 ? $phase + $::mesh_pitch : $phase}]
+        set distance [expr {min($phase, $::mesh_pitch - $phase)}]
+        if {$distance < $::mesh_width / 2 + 0.05} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      return [expr {round(($x + $shift) / $step) * $step}]
+    }
+  }
+  error "no place for $master clear of the mesh straps"
+}
 
 proc master_size {name} {
   set master [[ord::get_db] findMaster $name]
@@ -220,10 +269,10 @@ proc macro_plan {} {
   set top [expr {[$core yMax] / double([dbu])}]
   lassign [master_size dual_clock_ram_128x64] ram_width ram_height
   lassign [master_size fakeram_256x64] log_width log_height
-  set west_x [expr {$left + $::west_strip}]
-  set east_x [expr {$west_x + $ram_width + $::column_channel}]
+  set west_x [clear_of_mesh [expr {$left + $::west_strip}] dual_clock_ram_128x64]
+  set east_x [clear_of_mesh [expr {$west_x + $ram_width + $::column_channel}] dual_clock_ram_128x64]
   set column_y [expr {($bottom + $top - 4 * $ram_height) / 2.0}]
-  set single_x [expr {$east_x + $ram_width + $::column_channel}]
+  set single_x [clear_of_mesh [expr {$east_x + $ram_width + $::column_channel}] fakeram_256x64]
   return [dict create \
     columns [list $west_x $east_x] column_y $column_y ram_size [list $ram_width $ram_height] \
     grant [list $single_x [expr {$top - $log_height}]] log [list $single_x $bottom] \
