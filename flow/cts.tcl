@@ -60,7 +60,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  set master [$db findMaster [expr {$name in [concat $functional_clocks scan_clk] ? "BUFx16f_ASAP7_75t_L" : "BUFx4_ASAP7_75t_R"}]]
+  set master [$db findMaster [expr {$name in [concat $functional_clocks scan_clk] ? "BUFx16f_ASAP7_75t_SL" : "BUFx4_ASAP7_75t_R"}]]
   # The port keeps its own net, and the cells on it move to a new net behind the buffer.
   set buffer [odb::dbInst_create $block $master "port_buffer_$port_buffers"]
   set inner [odb::dbNet_create $block "port_net_$port_buffers"]
@@ -88,9 +88,9 @@ global_connect
 puts "$port_buffers ports given a buffer, $found_buffers keep the buffer they had"
 
 # CLOCK MUXES
-# Placement leaves each clock mux at the centre of its registers, at the end of a long net from
-# its pin. Each mux stands beside its functional clock pin instead, so that the pin's nets are
-# short plain wires and the tree starts at the mux.
+# Each mux stands at the centre of the registers and memories that it clocks, where the tree
+# starts, and the clock buffer at the pin drives the plain wire to it. A mux beside its pin drove
+# that wire itself: 54 um on core_clk, which took 55 ps and left a 67 ps edge at the tree's root.
 proc clock_pin_nets {port} {
   set nets {}
   set muxes {}
@@ -112,13 +112,36 @@ proc clock_pin_nets {port} {
   return [list $nets [lsort -unique $muxes]]
 }
 
+proc sinks_centre {inst} {
+  set points {}
+  set queue [list [[$inst findITerm Y] getNet]]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      set master [$sink getMaster]
+      if {![$iterm isInputSignal]} {
+        continue
+      } elseif {[is_buffer $sink]} {
+        lappend queue [[$sink findITerm Y] getNet]
+      } elseif {[regexp {^ICG} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$sink findITerm GCLK] getNet]
+      } elseif {[$master isBlock] || [regexp {^(DFF|SDF)} [$master getName]]} {
+        lappend points [lrange [$iterm getAvgXY] 1 2]
+      }
+    }
+  }
+  return [list [expr {round([mean [lmap point $points {lindex $point 0}]])}] \
+    [expr {round([mean [lmap point $points {lindex $point 1}]])}]]
+}
+
 set pin_nets {}
 foreach port $functional_clocks {
   lassign [clock_pin_nets $port] nets muxes
   lappend pin_nets {*}$nets
   foreach inst $muxes {
-    $inst setLocation {*}[pin_location [$block findBTerm $port] [$inst getMaster]]
-    puts "$port mux [$inst getName] moved beside its pin"
+    $inst setLocation {*}[sinks_centre $inst]
+    puts "$port mux [$inst getName] moved to the centre of its sinks"
   }
 }
 detailed_placement
@@ -148,10 +171,14 @@ puts "[llength $memory_pins] memory clock pins off the tree"
 # build a tree of three buffers on each, 80 ps ahead of the mux. The scan clock keeps its tree
 # to the four muxes, which the builder uses to bring the four trees level in shift. Bounds on
 # skew and slew come from the layout tool's hooks, where it has them.
+#
+# The buffers are SLVT. Each level of an LVT tree took 25 to 42 ps at SS, and SLVT took 44 ps
+# off core_clk's mean arrival there, for 28 uW more leakage at TT.
 set_cts_config -skip_nets [lmap net $pin_nets {$net getName}]
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list $clock_buffers \
   {*}[step_options clock_tree]
 report_cts -out_file $out/cts.tree
 
@@ -282,8 +309,28 @@ foreach entry $memory_pins {
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend hung [list $iterm $leaf $talking [expr {[distance [$leaf getLocation] $pin_xy] / double([dbu])}]]
+  lappend hung [list $iterm $leaf $talking [expr {[distance [$leaf getLocation] $pin_xy] / double([dbu])}] $buffer]
   incr index
+}
+
+# Each memory buffer then takes the size that brings its pin nearest the registers that talk to
+# it. A copy of a small leaf took 50 ps to drive the 25 fF pin.
+estimate_parasitics -placement
+foreach row $hung {
+  lassign $row iterm leaf talking reach buffer
+  if {![llength $talking]} {
+    continue
+  }
+  set target [mean_arrival $talking SS]
+  set best ""
+  foreach name $clock_buffers {
+    $buffer swapMaster [$db findMaster $name]
+    set gap [expr {abs([pin_arrival [$iterm getName] SS] - $target)}]
+    if {$best eq "" || $gap < [lindex $best 1]} {
+      set best [list $name $gap]
+    }
+  }
+  $buffer swapMaster [$db findMaster [lindex $best 0]]
 }
 global_connect
 detailed_placement
