@@ -10,3 +10,4 @@ r08-route,2026-12-20,route,0.0,0.0,6.6,0,2336,9470.9
 r09-ports,2026-12-20,route,0.0,0.0,5.3,0,0,9506.3
 r10-signoff,2026-12-20,final,0.0,0.0,1.7,0,178,9490.5
 r11-signoff,2026-12-21,final,0.0,0.0,7.1,0,0,9644.0
+r12-clock-tree,2026-12-21,final,0.0,0.0,4.7,0,0,9524.7
