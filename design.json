@@ -27,7 +27,7 @@
     {"port": "fab_clk", "period_ns": 1.25, "target_ns": 1.25},
     {"port": "tod_clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "apb_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [
@@ -36,7 +36,7 @@
     {"port": "rst_apb_n", "active": "low", "sync": false}
   ],
   "bench": {"top": "ribwort_mpcp_tb", "files": ["tb/mpcp_model.sv", "tb/mpcp_harness.sv", "tb/ribwort_mpcp_tb.sv"], "inc": [], "data": [], "seconds": 30,
-            "plusargs": ["+test=workload", "+test=small", "+test=lengths", "+test=ptp", "+test=tod_sweep", "+test=reset_fab", "+test=reset_core", "+test=reset_tod_apb", "+test=grants", "+test=errors", "+test=contexts", "+test=registers"]},
+            "plusargs": ["+test=workload", "+test=small", "+test=lengths", "+test=ptp", "+test=tod_sweep", "+test=reset_fab", "+test=reset_core", "+test=reset_tod_apb", "+test=grants", "+test=errors", "+test=contexts", "+test=registers +scan"]},
   "spec": "doc/interface.rst",
   "model": null,
   "macros": ["dual_clock_ram_128x64", "fakeram_256x64"],
