@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by reading it through three
 times: normal operation, then limits, errors and mode changes, then the
-budgets. A second reading later added R-15 and R-16. Each row gives the case
-that failed, what the plan now does, and the test or run that covers it.
+budgets. A second reading later added the rows from R-15 on. Each row gives
+the case that failed, what the plan now does, and the test or run that covers
+it.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +166,33 @@ that failed, what the plan now does, and the test or run that covers it.
      - ``make async_resets`` finds no register with an asynchronous clear or
        preset in the synthesized netlist (and fails on a netlist given one);
        the synchronized resets are timed as ordinary paths.
+   * - R-17
+     - high
+     - ``rst_fab_n`` or ``rst_core_n`` alone at beat 40 of a 95-beat frame.
+       A cut frame left without a frame-end record makes the reader run on
+       into the next frame, which is then lost or leaves joined to the cut
+       one.
+     - After a fabric-only reset the ingress ends each frame in progress
+       with a frame-end record marked aborted, and the rest of its beats are
+       dropped. After a core-only reset the reader drops each frame whose
+       header it had taken, up to its record. A cut frame that has started
+       ends with /E/ and counts in ``DROP_COUNT``.
+     - ``test=reset_fab`` (fabric) and ``test=reset_core`` (core): a 95-beat
+       frame cut at exactly beat 40, once on the line and once queued behind
+       a 1518-byte frame. The two frames behind it must leave whole, byte for
+       byte with a good FCS. A scratch build whose ingress pushes no record
+       for the cut frame fails ``test=reset_fab``.
+   * - R-18
+     - high
+     - Which tod_clk edge a ``tod_time`` value names was left open. A block
+       that takes the value sampled at edge *e* for the time of edge *e* - 1
+       is 8 ns off, ten times the 800 ps budget, and a bench written with the
+       same reading agrees with it.
+     - The interface note defines the value sampled at edge *e* as the time
+       of edge *e*, and ``tod_pps`` marks the second boundary. The copy's
+       fixed offset is counted from the sampling edge.
+     - ``test=ptp`` crosses a second boundary. ``tod_time`` must be a whole
+       second at the edge where ``tod_pps`` rises, and every correction after
+       it is checked against the time counted from that edge. A scratch
+       build whose bench reads every edge one period late, or expects the
+       ToD one period late, fails ``test=ptp``.
