@@ -30,9 +30,12 @@ Stimulus
   ``pcs_codeword_flag`` in the first slot of each port's codeword of 31, each
   port at its own random phase. Runs can add flags that disagree, or move the
   strobe.
-- The ToD source drives ``tod_time`` with the true time of each tod_clk edge
-  and pulses ``tod_pps`` at each second. Every run starts 20 to 60 us before a
-  second boundary whose low 16 bits of seconds wrap from 0xFFFF to 0.
+- The ToD source drives ``tod_time`` with the true time of each tod_clk edge,
+  so that the value sampled at an edge is the time of that edge. The second
+  boundary falls on an edge, as it does for a timing unit locked to 125 MHz,
+  and ``tod_pps`` is high at that edge, whose ``tod_time`` is a whole second.
+  Every run starts 20 to 60 us before a second boundary whose low 16 bits of
+  seconds wrap from 0xFFFF to 0 (16 to 20 us in the ``ptp`` run).
 - The APB master makes APB4 accesses with random ``apb_pprot`` and checks that
   each completes within 20 apb_clk cycles. Accesses queued together run back
   to back, each set up in the cycle after the last one completes.
@@ -68,6 +71,16 @@ ToD at the departure edge. Frames that the rules send uncorrected must leave
 unchanged. Every stamped departure creates an expected stamp log entry, and
 each entry read through ``LOG_HEAD_LO`` and ``LOG_HEAD_HI`` must match the
 next expected entry of its port.
+
+The bench also samples ``tod_pps`` and ``tod_time`` at each rising tod_clk
+edge, as the block does. At the edge where ``tod_pps`` rises, ``tod_time``
+must be a whole second. Every corrected frame that ends after that edge is
+checked a second time, against the ToD counted from the edge alone (its
+second plus 8 ns per tod_clk edge), within the same 800 ps. The two checks
+agree while the source gives each edge its own time. A source or a block
+that takes the value sampled at edge *e* for the time of edge *e* - 1 or
+*e* + 1 is 8 ns off the time counted from ``tod_pps``, so a run that crosses
+the boundary with event frames fails.
 
 A port whose ring has room for two or more descriptors may see its
 ``dba_grant_ready`` low in no more cycles than the descriptors read so far,
@@ -113,8 +126,11 @@ Runs
        has a random asymmetry, and the ToD keeps a constant phase.
      - Corrections within 800 ps, including at least six whose
        correctionField follows a parity slot. Uncorrected frames leave
-       unchanged and are counted.
-     - R-7, R-10
+       unchanged and are counted. Event frames on every port then run across
+       the second boundary until 24 corrections, two of them within 200 ns of
+       the edge where ``tod_pps`` rises, are also checked against the time
+       counted from that edge.
+     - R-7, R-10, R-18
    * - ``tod_sweep``
      - Back-to-back event frames with tod_clk at 8.004 ns, which moves its
        phase through a full core period every 1.6 us.
@@ -122,26 +138,36 @@ Runs
      - R-10
    * - ``reset_fab``
      - ``rst_fab_n`` alone at beat 40 of a 1518-byte frame on a backlogged
-       port, and again later. Then on every port a frame cut after its
-       first one or two beats, whose header the core side has fetched, while
-       the port sends MPCPDUs.
-     - The frame cut at beat 40 ends with /E/ or is absent, and a frame cut
-       before its 32nd beat is absent. Each counts in ``DROP_COUNT``. Later frames are
-       whole and the credits balance.
-     - R-3, R-4, R-5
+       port, and again later. Then, on port 5 while the others send, a
+       95-beat frame whose source stops after exactly 40 beats until the
+       reset has begun, once already on the line and once queued behind a
+       1518-byte frame, with two frames behind it. Then on every port a frame
+       cut after its first one or two beats, whose header the core side has
+       fetched, while the port sends MPCPDUs.
+     - The frame cut at beat 40 ends with /E/ or is absent, and with /E/ when
+       it was on the line. A frame cut before its 32nd beat is absent. Each
+       counts in ``DROP_COUNT``. The two frames behind each directed cut must
+       leave whole, byte for byte with a good FCS, and later frames are whole
+       and the credits balance.
+     - R-3, R-4, R-5, R-17
    * - ``reset_core``
      - First 26 core resets of minimum length, each released 0.4 ns later
        against the request of an APB read of a core-side register, with
        codeword flags stopped. Then ``rst_core_n`` alone in mid-traffic, with
        APB reads during it and a descriptor and an APB access in the first
        cycle after it, and again among 1518-byte frames half a round of
-       slots later in phase.
+       slots later in phase. Then, on port 6 while the others send,
+       ``rst_core_n`` alone with a 95-beat frame at exactly beat 40, once on
+       the line and once queued behind a 1518-byte frame, with two frames
+       behind it.
      - Each read across a short reset ends within 20 cycles with the reset
        value or ``apb_pslverr``. Idle east output and low ready during the
        reset. The register read ends with ``apb_pslverr`` while ``ID`` still
        reads. Registers return to their reset values, dropped frames are
-       counted, the MPCP time restarts at 0 and the credits balance.
-     - R-3, R-4, R-5
+       counted, the MPCP time restarts at 0 and the credits balance. The two
+       frames behind each directed cut must leave whole, byte for byte with a
+       good FCS.
+     - R-3, R-4, R-5, R-17
    * - ``reset_tod_apb``
      - ``rst_tod_n`` alone with event frames flowing. ``rst_apb_n`` alone in
        the middle of an ``ASYMMETRY`` write and of an ``MPCP_TIME`` write,
@@ -162,16 +188,21 @@ Runs
      - A started frame whose source starves. Codeword flags that disagree in
        back-to-back slots of one port and in adjacent cycles of two ports. A
        beat sent without credit into a disabled port's full queue, inside a
-       frame and as a frame's first beat. A slot
-       strobe that moves on an idle line. Then on every port at once a
-       1518-byte frame whose source pauses before its 32nd beat, and one
-       that starves after 40 beats.
+       frame and as a frame's first beat. A slot strobe that moves on an
+       idle line, and one that moves by five cycles while every port is in
+       the middle of a 1518-byte frame, with two frames queued behind each.
+       Then on every port at once a 1518-byte frame whose source pauses
+       before its 32nd beat, and one that starves after 40 beats.
      - /E/ and ``UNDERRUN_COUNT``, ``CW_REALIGN_COUNT`` exactly and
        ``STROBE_REALIGN_COUNT``. Each beat without credit returns its
        credits at once and its frame is dropped, and the frame cut inside
-       counts in ``DROP_COUNT``.
-       Traffic is right after each realignment. The paused frames wait for
-       their beats and leave whole, and the starved ones end with /E/.
+       counts in ``DROP_COUNT``. After the strobe moves in mid-frame every
+       frame in progress ends with /E/ and nothing else, ``DROP_COUNT`` and
+       ``UNDERRUN_COUNT`` stay as they were while ``STROBE_REALIGN_COUNT``
+       counts the strobe, and the two frames behind each leave whole in the
+       port's new slots. Traffic is right after each realignment. The paused
+       frames wait for their beats and leave whole, and the starved ones end
+       with /E/.
      - R-2, R-13
    * - ``contexts``
      - Back-to-back event frames on every port while APB reads the log, then
@@ -179,9 +210,10 @@ Runs
      - No data slot is lost. ``LOG_COUNT`` reads 256, ``LOG_OVERFLOW_COUNT``
        is exact, and every logged entry is read back.
      - R-14
-   * - ``registers``
-     - Every register and a set of unmapped addresses, accesses back to
-       back, and ``MPCP_TIME`` loads with byte strobes.
+   * - ``registers`` with ``+scan``
+     - The test-mode phase described below, then every register and a set of
+       unmapped addresses, accesses back to back, and ``MPCP_TIME`` loads
+       with byte strobes.
      - Reset values, byte strobes, read-only registers, ``apb_pslverr`` with
        data 0, address bits 1:0 ignored, ``PPS_COUNT``, an empty log read,
        and ``CW_REALIGN_COUNT`` wrapping after 65,536 realignments.
@@ -192,9 +224,11 @@ mode, with ``scan_clk`` at 10 ns on every tree and ``scan_en`` low, and makes
 a few register accesses timed to ``scan_clk``. It checks 64 credits per port,
 high ready and idle east output, the register values, and that every output
 changes only just after a rising edge of ``scan_clk``. Then every side goes
-back into reset, the clocks stop, and the run goes on in function. The
-sign-off runs leave it out, since the design description gives ``scan_clk``
-no period and sign-off fails a run that toggles such a clock.
+back into reset, the clocks stop, and the run goes on in function. This
+phase is the only one that selects the scan input of the clock muxes, so
+the ``registers`` run takes ``+scan`` in the design description, which gives
+``scan_clk`` its 10 ns period. A mux that passed the inverted ``scan_clk``
+makes this run fail (see Checks seen to fail).
 
 A second top, ``contexts_tb``, builds the block with ``STAMP_CONTEXTS`` set to
 1 and runs ``+test=contexts`` on it. There each event frame that follows an
@@ -213,7 +247,21 @@ Where the note leaves a choice, the bench takes these readings:
   without counting. A flag on a port whose position is not 0 counts once.
 - After a strobe that moves the TDM count, each port's codeword position is
   unknown until its next flag, so ``CW_REALIGN_COUNT`` is read again then.
-  The strobe is moved only on an idle line.
+  The bench starts no frame on a port in that time.
+- The block cannot act on a strobe before its input register has taken it,
+  and the decision for a slot is taken 6 cycles ahead, reading inputs
+  registered by the cycle before (Ribwort-MPCP plan, Fixed latency). The
+  words of the moving strobe's cycle and the seven after it were therefore
+  decided under the old count, and the bench gives them to the old count's
+  ports. Until the strobe itself arrives, words also follow the old count.
+- A frame cut by a moved strobe ends with /E/ and counts in neither
+  ``DROP_COUNT`` (frames dropped or ended after an abort or a core reset)
+  nor ``UNDERRUN_COUNT``. Only ``STROBE_REALIGN_COUNT`` counts the event.
+  The bench moves the strobe with no MPCPDU and no PTP event frame in
+  progress, since the note does not say whether a cut one is logged.
+- ``tod_pps`` marks the second boundary, so it is high at the tod_clk edge
+  whose ``tod_time`` is a whole second. The bench's source therefore places
+  the boundary on an edge.
 - The grant memory's reads can hold ``dba_grant_ready`` low for a port whose
   ring has room. The bench cannot see the reads, so it bounds them by the
   descriptors accepted for enabled ports since the core reset, less those
@@ -262,10 +310,205 @@ Where the note leaves a choice, the bench takes these readings:
 - Near a second boundary (2 ns either side) an event frame may be corrected
   or left uncorrected if the seconds rule flips across it.
 
+Sign-off runs
+-------------
+
+The sign-off bench takes at most twelve runs, so the directed cases of the
+review rows R-17 and R-18, the strobe moved in mid-frame and the test-mode
+phase join the runs of their kind rather than adding runs. The table gives
+each run's simulated time and its wall time (the simulator's own figure) in
+two sign-off runs of the bench group. The first ran with the coverage and
+mutants groups on a loaded machine. The second ran alone after the last
+change to the bench, which only reworded one note. Sign-off wants all runs
+under 40 s together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 18 18 16
+
+   * - Run
+     - Simulated (us)
+     - Wall, first (s)
+     - Wall, final (s)
+     - New here
+   * - ``test=workload``
+     - 29
+     - 2.08
+     - 1.03
+     -
+   * - ``test=small``
+     - 21
+     - 1.19
+     - 1.13
+     -
+   * - ``test=lengths``
+     - 142
+     - 7.39
+     - 5.32
+     -
+   * - ``test=ptp``
+     - 52
+     - 2.05
+     - 1.84
+     - ``tod_pps``
+   * - ``test=tod_sweep``
+     - 38
+     - 1.27
+     - 1.23
+     -
+   * - ``test=reset_fab``
+     - 33
+     - 2.89
+     - 1.16
+     - R-17
+   * - ``test=reset_core``
+     - 35
+     - 1.35
+     - 1.24
+     - R-17
+   * - ``test=reset_tod_apb``
+     - 43
+     - 2.77
+     - 1.59
+     -
+   * - ``test=grants``
+     - 40
+     - 2.46
+     - 1.41
+     -
+   * - ``test=errors``
+     - 36
+     - 1.79
+     - 1.23
+     - strobe
+   * - ``test=contexts``
+     - 54
+     - 3.49
+     - 2.24
+     -
+   * - ``test=registers,scan``
+     - 70
+     - 3.60
+     - 2.34
+     - ``+scan``
+   * - All
+     - 593
+     - 32.3
+     - 21.7
+     -
+
+Before these changes the twelve runs simulated 557 us. The wall time
+follows the machine's load more than the runs, so the simulated time is
+the figure to watch.
+
+The first run's coverage group reached 99.3% of lines (1409 of 1419) and
+99.3% of branches (444 of 447). The scan input of the clock muxes and the cut
+of a frame in progress at a moved strobe (``tdm_scheduler``, the branch for
+a strobe realignment) are now reached. Three branches are not:
+
+- ``apb_regs``, the end of an access with ``apb_pslverr`` when the core side
+  enters reset while the control side still waits for the previous
+  handshake to finish. It was not reached before either.
+- ``time_base``, the wrap into the next second when the offset is added to a
+  sample taken less than 10 ns before a second boundary. With the boundary
+  on a tod_clk edge only the sample of the edge 8 ns before it wraps, and no
+  run samples at that edge, while the earlier bench, with the boundary at a
+  random nanosecond, reached it. We found no way to place the block's
+  sampling edge from the ports, so this stays a miss.
+- ``time_base``, the carry into the top bits of the ToD copy's nanoseconds,
+  which happens once in 2^19 ns (524 us) of ToD. No run's ToD crosses such a
+  point, before or after these changes.
+
+The mutants group caught 28 of 30 mutants over all modules (one more proved
+equivalent and one set aside, both redrawn) and 20 of 20 in control logic.
+The clock-mux mutant that survived every earlier run (``clk_test``
+inverted) is now caught by ``test=registers,scan``. The two survivors are the two
+described under Mutants that no input reaches.
+
+Checks seen to fail
+-------------------
+
+Each new check was run once against a fault planted in a scratch copy of the
+bench or of one RTL file, built apart from the project. None of these copies
+is kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 40
+
+   * - Planted fault
+     - Run
+     - Result
+   * - The clock muxes pass ``scan_clk`` inverted
+     - ``registers`` with ``+scan``
+     - 14 failures, each an output that changes 5 ns after a rising edge of
+       ``scan_clk``
+   * - The ingress pushes no frame-end record for a frame cut by a fabric
+       reset
+     - ``reset_fab``
+     - 3,555 failures from the first fabric reset on: frames that run past
+       1530 bytes and frames that are not the next one sent
+   * - After a core reset the reader does not skip the rest of the frame it
+       was fetching
+     - ``reset_core``
+     - The run hangs and its watchdog ends it
+   * - The scheduler never cuts the frame in progress when the strobe moves
+     - ``errors``
+     - 1,304 failures, the first on each port a data word sent after the
+       strobe moved where the frame must end with /E/
+   * - The bench expects the ToD counted from ``tod_pps`` one tod_clk period
+       late
+     - ``ptp``
+     - All 105 corrections checked against ``tod_pps`` fail, each 7,827 ps
+       off (8 ns less the run's constant 173 ps)
+   * - The bench's source and model both give edge *e* the time of edge
+       *e* - 1, with ``tod_pps`` left on the second boundary
+     - ``ptp``
+     - ``tod_time`` at the ``tod_pps`` edge reads 999,999,992 ns, and all 105
+       corrections checked against ``tod_pps`` fail by 7,827 ps, while the
+       check against the model passes at 173 ps
+
+The last row is the case that only the ``tod_pps`` check can see, since the
+source and the expected values share the misreading.
+
+Mutants that no input reaches
+-----------------------------
+
+Two mutants of the sign-off draw survive every run, and we found no legal
+input that could kill them.
+
+``queue_reader``, ``doomed[2]`` stuck at 0. At a core reset each port loads
+the number of frames whose header the reader had taken into a 3-bit count of
+frames still to drop and count in ``DROP_COUNT``. Bit 2 matters only with four
+or more such frames on one port. A port has at most two. It sends one frame
+at a time, and the next starts only after the previous one has ended and 12
+idle characters have passed (Ribwort-MPCP interface, Framing), so at most one
+taken frame has started and not ended. A frame waits for its decision with
+its header at the head of the four-entry prefetch buffer (Ribwort-MPCP plan,
+Queues), and the smallest frame takes five entries (a 60-byte frame is a
+header and four beats), so no second header can be taken until that frame
+starts. In a scratch build that printed every count loaded at a reset, the
+four core resets with traffic in ``reset_core`` loaded 1 on each port, and no
+port ever held more than two taken frames in any run.
+
+``tdm_scheduler``, ``tail_now[2]`` stuck at 0 where a decision keeps the
+value. The scheduler keeps, per port, the byte count of the last data word
+when the FCS runs into one more word, and builds the word with /T/ from it.
+The count is written by the decision of the last data word and read only by
+the next decision of the same port, which is the tail word, since a port's
+words follow one another in its own slots and a moved strobe ends the frame
+with /E/ instead (Ribwort-MPCP interface, Slots). A decision that keeps the
+value never comes between the write and the read, so no input can show the
+change. A scratch build that cleared bit 2 on every decision that keeps the
+value passed all twelve runs, ``lengths`` with every last-word byte count
+among them.
+
 Local runs
 ----------
 
 ``make bench`` builds the bench into ``build/bench/`` with the RTL listed in
-the design description and runs every run, four at a time, printing each
-run's verdict, time and figure and a closing ``N passed, M failed``.
-``make bench-contexts`` builds and runs the one-context top.
+the design description and runs the runs that the design description lists,
+four at a time, each named as sign-off names it. It prints each run's
+verdict, time and figure, the sum of the run times and a closing
+``N passed, M failed``. ``make bench-contexts`` builds and runs the
+one-context top.
