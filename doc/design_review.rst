@@ -196,3 +196,19 @@ it.
        it is checked against the time counted from that edge. A scratch
        build whose bench reads every edge one period late, or expects the
        ToD one period late, fails ``test=ptp``.
+   * - R-19
+     - high
+     - In scan capture (``test_mode`` = 1, ``scan_en`` = 0) ``scan_clk``
+       clocks all four trees, so every crossing, every memory port and the
+       scan enable itself become paths of one clock between trees of
+       different depth. Neither the func mode (asynchronous clocks, hold
+       false) nor the shift mode (``scan_en`` = 1) times them, and a flop on
+       the fabric tree feeding one on the deeper core tree could miss hold.
+     - A third timing mode, capture, in ``constraints/capture.sdc`` and the
+       sign-off configuration, with ``scan_en`` timed as an input on
+       ``scan_clk`` and no exception between the trees. The layout repairs
+       hold in it at SS and FF, and its hold cells count in the 8% with the
+       other modes'. The trees are already level in test mode, so no
+       capture enable per domain is needed.
+     - Capture setup and hold at SS, TT and FF in every whole sign-off run
+       from r15 on; the measurement before repair is in run record r14.
