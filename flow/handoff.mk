@@ -3,11 +3,13 @@ HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_TIMER := sta -no_init -no_splash -exit
-HANDOFF_READER := openroad -no_init -no_splash -exit
+HANDOFF_TIMER := sta -threads 4 -no_init -no_splash -exit
+HANDOFF_READER := openroad -threads 4 -no_init -no_splash -exit
+HANDOFF_BARE := flow/without_signoff.sh
 
-HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(TOP).$(mode).sdc)
-HANDOFF_MODEL_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/$(TOP).$(mode).model.sdc)
+HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode).$(corner)))
+HANDOFF_SDCS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUT)/$(TOP).$(scene).sdc)
+HANDOFF_MODEL_SDCS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUT)/$(TOP).$(scene).model.sdc)
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/$(TOP),.gds .lef .v .spef .east_pins .hold_tally) \
   $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_MODELS)
@@ -41,13 +43,28 @@ $(HANDOFF_OUT)/$(TOP).east_pins: $(HANDOFF_LAYOUT)/final.odb
 	@mkdir -p $(@D)
 	cp $(FLOW_OUT)/east_pin_order.txt $@
 
-$(HANDOFF_SDCS): $(HANDOFF_OUT)/$(TOP).%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+# CONSTRAINTS
+# The committed constraints count the port delays from the registers' mean clock arrival through
+# the sign-off installation's procedures. Each mode and corner is resolved in a session of the
+# layout's own, and the result is then read there again without that installation and must give
+# every port the same slack. The models' constraints drop set_driving_cell and keep the rest.
+define handoff_sdc
+$(HANDOFF_OUT)/$(TOP).$(1).$(2).sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_OUT)/$(TOP).spef constraints/$(1).sdc \
+    flow/handoff_sdc.tcl flow/setup.tcl $(HANDOFF_BARE)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef HANDOFF_SDC_OUT=$$@.part \
+	  HANDOFF_SLACKS=$(HANDOFF_LOGS)/$(1).$(2).slacks $(FLOW_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
+	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef HANDOFF_SDC_OUT=$$@.part \
+	  HANDOFF_SLACKS=$(HANDOFF_LOGS)/$(1).$(2).slacks HANDOFF_SDC_VERIFY=1 \
+	  $(HANDOFF_BARE) $(FLOW_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).verify.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).verify.log; exit 1; }
+	@grep -E '^$(1) $(2): ' $(HANDOFF_LOGS)/sdc_$(1)_$(2).verify.log
+	mv $$@.part $$@
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
-# The models' constraints drop set_driving_cell and keep the rest.
-$(HANDOFF_MODEL_SDCS): $(HANDOFF_OUT)/$(TOP).%.model.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
+$(HANDOFF_MODEL_SDCS): %.model.sdc: %.sdc
 	grep -v -E '^\s*set_driving_cell' $< > $@.part
 	! grep -q set_driving_cell $@.part
 	mv $@.part $@
@@ -63,9 +80,9 @@ $(HANDOFF_OUT)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl flow
 # Each corner and mode is written in a session of its own.
 define handoff_model
 $(HANDOFF_OUT)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_OUT)/$(TOP).spef \
-    $(HANDOFF_OUT)/$(TOP).$(1).model.sdc flow/handoff.tcl flow/setup.tcl
+    $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc flow/handoff.tcl flow/setup.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP).$(1).model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef \
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef \
 	  HANDOFF_LIBERTY=$$@ $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
 	@grep 'without driving cells' $(HANDOFF_LOGS)/$(1)_$(2).log
@@ -94,22 +111,30 @@ $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_LAYOUT)/final.odb scripts/hold_buffe
 	cat $@
 
 # READ-BACK
-# The netlist is linked and annotated with the parasitics, each model is read and timed alone,
-# and the abstract is read on the kit's technology. Pins must match the netlist's ports in each.
-# HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
+# The netlist is linked and annotated with the parasitics, each mode's and corner's constraints
+# are read on it without the sign-off installation, each model is read and timed alone, and the
+# abstract is read on the kit's technology. Pins must match the netlist's ports in each. HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_OUT)
 HANDOFF_CHECK_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_CHECK_ENV = HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(@D) HANDOFF_DEF=$(FLOW_OUT)/final.def
+HANDOFF_CHECK_ENV = HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(@D) HANDOFF_DEF=$(FLOW_OUT)/final.def \
+  HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_SLACKS_DIR=$(HANDOFF_LOGS)
 
 handoff-check: $(HANDOFF_CHECK_VIEWS)/readback/figures.txt
 
 $(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/$(TOP),.v .spef .lef .east_pins) \
+    $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_CHECK_VIEWS)/$(TOP).$(scene).sdc) \
     $(foreach model,$(HANDOFF_CHECK_MODELS),$(HANDOFF_CHECK_VIEWS)/$(TOP)_$(model).lib) flow/handoff_check.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
 	$(HANDOFF_CHECK_ENV) HANDOFF_CHECK=netlist $(HANDOFF_TIMER) flow/handoff_check.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -n 5 $(@D)/netlist.log; exit 1; }
 	@grep -E '^(netlist|parasitics|PASS)' $(@D)/netlist.log
+	for scene in $(HANDOFF_SCENES); do \
+	  $(HANDOFF_CHECK_ENV) HANDOFF_CHECK=sdc HANDOFF_MODE=$${scene%.*} HANDOFF_CORNER=$${scene#*.} \
+	    HANDOFF_COMMITTED=constraints/$${scene%.*}.sdc $(HANDOFF_BARE) $(HANDOFF_TIMER) flow/handoff_check.tcl \
+	    > $(@D)/sdc_$$scene.log 2>&1 || { tail -n 5 $(@D)/sdc_$$scene.log; exit 1; }; \
+	  grep -E 'port slacks|^PASS' $(@D)/sdc_$$scene.log; \
+	done
 	for model in $(HANDOFF_CHECK_MODELS); do \
 	  $(HANDOFF_CHECK_ENV) HANDOFF_CHECK=liberty HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} \
 	    $(HANDOFF_TIMER) flow/handoff_check.tcl > $(@D)/$$model.log 2>&1 || { tail -n 5 $(@D)/$$model.log; exit 1; }; \

@@ -70,11 +70,11 @@ proc bus_of {name} {
 # NETLIST
 # The netlist links against the kit's cells and the memories' models at one corner, and the
 # parasitics must annotate every net that it drives.
-proc check_netlist {} {
-  global platform views top work
+proc link_netlist {corner} {
+  global platform views top
   foreach flavour {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
-      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_TT_nldm_*.lib*]] 0]
+      read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
     }
   }
   foreach lib $::env(FLOW_MACRO_LIBS) {
@@ -82,6 +82,11 @@ proc check_netlist {} {
   }
   read_verilog $views/$top.v
   link_design $top
+}
+
+proc check_netlist {} {
+  global views top work
+  link_netlist TT
 
   set lines {}
   foreach port [get_ports *] {
@@ -112,6 +117,94 @@ proc check_netlist {} {
   puts "parasitics: $count drivers without a wire, [llength $bare] of them with loads, $partial in part"
   if {[llength $bare] || $partial > 0} {
     fail "the parasitics leave [llength $bare] loaded drivers bare ([lrange $bare 0 9]) and $partial in part"
+  }
+}
+
+# CONSTRAINTS
+# Each mode's and corner's constraints are read on the netlist and its parasitics, in a session
+# without the sign-off installation. Every object must match, the committed file's clocks must
+# stand, propagated, and every port must keep within a few picoseconds the slack that the layout
+# tool gave it with the same file, which flow/handoff_sdc.tcl has held to the committed one.
+# The two timers' delays differed by up to 11 ps on r11's port paths. Where this timer carries
+# the mode's constants further through the logic, it leaves a port untimed that the layout tool
+# times, which is listed and counted.
+set timer_gap 15.0
+
+proc check_sdc {} {
+  global views top work timer_gap
+  set mode $::env(HANDOFF_MODE)
+  set corner $::env(HANDOFF_CORNER)
+  set name $top.$mode.$corner.sdc
+  if {[file exists /opt/signoff/sdc.tcl]} {
+    fail "the sign-off installation is reachable in this session"
+  }
+  link_netlist $corner
+  read_spef $views/$top.spef
+
+  sta::redirect_string_begin
+  set status [catch {read_sdc $views/$name} message]
+  set text [sta::redirect_string_end]
+  if {$status} {
+    fail "$name does not read: $message"
+  }
+  set warnings [regexp -all -inline -line {^.*(?:[Ww]arning|[Ee]rror).*$} $text]
+  if {[llength $warnings]} {
+    fail "$name reads with [llength $warnings] warnings, such as [lindex $warnings 0]"
+  }
+  if {[llength [info procs at_mean_arrival]] || [llength [info procs mean_clock_arrival]]} {
+    fail "the sign-off procedures are defined in this session"
+  }
+
+  set handle [open $::env(HANDOFF_COMMITTED)]
+  set wanted [lsort [lmap {match clock} [regexp -all -inline {create_clock -name (\S+)} [read $handle]] {set clock}]]
+  close $handle
+  set found [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  if {![llength $wanted] || $found ne $wanted} {
+    fail "$name defines clocks {$found}, the committed file {$wanted}"
+  }
+  foreach clock $wanted {
+    if {![llength [get_property [get_clocks $clock] sources]] || ![get_property [get_clocks $clock] is_propagated]} {
+      fail "$clock in $name has no source or is not propagated"
+    }
+  }
+
+  set gap 0.0
+  set widest ""
+  set compared 0
+  set untimed {}
+  set lines {}
+  foreach line [read_lines $::env(HANDOFF_SLACKS_DIR)/$mode.$corner.slacks.resolved] {
+    lassign $line port layout_max layout_min
+    set port_object [get_ports -quiet $port]
+    if {![llength $port_object]} {
+      fail "$name is read on a netlist without port $port"
+    }
+    foreach side {slack_max slack_min} layout [list $layout_max $layout_min] {
+      if {$layout eq "none"} {
+        continue
+      }
+      set value [get_property $port_object $side]
+      if {![string is double -strict $value] || abs($value) > 1e9} {
+        lappend untimed "$port $side"
+        continue
+      }
+      incr compared
+      set delta [expr {$value - $layout}]
+      lappend lines [format "%s %s %.3f %.3f %.3f" $port $side $layout $value $delta]
+      if {abs($delta) > $gap} {
+        set gap [expr {abs($delta)}]
+        set widest "$port $side"
+      }
+    }
+  }
+  write_lines $work/$mode.$corner.slack_gap [concat [lsort -real -index 4 $lines] [lmap item $untimed {string cat $item " untimed"}]]
+  puts [format "%s: clocks %s, %d port slacks, within %.2f ps of the layout tool's (%s), %d untimed here" \
+    $name [join $found ,] $compared $gap $widest [llength $untimed]]
+  if {$compared == 0} {
+    fail "$name times no port"
+  }
+  if {$gap > $timer_gap} {
+    fail [format "$name gives %s a slack %.2f ps from the layout tool's" $widest $gap]
   }
 }
 
@@ -388,7 +481,7 @@ proc summarize {} {
   global top work
   set figures [dict create]
   set lines {}
-  foreach mode {func shift} {
+  foreach mode $::env(HANDOFF_MODES) {
     foreach corner {SS TT FF} {
       set name ${top}_${mode}_$corner
       foreach line [lrange [read_lines $work/$name.figures] 1 end] {
@@ -440,6 +533,7 @@ proc summarize {} {
 
 switch $::env(HANDOFF_CHECK) {
   netlist {check_netlist}
+  sdc {check_sdc}
   liberty {check_liberty}
   lef {check_lef}
   summary {summarize}

@@ -1,0 +1,10 @@
+#!/bin/sh
+# Runs a command where the sign-off installation cannot be reached, as at a top that has none:
+# an empty file system is laid over its folder in a mount namespace of the command's own.
+exec unshare --mount --propagation private sh -c '
+  mount -t tmpfs -o size=1m,mode=0555 none /opt/signoff || exit 2
+  if [ -e /opt/signoff/sdc.tcl ] || command -v signoff >/dev/null 2>&1 && signoff help >/dev/null 2>&1; then
+    echo "ERROR the sign-off installation is still reachable"
+    exit 2
+  fi
+  exec "$@"' without_signoff "$@"
