@@ -2,7 +2,7 @@
 HANDOFF_OUT := $(BUILD)/handoff
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_MODES := func shift
+HANDOFF_MODES := func shift capture
 HANDOFF_TIMER := sta -threads 4 -no_init -no_splash -exit
 HANDOFF_READER := openroad -threads 4 -no_init -no_splash -exit
 HANDOFF_BARE := flow/without_signoff.sh
@@ -97,7 +97,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 HANDOFF_HOLDS := $(CHECKS_DIR)/timing/final
 
 $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_LAYOUT)/final.odb scripts/hold_buffers.tcl scripts/hold_buffers.py \
-    constraints/func.sdc constraints/shift.sdc
+    constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
 	@mkdir -p $(@D)
 	$(MAKE) --no-print-directory CHECK_LAYOUT=$(FLOW_OUT)/final \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_HOLDS)/holds_$(corner)_$(mode).txt))

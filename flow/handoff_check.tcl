@@ -225,6 +225,15 @@ set port_groups {
     {in tod_clk {tod_time* tod_pps}}
     {in apb_clk {apb_psel apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}}
   }
+  capture {
+    {out scan_clk {scan_out*}}
+    {out scan_clk {pcs_tx_word* dba_grant_ready* fab_tready fab_credit* apb_prdata* apb_pready apb_pslverr}}
+    {in scan_clk {scan_in*}}
+    {in scan_clk {scan_en}}
+    {in scan_clk {pcs_slot_strobe pcs_codeword_flag dba_grant_data* dba_grant_port* dba_grant_valid fab_tdata*
+                  fab_tkeep* fab_tlast fab_tdest*
+                  fab_tuser* fab_tvalid tod_time* tod_pps apb_psel apb_pwrite apb_paddr* apb_pwdata* apb_pstrb*}}
+  }
   shift {
     {out scan_clk {scan_out*}}
     {out scan_clk {pcs_tx_word* dba_grant_ready* fab_tready fab_credit* apb_prdata* apb_pready apb_pslverr}}
