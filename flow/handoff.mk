@@ -39,9 +39,10 @@ $(HANDOFF_OUT)/$(TOP).spef: $(HANDOFF_LAYOUT)/timing.figures
 	@mkdir -p $(@D)
 	cp $(FLOW_OUT)/final.spef $@
 
-$(HANDOFF_OUT)/$(TOP).east_pins: $(HANDOFF_LAYOUT)/final.odb
+# The east pins as the final layout places them, with their layers.
+$(HANDOFF_OUT)/$(TOP).east_pins: $(HANDOFF_LAYOUT)/final.odb flow/handoff_tables.py
 	@mkdir -p $(@D)
-	cp $(FLOW_OUT)/east_pin_order.txt $@
+	python3 flow/handoff_tables.py east $(FLOW_OUT)/final.def $@
 
 # CONSTRAINTS
 # The committed constraints count the port delays from the registers' mean clock arrival through
@@ -113,7 +114,8 @@ $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_LAYOUT)/final.odb scripts/hold_buffe
 # READ-BACK
 # The netlist is linked and annotated with the parasitics, each mode's and corner's constraints
 # are read on it without the sign-off installation, each model is read and timed alone, and the
-# abstract is read on the kit's technology. Pins must match the netlist's ports in each. HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
+# abstract is read on the kit's technology against the final layout. Pins must match the
+# netlist's ports in each. HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_OUT)
 HANDOFF_CHECK_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_CHECK_ENV = HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(@D) HANDOFF_DEF=$(FLOW_OUT)/final.def \
@@ -142,7 +144,7 @@ $(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/
 	done
 	$(HANDOFF_CHECK_ENV) HANDOFF_CHECK=lef $(HANDOFF_READER) flow/handoff_check.tcl > $(@D)/lef.log 2>&1 \
 	  || { tail -n 5 $(@D)/lef.log; exit 1; }
-	@grep -E 'pins, netlist|^(size|east|obstructions|VDD|VSS|PASS)' $(@D)/lef.log
+	@grep -E 'pins, netlist|^(layers|size|east|obstructions|supplies|sides|PASS)' $(@D)/lef.log
 	$(HANDOFF_CHECK_ENV) HANDOFF_CHECK=summary $(HANDOFF_TIMER) flow/handoff_check.tcl > $(@D)/summary.log 2>&1 \
 	  || { tail -n 5 $(@D)/summary.log; exit 1; }
 	@cat $@

@@ -375,9 +375,20 @@ proc check_liberty {} {
 }
 
 # LEF
-# The abstract is read on the kit's technology. Its signal pins must be the netlist's ports,
-# each with a shape on a routing layer at the die's edge; the supplies must be there; the
-# obstructions must cover every signal layer; and its size must be the die's as built.
+# The abstract is read on the kit's technology and held against the final layout's DEF. Its signal
+# pins must be the netlist's ports, each on the side that the floorplan check gives its interface
+# and on that side's layer in the pin placement, with the layout's own shape. VDD and VSS must
+# cover every supply pin shape of the layout, where the top connects. Every layer that the
+# layout's wires, straps and cells use must carry an obstruction, and the size must be the die's.
+proc def_section {text name} {
+  set start [string first "\n$name " $text]
+  set end [string first "\nEND $name" $text $start]
+  if {$start < 0 || $end < 0} {
+    fail "no $name section in $::env(HANDOFF_DEF)"
+  }
+  return [string range $text $start $end]
+}
+
 proc check_lef {} {
   global platform views top work
   read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -390,75 +401,179 @@ proc check_lef {} {
   set width [$master getWidth]
   set height [$master getHeight]
 
+  # Final layout: its pins, the layers that its wires use, and the cells' and memories' layers.
+  set handle [open $::env(HANDOFF_DEF)]
+  set def [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $def match def_dbu] \
+      || ![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $def match x0 y0 x1 y1]} {
+    fail "no die area in $::env(HANDOFF_DEF)"
+  }
+  if {$def_dbu != $dbu} {
+    fail "the layout's units ($def_dbu) differ from the technology's ($dbu)"
+  }
+  set layout_pins [dict create]
+  foreach entry [split [def_section $def PINS] \;] {
+    if {![regexp -- {-\s+(\S+)\s+\+ NET} $entry match name]} {
+      continue
+    }
+    if {![regexp {\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) N} $entry match x y]} {
+      fail "layout pin $name has no place facing north"
+    }
+    foreach {match layer bx0 by0 bx1 by1} [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry] {
+      dict lappend layout_pins $name [list $layer [expr {$x + $bx0 - $x0}] [expr {$y + $by0 - $y0}] [expr {$x + $bx1 - $x0}] [expr {$y + $by1 - $y0}]]
+    }
+  }
+  set used [dict create]
+  foreach section {NETS SPECIALNETS} {
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER|SHIELD) (M\d+)} [def_section $def $section]] {
+      dict set used $layer 1
+    }
+  }
+  set cells [dict create]
+  foreach {match cell} [regexp -all -inline {\n\s*- \S+ (\S+)} [def_section $def COMPONENTS]] {
+    dict set cells $cell 1
+  }
+  set unread {}
+  foreach lef [concat [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] $::env(FLOW_MACRO_LEFS)] {
+    set handle [open $lef]
+    set text [read $handle]
+    close $handle
+    foreach body [lrange [split [string map {"\nMACRO " \x01} $text] \x01] 1 end] {
+      set name [lindex [split $body] 0]
+      if {[dict exists $cells $name]} {
+        foreach {match layer} [regexp -all -inline {LAYER (M\d+) ;} $body] {
+          dict set used $layer 1
+        }
+        dict unset cells $name
+      }
+    }
+  }
+  if {[dict size $cells]} {
+    fail "no LEF describes the layout's cells [lrange [dict keys $cells] 0 4]"
+  }
+  puts "layers used by the layout: [lsort -dictionary [dict keys $used]]"
+
+  # Sides from the floorplan check, layers from the pin placement.
+  set handle [open scripts/check_floorplan.tcl]
+  set floorplan_check [read $handle]
+  close $handle
+  if {![regexp {\nset sides \{\n(.*?)\n\}} $floorplan_check match side_list]} {
+    fail "scripts/check_floorplan.tcl gives no pin sides"
+  }
+  set handle [open flow/pins.tcl]
+  set placement [read $handle]
+  close $handle
+  set side_layers [dict create]
+  foreach {match side layer} [regexp -all -inline {(east|west|north|south) \{place_pin [^\n]*-layer (M\d+)} $placement] {
+    dict set side_layers $side $layer
+  }
+  if {[dict size $side_layers] != 4} {
+    fail "flow/pins.tcl gives no layer for each side: $side_layers"
+  }
+
   set found [dict create]
   set supplies [dict create]
   set east {}
-  set layers [dict create]
+  set sides [dict create]
+  set misplaced {}
   foreach mterm [$master getMTerms] {
     set name [$mterm getName]
     set boxes {}
     foreach mpin [$mterm getMPins] {
       foreach box [$mpin getGeometry] {
         if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getType] eq "ROUTING"} {
-          lappend boxes $box
+          lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
       }
     }
     if {![llength $boxes]} {
       fail "pin $name has no shape on a routing layer"
     }
+    if {![dict exists $layout_pins $name]} {
+      fail "pin $name of $top.lef is no pin of the final layout"
+    }
     if {[$mterm getSigType] in {POWER GROUND}} {
-      dict set supplies $name [list [$mterm getSigType] [lsort -unique [lmap box $boxes {[$box getTechLayer] getName}]]]
+      dict set supplies $name [list [$mterm getSigType] $boxes]
       continue
     }
     dict set found $name [string tolower [$mterm getIoType]]
-    set edge ""
-    foreach box $boxes {
-      dict incr layers [[$box getTechLayer] getName]
-      if {[$box xMax] >= $width} {
-        set edge [list east [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-      } elseif {$edge eq "" && ([$box xMin] <= 0 || [$box yMin] <= 0 || [$box yMax] >= $height)} {
-        set edge other
+    if {[lsort $boxes] ne [lsort [dict get $layout_pins $name]]} {
+      lappend misplaced "$name has shapes {$boxes}, the layout {[dict get $layout_pins $name]}"
+      continue
+    }
+
+    set want ""
+    dict for {side patterns} $side_list {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set want $side
+        }
       }
     }
-    if {$edge eq ""} {
-      fail "pin $name stands inside the die, away from its edges"
-    }
-    if {[lindex $edge 0] eq "east"} {
-      lappend east [list [lindex $edge 1] $name]
+    foreach box $boxes {
+      lassign $box layer bx0 by0 bx1 by1
+      set have [expr {$bx1 >= $width ? "east" : ($bx0 <= 0 ? "west" : ($by1 >= $height ? "north" : ($by0 <= 0 ? "south" : "inside")))}]
+      if {$want eq "" || $have ne $want || $layer ne [dict get $side_layers $want]} {
+        lappend misplaced "$name on $layer at the $have side, wanted [dict get $side_layers $want] at the $want side"
+      }
+      dict incr sides $have
+      if {$have eq "east"} {
+        lappend east [list [expr {($by0 + $by1) / 2.0 / $dbu}] $name $layer]
+      }
     }
   }
   compare_ports $top.lef $found
-  puts "signal pins by layer: $layers"
+  puts "sides: $sides, layers $side_layers"
+  if {[llength $misplaced]} {
+    fail "[llength $misplaced] signal pins differ from the floorplan, such as [lindex $misplaced 0]"
+  }
 
+  # Supplies
+  set supply_lines {}
   foreach {name type} {VDD POWER VSS GROUND} {
     if {![dict exists $supplies $name] || [lindex [dict get $supplies $name] 0] ne $type} {
       fail "$top.lef has no $type pin $name"
     }
-    puts "$name: $type on [lindex [dict get $supplies $name] 1]"
+    set shapes [lindex [dict get $supplies $name] 1]
+    set uncovered 0
+    foreach wanted [dict get $layout_pins $name] {
+      lassign $wanted layer wx0 wy0 wx1 wy1
+      set covered 0
+      foreach box $shapes {
+        lassign $box box_layer bx0 by0 bx1 by1
+        if {$box_layer eq $layer && $bx0 <= $wx0 && $by0 <= $wy0 && $bx1 >= $wx1 && $by1 >= $wy1} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        incr uncovered
+      }
+    }
+    set layers [lsort -unique [lmap box $shapes {lindex $box 0}]]
+    lappend supply_lines "$name $type on $layers, [llength $shapes] shapes, [llength [dict get $layout_pins $name]] in the layout"
+    if {$uncovered} {
+      fail "$name in $top.lef leaves $uncovered of the layout's [llength [dict get $layout_pins $name]] supply pin shapes uncovered"
+    }
   }
+  puts "supplies: [join $supply_lines {; }]"
 
+  # Obstructions
   set covered [dict create]
   foreach box [$master getObstructions] {
     if {[$box getTechLayer] ne "NULL"} {
       dict set covered [[$box getTechLayer] getName] 1
     }
   }
-  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  foreach layer [dict keys $used] {
     if {![dict exists $covered $layer]} {
-      fail "$top.lef has no obstruction on $layer"
+      fail "$top.lef has no obstruction on $layer, which the layout uses"
     }
   }
   puts "obstructions on [lsort -dictionary [dict keys $covered]]"
 
-  # Die size as the final layout's DEF gives it.
-  set def [open $::env(HANDOFF_DEF)]
-  set header [read $def 20000]
-  close $def
-  if {![regexp {UNITS DISTANCE MICRONS (\d+)} $header match def_dbu] \
-      || ![regexp {DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $header match x0 y0 x1 y1]} {
-    fail "no die area in $::env(HANDOFF_DEF)"
-  }
+  # Size
   set die_width [expr {double($x1 - $x0) / $def_dbu}]
   set die_height [expr {double($y1 - $y0) / $def_dbu}]
   set lef_width [expr {double($width) / $dbu}]
@@ -472,10 +587,10 @@ proc check_lef {} {
   set listed {}
   foreach line [read_lines $views/$top.east_pins] {
     if {![string match "#*" $line]} {
-      lappend listed [list [lindex $line 1] [format %.3f [lindex $line 0]]]
+      lappend listed [list [lindex $line 1] [format %.3f [lindex $line 0]] [lindex $line 2]]
     }
   }
-  set placed [lmap row [lsort -real -index 0 $east] {list [lindex $row 1] [format %.3f [lindex $row 0]]}]
+  set placed [lmap row [lsort -real -index 0 $east] {list [lindex $row 1] [format %.3f [lindex $row 0]] [lindex $row 2]}]
   if {$placed ne $listed} {
     fail "east pins in $top.lef differ from $top.east_pins: [llength $placed] against [llength $listed]"
   }

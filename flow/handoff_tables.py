@@ -1,0 +1,231 @@
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from clock_arrivals import CORNERS, read_corner  # noqa: E402
+
+MODES = ["func", "shift", "capture"]
+HOLD_LIMIT_PCT = 8.0
+CLOCKS = ["core_clk", "fab_clk", "tod_clk", "apb_clk"]
+SCRIPT = "flow/handoff_tables.py"
+
+
+def fail(message):
+    print(f"FAIL handoff_tables: {message}")
+    sys.exit(1)
+
+
+def read_text(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+
+
+# EAST PINS
+# Pins whose shape reaches the die's east edge, from the PINS section of the final DEF.
+def east_pins(def_path):
+    text = read_text(def_path)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    pins = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", text, re.M | re.S)
+    if not units or not die or not pins:
+        fail(f"{def_path} has no units, die area or pins")
+    dbu = int(units.group(1))
+    die_east = int(die.group(3))
+    rows = []
+    for entry in pins.group(1).split(";"):
+        name = re.search(r"-\s+(\S+)\s+\+\s+NET", entry)
+        if not name or "USE POWER" in entry or "USE GROUND" in entry:
+            continue
+        shapes = re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", entry)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)", entry)
+        if not shapes or not place:
+            fail(f"pin {name.group(1)} has no shape or place in {def_path}")
+        if place.group(3) != "N":
+            fail(f"pin {name.group(1)} stands in orientation {place.group(3)}, which this script does not turn")
+        x, y = int(place.group(1)), int(place.group(2))
+        for layer, x0, y0, x1, y1 in shapes:
+            if x + int(x1) >= die_east:
+                rows.append((y + (int(y0) + int(y1)) / 2, name.group(1), layer))
+                break
+    if not rows:
+        fail(f"no pin on the east edge of {def_path}")
+    return [(height / dbu, name, layer) for height, name, layer in sorted(rows)]
+
+
+def write_east(def_path, out_path):
+    rows = east_pins(def_path)
+    lines = [f"# east pins from south to north: y in um, port, layer; written by {SCRIPT} from {def_path}"]
+    lines += [f"{height:.3f} {name} {layer}" for height, name, layer in rows]
+    open(out_path, "w").write("\n".join(lines) + "\n")
+    print(f"{len(rows)} east pins written to {out_path}")
+
+
+def read_east(path):
+    rows = []
+    for line in read_text(path).splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 3:
+            fail(f"unparsed line in {path}: {line}")
+        rows.append((float(fields[0]), fields[1], fields[2]))
+    if not rows:
+        fail(f"{path} lists no pins")
+    return rows
+
+
+# HOLD TABLE
+# corner mode needed area_um2 worst_slack_ps for each scene, then all count area_um2 share_pct.
+def read_holds(path):
+    scenes = {}
+    total = None
+    for line in read_text(path).splitlines():
+        fields = line.split()
+        if not fields or fields == ["corner", "mode", "needed", "area_um2", "worst_slack_ps"]:
+            continue
+        try:
+            if fields[0] == "all" and len(fields) == 4 and total is None:
+                total = (int(fields[1]), float(fields[2]), float(fields[3]))
+                continue
+            if len(fields) == 5 and fields[0] in CORNERS and fields[1] in MODES and (fields[0], fields[1]) not in scenes:
+                worst = None if fields[4] == "-" else float(fields[4])
+                scenes[(fields[0], fields[1])] = (int(fields[2]), float(fields[3]), worst)
+                continue
+        except ValueError:
+            pass
+        fail(f"unparsed line in {path}: {line}")
+    missing = [f"{corner} {mode}" for corner in CORNERS for mode in MODES if (corner, mode) not in scenes]
+    if missing or total is None:
+        fail(f"{path} lacks {', '.join(missing) if missing else 'its all line'}")
+    return scenes, total
+
+
+def write_holds(path, out_path):
+    scenes, (count, area, share) = read_holds(path)
+    lines = [f"# Hold buffers that the final layout needs at each corner and mode timed alone, from {path}",
+             f"# written by {SCRIPT}",
+             f"{'corner':6s} {'mode':8s} {'needed':>7s} {'area_um2':>9s} {'worst_slack_ps':>15s}"]
+    for corner in CORNERS:
+        for mode in MODES:
+            needed, scene_area, worst = scenes[(corner, mode)]
+            lines.append(f"{corner:6s} {mode:8s} {needed:7d} {scene_area:9.2f} {'-' if worst is None else f'{worst:.1f}':>15s}")
+    verdict = "within" if share <= HOLD_LIMIT_PCT else "over"
+    lines.append(f"all    {count} buffers, {area:.2f} um2, {share:.2f}% of the standard-cell area, "
+                 f"{verdict} the limit of {HOLD_LIMIT_PCT:.0f}%")
+    open(out_path, "w").write("\n".join(lines) + "\n")
+
+
+# DOCUMENT TABLES
+def list_table(header, rows, widths=None):
+    lines = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        lines.append(f"   :widths: {' '.join(str(width) for width in widths)}")
+    lines.append("")
+    for row in [header] + rows:
+        lines.append(f"   * - {row[0]}")
+        lines += [f"     - {cell}" for cell in row[1:]]
+    return lines
+
+
+def east_table(path, run):
+    rows = []
+    for height, name, layer in read_east(path):
+        bus = re.match(r"^(\w+)\[(\d+)\]$", name)
+        rows.append([bus.group(2) if bus else "", f"``{bus.group(1) if bus else name}``", layer, f"{height:.3f}"])
+    intro = (f"The table is generated by ``make handoff-doc`` ({SCRIPT}) from the final layout of run {run}, "
+             f"and lists the pins from south to north. Heights are pin centres above the die's south edge.")
+    return [intro, ""] + list_table(["Bit", "Port", "Layer", "Height (um)"], rows, [8, 30, 10, 14])
+
+
+def hold_table(path, run):
+    scenes, (count, area, share) = read_holds(path)
+    rows = []
+    for mode in MODES:
+        for corner in CORNERS:
+            needed, scene_area, worst = scenes[(corner, mode)]
+            rows.append([mode, corner, str(needed), f"{scene_area:.2f}", "-" if worst is None else f"{worst:.1f}"])
+    rows.append(["all", "", str(count), f"{area:.2f}", f"{share:.2f}% of the cell area"])
+    intro = (f"The table is generated by ``make handoff-doc`` ({SCRIPT}) from the hold buffer check's table "
+             f"on the final layout of run {run}. The limit is {HOLD_LIMIT_PCT:.0f}% of the standard-cell area.")
+    return [intro, ""] + list_table(["Mode", "Corner", "Buffers needed", "Area (um2)", "Worst hold slack (ps)"], rows)
+
+
+def clock_table(folder, run):
+    rows = []
+    corners = {}
+    for corner in CORNERS:
+        sinks, layout = read_corner(f"{folder}/clocks_{corner}.txt")
+        corners[corner] = sinks
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            sinks = corners[corner].get(clock)
+            if not sinks:
+                fail(f"no sinks of {clock} at {corner} in {folder}")
+            late = [entry[1] for entry in sinks]
+            east = [entry[1] for entry in sinks if entry[0] == "east"]
+            east_cell = f"{min(east):.1f} to {max(east):.1f}" if east else ""
+            rows.append([clock, corner, str(len(late)), f"{min(late):.1f}", f"{sum(late) / len(late):.1f}",
+                         f"{max(late):.1f}", f"{max(late) - min(late):.1f}", east_cell])
+    intro = (f"The table is generated by ``make handoff-doc`` ({SCRIPT}) from the clock arrivals of the final "
+             f"layout of run {run}. Arrivals are the late rising edge at each register and memory clock pin, "
+             f"from the edge at the block's clock pin, without derates. Skew is the spread of these arrivals.")
+    return [intro, ""] + list_table(["Clock", "Corner", "Sinks", "Earliest (ps)", "Mean (ps)", "Latest (ps)",
+                                     "Skew (ps)", "East port registers (ps)"], rows)
+
+
+def scan_table(path, run):
+    rows = []
+    for line in read_text(path).splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 5 or not fields[0].isdigit() or not fields[2].isdigit():
+            fail(f"unparsed line in {path}: {line}")
+        rows.append([f"``scan_in[{fields[0]}]``", f"``scan_out[{fields[0]}]``", fields[1], fields[2]])
+    if not rows:
+        fail(f"{path} lists no chains")
+    intro = (f"The table is generated by ``make handoff-doc`` ({SCRIPT}) from the scan chains of the final "
+             f"layout of run {run}.")
+    return [intro, ""] + list_table(["Input", "Output", "Clock domain", "Flops"], rows)
+
+
+MARK = ".. generated table: {name}"
+END = ".. end of generated table"
+
+
+def rewrite_doc(doc, tables):
+    text = read_text(doc)
+    for name, lines in tables.items():
+        pattern = re.compile(rf"^{re.escape(MARK.format(name=name))}\n.*?^{re.escape(END)}\n", re.M | re.S)
+        if len(pattern.findall(text)) != 1:
+            fail(f"{doc} has no single place marked for the table {name}")
+        block = "\n".join([MARK.format(name=name), ""] + lines + ["", END]) + "\n"
+        text = pattern.sub(lambda match: block, text)
+    open(doc, "w").write(text)
+    print(f"{doc}: rewrote {', '.join(tables)}")
+
+
+def main():
+    command = sys.argv[1] if len(sys.argv) > 1 else ""
+    arguments = sys.argv[2:]
+    if command == "east" and len(arguments) == 2:
+        write_east(*arguments)
+    elif command == "holds" and len(arguments) == 2:
+        write_holds(*arguments)
+    elif command == "doc" and len(arguments) == 6:
+        doc, run, east, holds, clocks, chains = arguments
+        if not re.match(r"^r\d+$", run):
+            fail(f"name the run whose layout the tables show, such as r13, not '{run}'")
+        # A table given as '-' keeps what the document holds.
+        makers = {"east pins": (east_table, east), "hold buffers": (hold_table, holds),
+                  "clock arrivals": (clock_table, clocks), "scan chains": (scan_table, chains)}
+        rewrite_doc(doc, {name: maker(path, run) for name, (maker, path) in makers.items() if path != "-"})
+    else:
+        fail("usage: handoff_tables.py east DEF OUT | holds TABLE OUT | doc DOC RUN EAST HOLDS CLOCK_FOLDER CHAINS")
+
+
+if __name__ == "__main__":
+    main()
