@@ -92,22 +92,17 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
 # HOLD TALLY
-# The flow's own tally counts the cells that each repair added, over both corners and modes at
-# once. The hold buffer check then times the final layout at each corner and mode alone and
-# counts the buffers that each needs.
-HANDOFF_HOLDS := $(CHECKS_DIR)/timing/final
+# The hold buffer check times the final layout at each corner and mode alone, counts the hold
+# buffers that each needs and writes its table. HANDOFF_HOLD_TABLE names another table.
+HANDOFF_HOLD_TABLE ?= $(CHECKS_DIR)/hold_buffers.table
 
-$(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_LAYOUT)/final.odb scripts/hold_buffers.tcl scripts/hold_buffers.py \
-    constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+$(CHECKS_DIR)/hold_buffers.table: $(HANDOFF_LAYOUT)/final.odb
+	$(MAKE) --no-print-directory hold_buffers CHECK_LAYOUT=$(FLOW_OUT)/final
+	@test -f $@ || { echo "FAIL handoff: the hold buffer check wrote no $@"; exit 1; }
+
+$(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) flow/handoff_tables.py
 	@mkdir -p $(@D)
-	$(MAKE) --no-print-directory CHECK_LAYOUT=$(FLOW_OUT)/final \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_HOLDS)/holds_$(corner)_$(mode).txt))
-	{ echo "Hold cells added by each repair of the flow, both corners and modes at once"; \
-	  awk 'NR == 1 { base = $$4; printf "%-8s %6s %9s %8s\n", "stage", "cells", "area_um2", "share_%" } \
-	    { cells += $$2; area += $$3; printf "%-8s %6d %9.1f %8.2f\n", $$1, $$2, $$3, 100 * $$3 / base } \
-	    END { printf "%-8s %6d %9.1f %8.2f\n", "all", cells, area, 100 * area / base }' $(FLOW_OUT)/hold.tally; \
-	  echo; echo "Hold buffers in the final layout needed at each corner and mode alone"; \
-	  python3 scripts/hold_buffers.py $(HANDOFF_HOLDS); } > $@.part
+	python3 flow/handoff_tables.py holds $(HANDOFF_HOLD_TABLE) $@.part
 	mv $@.part $@
 	cat $@
 
@@ -148,3 +143,4 @@ $(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/
 	$(HANDOFF_CHECK_ENV) HANDOFF_CHECK=summary $(HANDOFF_TIMER) flow/handoff_check.tcl > $(@D)/summary.log 2>&1 \
 	  || { tail -n 5 $(@D)/summary.log; exit 1; }
 	@cat $@
+
