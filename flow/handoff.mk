@@ -21,8 +21,8 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/$(TOP),.gds .lef .v .spef .east_pins
 # final files are then named by their absolute paths, which no stage's rule matches.
 HANDOFF_LAYOUT := $(if $(HANDOFF_AS_BUILT),$(abspath $(FLOW_OUT)),$(FLOW_OUT))
 
-.PHONY: handoff handoff-check
-handoff: $(HANDOFF_VIEWS) handoff-check
+.PHONY: handoff handoff-check handoff-compare
+handoff: $(HANDOFF_VIEWS) handoff-check handoff-compare
 
 # COPIED VIEWS
 # The netlist is the final stage's, without supply pins and without taps and fillers. One
@@ -78,16 +78,20 @@ $(HANDOFF_OUT)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl flow
 	@test -f $@
 
 # TIMING MODELS
-# Each corner and mode is written in a session of its own.
+# Each corner and mode is written in a session of its own. The layout tool's writer leaves the
+# derates off the clock-to-output and clock tree arcs, where it keeps them in the setup and hold
+# arcs, so those arcs are scaled by the constraints' derates after it.
 define handoff_model
 $(HANDOFF_OUT)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_OUT)/$(TOP).spef \
-    $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc flow/handoff.tcl flow/setup.tcl
+    $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc flow/handoff.tcl flow/handoff_derate.py flow/setup.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef \
-	  HANDOFF_LIBERTY=$$@ $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
+	  HANDOFF_LIBERTY=$(HANDOFF_LOGS)/$(TOP)_$(1)_$(2).written.lib $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
 	@grep 'without driving cells' $(HANDOFF_LOGS)/$(1)_$(2).log
-	@test -f $$@
+	python3 flow/handoff_derate.py $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc \
+	  $(HANDOFF_LOGS)/$(TOP)_$(1)_$(2).written.lib $$@.part
+	mv $$@.part $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
@@ -143,4 +147,31 @@ $(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/
 	$(HANDOFF_CHECK_ENV) HANDOFF_CHECK=summary $(HANDOFF_TIMER) flow/handoff_check.tcl > $(@D)/summary.log 2>&1 \
 	  || { tail -n 5 $(@D)/summary.log; exit 1; }
 	@cat $@
+
+# MODELS AGAINST FLAT TIMING
+# One corner's models, by default the functional and capture ones at SS, are timed at their ports
+# beside flat timing of the netlist and parasitics, in OpenSTA, and of the final layout, in the
+# layout tool. Every port's setup, hold and clock-to-output, and each clock's insertion, must
+# lie within 5 ps or 2% of the layout tool's. The table goes into the run's record.
+HANDOFF_COMPARE_CORNER ?= SS
+HANDOFF_COMPARE_MODES ?= func capture
+HANDOFF_COMPARE_DIR := $(HANDOFF_OUT)/compare
+HANDOFF_COMPARE_ENV = HANDOFF_VIEWS=$(HANDOFF_OUT) HANDOFF_CHECK_DIR=$(HANDOFF_OUT)/readback \
+  HANDOFF_DEF=$(FLOW_OUT)/final.def HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER)
+
+handoff-compare: $(HANDOFF_COMPARE_DIR)/models.rst
+
+$(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_OUT)/readback/figures.txt flow/handoff_compare.tcl flow/handoff_tables.py
+	@mkdir -p $(@D)
+	for mode in $(HANDOFF_COMPARE_MODES); do \
+	  for view in model flat layout; do \
+	    out=$(@D)/$${view}_$${mode}_$(HANDOFF_COMPARE_CORNER); \
+	    [ $$view = layout ] && timer="$(FLOW_RUN)" || timer="$(HANDOFF_TIMER)"; \
+	    $(HANDOFF_COMPARE_ENV) HANDOFF_MODE=$$mode HANDOFF_COMPARE=$$view HANDOFF_COMPARE_OUT=$$out.txt \
+	      $$timer flow/handoff_compare.tcl > $$out.log 2>&1 || { tail -n 5 $$out.log; exit 1; }; \
+	    tail -n 1 $$out.log; \
+	  done; \
+	done
+	python3 flow/handoff_tables.py compare $(@D) $(HANDOFF_COMPARE_CORNER) "$(HANDOFF_COMPARE_MODES)" > $@.part
+	mv $@.part $@
 

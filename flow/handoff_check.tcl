@@ -655,6 +655,11 @@ proc summarize {} {
   puts [join $lines \n]
 }
 
+# The comparison with flat timing sources this file for its procedures alone.
+if {$::env(HANDOFF_CHECK) eq "procedures"} {
+  return
+}
+
 switch $::env(HANDOFF_CHECK) {
   netlist {check_netlist}
   sdc {check_sdc}
