@@ -66,51 +66,108 @@ one. The east pin order is delivered with the layout.
 Power
 -----
 
-The block's grid is on M8 and M9. The chip level feeds it from above, and the
-block's share of the static drop limit (3% per rail) is stated with the
-sign-off results. The macro powers used are estimates: 4 mW for each
-``dual_clock_ram_128x64`` and 5 mW for each ``fakeram_256x64``.
+The block's grid is on M8 and M9. The chip level feeds it from above, through
+the 46 M9 straps of each rail that the abstract gives as ``VDD`` and ``VSS``.
+The macro powers used are estimates: 4 mW for each ``dual_clock_ram_128x64``
+and 5 mW for each ``fakeram_256x64``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r11
+     - Limit
+   * - Static drop on VDD
+     - 1.40%
+     - 3%
+   * - Static drop on VSS
+     - 1.31%
+     - 3%
+   * - Power on the sign-off workload
+     - 115.8 mW
+     -
+
+The drop counts from the straps' top ends, so the top's own drop down to the
+straps comes on top of it.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``
 and reads them back. A whole run copied into the flow's folder is taken as it
-stands with ``make handoff HANDOFF_AS_BUILT=1``.
+stands with ``make handoff HANDOFF_AS_BUILT=1``. Every file below starts with
+``ribwort_mpcp``.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Content
-   * - ``ribwort_mpcp.gds``
+   * - ``.gds``
      - The final GDS. Both memories stand in it as their abstracts, since
        neither has a drawn layout.
-   * - ``ribwort_mpcp.lef``
+   * - ``.lef``
      - An abstract of the final layout with the die's size as built. Signal
        pins are on M4 on the east and west edges and on M5 on the north and
        south edges. VDD and VSS are the M9 straps. Obstructions stand on M1
        to M9.
-   * - ``ribwort_mpcp.v``
+   * - ``.v``
      - The final netlist, without supply pins and without taps and fillers.
        It serves gate-level simulation and flat timing. LVS at the top takes
        the block from its GDS.
-   * - ``ribwort_mpcp.spef``
+   * - ``.spef``
      - The parasitics of the final layout. The kit has one set of extraction
        rules, so this one file serves SS, TT and FF.
-   * - ``ribwort_mpcp_func_SS.lib``, ``ribwort_mpcp_shift_SS.lib`` and the
-       same for TT and FF
-     - Timing models, one for each corner and mode.
-   * - ``ribwort_mpcp.func.sdc``, ``ribwort_mpcp.shift.sdc``
-     - The constraints that the block was signed off with.
-   * - ``ribwort_mpcp.func.model.sdc``, ``ribwort_mpcp.shift.model.sdc``
+   * - ``_MODE_CORNER.lib``
+     - Timing models for the modes ``func``, ``shift`` and ``capture`` at
+       SS, TT and FF.
+   * - ``.MODE.CORNER.sdc``
+     - The constraints that the block was signed off with, for each mode and
+       corner, with the port delays as numbers.
+   * - ``.MODE.CORNER.model.sdc``
      - The same without ``set_driving_cell``. The models were written from
        these.
-   * - ``ribwort_mpcp.east_pins``
-     - The east pin order from south to north, with each pin's height in um.
-   * - ``ribwort_mpcp.hold_tally``
-     - The hold cells that each repair of the flow added, and the hold
-       buffers that each corner and mode needs when timed alone.
+   * - ``.east_pins``
+     - The east pin order from south to north, with each pin's height in um
+       and its layer.
+   * - ``.hold_tally``
+     - The hold buffers that each corner and mode needs when timed alone,
+       against the limit of 8% of the standard-cell area.
+
+Reading the views
+~~~~~~~~~~~~~~~~~
+
+A top that times the block as a macro reads, for each of its scenes, the
+model of the same mode and corner, for example ``ribwort_mpcp_func_SS.lib``
+in its functional scene at SS. The block's SDC files are not read there. The
+top takes from ``ribwort_mpcp.func.SS.sdc`` and its siblings the clock
+periods and uncertainties and the values that each mode holds, and times the
+block's ports with its own constraints.
+
+A top that times flat reads ``ribwort_mpcp.v`` with the kit's Liberty of the
+corner and ``read_spef -path`` with the instance, and carries over the
+block's exceptions from the SDC of the mode and corner. Each SDC reads on its
+own in OpenSTA or OpenROAD and needs no script of this repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top scene
+     - Model
+     - Block constraints
+     - Held constant
+   * - Functional
+     - ``ribwort_mpcp_func_CORNER.lib``
+     - ``ribwort_mpcp.func.CORNER.sdc``
+     - ``test_mode``, ``scan_en`` and ``scan_clk`` at 0
+   * - Scan shift
+     - ``ribwort_mpcp_shift_CORNER.lib``
+     - ``ribwort_mpcp.shift.CORNER.sdc``
+     - ``test_mode`` and ``scan_en`` at 1, the four functional clocks at 0
+   * - Scan capture
+     - ``ribwort_mpcp_capture_CORNER.lib``
+     - ``ribwort_mpcp.capture.CORNER.sdc``
+     - ``test_mode`` at 1, the four functional clocks at 0
 
 Timing models
 ~~~~~~~~~~~~~
@@ -121,17 +178,21 @@ models' constraints leave out ``set_driving_cell``, so that no arc from a
 clock port can take in the port buffer's delay. The top's own cells drive the
 block's ports.
 
-One model with functional timing does not serve both modes. The functional
-constraints hold ``scan_clk`` low, so the functional model has no arc from
-``scan_clk``, and a top that joins its chains to ``scan_in`` and ``scan_out``
-would find no setup or hold check there. Each corner therefore has a
-functional and a shift model. A top times its functional mode with the
-``func`` models and its shift mode with the ``shift`` models, for example as
-one scene for each mode and corner with its own Liberty. Neither model has
-arcs on ``test_mode`` or ``scan_en``, which are constant in each mode.
+One model with functional timing does not serve the test modes. The
+functional constraints hold ``scan_clk`` low, so the functional model has no
+arc from ``scan_clk``, and a top that joins its chains to ``scan_in`` and
+``scan_out`` would find no setup or hold check there. Each corner therefore
+has a functional, a shift and a capture model. Neither the functional nor the
+shift model has arcs on ``test_mode`` or ``scan_en``, which are constant in
+those modes. The capture model times ``scan_en`` as an input on ``scan_clk``,
+since it falls for the capture pulse and rises again for the shift.
 
 The models carry the block's derates of 5% on cells and nets and 10% on the
-memories. A top that derates every cell exempts the block:
+memories. The layout tool's writer puts them into the setup and hold arcs but
+leaves them off the clock-to-output and clock tree arcs, so
+``flow/handoff_derate.py`` scales those arcs by the constraints' early and
+late derates. Every output comes straight from a register, so the 5% holds
+for the whole arc. A top that derates every cell exempts the block:
 
 .. code-block:: tcl
 
@@ -148,34 +209,595 @@ enough delay in front of each input.
 Constraints at the top
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A top takes from ``ribwort_mpcp.func.sdc`` and ``ribwort_mpcp.shift.sdc`` the
-clock periods and uncertainties that the block was closed for, and the values
-that each mode holds. In the functional mode ``test_mode``, ``scan_en`` and
-``scan_clk`` are 0. In shift ``test_mode`` and ``scan_en`` are 1 and the four
-functional clocks are still. The top sets these on the nets that drive the
-block's pins. With the models, the top times the block's ports directly and
-needs none of the budgets above.
+The committed constraints count each port delay from the mean clock arrival
+at the block's registers, through procedures of the sign-off installation
+that a top does not have. The hand-off SDC files hold the result as numbers
+for each corner, since the tree's arrival differs between corners. Each clock
+is propagated, and a comment above each group of ports names the register
+nearest the mean arrival and its early and late arrival. An input delay counts
+from the late arrival for setup and the early one for hold, and an output
+delay the other way round, as the timer takes a reference pin. Against the
+committed file the inputs keep their slack exactly, and an output loses at
+most the credit for the clock path that it shares with that register (up to
+36 ps at SS in run r11).
 
-The block's exceptions bound the crossings, the raw resets and the scan ports
-inside it, where the models see no path. The raw resets have setup arcs and
-no hold arc, since the block checks no hold on them. The top bounds its reset
-nets into the block as the block bounds its own, by 800 ps without regard to
-clock latency and with no hold check. For flat timing, the top reads the
-netlist and the parasitics (``read_spef -path`` with the instance) and carries
-the block's exceptions over. Those written by clock hold as they stand where
-the top's clocks keep the block's names, though they then bound the top's own
-paths between those clocks too. Those that name the block's ports, the raw
-resets and the scan ports, go through the instance's pins with ``-through``.
+With the models, the top times the block's ports directly and needs none of
+the budgets. The block's exceptions bound the crossings, the raw resets and
+the scan ports inside it, where the models see no path. The raw resets have
+setup arcs and no hold arc, since the block checks no hold on them. The top
+bounds its reset nets into the block as the block bounds its own, by 800 ps
+without regard to clock latency and with no hold check. For flat timing, the
+exceptions written by clock hold as they stand where the top's clocks keep the
+block's names, though they then bound the top's own paths between those clocks
+too. Those that name the block's ports, the raw resets and the scan ports, go
+through the instance's pins with ``-through``.
 
 Read-back
 ~~~~~~~~~
 
+Each SDC is resolved in a session of the layout tool and read again there
+with ``/opt/signoff`` hidden, and every port must keep the committed file's
+slack as above. OpenSTA then reads it on the netlist and the parasitics, with
+``/opt/signoff`` hidden again. Any warning, such as an object that matches
+nothing, fails, as does a clock of the committed file that is missing or not
+propagated, or a port slack more than 15 ps from the layout tool's.
+
 The netlist is linked at TT and annotated with the parasitics, which must
 cover every driver that has a load. OpenSTA reads each model alone and times
 it inside a top that only instantiates it. OpenROAD reads the abstract with
-the kit's technology LEF. The pins of the abstract and of every model must be
-the netlist's ports, bit for bit and with the same directions. The abstract
-must also have the die's size, both supplies, obstructions on M1 to M7 and
-the east pins in the delivered order. Clock-to-output and minimum periods must
-fall from SS to TT to FF. Any difference fails the target. The models' figures
-stand in ``build/handoff/readback/figures.txt``.
+the kit's technology LEF beside the final DEF. The pins of the abstract and
+of every model must be the netlist's ports, bit for bit and with the same
+directions. Each signal pin of the abstract must have the layout's shape, on
+the edge that the floorplan check gives its interface and on that edge's
+layer. VDD and VSS must cover the layout's supply pins, every layer that the
+layout uses must carry an obstruction, and the size must be the die's.
+Clock-to-output and minimum periods must fall from SS to TT to FF. Any
+difference fails the target. The models' figures stand in
+``build/handoff/readback/figures.txt``.
+
+Last, the functional and capture models at SS are timed at their ports
+beside flat timing of the same layout, in the layout tool and in OpenSTA.
+Each port's setup, hold and clock-to-output and each clock's insertion must
+lie within 5 ps or 2% of the layout tool's, the timer that wrote the model.
+The table stands in ``build/handoff/compare/models.rst``.
+
+East pin order
+--------------
+
+.. generated table: east pins
+
+The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
+from the final layout of run r11, and lists the pins from south to north.
+Heights are pin centres above the die's south edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 10 14
+
+   * - Bit
+     - Port
+     - Layer
+     - Height (um)
+   * - 0
+     - ``pcs_tx_word``
+     - M4
+     - 53.724
+   * - 1
+     - ``pcs_tx_word``
+     - M4
+     - 54.828
+   * - 2
+     - ``pcs_tx_word``
+     - M4
+     - 55.932
+   * - 3
+     - ``pcs_tx_word``
+     - M4
+     - 57.036
+   * - 4
+     - ``pcs_tx_word``
+     - M4
+     - 58.140
+   * - 5
+     - ``pcs_tx_word``
+     - M4
+     - 59.244
+   * - 6
+     - ``pcs_tx_word``
+     - M4
+     - 60.348
+   * - 7
+     - ``pcs_tx_word``
+     - M4
+     - 61.452
+   * - 64
+     - ``pcs_tx_word``
+     - M4
+     - 62.556
+   * - 8
+     - ``pcs_tx_word``
+     - M4
+     - 63.660
+   * - 9
+     - ``pcs_tx_word``
+     - M4
+     - 64.764
+   * - 10
+     - ``pcs_tx_word``
+     - M4
+     - 65.868
+   * - 11
+     - ``pcs_tx_word``
+     - M4
+     - 66.972
+   * - 12
+     - ``pcs_tx_word``
+     - M4
+     - 68.076
+   * - 13
+     - ``pcs_tx_word``
+     - M4
+     - 69.180
+   * - 14
+     - ``pcs_tx_word``
+     - M4
+     - 70.284
+   * - 15
+     - ``pcs_tx_word``
+     - M4
+     - 71.388
+   * - 65
+     - ``pcs_tx_word``
+     - M4
+     - 72.492
+   * - 16
+     - ``pcs_tx_word``
+     - M4
+     - 73.596
+   * - 17
+     - ``pcs_tx_word``
+     - M4
+     - 74.700
+   * - 18
+     - ``pcs_tx_word``
+     - M4
+     - 75.804
+   * - 19
+     - ``pcs_tx_word``
+     - M4
+     - 76.908
+   * - 20
+     - ``pcs_tx_word``
+     - M4
+     - 78.012
+   * - 21
+     - ``pcs_tx_word``
+     - M4
+     - 79.116
+   * - 22
+     - ``pcs_tx_word``
+     - M4
+     - 80.220
+   * - 23
+     - ``pcs_tx_word``
+     - M4
+     - 81.324
+   * - 66
+     - ``pcs_tx_word``
+     - M4
+     - 82.428
+   * - 24
+     - ``pcs_tx_word``
+     - M4
+     - 83.532
+   * - 25
+     - ``pcs_tx_word``
+     - M4
+     - 84.636
+   * - 26
+     - ``pcs_tx_word``
+     - M4
+     - 85.740
+   * - 27
+     - ``pcs_tx_word``
+     - M4
+     - 86.844
+   * - 28
+     - ``pcs_tx_word``
+     - M4
+     - 87.948
+   * - 29
+     - ``pcs_tx_word``
+     - M4
+     - 89.052
+   * - 30
+     - ``pcs_tx_word``
+     - M4
+     - 90.156
+   * - 31
+     - ``pcs_tx_word``
+     - M4
+     - 91.260
+   * - 67
+     - ``pcs_tx_word``
+     - M4
+     - 92.364
+   * - 
+     - ``pcs_slot_strobe``
+     - M4
+     - 93.468
+   * - 
+     - ``rst_core_n``
+     - M4
+     - 94.572
+   * - 
+     - ``core_clk``
+     - M4
+     - 95.676
+   * - 
+     - ``pcs_codeword_flag``
+     - M4
+     - 96.780
+   * - 32
+     - ``pcs_tx_word``
+     - M4
+     - 97.884
+   * - 33
+     - ``pcs_tx_word``
+     - M4
+     - 98.988
+   * - 34
+     - ``pcs_tx_word``
+     - M4
+     - 100.092
+   * - 35
+     - ``pcs_tx_word``
+     - M4
+     - 101.196
+   * - 36
+     - ``pcs_tx_word``
+     - M4
+     - 102.300
+   * - 37
+     - ``pcs_tx_word``
+     - M4
+     - 103.404
+   * - 38
+     - ``pcs_tx_word``
+     - M4
+     - 104.508
+   * - 39
+     - ``pcs_tx_word``
+     - M4
+     - 105.612
+   * - 68
+     - ``pcs_tx_word``
+     - M4
+     - 106.716
+   * - 40
+     - ``pcs_tx_word``
+     - M4
+     - 107.820
+   * - 41
+     - ``pcs_tx_word``
+     - M4
+     - 108.924
+   * - 42
+     - ``pcs_tx_word``
+     - M4
+     - 110.028
+   * - 43
+     - ``pcs_tx_word``
+     - M4
+     - 111.132
+   * - 44
+     - ``pcs_tx_word``
+     - M4
+     - 112.236
+   * - 45
+     - ``pcs_tx_word``
+     - M4
+     - 113.340
+   * - 46
+     - ``pcs_tx_word``
+     - M4
+     - 114.444
+   * - 47
+     - ``pcs_tx_word``
+     - M4
+     - 115.548
+   * - 69
+     - ``pcs_tx_word``
+     - M4
+     - 116.652
+   * - 48
+     - ``pcs_tx_word``
+     - M4
+     - 117.756
+   * - 49
+     - ``pcs_tx_word``
+     - M4
+     - 118.860
+   * - 50
+     - ``pcs_tx_word``
+     - M4
+     - 119.964
+   * - 51
+     - ``pcs_tx_word``
+     - M4
+     - 121.068
+   * - 52
+     - ``pcs_tx_word``
+     - M4
+     - 122.172
+   * - 53
+     - ``pcs_tx_word``
+     - M4
+     - 123.276
+   * - 54
+     - ``pcs_tx_word``
+     - M4
+     - 124.380
+   * - 55
+     - ``pcs_tx_word``
+     - M4
+     - 125.484
+   * - 70
+     - ``pcs_tx_word``
+     - M4
+     - 126.588
+   * - 56
+     - ``pcs_tx_word``
+     - M4
+     - 127.692
+   * - 57
+     - ``pcs_tx_word``
+     - M4
+     - 128.796
+   * - 58
+     - ``pcs_tx_word``
+     - M4
+     - 129.900
+   * - 59
+     - ``pcs_tx_word``
+     - M4
+     - 131.004
+   * - 60
+     - ``pcs_tx_word``
+     - M4
+     - 132.108
+   * - 61
+     - ``pcs_tx_word``
+     - M4
+     - 133.212
+   * - 62
+     - ``pcs_tx_word``
+     - M4
+     - 134.316
+   * - 63
+     - ``pcs_tx_word``
+     - M4
+     - 135.420
+   * - 71
+     - ``pcs_tx_word``
+     - M4
+     - 136.524
+
+.. end of generated table
+
+Clock arrivals
+--------------
+
+.. generated table: clock arrivals
+
+The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
+from the clock arrivals of the final layout of run r11. Arrivals are the late
+rising edge at each register and memory clock pin, from the edge at the
+block's clock pin, without derates. Skew is the spread of these arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Earliest (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Skew (ps)
+     - East port registers (ps)
+   * - core_clk
+     - SS
+     - 12654
+     - 297.9
+     - 314.5
+     - 347.2
+     - 49.4
+     - 304.1 to 312.3
+   * - core_clk
+     - TT
+     - 12654
+     - 219.4
+     - 229.6
+     - 254.5
+     - 35.0
+     - 223.0 to 227.9
+   * - core_clk
+     - FF
+     - 12654
+     - 173.3
+     - 183.1
+     - 203.7
+     - 30.4
+     - 178.2 to 182.1
+   * - fab_clk
+     - SS
+     - 2567
+     - 300.8
+     - 307.1
+     - 317.8
+     - 17.0
+     - 
+   * - fab_clk
+     - TT
+     - 2567
+     - 223.6
+     - 227.3
+     - 235.7
+     - 12.1
+     - 
+   * - fab_clk
+     - FF
+     - 2567
+     - 179.5
+     - 183.4
+     - 190.8
+     - 11.3
+     - 
+   * - tod_clk
+     - SS
+     - 102
+     - 176.9
+     - 179.5
+     - 180.3
+     - 3.4
+     - 
+   * - tod_clk
+     - TT
+     - 102
+     - 126.3
+     - 127.9
+     - 128.9
+     - 2.6
+     - 
+   * - tod_clk
+     - FF
+     - 102
+     - 98.2
+     - 100.2
+     - 102.5
+     - 4.4
+     - 
+   * - apb_clk
+     - SS
+     - 92
+     - 158.9
+     - 165.4
+     - 168.3
+     - 9.4
+     - 
+   * - apb_clk
+     - TT
+     - 92
+     - 115.3
+     - 119.2
+     - 122.9
+     - 7.6
+     - 
+   * - apb_clk
+     - FF
+     - 92
+     - 91.9
+     - 94.6
+     - 98.6
+     - 6.7
+     - 
+
+.. end of generated table
+
+Hold buffers
+------------
+
+.. generated table: hold buffers
+
+This table is generated from the hold buffer check's table for every corner
+and mode, which the closure run writes.
+
+.. end of generated table
+
+Test interface
+--------------
+
+The chains shift on ``scan_clk`` with ``test_mode`` and ``scan_en`` at 1.
+For capture, ``scan_en`` falls for one pulse of ``scan_clk`` with
+``test_mode`` still 1. Chain ``N`` runs from ``scan_in[N]`` to
+``scan_out[N]`` and keeps to one clock domain.
+
+.. generated table: scan chains
+
+The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
+from the scan chains of the final layout of run r11.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Output
+     - Clock domain
+     - Flops
+   * - ``scan_in[0]``
+     - ``scan_out[0]``
+     - core_clk
+     - 1053
+   * - ``scan_in[1]``
+     - ``scan_out[1]``
+     - fab_clk
+     - 1283
+   * - ``scan_in[2]``
+     - ``scan_out[2]``
+     - core_clk
+     - 1054
+   * - ``scan_in[3]``
+     - ``scan_out[3]``
+     - tod_clk
+     - 102
+   * - ``scan_in[4]``
+     - ``scan_out[4]``
+     - core_clk
+     - 1054
+   * - ``scan_in[5]``
+     - ``scan_out[5]``
+     - core_clk
+     - 1053
+   * - ``scan_in[6]``
+     - ``scan_out[6]``
+     - core_clk
+     - 1054
+   * - ``scan_in[7]``
+     - ``scan_out[7]``
+     - core_clk
+     - 1054
+   * - ``scan_in[8]``
+     - ``scan_out[8]``
+     - core_clk
+     - 1053
+   * - ``scan_in[9]``
+     - ``scan_out[9]``
+     - core_clk
+     - 1054
+   * - ``scan_in[10]``
+     - ``scan_out[10]``
+     - core_clk
+     - 1054
+   * - ``scan_in[11]``
+     - ``scan_out[11]``
+     - apb_clk
+     - 92
+   * - ``scan_in[12]``
+     - ``scan_out[12]``
+     - fab_clk
+     - 1284
+   * - ``scan_in[13]``
+     - ``scan_out[13]``
+     - core_clk
+     - 1053
+   * - ``scan_in[14]``
+     - ``scan_out[14]``
+     - core_clk
+     - 1054
+   * - ``scan_in[15]``
+     - ``scan_out[15]``
+     - core_clk
+     - 1054
+
+.. end of generated table

@@ -175,3 +175,18 @@ $(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_OUT)/readback/figures.txt flow/hand
 	python3 flow/handoff_tables.py compare $(@D) $(HANDOFF_COMPARE_CORNER) "$(HANDOFF_COMPARE_MODES)" > $@.part
 	mv $@.part $@
 
+# DOCUMENT TABLES
+# The integration notes carry tables of the final layout: the east pin order, the hold buffers
+# by corner and mode, the clock arrivals and the scan chains. HANDOFF_RUN names the run that
+# made the layout, as the tables say. With HANDOFF_AS_BUILT=1 the clock arrivals are taken as
+# they stand.
+HANDOFF_RUN ?=
+HANDOFF_CLOCKS := $(CHECKS_DIR)/timing/final
+HANDOFF_CLOCK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLOCKS)/clocks_$(corner).txt)
+
+.PHONY: handoff-doc
+handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(if $(HANDOFF_AS_BUILT),,$(HANDOFF_CLOCK_FILES)) \
+    flow/handoff_tables.py
+	python3 flow/handoff_tables.py doc doc/integration.rst "$(HANDOFF_RUN)" $(HANDOFF_OUT)/$(TOP).east_pins \
+	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_CLOCKS) $(FLOW_OUT)/scan_chains.txt
+
