@@ -134,7 +134,7 @@ $(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/
 	  $(HANDOFF_CHECK_ENV) HANDOFF_CHECK=sdc HANDOFF_MODE=$${scene%.*} HANDOFF_CORNER=$${scene#*.} \
 	    HANDOFF_COMMITTED=constraints/$${scene%.*}.sdc $(HANDOFF_BARE) $(HANDOFF_TIMER) flow/handoff_check.tcl \
 	    > $(@D)/sdc_$$scene.log 2>&1 || { tail -n 5 $(@D)/sdc_$$scene.log; exit 1; }; \
-	  grep -E 'port slacks|^PASS' $(@D)/sdc_$$scene.log; \
+	  grep -E 'port slacks|not judged|^PASS' $(@D)/sdc_$$scene.log; \
 	done
 	for model in $(HANDOFF_CHECK_MODELS); do \
 	  $(HANDOFF_CHECK_ENV) HANDOFF_CHECK=liberty HANDOFF_MODE=$${model%_*} HANDOFF_CORNER=$${model#*_} \
