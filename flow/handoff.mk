@@ -84,13 +84,13 @@ $(HANDOFF_OUT)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl flow
 define handoff_model
 $(HANDOFF_OUT)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_OUT)/$(TOP).spef \
     $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc flow/handoff.tcl flow/handoff_derate.py flow/setup.tcl
-	@mkdir -p $$(@D) $(HANDOFF_LOGS)
+	@mkdir -p $$(@D) $(HANDOFF_LOGS)/written
 	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef \
-	  HANDOFF_LIBERTY=$(HANDOFF_LOGS)/$(TOP)_$(1)_$(2).written.lib $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
+	  HANDOFF_LIBERTY=$(HANDOFF_LOGS)/written/$(TOP)_$(1)_$(2).lib $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
 	@grep 'without driving cells' $(HANDOFF_LOGS)/$(1)_$(2).log
 	python3 flow/handoff_derate.py $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc \
-	  $(HANDOFF_LOGS)/$(TOP)_$(1)_$(2).written.lib $$@.part
+	  $(HANDOFF_LOGS)/written/$(TOP)_$(1)_$(2).lib $$@.part
 	mv $$@.part $$@
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
