@@ -190,3 +190,12 @@ handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(if $(HANDOF
 	python3 flow/handoff_tables.py doc doc/integration.rst "$(HANDOFF_RUN)" $(HANDOFF_OUT)/$(TOP).east_pins \
 	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_CLOCKS) $(FLOW_OUT)/scan_chains.txt
 
+# BAD INPUTS
+# Each check of the hand-off runs once on a copy of the views with one planted defect, and must
+# fail there: an SDC with an unmatched port, without a clock, sourcing the sign-off installation
+# or with inputs 30 ps early; an abstract without its M5 obstruction, with a pin on M6 or with a
+# supply strap missing; a model as the layout tool wrote it; and a hold table without a scene.
+.PHONY: handoff-faults
+handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
+	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(FLOW_RUN)" \
+	  HANDOFF_HOLD_TABLE=$(HANDOFF_HOLD_TABLE) flow/handoff_faults.sh $(HANDOFF_OUT) $(HANDOFF_OUT)/faults $(HANDOFF_LOGS)

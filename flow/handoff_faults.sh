@@ -1,0 +1,117 @@
+#!/bin/bash
+# Plants one defect at a time in copies of the hand-off views and runs the check that must catch
+# it. Usage: handoff_faults.sh VIEWS FAULTS LOGS, with HANDOFF_TIMER, HANDOFF_READER, FLOW_RUN and
+# the flow's variables in the environment.
+set -u
+views=$1
+faults=$2
+logs=$3
+top=ribwort_mpcp
+bare=flow/without_signoff.sh
+caught=0
+missed=0
+mkdir -p "$faults"
+
+# Each case gets a folder holding links to the real views, and its own copy of the one it spoils.
+prepare() {
+  local folder=$faults/$1
+  rm -rf "$folder"
+  mkdir -p "$folder/readback"
+  for file in "$views"/$top*; do
+    ln -s "$(realpath "$file")" "$folder/"
+  done
+  cp "$views/readback/netlist.ports" "$folder/readback/"
+  echo "$folder"
+}
+
+spoil() {
+  local folder=$1 name=$2
+  rm "$folder/$name"
+  cp "$views/$name" "$folder/$name"
+}
+
+judge() {
+  local name=$1 pattern=$2 log=$faults/$1.log
+  shift 2
+  "$@" > "$log" 2>&1
+  local status=$?
+  if [ $status -ne 0 ] && grep -q "$pattern" "$log"; then
+    caught=$((caught + 1))
+    echo "caught  $name: $(grep -m 1 "$pattern" "$log")"
+  else
+    missed=$((missed + 1))
+    echo "MISSED  $name (exit $status), see $log"
+  fi
+}
+
+check_env() {
+  echo HANDOFF_VIEWS=$1 HANDOFF_CHECK_DIR=$1/readback HANDOFF_DEF=$FLOW_OUT/final.def HANDOFF_SLACKS_DIR=$logs
+}
+
+# CONSTRAINTS
+folder=$(prepare sdc_unmatched)
+spoil "$folder" $top.func.SS.sdc
+sed -i 's/get_ports pcs_tx_word\*/get_ports pcs_tx_wrd*/' "$folder/$top.func.SS.sdc"
+judge sdc_unmatched "^FAIL handoff:" env $(check_env "$folder") HANDOFF_CHECK=sdc HANDOFF_MODE=func HANDOFF_CORNER=SS \
+  HANDOFF_COMMITTED=constraints/func.sdc $bare $HANDOFF_TIMER flow/handoff_check.tcl
+
+folder=$(prepare sdc_clock)
+spoil "$folder" $top.func.SS.sdc
+sed -i '/create_clock -name tod_clk/d' "$folder/$top.func.SS.sdc"
+judge sdc_clock "^FAIL handoff:" env $(check_env "$folder") HANDOFF_CHECK=sdc HANDOFF_MODE=func HANDOFF_CORNER=SS \
+  HANDOFF_COMMITTED=constraints/func.sdc $bare $HANDOFF_TIMER flow/handoff_check.tcl
+
+folder=$(prepare sdc_sourced)
+spoil "$folder" $top.func.SS.sdc
+sed -i '1i source /opt/signoff/sdc.tcl' "$folder/$top.func.SS.sdc"
+judge sdc_sourced "^FAIL handoff:" env $(check_env "$folder") HANDOFF_CHECK=sdc HANDOFF_MODE=func HANDOFF_CORNER=SS \
+  HANDOFF_COMMITTED=constraints/func.sdc $bare $HANDOFF_TIMER flow/handoff_check.tcl
+
+# The resolution check, on a file whose core_clk inputs arrive 30 ps early.
+folder=$(prepare sdc_offset)
+spoil "$folder" $top.func.SS.sdc
+awk '/^set_input_delay -clock core_clk -max/ { $5 = sprintf("%.3f", $5 - 30) } { print }' "$views/$top.func.SS.sdc" \
+  > "$folder/$top.func.SS.sdc"
+cp "$logs/func.SS.slacks" "$folder/func.SS.slacks"
+judge sdc_offset "^FAIL handoff_sdc:" env HANDOFF_MODE=func HANDOFF_CORNER=SS HANDOFF_SPEF=$views/$top.spef \
+  HANDOFF_SDC_OUT=$folder/$top.func.SS.sdc HANDOFF_SLACKS=$folder/func.SS.slacks HANDOFF_SDC_VERIFY=1 \
+  $bare $FLOW_RUN flow/handoff_sdc.tcl
+
+# ABSTRACT
+folder=$(prepare lef_obstruction)
+spoil "$folder" $top.lef
+awk '/^  OBS/ { obs = 1 } obs && /^    LAYER / { skip = ($2 == "M5") } obs && /^  END/ { obs = 0; skip = 0 } !skip { print }' \
+  "$views/$top.lef" > "$folder/$top.lef"
+judge lef_obstruction "^FAIL handoff:" env $(check_env "$folder") HANDOFF_CHECK=lef $HANDOFF_READER flow/handoff_check.tcl
+
+folder=$(prepare lef_layer)
+spoil "$folder" $top.lef
+awk '/^  PIN fab_tlast$/ { pin = 1 } pin && /LAYER M4/ { sub(/M4/, "M6") } pin && /^  END fab_tlast/ { pin = 0 } { print }' \
+  "$views/$top.lef" > "$folder/$top.lef"
+judge lef_layer "^FAIL handoff:" env $(check_env "$folder") HANDOFF_CHECK=lef $HANDOFF_READER flow/handoff_check.tcl
+
+folder=$(prepare lef_supply)
+spoil "$folder" $top.lef
+awk '/^  PIN VSS$/ { pin = 1 } pin && /^ *RECT / && !dropped { dropped = 1; next } /^  END VSS/ { pin = 0 } { print }' \
+  "$views/$top.lef" > "$folder/$top.lef"
+judge lef_supply "^FAIL handoff:" env $(check_env "$folder") HANDOFF_CHECK=lef $HANDOFF_READER flow/handoff_check.tcl
+
+# MODELS
+# The model as the layout tool wrote it, before its clock-to-output and clock tree arcs are
+# derated, against the flat timing that handoff-compare wrote.
+folder=$(prepare model_underated)
+spoil "$folder" ${top}_func_SS.lib
+cp "$logs/written/${top}_func_SS.lib" "$folder/${top}_func_SS.lib"
+cp "$views/compare/flat_func_SS.txt" "$views/compare/layout_func_SS.txt" "$folder/"
+judge model_underated "^FAIL handoff_tables:" bash -c "
+  env $(check_env "$folder") HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_COMPARE=model \
+    HANDOFF_COMPARE_OUT=$folder/model_func_SS.txt $HANDOFF_TIMER flow/handoff_compare.tcl || exit 2
+  python3 flow/handoff_tables.py compare $folder SS func > /dev/null"
+
+# HOLD TABLE
+folder=$(prepare hold_table)
+grep -v '^TT *capture' "${HANDOFF_HOLD_TABLE}" > "$folder/hold_buffers.table"
+judge hold_table "^FAIL handoff_tables:" python3 flow/handoff_tables.py holds "$folder/hold_buffers.table" "$folder/tally"
+
+echo "$caught passed, $missed failed"
+test $missed -eq 0
