@@ -67,7 +67,9 @@ design. `build/` holds every result.
 | `make bench` | the twelve bench runs in Verilator |
 | `make place` | synthesis and layout to detailed placement |
 | `make layout` | the whole flow to the routed database, GDS and picture |
-| `make handoff` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, netlist, SPEF, Liberty for each corner and mode, SDC, east pin order, hold tally), read back and checked |
+| `make handoff` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, netlist, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally), read back and checked, and the models compared with flat timing |
+| `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains) rewritten from the build |
+| `make handoff-faults` | each hand-off check run once on a view with a planted defect, which it must catch |
 | `make checks` | the project's own checks (scan shift, four-state reset, hold buffers, SLVT share, clock trees, utilization, east register spread) |
 | `make signoff` | the whole flow from a clean checkout and a full `signoff` run |
 
