@@ -147,7 +147,7 @@ block's ports with its own constraints.
 A top that times flat reads ``ribwort_mpcp.v`` with the kit's Liberty of the
 corner and ``read_spef -path`` with the instance, and carries over the
 block's exceptions from the SDC of the mode and corner. Each SDC reads on its
-own in OpenSTA or OpenROAD and needs no script of this repository. Note that
+own in OpenSTA and needs no script of this repository. Note that
 OpenSTA passes no clock edge through a clock gate whose ``SE`` pin is held
 at 1, so flat timing of the shift mode there leaves the registers behind the
 block's clock gates unclocked. The shift models were written by a timer that

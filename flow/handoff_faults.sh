@@ -1,7 +1,4 @@
 #!/bin/bash
-# Plants one defect at a time in copies of the hand-off views and runs the check that must catch
-# it. Usage: handoff_faults.sh VIEWS FAULTS LOGS, with HANDOFF_TIMER, HANDOFF_READER, FLOW_RUN and
-# the flow's variables in the environment.
 set -u
 views=$1
 faults=$2
