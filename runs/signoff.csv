@@ -2,16 +2,16 @@ name,figure,value
 ribwort_mpcp,bench_frame_gbps,68.825
 ribwort_mpcp,bench_ptp_worst_error_ps,173
 ribwort_mpcp,bench_small_frame_gbps,57.009
-ribwort_mpcp,cell_area_um2,9643.98
+ribwort_mpcp,cell_area_um2,9476.59
 ribwort_mpcp,core_area_um2,23431
 ribwort_mpcp,die_area_um2,24138.7
-ribwort_mpcp,excepted_endpoints,916
-ribwort_mpcp,exceptions,25
-ribwort_mpcp,hold_slack_ns,0.007063
+ribwort_mpcp,excepted_endpoints,928
+ribwort_mpcp,exceptions,29
+ribwort_mpcp,hold_slack_ns,0.006943
 ribwort_mpcp,max_delays_ns,10.8
 ribwort_mpcp,period_ns,0.8
-ribwort_mpcp,power_mw,115.773
-ribwort_mpcp,setup_slack_ns,0.012371
+ribwort_mpcp,power_mw,115.841
+ribwort_mpcp,setup_slack_ns,0.025451
 ribwort_mpcp,synth_cells,43986
-ribwort_mpcp,timed_endpoints,63978
-ribwort_mpcp,wire_length_um,491314
+ribwort_mpcp,timed_endpoints,111635
+ribwort_mpcp,wire_length_um,490962
