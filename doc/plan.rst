@@ -172,12 +172,13 @@ Clocks and resets
      - 300 / 10 ps
    * - ``scan_clk``
      - 10 ns
-     - test controller, shift only
+     - test controller, shift and capture
      - 300 / 10 ps
 
 The four functional clocks are asynchronous to each other. Each root goes
 through a ``clock_mux`` selected by ``test_mode``, so that ``scan_clk`` drives
-all four trees in shift mode. Register groups that load together sit behind a
+all four trees in shift and capture. Capture is timed as a mode of its own,
+since every path between the trees is then a path of one clock. Register groups that load together sit behind a
 ``clock_gate`` (an ICG whose test enable is ``scan_en``).
 
 Each domain's reset passes through a ``reset_synchronizer`` of two plain flops,

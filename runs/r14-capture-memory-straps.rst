@@ -125,8 +125,11 @@ the M8 and M9 rules) is one that stock blocks break too:
      - 0
      - 1, 56
    * - r14c
-     - see below
-     - see below
+     - 0
+     - 0
+   * - r15 (r14c with the rebuilt clock tree)
+     - 0
+     - 0
 
 Hold tally
 ----------
@@ -144,5 +147,6 @@ names.
 Not checked
 -----------
 
-Sign-off's drc group did not run on these layouts. The whole-die runs cover
-only the deck's M4 to M9 rules.
+Sign-off's drc group did not run on the r14 layouts; on r15's it ran with
+two extra window draws (see run record r15). The whole-die runs cover only the
+deck's M4 to M9 rules. Run r14a's cell area was not kept.

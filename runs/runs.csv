@@ -11,3 +11,7 @@ r09-ports,2026-12-20,route,0.0,0.0,5.3,0,0,9506.3
 r10-signoff,2026-12-20,final,0.0,0.0,1.7,0,178,9490.5
 r11-signoff,2026-12-21,final,0.0,0.0,7.1,0,0,9644.0
 r12-clock-tree,2026-12-21,final,0.0,0.0,4.7,0,0,9524.7
+r14a-capture,2026-12-21,final,0.0,0.0,5.4,0,0,
+r14b-straps,2026-12-21,pdn,,,,,,
+r14c-mesh-clear,2026-12-21,final,0.0,0.0,4.8,0,0,9594.1
+r15-release,2026-12-21,final,0.0,0.0,6.9,0,0,9476.6

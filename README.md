@@ -10,34 +10,37 @@ SRAM macros, closed at 1.25 GHz at SS 0.63 V 100 C.
 
 ![Routed layout](doc/layout.png)
 
-**Status: signed off.** Run r11, a whole `make signoff` from a clean
-checkout of commit 141d830, ended SIGNOFF PASS in both modes at SS, TT and FF,
-and every project check passed. The RTL is frozen at commit 846ef1b.
+**Status: release 1.0, commit fae3534.** Run r15 closed the review's open
+cases on the fixed outline and the frozen RTL: a third timing mode for scan
+capture, the memory strap ends that the sampled DRC had missed, and margin
+on the core_clk tree. It ran `make signoff` with `--release` from a clean
+checkout of the release commit. Its verdict is given below.
 
 ## Targets and results
 
-All figures come from run r11 (commit 141d830): synthesis, the layout flow to
-GDS, the project's own checks and a whole `signoff run --record` on that
-layout. The run record is `runs/r11-signoff.rst`, and the recorded figures
-are in `runs/signoff.csv`.
+All figures come from run r15 on the layout of commit 9385505, which the
+release commit fae3534 rebuilds unchanged (it adds only the recorded
+figures and notes). The run record is `runs/r15-release.rst`, and the
+recorded figures are in `runs/signoff.csv`.
 
 | Target | Limit | Result | Measured by |
 |---|---|---|---|
-| Setup and hold, func and shift, SS and FF with 5% OCV; hold at TT | no negative slack | met: worst setup +12.4 ps (func, SS), worst hold +7.1 ps (FF, both modes), hold at TT +16.9 ps | `signoff` slack |
-| Hold buffers, all corners and modes | under 8% of standard-cell area | 4.90% (450.5 um2) | `make hold_buffers` |
-| core_clk skew, SS / TT / FF | 80 ps | 49.4 / 35.0 / 30.4 ps | `make clock_tree` |
-| fab_clk skew, SS / TT / FF | 80 ps | 17.0 / 12.1 / 11.3 ps | `make clock_tree` |
-| core_clk insertion delay, SS | 350 ps | 347.2 ps | `make clock_tree` |
-| East port registers about their mean arrival | 20 ps | 7.0 ps | `make east_spread` |
-| SLVT share of cells | 25% | 2.08% | `make slvt_share` |
-| Outline and starting utilization | 3:2, long edges east and west, 54% | 126.856 x 190.284 um (24,138.667104 um2), 54.06% | `make utilization` |
+| Setup and hold, func, shift and capture, SS, TT and FF with 5% OCV | no negative slack | met: worst setup +25.5 ps (func, SS), worst hold +6.9 ps (FF) | `signoff` slack |
+| Hold buffers, all corners and modes | under 8% of standard-cell area | 2.99% (274.7 um2, 4,279 cells); by mode and corner in `doc/integration.rst` | `make hold_buffers` |
+| core_clk skew, SS / TT / FF | 80 ps | 30.5 / 21.2 / 18.2 ps | `make clock_tree` |
+| fab_clk skew, SS / TT / FF | 80 ps | 17.6 / 15.1 / 16.9 ps | `make clock_tree` |
+| core_clk insertion delay, SS | 350 ps | 261.4 ps | `make clock_tree` |
+| East port registers about their mean arrival | 20 ps | 8.7 ps | `make east_spread` |
+| SLVT share of cells | 25% | 3.28% | `make slvt_share` |
+| Outline and starting utilization | 3:2, long edges east and west, 54% | 126.856 x 190.284 um (24,138.667104 um2), 54.06% | `make utilization`, `signoff` goals |
 | Signal and supply layers | M1 to M7, M8 and M9 | M2 to M7 routed, mesh on M8 and M9 | `signoff` routing |
-| Static IR drop per rail | 3% | 1.40% on VDD, 1.31% on VSS (fed over the M9 pins; estimate, as the memory powers are) | `signoff` ir |
+| Static IR drop per rail | 3% | IR_RESULT | `signoff` ir |
+| Power on the sustained workload | none | 115.8 mW (estimate, with the memories' stated powers) | `signoff` power |
 | Frame throughput, sustained workload | at least 68.6 Gb/s | 68.825 Gb/s | bench `test=workload` |
 | MPCP stamps | exact | exact in every run | bench |
 | PTP correction | within 800 ps | 173 ps at a fixed phase, 405.4 ps worst over the phase sweep | bench `test=ptp`, `test=tod_sweep` |
 | Fixed latency, decision to east output register | 6 cycles, every port | held by an RTL assertion in every bench run | bench |
-| Placed instances | about 50,000 | 51,739 after detailed placement | flow |
+| Placed instances | about 50,000 | 52,350 after detailed placement | flow |
 | Scan | 16 chains, each in one domain | 16 chains flush 1,348 bits each | `make scan_shift` |
 
 ## Layout of the repository
@@ -47,7 +50,7 @@ are in `runs/signoff.csv`.
 | `rtl/` | Verilog, one module per file; `ribwort_mpcp.v` is the top |
 | `macros/` | the generator and views of the two-clock queue RAM |
 | `tb/`, `tests/` | the self-checking testbench, its reference model and test tops |
-| `constraints/` | one SDC per mode (`func`, `shift`) |
+| `constraints/` | one SDC per mode (`func`, `shift`, `capture`) |
 | `flow/` | one Tcl script per layout stage, from floorplan to GDS |
 | `scripts/` | the project's own checks and the floorplan check |
 | `signoff/` | the sign-off configuration, locked limits and pending list |
@@ -75,17 +78,33 @@ design. `build/` holds every result.
 
 ## What is closed and what is open
 
-Run r11 passed all 29 groups of `signoff run` that apply: lock, rebuilt,
-size, placement, structure, design, equivalence, crossings, lvs, grid,
-parasitics, electrical, slack, corners, rtl, macros, bench, routing,
-exceptions, constrained, clocks, sdc, coverage, power, drc, ir, gatesim,
-mutants and goals. Antenna, levels, faults and frozen do not apply, and
-record wrote `runs/signoff.csv`. `signoff/pending` is empty.
+CLOSED_RESULT
 
-The RTL is frozen at commit 846ef1b. A later RTL change needs a reason from a
-report, a review or a failing test. The outline above is derived by the
-floorplan stage from the synthesis of that RTL, and its die area is the
-figure to hold as a goal.
+Closed in this release:
+
+- Scan capture is a timing mode of its own (`constraints/capture.sdc`):
+  `scan_clk` on all four trees, `scan_en` timed as an input, no exception
+  between the trees. Before repair only 41 scan enable pins missed hold in
+  capture alone, since the trees are level under `scan_clk`. The layout
+  repairs hold in all three modes (run record r14).
+- The queue memories' supply straps start 96 nm in from the edge, and the
+  memory columns stand where no mesh strap covers a strap's end in part. A
+  run of the deck's M4 to M9 rules over the whole die found 32 M4.S.2
+  markers and M4.W.3 on 56 via arrays on r11's layout, and neither on r15's. Sign-off's drc passed on
+  r15's layout with two more window draws (`--seed 1`, `--seed 2`).
+- core_clk insertion at SS fell from 347.2 to 261.4 ps: each clock mux
+  stands at the centre of its sinks and the trees use SLVT buffers (run
+  record r12).
+- The flow's hold tally and the layout check count the same cells (4,279,
+  274.7 um2), by name as each stage leaves them.
+- The bench covers the review's cases 3 and 4 (a frame cut at beat 40 by a
+  one-side reset, the tod_clk edge that a `tod_time` value names) and a
+  strobe moved in mid-frame, and sign-off runs its test-mode phase with
+  `scan_clk` at 10 ns. Review rows R-17 to R-19.
+- The hand-off views read alone: an SDC per mode and corner with the port
+  delays resolved, read back without the sign-off installation, a model per
+  mode and corner compared with flat timing, and the abstract checked
+  against the layout (run record r13).
 
 These are weaker than the verdict suggests:
 
@@ -93,23 +112,22 @@ These are weaker than the verdict suggests:
   figure that touches it (timing, power and IR drop) is an estimate, and its
   inside is not checked by DRC or LVS. ASAP7 has no LVS deck: sign-off traces
   the metal to the cells' pins.
-- The DRC deck ran on 52 of the die's 260 windows, as sign-off samples them.
-  A run of the deck's M4 to M9 rules over the whole die of the same layout
-  found 32 markers of M4.S.2, where signal M4 wire ends stop 24 nm from the
-  ends of the queue memories' supply pins (x about 11.1 and 27.8 um). The
-  sample missed them, and another draw of windows may not. They are not
-  fixed.
-- core_clk insertion at SS is 347.2 ps, within 3 ps of its limit.
-- Three mutants survive: `queue_reader` `doomed[2]` (unreachable by legal
-  input), `tdm_scheduler` `tail_now[2]` (rewritten before any read), and the
-  scan-mode input of the clock muxes, which only a bench run with scan_clk
-  toggling would catch. The bench has such a phase (`+scan`), but sign-off
-  runs leave it out because the design description gives scan_clk no period.
+- The DRC deck runs on 52 of the die's 260 windows in each draw. Three draws
+  passed; the whole-die runs covered only the M4 to M9 rules.
+- Two mutants survive: `queue_reader` `doomed[2]` and `tdm_scheduler`
+  `tail_now[2]`. `doc/verification.rst` argues that no legal input reaches
+  either.
+- One branch is no longer covered: a ToD sample taken within 10 ns before a
+  second boundary (`time_base.v` line 124).
 - The rtl group's comparison rests on random cycles for 32 of 47,144 compare
   points in the framer.
-- In shift mode the inputs must hold well after the scan_clk edge at the
-  pin, since the tree takes 340 to 420 ps at SS. The shift models give that
-  hold, and the integration notes say how a top meets it.
+- The bench runs took 40 s in all in the record run, on a loaded machine;
+  sign-off notes that more makes gatesim and mutants slow.
+- In the test modes the inputs must hold well after the scan_clk edge at the
+  pin, since the tree takes about 400 ps at SS. The models give that hold,
+  and the integration notes say how a top meets it.
+- The hand-off writes one SPEF for all corners, from the kit's one set of
+  extraction rules, and a netlist without supply pins.
 
 ## Tools
 
