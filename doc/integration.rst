@@ -876,3 +876,21 @@ from the scan chains of the final layout of run r15.
      - 1054
 
 .. end of generated table
+
+Estimates and limits
+--------------------
+
+- Every figure that touches a memory is an estimate: the queue RAM is our own
+  abstract with typical timing only, derated by 10% at every corner, and the
+  kit's ``fakeram_256x64`` likewise. Their powers are the stated 4 and 5 mW.
+- The memories' insides are not checked by DRC or LVS. Sign-off traces the
+  metal to their pins.
+- The DRC deck runs on a sample of 52 of the die's 260 windows. Three draws
+  passed on run r15's layout, and the deck's M4 to M9 rules passed over the
+  whole die.
+- The RTL comparison rests on random cycles for 32 of 47,144 compare points
+  in the framer.
+- One SPEF serves every corner, since the kit has one set of extraction
+  rules, and the netlist has no supply pins.
+- Only the functional and capture models at SS were compared with flat
+  timing at the ports.
