@@ -75,20 +75,22 @@ and 5 mW for each ``fakeram_256x64``.
    :header-rows: 1
 
    * - Figure
-     - Run r11
+     - Run r15
      - Limit
    * - Static drop on VDD
-     - 1.40%
+     - 1.49%
      - 3%
    * - Static drop on VSS
-     - 1.31%
+     - 1.25%
      - 3%
    * - Power on the sign-off workload
      - 115.8 mW
      -
 
 The drop counts from the straps' top ends, so the top's own drop down to the
-straps comes on top of it.
+straps comes on top of it. Of the 3% per rail the block takes 1.49% on VDD
+and 1.25% on VSS, which leaves the chip level 1.51% (about 10.6 mV of the
+0.7 V supply) on VDD and 1.75% on VSS above the straps.
 
 Hand-off views
 --------------

@@ -102,7 +102,26 @@ The flow's hold tally and the check agree: 4,279 cells and 274.7 um2.
 Release run
 -----------
 
-RELEASE_RESULT
+``make signoff THREADS=6 SIGNOFF_FLAGS=--release`` took 80 minutes::
+
+    PASS  slack        54 of 54 items passed, 2308 s
+    PASS  ir           2 of 2 items passed, 3476 s
+    PASS  drc          3 of 3 items passed, 3807 s
+            note: the deck ran on 52 of the die's 260 windows; --seed draws others
+    PASS  gatesim      24 of 24 items passed, 4004 s
+    PASS  mutants      2 of 2 items passed, 4268 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ribwort_mpcp: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Setup and hold passed in func, shift and capture at SS, TT and FF, worst
++25.5 ps (func, SS) and +6.9 ps (FF). The static drop was 1.49% on VDD and
+1.25% on VSS, at a queue memory of pair 1, and power on the workload
+115.8 mW, both estimates since they rest on the memories' stated powers.
+Coverage was 99.30% of lines and 99.33% of branches, and mutants 28 of 30 in
+the full draw and 20 of 20 in control logic, with ``queue_reader``
+``doomed[2]`` and ``tdm_scheduler`` ``tail_now[2]`` surviving. Gate-level
+simulation passed on both netlists, the test-mode run with ``scan_clk``
+included. The record group found every figure within 2% of the record.
 
 What was not checked
 --------------------

@@ -14,7 +14,8 @@ SRAM macros, closed at 1.25 GHz at SS 0.63 V 100 C.
 cases on the fixed outline and the frozen RTL: a third timing mode for scan
 capture, the memory strap ends that the sampled DRC had missed, and margin
 on the core_clk tree. It ran `make signoff` with `--release` from a clean
-checkout of the release commit. Its verdict is given below.
+checkout of the release commit and ended **SIGNOFF PASS** with the release
+bars: 30 groups passed, none is open, and every project check passed.
 
 ## Targets and results
 
@@ -34,7 +35,7 @@ recorded figures are in `runs/signoff.csv`.
 | SLVT share of cells | 25% | 3.28% | `make slvt_share` |
 | Outline and starting utilization | 3:2, long edges east and west, 54% | 126.856 x 190.284 um (24,138.667104 um2), 54.06% | `make utilization`, `signoff` goals |
 | Signal and supply layers | M1 to M7, M8 and M9 | M2 to M7 routed, mesh on M8 and M9 | `signoff` routing |
-| Static IR drop per rail | 3% | IR_RESULT | `signoff` ir |
+| Static IR drop per rail | 3% | 1.49% on VDD, 1.25% on VSS (fed over the 46 M9 pin shapes of each rail; estimate, as the memory powers are) | `signoff` ir |
 | Power on the sustained workload | none | 115.8 mW (estimate, with the memories' stated powers) | `signoff` power |
 | Frame throughput, sustained workload | at least 68.6 Gb/s | 68.825 Gb/s | bench `test=workload` |
 | MPCP stamps | exact | exact in every run | bench |
@@ -78,7 +79,14 @@ design. `build/` holds every result.
 
 ## What is closed and what is open
 
-CLOSED_RESULT
+Run r15's `signoff run --release` passed all 30 groups that apply: lock,
+rebuilt, size, placement, structure, design, lvs, equiv, grid, macros,
+crossings, bench, coverage, parasitics, electrical, slack, corners, routing,
+rtl, power, ir, drc, gatesim, mutants, exceptions, constrained, clocks, sdc,
+goals and record. Frozen, antenna, levels and faults do not apply.
+`signoff/pending` is empty. Coverage is 99.30% of lines and 99.33% of
+branches, and mutants 28 of 30 in the full draw and 20 of 20 in control
+logic.
 
 Closed in this release:
 
