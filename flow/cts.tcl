@@ -367,7 +367,7 @@ repair_design
 repair_timing -setup -setup_margin 10
 
 # HOLD
-# Hold is repaired at both corners of both modes at once. Nearly all of it is at input ports,
+# Hold is repaired at both corners of all three modes at once. Nearly all of it is at input ports,
 # which the port budgets time from the mean register without reconvergence credit, at the memory
 # inputs and at the scan inputs.
 puts [repair_hold -hold_margin 5]

@@ -28,17 +28,22 @@ $(FLOW_OUT)/inputs/$(1).sum: FORCE | $(2)
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call flow_stamp,floorplan,$(FLOW_LIBRARY_INPUTS) flow/floorplan.tcl,$(FLOW_EXTRA_VTS)))
-$(eval $(call flow_stamp,pins,flow/pins.tcl,))
-$(eval $(call flow_stamp,macros,flow/macros.tcl scripts/flow_checks.tcl,))
-$(eval $(call flow_stamp,pdn,flow/pdn.tcl scripts/flow_checks.tcl,))
-$(eval $(call flow_stamp,scan_swap,flow/scan_swap.tcl,))
-$(eval $(call flow_stamp,place_global,flow/place_global.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
-$(eval $(call flow_stamp,scan_stitch,flow/scan_stitch.tcl,))
-$(eval $(call flow_stamp,place_detail,flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
-$(eval $(call flow_stamp,cts,flow/cts.tcl scripts/flow_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC),))
-$(eval $(call flow_stamp,route,flow/route.tcl scripts/flow_checks.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC),))
-$(eval $(call flow_stamp,final,flow/final.tcl scripts/flow_checks.tcl,))
+# Every stage sources the setup and the layout tool's hooks, and reads the netlist and the
+# memories' views for its libraries.
+FLOW_COMMON_INPUTS := $(FLOW_LIBRARY_INPUTS) $(FLOW_HOOKS)
+FLOW_MODE_SDCS := $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC)
+
+$(eval $(call flow_stamp,floorplan,$(FLOW_COMMON_INPUTS) flow/floorplan.tcl,$(FLOW_EXTRA_VTS)))
+$(eval $(call flow_stamp,pins,$(FLOW_COMMON_INPUTS) flow/pins.tcl,))
+$(eval $(call flow_stamp,macros,$(FLOW_COMMON_INPUTS) flow/macros.tcl scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,pdn,$(FLOW_COMMON_INPUTS) flow/pdn.tcl scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,scan_swap,$(FLOW_COMMON_INPUTS) flow/scan_swap.tcl,))
+$(eval $(call flow_stamp,place_global,$(FLOW_COMMON_INPUTS) flow/place_global.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,scan_stitch,$(FLOW_COMMON_INPUTS) flow/scan_stitch.tcl,))
+$(eval $(call flow_stamp,place_detail,$(FLOW_COMMON_INPUTS) flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,cts,$(FLOW_COMMON_INPUTS) flow/cts.tcl scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
+$(eval $(call flow_stamp,route,$(FLOW_COMMON_INPUTS) flow/route.tcl scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
+$(eval $(call flow_stamp,final,$(FLOW_COMMON_INPUTS) flow/final.tcl scripts/flow_checks.tcl,))
 
 # STAGES
 # Each stage reads the checkpoint of the one before and writes its own database and DEF.
