@@ -642,7 +642,9 @@ effect. Core-side registers return to their reset values with ``rst_core_n``.
      - ``LOG_HEAD_LO``
      - RO
      - 0
-     - Read: bits ``[31:0]`` of the oldest log entry, which leaves the log
+     - Read: bits ``[31:0]`` of the oldest log entry, which leaves the log.
+       Bits ``[8:5]`` hold the fields that release 1.1 adds (see Stamp log)
+       and read 0 in release 1.0
    * - 0x104
      - ``LOG_HEAD_HI``
      - RO
@@ -660,26 +662,46 @@ to 0. Reading does not clear them.
 Stamp log
 ~~~~~~~~~
 
-Every MPCPDU and every PTP event frame that leaves writes one 64-bit entry:
+Every MPCPDU and every PTP event frame that leaves writes one 64-bit entry.
+Release 1.1 adds the messageType of a PTP entry and the kind of GATE of an
+MPCPDU entry, in bits that release 1.0 writes as 0:
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
-     - Field
+     - Release 1.0
+     - Release 1.1
    * - ``[2:0]``
+     - Port
      - Port
    * - ``[3]``
      - 1 for a PTP event frame, 0 for an MPCPDU
+     - 1 for a PTP event frame, 0 for an MPCPDU
    * - ``[4]``
      - PTP frame left uncorrected
-   * - ``[15:5]``
+     - PTP frame left uncorrected
+   * - ``[7:5]``
+     - 0
+     - PTP: the frame's messageType, the low nibble of byte 14, or of byte 18
+       with the VLAN tag (below 8 for an event frame), also when the frame
+       leaves uncorrected. MPCPDU: 0
+   * - ``[8]``
+     - 0
+     - 1 for a DISCOVERY GATE, 0 for a GATE and for every PTP entry
+   * - ``[15:9]``
+     - 0
      - 0
    * - ``[31:16]``
+     - Port's stamp sequence number
      - Port's stamp sequence number
    * - ``[63:32]``
      - MPCPDU: its timestamp. PTP: bits ``[31:0]`` of the correction added
        (0 if uncorrected)
+     - As release 1.0
+
+The log's order, its overflow rule and the timing at every port are the same
+in both releases.
 
 Each port numbers its stamped frames from 0 after a core reset, in departure
 order, wrapping at 2^16. The log holds 256 entries. When it is full a new
