@@ -12,9 +12,12 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # that every step reports. The function checks run beside the layout, and the steps that read
 # the placed design wait for it. The equivalence check waits for the floorplan check as well, so
 # that no two runs of make judge the layout stamps at once.
-CI_STEPS := function place floorplan equivalence early
+CI_STEPS := function eco_function place floorplan equivalence early
 
 CI_COMMAND_function = signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
+# Release 1.1's patched copy gets the lock, the design description and its bench.
+CI_COMMAND_eco_function = $(MAKE) --no-print-directory eco1-source \
+  && signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco_function
 CI_COMMAND_place = $(MAKE) --no-print-directory place
 CI_COMMAND_floorplan = $(MAKE) --no-print-directory check_floorplan
 CI_COMMAND_equivalence = $(MAKE) --no-print-directory equivalence
