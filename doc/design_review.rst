@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by reading it through three
 times: normal operation, then limits, errors and mode changes, then the
-budgets. A second reading later added the rows from R-15 on. Each row gives
+budgets. A second reading later added the rows from R-15 on, and rows from
+R-20 on come from an independent reading of the plan in Release 1.1 ECO
+against the requirements, with concrete cases. Each row gives
 the case that failed, what the plan now does, and the test or run that covers
 it.
 
@@ -212,3 +214,93 @@ it.
        capture enable per domain is needed.
      - Capture setup and hold at SS, TT and FF in every whole sign-off run
        from r15 on; the measurement before repair is in run record r14.
+   * - R-20
+     - high
+     - Release 1.1's ECO plan compared the netlists cone by cone. A new
+       synthesis rearranges logic that the change shares, such as the
+       ``next_slot`` select behind ``log_entry[4]`` and ``[63:32]`` and the
+       descriptor select behind ``build_word``, so a structural compare
+       flags registers that did not change, and stops or copies them.
+     - A register is new when the routed database lacks it, and changed when
+       its data reaches a new register through logic alone. Every other
+       register keeps the database's cone. The equivalence check of the ECO's
+       netlist against the patched copy's synthesis proves that nothing else
+       changed. Synthesis keeps every register's name, flop type suffix
+       included.
+     - The ECO stage finds 60 new and 4 changed registers (run r16). Sign-off
+       ``equiv`` on the ECO's layout.
+   * - R-21
+     - high
+     - The nearest core_clk leaf to ``log_entry[5]`` lies below the stamp
+       log's write gate, 2 um away, and the nearest to
+       ``read_correction[0]`` below a queue entry's gate. A new flop hung
+       there is clocked only when that gate opens.
+     - Leaves are found from the root through buffers and inverters only. A
+       ``message_reg`` flop joins a leaf below its own context's gate, and the
+       other new flops join leaves of the free core_clk tree.
+     - The ECO stage lists each new flop's root: 48 below the 16 context
+       gates, 12 below the core_clk root (run r16). Sign-off ``equiv`` and
+       ``clocks``, and the ``clock_tree`` check, on the ECO's layout.
+   * - R-22
+     - high
+     - The plan legalized the new cells while every filler was still placed,
+       and started the incremental global route after the edits, so there was
+       no free site and no new net was marked for routing.
+     - The fillers come out and the incremental global route starts before the
+       first edit. Start fillers that no new cell covers go back under their
+       own names, and the gaps take fillers of their own.
+     - Run r16: no start cell moved, 278,159 of 280,790 start fillers back in
+       place, and the router ends with no violation. Sign-off ``frozen``.
+   * - R-23
+     - medium
+     - A new flop on a late leaf behind a chain flop on an early one can miss
+       hold in shift at FF, where the core_clk arrivals spread over about
+       18 ps and release 1.0 kept 6.9 ps.
+     - The chain link is cut at the next flop's scan input, so hold cells
+       already on it stay in front of the new flop. Hold is repaired in every
+       mode at SS and FF, on global routes and again after extraction.
+     - Run r16: hold +7.8 ps at FF after routing. Sign-off ``slack`` in
+       shift and capture at FF, and the ``hold_buffers`` check.
+   * - R-24
+     - medium
+     - Joining each new flop to the nearest chain alone loads chains 3, 9, 11
+       and 12, where most stamp contexts sit, and leaves chains 4 and 5
+       alone.
+     - At most five new flops to a chain, never behind a chain's last flop,
+       and the stage writes the new chain list.
+     - Run r16: the twelve core_clk chains hold 1,058 or 1,059 flops. The
+       ``scan_shift`` check on the ECO's netlist.
+   * - R-25
+     - medium
+     - The repair may size or swap start cells, and the new loads on the
+       entry registers' outputs slow paths that the plan did not count as
+       touched (``frame_ptp`` missed setup by 67 ps on global routes).
+     - Every start cell, and every net that no new cell uses, is marked not
+       to be touched during the repair, so buffers go only on nets that the
+       new cells use. The test controls are freed for the slew repair, as in
+       the route stage.
+     - Run r16: no start cell resized or moved, setup +21.9 ps after routing.
+       Sign-off ``slack`` and ``electrical`` on the ECO's layout.
+   * - R-26
+     - low
+     - The plan estimated about 160 cone cells, and a copied cone repeats
+       logic that the design already has.
+     - The estimate comes from the cone search on the patched synthesis: 382
+       cells and 60 flops. The ceiling on ``cells_added`` is 800.
+     - Sign-off ``goals`` on the ECO's layout.
+   * - R-27
+     - medium
+     - The project's checks read ``design.json``, ``build/synth`` and
+       ``build/flow`` unless told otherwise, so run as they stand they judge
+       release 1.0 again.
+     - ``make eco1-checks`` gives every check the ECO's layout, chain list,
+       netlists and RTL, in a folder of its own.
+     - ``make eco1-checks`` in every whole sign-off run from r17 on.
+   * - R-28
+     - medium
+     - The interface note still gave ``[15:5]`` as 0, and the plan changed only
+       RTL and bench.
+     - The stamp log and register tables give both releases' formats, ahead
+       of the patches.
+     - The bench patch checks ``[15:5]`` of every entry and fails on
+       release 1.0's RTL.
