@@ -68,8 +68,9 @@ Power
 
 The block's grid is on M8 and M9. The chip level feeds it from above, through
 the 46 M9 straps of each rail that the abstract gives as ``VDD`` and ``VSS``.
-The macro powers used are estimates: 4 mW for each ``dual_clock_ram_128x64``
-and 5 mW for each ``fakeram_256x64``.
+The macro powers are the specification's estimates: 4 mW for each
+``dual_clock_ram_128x64`` and 5 mW for each ``fakeram_256x64``, 42.0 mW for
+the ten memories.
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +87,29 @@ and 5 mW for each ``fakeram_256x64``.
    * - Power on the sign-off workload
      - 115.8 mW
      -
+
+Sign-off adds each memory's stated power to the power that its Liberty view
+gives, so run r15's 115.8 mW holds the memories twice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of run r15's power
+     - mW
+   * - Standard cells (clock tree 5.1, sequential 11.1, combinational 5.0)
+     - 21.2
+   * - Memories, from their Liberty views
+     - 52.7
+   * - Memories, the stated 4 and 5 mW each
+     - 42.0
+   * - Sign-off's total (``macro_power_mw`` is the two memory rows, 94.7)
+     - 115.8
+
+A chip power budget should take 63.2 mW: the standard cells and the stated
+memory powers. The Liberty power of the memories comes from a typical-only
+abstract and the kit's placeholder view, and the stated figures replace it.
+The IR drop below is computed with the whole 115.8 mW, so it is pessimistic
+by the 52.7 mW of the Liberty memory power, about 45% of the current.
 
 The drop counts from the straps' top ends, so the top's own drop down to the
 straps comes on top of it. Of the 3% per rail the block takes 1.49% on VDD
