@@ -20,11 +20,12 @@ FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flo
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the sums of its inputs or settings change, so editing a
 # file back, or touching it, does not rerun the stage. The inputs are brought up to date first,
-# the netlist by synthesis among them.
+# the netlist by synthesis among them. The sums leave out the files' paths, so that a build
+# folder named otherwise keeps its stamps.
 define flow_stamp
 $(FLOW_OUT)/inputs/$(1).sum: FORCE | $(2)
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@{ for file in $(2); do sha256sum < $$$$file; done; echo "$(3)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
