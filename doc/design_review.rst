@@ -227,7 +227,7 @@ it.
        netlist against the patched copy's synthesis proves that nothing else
        changed. Synthesis keeps every register's name, flop type suffix
        included.
-     - The ECO stage finds 60 new and 4 changed registers (run r16). Sign-off
+     - The ECO stage finds 60 new and 4 changed registers (run r17). Sign-off
        ``equiv`` on the ECO's layout.
    * - R-21
      - high
@@ -239,7 +239,7 @@ it.
        ``message_reg`` flop joins a leaf below its own context's gate, and the
        other new flops join leaves of the free core_clk tree.
      - The ECO stage lists each new flop's root: 48 below the 16 context
-       gates, 12 below the core_clk root (run r16). Sign-off ``equiv`` and
+       gates, 12 below the core_clk root (run r17). Sign-off ``equiv`` and
        ``clocks``, and the ``clock_tree`` check, on the ECO's layout.
    * - R-22
      - high
@@ -249,7 +249,7 @@ it.
      - The fillers come out and the incremental global route starts before the
        first edit. Start fillers that no new cell covers go back under their
        own names, and the gaps take fillers of their own.
-     - Run r16: no start cell moved, 278,159 of 280,790 start fillers back in
+     - Run r17: no start cell moved, 278,159 of 280,790 start fillers back in
        place, and the router ends with no violation. Sign-off ``frozen``.
    * - R-23
      - medium
@@ -259,7 +259,7 @@ it.
      - The chain link is cut at the next flop's scan input, so hold cells
        already on it stay in front of the new flop. Hold is repaired in every
        mode at SS and FF, on global routes and again after extraction.
-     - Run r16: hold +7.8 ps at FF after routing. Sign-off ``slack`` in
+     - Run r17: hold +7.8 ps at FF after routing. Sign-off ``slack`` in
        shift and capture at FF, and the ``hold_buffers`` check.
    * - R-24
      - medium
@@ -268,7 +268,7 @@ it.
        alone.
      - At most five new flops to a chain, never behind a chain's last flop,
        and the stage writes the new chain list.
-     - Run r16: the twelve core_clk chains hold 1,058 or 1,059 flops. The
+     - Run r17: the twelve core_clk chains hold 1,058 or 1,059 flops. The
        ``scan_shift`` check on the ECO's netlist.
    * - R-25
      - medium
@@ -279,7 +279,7 @@ it.
        to be touched during the repair, so buffers go only on nets that the
        new cells use. The test controls are freed for the slew repair, as in
        the route stage.
-     - Run r16: no start cell resized or moved, setup +21.9 ps after routing.
+     - Run r17: no start cell resized or moved, setup +21.9 ps after routing.
        Sign-off ``slack`` and ``electrical`` on the ECO's layout.
    * - R-26
      - low
@@ -295,7 +295,7 @@ it.
        release 1.0 again.
      - ``make eco1-checks`` gives every check the ECO's layout, chain list,
        netlists and RTL, in a folder of its own.
-     - ``make eco1-checks`` in every whole sign-off run from r17 on.
+     - ``make eco1-checks`` in every whole sign-off run from r18 on.
    * - R-28
      - medium
      - The interface note still gave ``[15:5]`` as 0, and the plan changed only
