@@ -38,7 +38,9 @@ $(ECO_NETLIST): $(ECO_SOURCE)/patched tools/synth.tcl $(ECO_DESIGN) constraints/
 # CONES
 # New and changed registers against the netlist of release 1.0's routed layout.
 $(ECO_OUT)/cones.tcl: $(ECO_NETLIST) $(FLOW_OUT)/final.odb flow/eco_cones.py
-	python3 flow/eco_cones.py $(ECO_NETLIST) $(FLOW_OUT)/final.v $@ $(ECO_LEFS) | tee $(ECO_OUT)/cones.log
+	python3 flow/eco_cones.py $(ECO_NETLIST) $(FLOW_OUT)/final.v $@ $(ECO_LEFS) > $(ECO_OUT)/cones.log 2>&1 \
+		|| { cat $(ECO_OUT)/cones.log; rm -f $@; exit 1; }
+	cat $(ECO_OUT)/cones.log
 
 # ECO STAGE
 # Redone when the content of its inputs changes, as the flow's stages are.
