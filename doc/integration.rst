@@ -292,6 +292,10 @@ Each port's setup, hold and clock-to-output and each clock's insertion must
 lie within 5 ps or 2% of the layout tool's, the timer that wrote the model.
 The table stands in ``build/handoff/compare/models.rst``.
 
+``make handoff-faults`` runs each of these checks once on a copy of the
+views with one defect planted, and each must fail there. On the views of run
+r15 all nine planted defects were caught (run record r16).
+
 East pin order
 --------------
 
