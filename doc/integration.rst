@@ -121,8 +121,12 @@ Hand-off views
 
 ``make handoff`` writes the views of the final layout into ``build/handoff``
 and reads them back. A whole run copied into the flow's folder is taken as it
-stands with ``make handoff HANDOFF_AS_BUILT=1``. Every file below starts with
-``ribwort_mpcp``.
+stands with ``make handoff HANDOFF_AS_BUILT=1``. Another layout, such as an
+ECO's, is named by its folder, for example
+``make handoff HANDOFF_LAYOUT_DIR=build/eco1``, which must hold its
+``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and ``final.spef``.
+It is taken as it stands, and its views and checks go into ``handoff`` in that
+folder. Every file below starts with ``ribwort_mpcp``.
 
 .. list-table::
    :header-rows: 1

@@ -1,5 +1,21 @@
 # HAND-OFF VIEWS
-HANDOFF_OUT := $(BUILD)/handoff
+
+# LAYOUT TAKEN
+# HANDOFF_LAYOUT_DIR names the folder of the layout handed off, which must hold its final.odb,
+# final.def, final.v, final.gds and final.spef. The flow's own folder is brought up to date first.
+# HANDOFF_AS_BUILT=1 takes it as it stands, for a whole run copied in, whose sources make would
+# otherwise find newer than its netlist. Any other folder, such as an ECO's, is always taken as it
+# stands, and its views and checks go into a folder of its own. Files taken as they stand are named
+# by their absolute paths, which no stage's rule matches.
+HANDOFF_LAYOUT_DIR ?= $(FLOW_OUT)
+HANDOFF_FLOW_LAYOUT := $(if $(filter-out $(abspath $(FLOW_OUT)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
+HANDOFF_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),$(if $(HANDOFF_AS_BUILT),$(abspath $(FLOW_OUT)),$(FLOW_OUT)),$(abspath $(HANDOFF_LAYOUT_DIR)))
+HANDOFF_OUT ?= $(if $(HANDOFF_FLOW_LAYOUT),$(BUILD)/handoff,$(HANDOFF_LAYOUT_DIR)/handoff)
+HANDOFF_CHECKS_DIR ?= $(if $(HANDOFF_FLOW_LAYOUT),$(CHECKS_DIR),$(HANDOFF_OUT)/checks)
+
+# The layout tool's sessions read the layout's folder, and load the cell flavours of its netlist.
+HANDOFF_SESSION = env FLOW_OUT=$(abspath $(HANDOFF_LAYOUT_DIR)) FLOW_NETLIST=$(HANDOFF_LAYOUT_DIR)/final.v $(FLOW_RUN)
+
 HANDOFF_LOGS := $(HANDOFF_OUT)/logs
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift capture
@@ -14,35 +30,29 @@ HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/$(TOP),.gds .lef .v .spef .east_pins .hold_tally) \
   $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_MODELS)
 
-# LAYOUT TAKEN
-# The views follow the final stage, its GDS and the timing run that extracts it, which make
-# brings up to date first. HANDOFF_AS_BUILT=1 takes the layout in the flow's folder as it stands,
-# for a whole run copied in, whose sources make would otherwise find newer than its netlist. The
-# final files are then named by their absolute paths, which no stage's rule matches.
-HANDOFF_LAYOUT := $(if $(HANDOFF_AS_BUILT),$(abspath $(FLOW_OUT)),$(FLOW_OUT))
-
 .PHONY: handoff handoff-check handoff-compare
 handoff: $(HANDOFF_VIEWS) handoff-check handoff-compare
 
 # COPIED VIEWS
 # The netlist is the final stage's, without supply pins and without taps and fillers. One
-# extraction serves every corner, since the kit has one set of rules.
+# extraction serves every corner, since the kit has one set of rules. In the flow's folder the
+# timing run writes it.
 $(HANDOFF_OUT)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 $(HANDOFF_OUT)/$(TOP).v: $(HANDOFF_LAYOUT)/final.odb
 	@mkdir -p $(@D)
-	cp $(FLOW_OUT)/final.v $@
+	cp $(HANDOFF_LAYOUT_DIR)/final.v $@
 
-$(HANDOFF_OUT)/$(TOP).spef: $(HANDOFF_LAYOUT)/timing.figures
+$(HANDOFF_OUT)/$(TOP).spef: $(if $(HANDOFF_FLOW_LAYOUT),$(HANDOFF_LAYOUT)/timing.figures,$(HANDOFF_LAYOUT)/final.spef)
 	@mkdir -p $(@D)
-	cp $(FLOW_OUT)/final.spef $@
+	cp $(HANDOFF_LAYOUT_DIR)/final.spef $@
 
 # The east pins as the final layout places them, with their layers.
 $(HANDOFF_OUT)/$(TOP).east_pins: $(HANDOFF_LAYOUT)/final.odb flow/handoff_tables.py
 	@mkdir -p $(@D)
-	python3 flow/handoff_tables.py east $(FLOW_OUT)/final.def $@
+	python3 flow/handoff_tables.py east $(HANDOFF_LAYOUT_DIR)/final.def $@
 
 # CONSTRAINTS
 # The committed constraints count the port delays from the registers' mean clock arrival through
@@ -54,11 +64,11 @@ $(HANDOFF_OUT)/$(TOP).$(1).$(2).sdc: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_OUT)/
     flow/handoff_sdc.tcl flow/setup.tcl $(HANDOFF_BARE)
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef HANDOFF_SDC_OUT=$$@.part \
-	  HANDOFF_SLACKS=$(HANDOFF_LOGS)/$(1).$(2).slacks $(FLOW_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
+	  HANDOFF_SLACKS=$(HANDOFF_LOGS)/$(1).$(2).slacks $(HANDOFF_SESSION) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).log; exit 1; }
 	HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef HANDOFF_SDC_OUT=$$@.part \
 	  HANDOFF_SLACKS=$(HANDOFF_LOGS)/$(1).$(2).slacks HANDOFF_SDC_VERIFY=1 \
-	  $(HANDOFF_BARE) $(FLOW_RUN) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).verify.log 2>&1 \
+	  $(HANDOFF_BARE) $(HANDOFF_SESSION) flow/handoff_sdc.tcl > $(HANDOFF_LOGS)/sdc_$(1)_$(2).verify.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/sdc_$(1)_$(2).verify.log; exit 1; }
 	@grep -E '^$(1) $(2): ' $(HANDOFF_LOGS)/sdc_$(1)_$(2).verify.log
 	mv $$@.part $$@
@@ -73,7 +83,7 @@ $(HANDOFF_MODEL_SDCS): %.model.sdc: %.sdc
 # ABSTRACT
 $(HANDOFF_OUT)/$(TOP).lef: $(HANDOFF_LAYOUT)/final.odb flow/handoff_lef.tcl flow/setup.tcl
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
-	HANDOFF_LEF=$@ $(FLOW_RUN) flow/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
+	HANDOFF_LEF=$@ $(HANDOFF_SESSION) flow/handoff_lef.tcl > $(HANDOFF_LOGS)/lef.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/lef.log; exit 1; }
 	@test -f $@
 
@@ -86,7 +96,7 @@ $(HANDOFF_OUT)/$(TOP)_$(1)_$(2).lib: $(HANDOFF_LAYOUT)/final.odb $(HANDOFF_OUT)/
     $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc flow/handoff.tcl flow/handoff_derate.py flow/setup.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)/written
 	HANDOFF_CORNER=$(2) HANDOFF_SDC=$(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc HANDOFF_SPEF=$(HANDOFF_OUT)/$(TOP).spef \
-	  HANDOFF_LIBERTY=$(HANDOFF_LOGS)/written/$(TOP)_$(1)_$(2).lib $(FLOW_RUN) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
+	  HANDOFF_LIBERTY=$(HANDOFF_LOGS)/written/$(TOP)_$(1)_$(2).lib $(HANDOFF_SESSION) flow/handoff.tcl > $(HANDOFF_LOGS)/$(1)_$(2).log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/$(1)_$(2).log; exit 1; }
 	@grep 'without driving cells' $(HANDOFF_LOGS)/$(1)_$(2).log
 	python3 flow/handoff_derate.py $(HANDOFF_OUT)/$(TOP).$(1).$(2).model.sdc \
@@ -98,10 +108,11 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # HOLD TALLY
 # The hold buffer check times the final layout at each corner and mode alone, counts the hold
 # buffers that each needs and writes its table. HANDOFF_HOLD_TABLE names another table.
-HANDOFF_HOLD_TABLE ?= $(CHECKS_DIR)/hold_buffers.table
+HANDOFF_HOLD_TABLE ?= $(HANDOFF_CHECKS_DIR)/hold_buffers.table
+HANDOFF_CHECKS = CHECK_LAYOUT=$(HANDOFF_LAYOUT_DIR)/final CHECKS_DIR=$(HANDOFF_CHECKS_DIR)
 
-$(CHECKS_DIR)/hold_buffers.table: $(HANDOFF_LAYOUT)/final.odb
-	$(MAKE) --no-print-directory hold_buffers CHECK_LAYOUT=$(FLOW_OUT)/final
+$(HANDOFF_CHECKS_DIR)/hold_buffers.table: $(HANDOFF_LAYOUT)/final.odb
+	$(MAKE) --no-print-directory hold_buffers $(HANDOFF_CHECKS)
 	@test -f $@ || { echo "FAIL handoff: the hold buffer check wrote no $@"; exit 1; }
 
 $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) flow/handoff_tables.py
@@ -117,7 +128,7 @@ $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) flow/handoff_tables.py
 # netlist's ports in each. HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_OUT)
 HANDOFF_CHECK_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
-HANDOFF_CHECK_ENV = HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(@D) HANDOFF_DEF=$(FLOW_OUT)/final.def \
+HANDOFF_CHECK_ENV = HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(@D) HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def \
   HANDOFF_MODES="$(HANDOFF_MODES)" HANDOFF_SLACKS_DIR=$(HANDOFF_LOGS)
 
 handoff-check: $(HANDOFF_CHECK_VIEWS)/readback/figures.txt
@@ -157,7 +168,7 @@ HANDOFF_COMPARE_CORNER ?= SS
 HANDOFF_COMPARE_MODES ?= func capture
 HANDOFF_COMPARE_DIR := $(HANDOFF_OUT)/compare
 HANDOFF_COMPARE_ENV = HANDOFF_VIEWS=$(HANDOFF_OUT) HANDOFF_CHECK_DIR=$(HANDOFF_OUT)/readback \
-  HANDOFF_DEF=$(FLOW_OUT)/final.def HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER)
+  HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER)
 
 handoff-compare: $(HANDOFF_COMPARE_DIR)/models.rst
 
@@ -166,7 +177,7 @@ $(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_OUT)/readback/figures.txt flow/hand
 	for mode in $(HANDOFF_COMPARE_MODES); do \
 	  for view in model flat layout; do \
 	    out=$(@D)/$${view}_$${mode}_$(HANDOFF_COMPARE_CORNER); \
-	    [ $$view = layout ] && timer="$(FLOW_RUN)" || timer="$(HANDOFF_TIMER)"; \
+	    [ $$view = layout ] && timer="$(HANDOFF_SESSION)" || timer="$(HANDOFF_TIMER)"; \
 	    $(HANDOFF_COMPARE_ENV) HANDOFF_MODE=$$mode HANDOFF_COMPARE=$$view HANDOFF_COMPARE_OUT=$$out.txt \
 	      $$timer flow/handoff_compare.tcl > $$out.log 2>&1 || { tail -n 5 $$out.log; exit 1; }; \
 	    tail -n 1 $$out.log; \
@@ -179,16 +190,17 @@ $(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_OUT)/readback/figures.txt flow/hand
 # The integration notes carry tables of the final layout: the east pin order, the hold buffers
 # by corner and mode, the clock arrivals and the scan chains. HANDOFF_RUN names the run that
 # made the layout, as the tables say. With HANDOFF_AS_BUILT=1 the clock arrivals are taken as
-# they stand.
+# they stand. HANDOFF_CHAINS names the scan chain list where the layout's folder has none.
 HANDOFF_RUN ?=
-HANDOFF_CLOCKS := $(CHECKS_DIR)/timing/final
+HANDOFF_CLOCKS := $(HANDOFF_CHECKS_DIR)/timing/final
 HANDOFF_CLOCK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLOCKS)/clocks_$(corner).txt)
+HANDOFF_CHAINS ?= $(HANDOFF_LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: handoff-doc
-handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(if $(HANDOFF_AS_BUILT),,$(HANDOFF_CLOCK_FILES)) \
-    flow/handoff_tables.py
+handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) flow/handoff_tables.py
+	$(if $(HANDOFF_AS_BUILT),,$(MAKE) --no-print-directory $(HANDOFF_CLOCK_FILES) $(HANDOFF_CHECKS))
 	python3 flow/handoff_tables.py doc doc/integration.rst "$(HANDOFF_RUN)" $(HANDOFF_OUT)/$(TOP).east_pins \
-	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_CLOCKS) $(FLOW_OUT)/scan_chains.txt
+	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_CLOCKS) $(HANDOFF_CHAINS)
 
 # BAD INPUTS
 # Each check of the hand-off runs once on a copy of the views with one planted defect, and must
@@ -197,5 +209,6 @@ handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(if $(HANDOF
 # supply strap missing; a model as the layout tool wrote it; and a hold table without a scene.
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
-	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(FLOW_RUN)" \
+	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(HANDOFF_SESSION)" \
+	  FLOW_OUT=$(HANDOFF_LAYOUT_DIR) \
 	  HANDOFF_HOLD_TABLE=$(HANDOFF_HOLD_TABLE) flow/handoff_faults.sh $(HANDOFF_OUT) $(HANDOFF_OUT)/faults $(HANDOFF_LOGS)
