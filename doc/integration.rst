@@ -290,11 +290,13 @@ Clock-to-output and minimum periods must fall from SS to TT to FF. Any
 difference fails the target. The models' figures stand in
 ``build/handoff/readback/figures.txt``.
 
-Last, the functional and capture models at SS are timed at their ports
-beside flat timing of the same layout, in the layout tool and in OpenSTA.
-Each port's setup, hold and clock-to-output and each clock's insertion must
-lie within 5 ps or 2% of the layout tool's, the timer that wrote the model.
-The table stands in ``build/handoff/compare/models.rst``.
+Last, every mode's model at SS, TT and FF is timed at its ports beside flat
+timing of the same layout, in the layout tool and in OpenSTA, each in a
+session with only its corner loaded (``make handoff-compare``). Each port's
+hold, setup and clock-to-output and each clock's insertion must lie within
+5 ps or 2% of the layout tool's, the timer that wrote the model. The table
+stands in ``build/handoff/compare/models.rst``, the figures that decide hold
+first.
 
 ``make handoff-faults`` runs each of these checks once on a copy of the
 views with one defect planted, and each must fail there. On the views of run

@@ -160,30 +160,37 @@ $(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/
 	@cat $@
 
 # MODELS AGAINST FLAT TIMING
-# One corner's models, by default the functional and capture ones at SS, are timed at their ports
-# beside flat timing of the netlist and parasitics, in OpenSTA, and of the final layout, in the
-# layout tool. Every port's setup, hold and clock-to-output, and each clock's insertion, must
-# lie within 5 ps or 2% of the layout tool's. The table goes into the run's record.
-HANDOFF_COMPARE_CORNER ?= SS
-HANDOFF_COMPARE_MODES ?= func capture
+# Every mode's model at every corner is timed at its ports beside flat timing of the netlist and
+# parasitics, in OpenSTA, and of the final layout, in the layout tool. Each view of each scene is
+# timed in a session of its own with only its corner loaded, since with several corners loaded the
+# fast scene took the slow delays. Every port's hold, setup and clock-to-output, and each clock's
+# insertion, must lie within 5 ps or 2% of the layout tool's. The table goes into the run's
+# record, the figures that decide hold first.
+HANDOFF_COMPARE_CORNERS ?= $(HANDOFF_CORNERS)
+HANDOFF_COMPARE_MODES ?= $(HANDOFF_MODES)
+HANDOFF_COMPARE_SCENES := $(foreach mode,$(HANDOFF_COMPARE_MODES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(mode)_$(corner)))
+HANDOFF_COMPARE_VIEWS := layout flat model
 HANDOFF_COMPARE_DIR := $(HANDOFF_OUT)/compare
+HANDOFF_COMPARE_FILES := $(foreach view,$(HANDOFF_COMPARE_VIEWS),$(foreach scene,$(HANDOFF_COMPARE_SCENES),$(HANDOFF_COMPARE_DIR)/$(view)_$(scene).txt))
 HANDOFF_COMPARE_ENV = HANDOFF_VIEWS=$(HANDOFF_OUT) HANDOFF_CHECK_DIR=$(HANDOFF_OUT)/readback \
-  HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def HANDOFF_CORNER=$(HANDOFF_COMPARE_CORNER)
+  HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def
 
 handoff-compare: $(HANDOFF_COMPARE_DIR)/models.rst
 
-$(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_OUT)/readback/figures.txt flow/handoff_compare.tcl flow/handoff_tables.py
-	@mkdir -p $(@D)
-	for mode in $(HANDOFF_COMPARE_MODES); do \
-	  for view in model flat layout; do \
-	    out=$(@D)/$${view}_$${mode}_$(HANDOFF_COMPARE_CORNER); \
-	    [ $$view = layout ] && timer="$(HANDOFF_SESSION)" || timer="$(HANDOFF_TIMER)"; \
-	    $(HANDOFF_COMPARE_ENV) HANDOFF_MODE=$$mode HANDOFF_COMPARE=$$view HANDOFF_COMPARE_OUT=$$out.txt \
-	      $$timer flow/handoff_compare.tcl > $$out.log 2>&1 || { tail -n 5 $$out.log; exit 1; }; \
-	    tail -n 1 $$out.log; \
-	  done; \
-	done
-	python3 flow/handoff_tables.py compare $(@D) $(HANDOFF_COMPARE_CORNER) "$(HANDOFF_COMPARE_MODES)" > $@.part
+define handoff_compare
+$(HANDOFF_COMPARE_DIR)/$(1)_$(2)_$(3).txt: $(HANDOFF_OUT)/readback/figures.txt flow/handoff_compare.tcl flow/handoff_check.tcl
+	@mkdir -p $$(@D)
+	$(HANDOFF_COMPARE_ENV) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_COMPARE=$(1) HANDOFF_COMPARE_OUT=$$@.part \
+	  $(if $(filter layout,$(1)),$(HANDOFF_SESSION),$(HANDOFF_TIMER)) flow/handoff_compare.tcl > $$(@:.txt=.log) 2>&1 \
+	  || { tail -n 5 $$(@:.txt=.log); exit 1; }
+	@tail -n 1 $$(@:.txt=.log)
+	mv $$@.part $$@
+endef
+$(foreach view,$(HANDOFF_COMPARE_VIEWS),$(foreach mode,$(HANDOFF_COMPARE_MODES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),\
+  $(eval $(call handoff_compare,$(view),$(mode),$(corner))))))
+
+$(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_COMPARE_FILES) flow/handoff_tables.py
+	python3 flow/handoff_tables.py compare $(@D) "$(HANDOFF_COMPARE_SCENES)" > $@.part
 	mv $@.part $@
 
 # DOCUMENT TABLES
@@ -206,7 +213,8 @@ handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) flow/handoff_
 # Each check of the hand-off runs once on a copy of the views with one planted defect, and must
 # fail there: an SDC with an unmatched port, without a clock, sourcing the sign-off installation
 # or with inputs 30 ps early; an abstract without its M5 obstruction, with a pin on M6 or with a
-# supply strap missing; a model as the layout tool wrote it; and a hold table without a scene.
+# supply strap missing; a model as the layout tool wrote it, or the slow model in place of the
+# fast one; and a hold table without a scene.
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
 	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(HANDOFF_SESSION)" \

@@ -103,7 +103,17 @@ cp "$views/compare/flat_func_SS.txt" "$views/compare/layout_func_SS.txt" "$folde
 judge model_underated "^FAIL handoff_tables:" bash -c "
   env $(check_env "$folder") HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_COMPARE=model \
     HANDOFF_COMPARE_OUT=$folder/model_func_SS.txt $HANDOFF_TIMER flow/handoff_compare.tcl || exit 2
-  python3 flow/handoff_tables.py compare $folder SS func > /dev/null"
+  python3 flow/handoff_tables.py compare $folder func_SS > /dev/null"
+
+# The slow model delivered as the fast one, against the fast corner's flat timing.
+folder=$(prepare model_corner)
+spoil "$folder" ${top}_func_FF.lib
+cp "$views/${top}_func_SS.lib" "$folder/${top}_func_FF.lib"
+cp "$views/compare/flat_func_FF.txt" "$views/compare/layout_func_FF.txt" "$folder/"
+judge model_corner "^FAIL handoff_tables:" bash -c "
+  env $(check_env "$folder") HANDOFF_CORNER=FF HANDOFF_MODE=func HANDOFF_COMPARE=model \
+    HANDOFF_COMPARE_OUT=$folder/model_func_FF.txt $HANDOFF_TIMER flow/handoff_compare.tcl || exit 2
+  python3 flow/handoff_tables.py compare $folder func_FF > /dev/null"
 
 # HOLD TABLE
 folder=$(prepare hold_table)

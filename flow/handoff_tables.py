@@ -197,10 +197,13 @@ def scan_table(path, run):
 # Each view's file holds, per port, 'in PORT CLOCK setup hold' or 'out PORT CLOCK earliest latest',
 # and per clock 'insertion CLOCK CLOCK earliest latest'. The model must lie within 5 ps or 2% of
 # the layout tool's flat timing at every port, the timer that wrote it. OpenSTA's flat timing is
-# set beside it.
+# set beside it. The figures that decide hold come first: an input's hold, the earliest
+# clock-to-output and the earliest insertion.
 COMPARE_VIEWS = ["layout", "flat", "model"]
 FIGURES = {"in": ("setup", "hold"), "out": ("earliest clock to output", "latest clock to output"),
            "insertion": ("earliest insertion", "latest insertion")}
+HOLD_SIDE = {"in": 1, "out": 0, "insertion": 0}
+SIDES = ["hold", "setup"]
 
 
 def read_figures(path):
@@ -221,20 +224,33 @@ def interface(kind, port):
     return port if port in ("scan_en",) else port.split("_")[0] + "_*"
 
 
-def compare(folder, corner, modes):
-    rows = []
+def side_of(kind, index):
+    return "hold" if HOLD_SIDE[kind] == index else "setup"
+
+
+def compare(folder, scenes):
+    rows = {side: [] for side in SIDES}
+    summary = {side: [] for side in SIDES}
     misses = []
-    for mode in modes.split():
+    for scene in scenes.split():
+        mode, corner = scene.rsplit("_", 1)
         views = {view: read_figures(f"{folder}/{view}_{mode}_{corner}.txt") for view in COMPARE_VIEWS}
         if set(views["model"]) - set(views["layout"]):
-            fail(f"the {mode} model times ports that the layout tool does not: {sorted(set(views['model']) - set(views['layout']))[:5]}")
+            fail(f"the {mode} model at {corner} times ports that the layout tool does not: "
+                 f"{sorted(set(views['model']) - set(views['layout']))[:5]}")
         groups = {}
         for key, (clock, first, second) in views["layout"].items():
             if key not in views["model"]:
                 continue
             groups.setdefault((key[0], clock, interface(key[0], key[1])), []).append(key)
+        if not groups:
+            fail(f"the {mode} model at {corner} times none of the layout tool's ports")
+        widest = {side: {view: (0.0, "") for view in ("layout", "flat")} for side in SIDES}
+        counted = {side: 0 for side in SIDES}
         for (kind, clock, ports), keys in sorted(groups.items()):
             for index, figure in enumerate(FIGURES[kind]):
+                side = side_of(kind, index)
+                counted[side] += len(keys)
                 pick = min if figure.startswith("earliest") else max
                 cells = [f"{pick(views[view][key][index + 1] for key in keys if key in views[view]):.1f}"
                          if any(key in views[view] for key in keys) else "-" for view in COMPARE_VIEWS]
@@ -249,15 +265,30 @@ def compare(folder, corner, modes):
                         if abs(gap) > abs(worst[0]):
                             worst = (gap, key[1])
                         if view == "layout" and abs(gap) > max(5.0, 0.02 * abs(reference)):
-                            misses.append(f"{mode} {key[1]} {figure}: model {views['model'][key][index + 1]:.1f} ps, "
-                                          f"layout tool {reference:.1f} ps")
+                            misses.append(f"{mode} {corner} {key[1]} {figure}: model "
+                                          f"{views['model'][key][index + 1]:.1f} ps, layout tool {reference:.1f} ps")
+                    if abs(worst[0]) > abs(widest[side][view][0]):
+                        widest[side][view] = worst
                     worst = (0.0 if abs(worst[0]) < 0.05 else worst[0], worst[1])
                     gaps[view] = f"{worst[0]:+.1f}" + (f" ({worst[1]})" if abs(worst[0]) > 5.0 else "")
-                rows.append([mode, f"``{ports}``", clock, figure, str(len(keys))] + cells + [gaps["layout"], gaps["flat"]])
-    table = list_table(["Mode", "Ports", "Clock", "Figure", "Ports timed", "Flat, layout tool (ps)",
-                        "Flat, OpenSTA (ps)", "Model (ps)", "Model less layout tool, largest (ps)",
-                        "Model less OpenSTA, largest (ps)"], rows)
-    print("\n".join(table))
+                rows[side].append([mode, corner, f"``{ports}``", clock, figure, str(len(keys))] + cells
+                                  + [gaps["layout"], gaps["flat"]])
+        for side in SIDES:
+            summary[side].append([mode, corner, str(counted[side])]
+                                 + [f"{widest[side][view][0]:+.1f} (``{widest[side][view][1]}``)"
+                                    if widest[side][view][1] else "0.0" for view in ("layout", "flat")])
+    lines = []
+    for side in SIDES:
+        title = f"Models against flat timing, {side}"
+        lines += [title, "-" * len(title), ""]
+        lines += list_table(["Mode", "Corner", "Figures compared", "Model less layout tool, largest (ps)",
+                             "Model less OpenSTA, largest (ps)"], summary[side])
+        lines.append("")
+        lines += list_table(["Mode", "Corner", "Ports", "Clock", "Figure", "Ports timed", "Flat, layout tool (ps)",
+                             "Flat, OpenSTA (ps)", "Model (ps)", "Model less layout tool, largest (ps)",
+                             "Model less OpenSTA, largest (ps)"], rows[side])
+        lines.append("")
+    print("\n".join(lines))
     if misses:
         print(f"FAIL handoff_tables: {len(misses)} model figures lie more than 5 ps and 2% from flat timing, "
               f"such as {misses[0]}", file=sys.stderr)
@@ -296,11 +327,11 @@ def main():
         makers = {"east pins": (east_table, east), "hold buffers": (hold_table, holds),
                   "clock arrivals": (clock_table, clocks), "scan chains": (scan_table, chains)}
         rewrite_doc(doc, {name: maker(path, run) for name, (maker, path) in makers.items() if path != "-"})
-    elif command == "compare" and len(arguments) == 3:
+    elif command == "compare" and len(arguments) == 2:
         compare(*arguments)
     else:
         fail("usage: handoff_tables.py east DEF OUT | holds TABLE OUT | doc DOC RUN EAST HOLDS CLOCK_FOLDER CHAINS"
-             " | compare FOLDER CORNER MODES")
+             " | compare FOLDER SCENES")
 
 
 if __name__ == "__main__":
