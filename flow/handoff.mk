@@ -165,7 +165,9 @@ $(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/
 # timed in a session of its own with only its corner loaded, since with several corners loaded the
 # fast scene took the slow delays. Every port's hold, setup and clock-to-output, and each clock's
 # insertion, must lie within 5 ps or 2% of the layout tool's. The table goes into the run's
-# record, the figures that decide hold first.
+# record, the figures that decide hold first. At the ports that the constraints bound without
+# clock latency, the model's slack under the same bound is set beside flat timing's, and their
+# difference by port, in bounds.txt, is the correction that the integration notes give a top.
 HANDOFF_COMPARE_CORNERS ?= $(HANDOFF_CORNERS)
 HANDOFF_COMPARE_MODES ?= $(HANDOFF_MODES)
 HANDOFF_COMPARE_SCENES := $(foreach mode,$(HANDOFF_COMPARE_MODES),$(foreach corner,$(HANDOFF_COMPARE_CORNERS),$(mode)_$(corner)))
@@ -195,26 +197,27 @@ $(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_COMPARE_FILES) flow/handoff_tables.
 
 # DOCUMENT TABLES
 # The integration notes carry tables of the final layout: the east pin order, the hold buffers
-# by corner and mode, the clock arrivals and the scan chains. HANDOFF_RUN names the run that
-# made the layout, as the tables say. With HANDOFF_AS_BUILT=1 the clock arrivals are taken as
-# they stand. HANDOFF_CHAINS names the scan chain list where the layout's folder has none.
+# by corner and mode, the clock arrivals, the scan chains and the corrections to the models at the
+# ports that the block bounds without clock latency. HANDOFF_RUN names the run that made the
+# layout, as the tables say. With HANDOFF_AS_BUILT=1 the clock arrivals are taken as they stand.
+# HANDOFF_CHAINS names the scan chain list where the layout's folder has none.
 HANDOFF_RUN ?=
 HANDOFF_CLOCKS := $(HANDOFF_CHECKS_DIR)/timing/final
 HANDOFF_CLOCK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLOCKS)/clocks_$(corner).txt)
 HANDOFF_CHAINS ?= $(HANDOFF_LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: handoff-doc
-handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) flow/handoff_tables.py
+handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(HANDOFF_COMPARE_DIR)/models.rst flow/handoff_tables.py
 	$(if $(HANDOFF_AS_BUILT),,$(MAKE) --no-print-directory $(HANDOFF_CLOCK_FILES) $(HANDOFF_CHECKS))
 	python3 flow/handoff_tables.py doc doc/integration.rst "$(HANDOFF_RUN)" $(HANDOFF_OUT)/$(TOP).east_pins \
-	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_CLOCKS) $(HANDOFF_CHAINS)
+	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_CLOCKS) $(HANDOFF_CHAINS) $(HANDOFF_COMPARE_DIR)/bounds.txt
 
 # BAD INPUTS
 # Each check of the hand-off runs once on a copy of the views with one planted defect, and must
 # fail there: an SDC with an unmatched port, without a clock, sourcing the sign-off installation
 # or with inputs 30 ps early; an abstract without its M5 obstruction, with a pin on M6 or with a
-# supply strap missing; a model as the layout tool wrote it, or the slow model in place of the
-# fast one; and a hold table without a scene.
+# supply strap missing; a model as the layout tool wrote it, the slow model in place of the fast
+# one, or one without the arc of a bounded port; and a hold table without a scene.
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
 	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(HANDOFF_SESSION)" \

@@ -112,6 +112,39 @@ foreach clock [dict keys $periods] {
   }
 }
 
+# PORT BOUNDS
+# The raw resets in every mode, and the scan ports in the functional one, are bounded by
+# set_max_delay -ignore_clock_latency. The flat views have the bounds from the constraints. The
+# model view applies the same lines, which name ports alone, at the ports of its top, as a top
+# does at the block's pins. A model's arcs hold the block's clock insertion, which such a bound
+# leaves out, so the slacks of the two differ by it, and the table gives the difference by port.
+set handle [open $views/$top.$mode.$corner.model.sdc]
+set constraint_lines [split [read $handle] \n]
+close $handle
+set bounded {}
+foreach line $constraint_lines {
+  if {[regexp {^set \w+ \[get_ports [^]]*\]$} $line]} {
+    eval $line
+  } elseif {[regexp {^set_max_delay -ignore_clock_latency -(from|to) (\$\w+|\[get_ports [^]]*\]) ([0-9.]+)$} $line \
+      match side objects limit]} {
+    if {$view eq "model"} {
+      eval $line
+    }
+    foreach port [subst $objects] {
+      lappend bounded [list [get_full_name $port] $side $limit]
+    }
+  } elseif {[regexp {^set_false_path -hold -from (\$\w+|\[get_ports [^]]*\])$} $line] && $view eq "model"} {
+    eval $line
+  }
+}
+foreach entry $bounded {
+  lassign $entry port side limit
+  set slack [slack_ps [get_ports $port] slack_max]
+  if {$slack ne ""} {
+    lappend lines [format "bound %s %s %.2f %.2f" $port $side $slack $limit]
+  }
+}
+
 if {[info exists ::env(HANDOFF_COMPARE_PATHS)]} {
   foreach port $::env(HANDOFF_COMPARE_PATHS) {
     foreach side {max min} {

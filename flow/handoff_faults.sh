@@ -115,6 +115,23 @@ judge model_corner "^FAIL handoff_tables:" bash -c "
     HANDOFF_COMPARE_OUT=$folder/model_func_FF.txt $HANDOFF_TIMER flow/handoff_compare.tcl || exit 2
   python3 flow/handoff_tables.py compare $folder func_FF > /dev/null"
 
+# A functional model without the arcs of scan_out[5], whose bound then has no figure to correct.
+folder=$(prepare model_bound)
+spoil "$folder" ${top}_func_SS.lib
+python3 - "$views/${top}_func_SS.lib" "$folder/${top}_func_SS.lib" <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("scan_out[5]")')
+end = text.index("\n    pin(", start)
+body = re.sub(r"\n      timing\(\) \{.*?\n      \}", "", text[start:end], flags=re.S)
+open(sys.argv[2], "w").write(text[:start] + body + text[end:])
+END
+cp "$views/compare/flat_func_SS.txt" "$views/compare/layout_func_SS.txt" "$folder/"
+judge model_bound "^FAIL handoff_tables:" bash -c "
+  env $(check_env "$folder") HANDOFF_CORNER=SS HANDOFF_MODE=func HANDOFF_COMPARE=model \
+    HANDOFF_COMPARE_OUT=$folder/model_func_SS.txt $HANDOFF_TIMER flow/handoff_compare.tcl || exit 2
+  python3 flow/handoff_tables.py compare $folder func_SS > /dev/null"
+
 # HOLD TABLE
 folder=$(prepare hold_table)
 grep -v '^TT *capture' "${HANDOFF_HOLD_TABLE}" > "$folder/hold_buffers.table"

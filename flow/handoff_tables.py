@@ -13,7 +13,7 @@ SCRIPT = "flow/handoff_tables.py"
 
 
 def fail(message):
-    print(f"FAIL handoff_tables: {message}")
+    print(f"FAIL handoff_tables: {message}", file=sys.stderr)
     sys.exit(1)
 
 
@@ -204,13 +204,14 @@ FIGURES = {"in": ("setup", "hold"), "out": ("earliest clock to output", "latest 
            "insertion": ("earliest insertion", "latest insertion")}
 HOLD_SIDE = {"in": 1, "out": 0, "insertion": 0}
 SIDES = ["hold", "setup"]
+BOUND = "bound"
 
 
 def read_figures(path):
     figures = {}
     for line in read_text(path).splitlines()[1:]:
         fields = line.split()
-        if len(fields) != 5 or fields[0] not in FIGURES:
+        if len(fields) != 5 or fields[0] not in list(FIGURES) + [BOUND]:
             fail(f"unparsed line in {path}: {line}")
         figures[(fields[0], fields[1])] = (fields[2], float(fields[3]), float(fields[4]))
     if not figures:
@@ -231,6 +232,8 @@ def side_of(kind, index):
 def compare(folder, scenes):
     rows = {side: [] for side in SIDES}
     summary = {side: [] for side in SIDES}
+    bound_rows = []
+    corrections = []
     misses = []
     for scene in scenes.split():
         mode, corner = scene.rsplit("_", 1)
@@ -240,7 +243,7 @@ def compare(folder, scenes):
                  f"{sorted(set(views['model']) - set(views['layout']))[:5]}")
         groups = {}
         for key, (clock, first, second) in views["layout"].items():
-            if key not in views["model"]:
+            if key not in views["model"] or key[0] == BOUND:
                 continue
             groups.setdefault((key[0], clock, interface(key[0], key[1])), []).append(key)
         if not groups:
@@ -273,6 +276,7 @@ def compare(folder, scenes):
                     gaps[view] = f"{worst[0]:+.1f}" + (f" ({worst[1]})" if abs(worst[0]) > 5.0 else "")
                 rows[side].append([mode, corner, f"``{ports}``", clock, figure, str(len(keys))] + cells
                                   + [gaps["layout"], gaps["flat"]])
+        bound_rows += port_bounds(mode, corner, views, corrections)
         for side in SIDES:
             summary[side].append([mode, corner, str(counted[side])]
                                  + [f"{widest[side][view][0]:+.1f} (``{widest[side][view][1]}``)"
@@ -288,11 +292,93 @@ def compare(folder, scenes):
                              "Flat, OpenSTA (ps)", "Model (ps)", "Model less layout tool, largest (ps)",
                              "Model less OpenSTA, largest (ps)"], rows[side])
         lines.append("")
+    title = "Ports under a bound of their own"
+    lines += [title, "-" * len(title), ""]
+    lines += list_table(["Mode", "Corner", "Ports", "Bound", "Ports timed", "Flat slack, layout tool (ps)",
+                         "Flat slack, OpenSTA (ps)", "Model slack (ps)", "Flat less model (ps)"], bound_rows)
     print("\n".join(lines))
+    write_corrections(f"{folder}/bounds.txt", corrections)
     if misses:
         print(f"FAIL handoff_tables: {len(misses)} model figures lie more than 5 ps and 2% from flat timing, "
               f"such as {misses[0]}", file=sys.stderr)
         sys.exit(1)
+
+
+# PORT BOUNDS
+# 'bound PORT from|to SLACK LIMIT' for each port that the constraints bound with
+# -ignore_clock_latency. The model's slack differs from flat timing's by the block's clock
+# insertion, which the bound leaves out, so the difference is listed and not judged. Every port
+# that the layout tool bounds must be timed by the model, or a top could not be given its
+# correction.
+def bound_group(port):
+    return "rst_*" if port.startswith("rst_") else re.sub(r"\[\d+\]$", "*", port)
+
+
+def port_bounds(mode, corner, views, corrections):
+    keys = [key for key in views["layout"] if key[0] == BOUND]
+    untimed = [key[1] for key in keys if key not in views["model"]]
+    if untimed:
+        fail(f"the {mode} model at {corner} leaves {len(untimed)} bounded ports untimed, such as {untimed[0]}")
+    groups = {}
+    for key in keys:
+        groups.setdefault((bound_group(key[1]), views["layout"][key][0]), []).append(key)
+    rows = []
+    for (ports, side), members in sorted(groups.items()):
+        differences = []
+        for key in members:
+            flat = views["layout"][key][1]
+            model = views["model"][key][1]
+            differences.append(flat - model)
+            corrections.append(f"{mode} {corner} {key[1]} {side} {views['layout'][key][2]:.0f} {flat:.2f} "
+                               f"{model:.2f} {flat - model:.2f}")
+        opensta = [views["flat"][key][1] - views["layout"][key][1] for key in members if key in views["flat"]]
+        worst = {view: f"{min(views[view][key][1] for key in members if key in views[view]):.1f}"
+                 if any(key in views[view] for key in members) else "-" for view in COMPARE_VIEWS}
+        limit = views["layout"][members[0]][2]
+        rows.append([mode, corner, f"``{ports}``", f"{side}, {limit:.0f} ps", str(len(members)), worst["layout"],
+                     worst["flat"] + (f" ({max(opensta, key=abs):+.1f} at most)" if opensta else ""), worst["model"],
+                     f"{min(differences):+.1f} to {max(differences):+.1f}"])
+    return rows
+
+
+def write_corrections(path, corrections):
+    lines = ["# mode corner port bound limit_ps flat_slack_ps model_slack_ps flat_less_model_ps"] + corrections
+    open(path, "w").write("\n".join(lines) + "\n")
+
+
+def read_corrections(path):
+    found = {}
+    for line in read_text(path).splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        fields = line.split()
+        if len(fields) != 8 or fields[3] not in ("from", "to"):
+            fail(f"unparsed line in {path}: {line}")
+        found[(fields[0], fields[2], fields[1])] = (fields[3], float(fields[4]), float(fields[7]))
+    if not found:
+        fail(f"{path} lists no bounded port")
+    return found
+
+
+def bound_table(path, run):
+    found = read_corrections(path)
+    ports = sorted({(mode, port) for mode, port, corner in found},
+                   key=lambda item: (MODES.index(item[0]), re.sub(r"\[\d+\]$", "", item[1]),
+                                     int(re.search(r"(\d+)\]$", item[1]).group(1)) if item[1].endswith("]") else -1))
+    rows = []
+    for mode, port in ports:
+        cells = []
+        for corner in CORNERS:
+            if (mode, port, corner) not in found:
+                fail(f"{path} gives {port} in {mode} no figure at {corner}")
+            side, limit, difference = found[(mode, port, corner)]
+            cells.append(f"{difference:+.1f}")
+        rows.append([mode, f"``{port}``", f"{side}, {limit:.0f} ps"] + cells)
+    intro = (f"The table is generated by ``make handoff-doc`` (``{SCRIPT}``) from the comparison of the models "
+             f"with flat timing on the final layout of run {run}. Each figure is the layout tool's flat slack "
+             f"less the model's, with the block's own bound applied to both and the clock pins driven at 0 ps "
+             f"of transition.")
+    return [intro, ""] + list_table(["Mode", "Port", "Bound", "SS (ps)", "TT (ps)", "FF (ps)"], rows)
 
 
 MARK = ".. generated table: {name}"
@@ -319,18 +405,19 @@ def main():
         write_east(*arguments)
     elif command == "holds" and len(arguments) == 2:
         write_holds(*arguments)
-    elif command == "doc" and len(arguments) == 6:
-        doc, run, east, holds, clocks, chains = arguments
+    elif command == "doc" and len(arguments) == 7:
+        doc, run, east, holds, clocks, chains, bounds = arguments
         if not re.match(r"^r\d+$", run):
             fail(f"name the run whose layout the tables show, such as r13, not '{run}'")
         # A table given as '-' keeps what the document holds.
         makers = {"east pins": (east_table, east), "hold buffers": (hold_table, holds),
-                  "clock arrivals": (clock_table, clocks), "scan chains": (scan_table, chains)}
+                  "clock arrivals": (clock_table, clocks), "scan chains": (scan_table, chains),
+                  "port bounds": (bound_table, bounds)}
         rewrite_doc(doc, {name: maker(path, run) for name, (maker, path) in makers.items() if path != "-"})
     elif command == "compare" and len(arguments) == 2:
         compare(*arguments)
     else:
-        fail("usage: handoff_tables.py east DEF OUT | holds TABLE OUT | doc DOC RUN EAST HOLDS CLOCK_FOLDER CHAINS"
+        fail("usage: handoff_tables.py east DEF OUT | holds TABLE OUT | doc DOC RUN EAST HOLDS CLOCK_FOLDER CHAINS BOUNDS"
              " | compare FOLDER SCENES")
 
 
