@@ -143,8 +143,11 @@ folder. Every file below starts with ``ribwort_mpcp``.
        to M9.
    * - ``.v``
      - The final netlist, without supply pins and without taps and fillers.
-       It serves gate-level simulation and flat timing. LVS at the top takes
-       the block from its GDS.
+       It serves gate-level simulation and flat timing.
+   * - ``.pg.v``
+     - The final netlist for LVS, with ``VDD`` and ``VSS`` ports and every
+       cell's supply pins on them, taps and fillers included. LVS at the top
+       takes the block's GDS against it.
    * - ``.spef``
      - The parasitics of the final layout. The kit has one set of extraction
        rules, so this one file serves SS, TT and FF.
@@ -583,8 +586,14 @@ slack as above. OpenSTA then reads it on the netlist and the parasitics, with
 nothing, fails, as does a clock of the committed file that is missing or not
 propagated, or a port slack more than 15 ps from the layout tool's.
 
-The netlist is linked at TT and annotated with the parasitics, which must
-cover every driver that has a load. OpenSTA reads each model alone and times
+The supply netlist must hold every component of the final DEF with the same
+master, give each one's ``VDD`` and ``VSS`` pins exactly those nets, and match
+the netlist without supplies cell for cell and connection for connection.
+Cells that only it holds may have no signal pins. On run r15's layout it holds
+338,937 cells, the 53,622 of the netlist, 280,790 fillers and 4,525 taps, and
+all 677,874 supply pins are on their rails. The netlist is linked at TT and
+annotated with the parasitics, which must cover every driver that has a
+load. OpenSTA reads each model alone and times
 it inside a top that only instantiates it. OpenROAD reads the abstract with
 the kit's technology LEF beside the final DEF. The pins of the abstract and
 of every model must be the netlist's ports, bit for bit and with the same
@@ -606,7 +615,7 @@ first.
 
 ``make handoff-faults`` runs each of these checks once on a copy of the
 views with one defect planted, and each must fail there. On the views of run
-r15 all nine planted defects were caught (run record r16).
+r15 all thirteen planted defects were caught (run record r16).
 
 East pin order
 --------------
@@ -1233,6 +1242,9 @@ Estimates and limits
 - The RTL comparison rests on random cycles for 32 of 47,144 compare points
   in the framer.
 - One SPEF serves every corner, since the kit has one set of extraction
-  rules, and the netlist has no supply pins.
+  rules.
+- The supply netlist is checked against the layout's DEF and the netlist
+  without supplies, not by LVS against the GDS, for which the kit has no
+  deck.
 - Only the functional and capture models at SS were compared with flat
   timing at the ports.

@@ -27,7 +27,7 @@ HANDOFF_SCENES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_COR
 HANDOFF_SDCS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUT)/$(TOP).$(scene).sdc)
 HANDOFF_MODEL_SDCS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUT)/$(TOP).$(scene).model.sdc)
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(mode)_$(corner).lib))
-HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/$(TOP),.gds .lef .v .spef .east_pins .hold_tally) \
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/$(TOP),.gds .lef .v .pg.v .spef .east_pins .hold_tally) \
   $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_MODELS)
 
 .PHONY: handoff handoff-check handoff-compare
@@ -48,6 +48,14 @@ $(HANDOFF_OUT)/$(TOP).v: $(HANDOFF_LAYOUT)/final.odb
 $(HANDOFF_OUT)/$(TOP).spef: $(if $(HANDOFF_FLOW_LAYOUT),$(HANDOFF_LAYOUT)/timing.figures,$(HANDOFF_LAYOUT)/final.spef)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LAYOUT_DIR)/final.spef $@
+
+# The netlist for LVS at the top has every cell of the layout, taps and fillers among them, with
+# its supply pins on VDD and VSS.
+$(HANDOFF_OUT)/$(TOP).pg.v: $(HANDOFF_LAYOUT)/final.odb flow/handoff_pg.tcl flow/setup.tcl
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	HANDOFF_PG_NETLIST=$@.part $(HANDOFF_SESSION) flow/handoff_pg.tcl > $(HANDOFF_LOGS)/pg.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/pg.log; exit 1; }
+	mv $@.part $@
 
 # The east pins as the final layout places them, with their layers.
 $(HANDOFF_OUT)/$(TOP).east_pins: $(HANDOFF_LAYOUT)/final.odb flow/handoff_tables.py
@@ -122,10 +130,12 @@ $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) flow/handoff_tables.py
 	cat $@
 
 # READ-BACK
-# The netlist is linked and annotated with the parasitics, each mode's and corner's constraints
-# are read on it without the sign-off installation, each model is read and timed alone, and the
-# abstract is read on the kit's technology against the final layout. Pins must match the
-# netlist's ports in each. HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
+# The supply netlist must give every cell VDD and VSS, hold every component of the final layout
+# and match the netlist's cells and connections otherwise. The netlist is linked and annotated
+# with the parasitics, each mode's and corner's constraints are read on it without the sign-off
+# installation, each model is read and timed alone, and the abstract is read on the kit's
+# technology against the final layout. Pins must match the netlist's ports in each.
+# HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_OUT)
 HANDOFF_CHECK_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_CHECK_ENV = HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(@D) HANDOFF_DEF=$(HANDOFF_LAYOUT_DIR)/final.def \
@@ -133,11 +143,15 @@ HANDOFF_CHECK_ENV = HANDOFF_VIEWS=$(HANDOFF_CHECK_VIEWS) HANDOFF_CHECK_DIR=$(@D)
 
 handoff-check: $(HANDOFF_CHECK_VIEWS)/readback/figures.txt
 
-$(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/$(TOP),.v .spef .lef .east_pins) \
+$(HANDOFF_CHECK_VIEWS)/readback/figures.txt: $(addprefix $(HANDOFF_CHECK_VIEWS)/$(TOP),.v .pg.v .spef .lef .east_pins) \
     $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_CHECK_VIEWS)/$(TOP).$(scene).sdc) \
-    $(foreach model,$(HANDOFF_CHECK_MODELS),$(HANDOFF_CHECK_VIEWS)/$(TOP)_$(model).lib) flow/handoff_check.tcl
+    $(foreach model,$(HANDOFF_CHECK_MODELS),$(HANDOFF_CHECK_VIEWS)/$(TOP)_$(model).lib) flow/handoff_check.tcl \
+    flow/handoff_pg.py
 	@mkdir -p $(@D)
 	@rm -f $@
+	python3 flow/handoff_pg.py $(HANDOFF_CHECK_VIEWS)/$(TOP).pg.v $(HANDOFF_CHECK_VIEWS)/$(TOP).v \
+	  $(HANDOFF_LAYOUT_DIR)/final.def > $(@D)/pg.log 2>&1 || { cat $(@D)/pg.log; exit 1; }
+	@cat $(@D)/pg.log
 	$(HANDOFF_CHECK_ENV) HANDOFF_CHECK=netlist $(HANDOFF_TIMER) flow/handoff_check.tcl > $(@D)/netlist.log 2>&1 \
 	  || { tail -n 5 $(@D)/netlist.log; exit 1; }
 	@grep -E '^(netlist|parasitics|PASS)' $(@D)/netlist.log
@@ -217,7 +231,8 @@ handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(HANDOFF_COM
 # fail there: an SDC with an unmatched port, without a clock, sourcing the sign-off installation
 # or with inputs 30 ps early; an abstract without its M5 obstruction, with a pin on M6 or with a
 # supply strap missing; a model as the layout tool wrote it, the slow model in place of the fast
-# one, or one without the arc of a bounded port; and a hold table without a scene.
+# one, or one without the arc of a bounded port; a supply netlist with a cell off VDD, or with a
+# register's input moved; and a hold table without a scene.
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
 	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(HANDOFF_SESSION)" \

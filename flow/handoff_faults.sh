@@ -132,6 +132,21 @@ judge model_bound "^FAIL handoff_tables:" bash -c "
     HANDOFF_COMPARE_OUT=$folder/model_func_SS.txt $HANDOFF_TIMER flow/handoff_compare.tcl || exit 2
   python3 flow/handoff_tables.py compare $folder func_SS > /dev/null"
 
+# SUPPLY NETLIST
+# One cell's VDD connection left out, and one register's data input tied to its own output.
+folder=$(prepare pg_supply)
+spoil "$folder" $top.pg.v
+awk '!done && /^    \.VDD\(VDD\),$/ { done = 1; next } { print }' "$views/$top.pg.v" > "$folder/$top.pg.v"
+judge pg_supply "^FAIL handoff_pg:" python3 flow/handoff_pg.py "$folder/$top.pg.v" "$views/$top.v" "$FLOW_OUT/final.def"
+
+folder=$(prepare pg_logic)
+spoil "$folder" $top.pg.v
+awk '!done && previous ~ /^    \.QN\(/ && /^    \.D\(/ {
+       net = previous; sub(/^    \.QN\(/, "", net); sub(/\),$/, "", net)
+       print "    .D(" net "),"; done = 1; previous = $0; next }
+     { previous = $0; print }' "$views/$top.pg.v" > "$folder/$top.pg.v"
+judge pg_logic "^FAIL handoff_pg:" python3 flow/handoff_pg.py "$folder/$top.pg.v" "$views/$top.v" "$FLOW_OUT/final.def"
+
 # HOLD TABLE
 folder=$(prepare hold_table)
 grep -v '^TT *capture' "${HANDOFF_HOLD_TABLE}" > "$folder/hold_buffers.table"
