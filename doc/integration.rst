@@ -611,7 +611,10 @@ session with only its corner loaded (``make handoff-compare``). Each port's
 hold, setup and clock-to-output and each clock's insertion must lie within
 5 ps or 2% of the layout tool's, the timer that wrote the model. The table
 stands in ``build/handoff/compare/models.rst``, the figures that decide hold
-first.
+first. On run r15's layout every model lies within 0.3 ps of the layout
+tool's flat timing in the figures that decide hold and within 1.0 ps in
+those that decide setup, at every port and at SS, TT and FF (run record
+r16).
 
 ``make handoff-faults`` runs each of these checks once on a copy of the
 views with one defect planted, and each must fail there. On the views of run
@@ -1246,5 +1249,6 @@ Estimates and limits
 - The supply netlist is checked against the layout's DEF and the netlist
   without supplies, not by LVS against the GDS, for which the kit has no
   deck.
-- Only the functional and capture models at SS were compared with flat
-  timing at the ports.
+- The models were compared with flat timing with every input and clock pin
+  driven at 0 ps of transition and every output loaded with 4 fF, and the
+  corrections at the bounded ports hold for that transition only.

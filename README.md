@@ -71,8 +71,8 @@ design. `build/` holds every result.
 | `make bench` | the twelve bench runs in Verilator |
 | `make place` | synthesis and layout to detailed placement |
 | `make layout` | the whole flow to the routed database, GDS and picture |
-| `make handoff` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, netlist, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally), read back and checked, and the models compared with flat timing |
-| `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains) rewritten from the build |
+| `make handoff` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, netlist with and without supplies, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally), read back and checked, and every model compared with flat timing at SS, TT and FF; `HANDOFF_LAYOUT_DIR=FOLDER` takes another layout, such as an ECO's |
+| `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains, corrections at the ports bounded without clock latency) rewritten from the build |
 | `make handoff-faults` | each hand-off check run once on a view with a planted defect, which it must catch |
 | `make checks` | the project's own checks (scan shift, four-state reset, hold buffers, SLVT share, clock trees, utilization, east register spread) |
 | `make signoff` | the whole flow from a clean checkout and a full `signoff` run |
@@ -135,7 +135,13 @@ These are weaker than the verdict suggests:
   pin, since the tree takes about 400 ps at SS. The models give that hold,
   and the integration notes say how a top meets it.
 - The hand-off writes one SPEF for all corners, from the kit's one set of
-  extraction rules, and a netlist without supply pins.
+  extraction rules. Its supply netlist is checked against the layout's DEF
+  and the netlist without supplies, not by LVS.
+- At the ports that the block bounds without clock latency (the raw resets,
+  and `scan_in` and `scan_out` in the functional mode) the models hold the
+  block's clock insertion: on r15's layout a top reads the resets and
+  `scan_in` up to 274 ps optimistic and `scan_out` up to 253 ps too tight.
+  The integration notes give each port's correction (run record r16).
 
 ## Tools
 
