@@ -254,9 +254,9 @@ The model writer leaves out exceptions with ``-to``, such as the bound on
 ``scan_out``, and a model's arcs hold the clock insertion inside the block,
 which such a bound leaves out. A top that applies the block's bound at the
 block's pins therefore reads a slack that differs from flat timing by the
-insertion of the register behind each port. At ``scan_out`` the model is too tight, by 95 to
-253 ps on run r15's layout. At the raw resets and ``scan_in`` it is
-optimistic, by up to 274 ps and 214 ps, which a top must not accept.
+insertion of the register behind each port. At ``scan_out`` the model is too
+tight, by 95 to 253 ps on run r15's layout. At the raw resets and ``scan_in``
+it is optimistic, by up to 274 ps and 214 ps, which a top must not accept.
 
 The top therefore bounds each of these ports by the block's limit plus the
 figure in the table below, and then reads flat timing's slack. On run r15's
@@ -573,8 +573,8 @@ without regard to clock latency and with no hold check. With the models it
 corrects that bound as given under Ports bounded without clock latency. For
 flat timing, the exceptions written by clock hold as they stand where the
 top's clocks keep the block's names, though they then bound the top's own
-paths between those clocks too. Those that name the block's ports, the raw resets and the scan ports, go
-through the instance's pins with ``-through``.
+paths between those clocks too. Those that name the block's ports, the raw
+resets and the scan ports, go through the instance's pins with ``-through``.
 
 Read-back
 ~~~~~~~~~
@@ -592,18 +592,17 @@ the netlist without supplies cell for cell and connection for connection.
 Cells that only it holds may have no signal pins. On run r15's layout it holds
 338,937 cells, the 53,622 of the netlist, 280,790 fillers and 4,525 taps, and
 all 677,874 supply pins are on their rails. The netlist is linked at TT and
-annotated with the parasitics, which must cover every driver that has a
-load. OpenSTA reads each model alone and times
-it inside a top that only instantiates it. OpenROAD reads the abstract with
-the kit's technology LEF beside the final DEF. The pins of the abstract and
-of every model must be the netlist's ports, bit for bit and with the same
-directions. Each signal pin of the abstract must have the layout's shape, on
-the edge that the floorplan check gives its interface and on that edge's
-layer. VDD and VSS must cover the layout's supply pins, every layer that the
-layout uses must carry an obstruction, and the size must be the die's.
-Clock-to-output and minimum periods must fall from SS to TT to FF. Any
-difference fails the target. The models' figures stand in
-``build/handoff/readback/figures.txt``.
+annotated with the parasitics, which must cover every driver that has a load.
+OpenSTA reads each model alone and times it inside a top that only
+instantiates it. OpenROAD reads the abstract with the kit's technology LEF
+beside the final DEF. The pins of the abstract and of every model must be the
+netlist's ports, bit for bit and with the same directions. Each signal pin of
+the abstract must have the layout's shape, on the edge that the floorplan
+check gives its interface and on that edge's layer. VDD and VSS must cover the
+layout's supply pins, every layer that the layout uses must carry an
+obstruction, and the size must be the die's. Clock-to-output and minimum
+periods must fall from SS to TT to FF. Any difference fails the target. The
+models' figures stand in ``build/handoff/readback/figures.txt``.
 
 Last, every mode's model at SS, TT and FF is timed at its ports beside flat
 timing of the same layout, in the layout tool and in OpenSTA, each in a
