@@ -251,6 +251,21 @@ The port count is of declarations, buses counted once, with ``VDD`` and
 ``VSS`` among them. Yosys also read the file by hand and counted the same
 338,937 cells. The two planted faults above failed the read-back.
 
+Another layout folder
+---------------------
+
+To stand in for an ECO's folder, a folder holding links to r15's
+``final.odb``, ``final.def``, ``final.v``, ``final.gds``, ``final.spef`` and
+``scan_chains.txt`` was handed off with
+``make handoff handoff-faults HANDOFF_LAYOUT_DIR=FOLDER`` and then
+``make handoff-doc HANDOFF_LAYOUT_DIR=FOLDER HANDOFF_RUN=r15``. It took 49 and
+7 minutes, since the hold buffer check and the clock arrivals ran again in the
+folder's own ``handoff/checks``. No layout stage ran. The hold table, every
+view and every comparison came out equal to those of the flow's folder, apart
+from the source paths that the east pins, hold tally and models name in their
+first lines. All thirteen planted defects were caught, and the integration
+notes' five generated tables were rewritten unchanged.
+
 What failed or went unchecked
 -----------------------------
 
