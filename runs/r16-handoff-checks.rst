@@ -181,7 +181,7 @@ test modes, whose only bound names the resets with ``-from``::
 
 Each view was timed with the block's own bound. The flat views read it with
 the constraints, and the model's top applied the same lines at its ports.
-``report_checks`` on the same views in OpenSTA, run by hand at SS in the
+``report_checks`` on the same views in OpenSTA, run outside make at SS in the
 functional mode, shows why::
 
     flat   scan_out[1]   u_stamper.step10_total[0]$_DFF_P_/CLK 0.00, QN 119.07, port_buffer_475 188.37, arrival 188.83, slack 9811.17
@@ -248,8 +248,8 @@ the netlist without supplies::
     PASS handoff_pg: every cell on VDD and VSS, logic equal to the netlist, every layout component present
 
 The port count is of declarations, buses counted once, with ``VDD`` and
-``VSS`` among them. Yosys also read the file by hand and counted the same
-338,937 cells. The two planted faults above failed the read-back.
+``VSS`` among them. Yosys, run outside make, read the file and counted the
+same 338,937 cells. The two planted faults above failed the read-back.
 
 Another layout folder
 ---------------------
