@@ -22,7 +22,9 @@ Stimulus
   two credits on a first beat and one on each later beat, and interleaves the
   ports beat by beat among those with credit. It holds each beat until it
   transfers. Frames carry random LLIDs, and the ingress time in ``fab_tuser``
-  is taken from the same time scale as the ToD source.
+  is taken from the same time scale as the ToD source. Runs keep its queues
+  topped up with filler frames, and when a run stops its sources the filler
+  frames not yet begun are withdrawn.
 - The DBA engine offers descriptors one per cycle to ports whose
   ``dba_grant_ready`` bit is high, and in some runs also to ports that are not
   ready, which must not take them.
@@ -35,7 +37,8 @@ Stimulus
   boundary falls on an edge, as it does for a timing unit locked to 125 MHz,
   and ``tod_pps`` is high at that edge, whose ``tod_time`` is a whole second.
   Every run starts 20 to 60 us before a second boundary whose low 16 bits of
-  seconds wrap from 0xFFFF to 0 (16 to 20 us in the ``ptp`` run).
+  seconds wrap from 0xFFFF to 0 (16 to 20 us in the ``ptp`` run and 3.8 to
+  4.0 us in ``reset_tod_apb``).
 - The APB master makes APB4 accesses with random ``apb_pprot`` and checks that
   each completes within 20 apb_clk cycles. Accesses queued together run back
   to back, each set up in the cycle after the last one completes.
@@ -111,8 +114,9 @@ Runs
      - R-2, R-8
    * - ``small``
      - 64-byte frames on all ports.
-     - ``FIGURE small_frame_gbps`` over 88 codewords against its ideal of
-       57.0 Gb/s, with the workload's margin.
+     - ``FIGURE small_frame_gbps`` over 22 codewords, two repeats of the
+       11-codeword pattern of 64-byte frames and parity slots, against its
+       ideal of 57.0 Gb/s, with the workload's margin.
      - R-8
    * - ``lengths``
      - One frame of every length from 60 to 1518 bytes from the fabric, which
@@ -143,7 +147,7 @@ Runs
        reset has begun, once already on the line and once queued behind a
        1518-byte frame, with two frames behind it. Then on every port a frame
        cut after its first one or two beats, whose header the core side has
-       fetched, while the port sends MPCPDUs.
+       fetched, while the port sends MPCPDUs. APB reads the log all along.
      - The frame cut at beat 40 ends with /E/ or is absent, and with /E/ when
        it was on the line. A frame cut before its 32nd beat is absent. Each
        counts in ``DROP_COUNT``. The two frames behind each directed cut must
@@ -169,17 +173,22 @@ Runs
        good FCS.
      - R-3, R-4, R-5, R-17
    * - ``reset_tod_apb``
-     - ``rst_tod_n`` alone with event frames flowing. ``rst_apb_n`` alone in
-       the middle of an ``ASYMMETRY`` write and of an ``MPCP_TIME`` write,
-       then an APB write in the first cycle after it.
+     - ``rst_tod_n`` alone with event frames flowing, released 3.5 tod_clk
+       cycles before a second boundary, so that the first sample after it is
+       the last edge of the second. ``rst_apb_n`` alone in the middle of an
+       ``ASYMMETRY`` write and of an ``MPCP_TIME`` write, then an APB write in
+       the first cycle after it.
      - Event frames leave uncorrected, logged and counted while the ToD copy
-       is invalid, and are corrected again after. Each interrupted write takes
-       effect once or not at all, and every other register keeps its value.
+       is invalid, and are corrected again after, from a copy that starts in
+       the next second. ``tod_pps`` at that boundary counts in
+       ``PPS_COUNT``. Each interrupted write takes effect once or not at all,
+       and every other register keeps its value.
      - R-5
    * - ``grants``
      - A burst of one descriptor per cycle that fills one ring while the
        others take descriptors. Descriptors to a disabled port, a port
        disabled in mid-frame, new MPCPDU fields and an ``MPCP_TIME`` load.
+       APB reads the log all along.
      - No grant is lost or reordered and a full ring holds back only its own
        port. GATE and DISCOVERY GATE are checked field by field, and
        ``GRANT_DISCARD_COUNT`` exactly.
@@ -205,15 +214,17 @@ Runs
        with /E/.
      - R-2, R-13
    * - ``contexts``
-     - Back-to-back event frames on every port while APB reads the log, then
-       more than 256 stamped departures with no reads.
+     - Back-to-back event frames on every port while APB reads the log, then,
+       with the entries still unread, more than 256 stamped departures with
+       no reads.
      - No data slot is lost. ``LOG_COUNT`` reads 256, ``LOG_OVERFLOW_COUNT``
        is exact, and every logged entry is read back.
      - R-14
    * - ``registers`` with ``+scan``
      - The test-mode phase described below, then every register and a set of
        unmapped addresses, accesses back to back, and ``MPCP_TIME`` loads
-       with byte strobes.
+       with byte strobes, most of them while codeword flags in every slot
+       wrap ``CW_REALIGN_COUNT``.
      - Reset values, byte strobes, read-only registers, ``apb_pslverr`` with
        data 0, address bits 1:0 ignored, ``PPS_COUNT``, an empty log read,
        and ``CW_REALIGN_COUNT`` wrapping after 65,536 realignments.
@@ -262,6 +273,17 @@ Where the note leaves a choice, the bench takes these readings:
 - ``tod_pps`` marks the second boundary, so it is high at the tod_clk edge
   whose ``tod_time`` is a whole second. The bench's source therefore places
   the boundary on an edge.
+- The bench moves ``rst_tod_n`` 0.5 ns after a falling edge of tod_clk. The
+  first flop of the synchronizer takes the pin at the next rising edge, so
+  the time side leaves reset at the second edge and runs from the third. Its
+  first sample after the reset is taken at that third edge, and a
+  ``tod_pps`` pulse sampled 3 cycles or more after the pin counts in
+  ``PPS_COUNT``.
+- The note does not ask fab_clk to run while nothing moves on the fabric
+  side. The bench stops it, low after a whole cycle, while it drains the log
+  at the end of a run and in the ``registers`` run, each time with every
+  credit back and no beat offered, and starts it again on its own grid of
+  edges.
 - The grant memory's reads can hold ``dba_grant_ready`` low for a port whose
   ring has room. The bench cannot see the reads, so it bounds them by the
   descriptors accepted for enabled ports since the core reset, less those
@@ -314,116 +336,127 @@ Sign-off runs
 -------------
 
 The sign-off bench takes at most twelve runs, so the directed cases of the
-review rows R-17 and R-18, the strobe moved in mid-frame and the test-mode
-phase join the runs of their kind rather than adding runs. The table gives
-each run's simulated time and its wall time (the simulator's own figure) in
-two sign-off runs of the bench group. The first ran with the coverage and
-mutants groups on a loaded machine. The second ran alone after the last
-change to the bench, which only reworded one note. Sign-off wants all runs
-under 40 s together.
+review rows R-17 and R-18, the strobe moved in mid-frame, the test-mode
+phase and the ToD sample that carries into the next second join the runs of
+their kind rather than adding runs. Sign-off wants all runs under 40 s
+together, summed over the simulator's own wall times while it starts four
+runs at a time.
+
+Most of a run's wall time goes to the block's clock edges, so the bench
+saves time by simulating less and by stopping the fabric clock while it has
+nothing to do. None of these steps drops a check:
+
+- fab_clk stops while the log is drained at the end of a run and through
+  the ``registers`` run (see Readings of the interface note).
+- No process waits on the outputs themselves, which had cost an extra
+  evaluation pass in every core cycle. The test-mode check samples them.
+- ``registers`` makes its checks that need no traffic while the codeword
+  flags wrap ``CW_REALIGN_COUNT``, and ``contexts`` drains its log once.
+- ``small`` measures two repeats of its 11-codeword pattern instead of
+  eight.
+- Filler frames not yet begun are withdrawn when a run stops its sources,
+  some stretches of background traffic are shorter, and ``grants`` and
+  ``reset_fab`` read the log while they run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 18 18 18 16
+   :widths: 34 22 22 22
 
    * - Run
+     - Simulated, release 1.0 (us)
      - Simulated (us)
-     - Wall, first (s)
-     - Wall, final (s)
      - New here
    * - ``test=workload``
      - 29
-     - 2.08
-     - 1.03
+     - 27
      -
    * - ``test=small``
      - 21
-     - 1.19
-     - 1.13
+     - 7
      -
    * - ``test=lengths``
      - 142
-     - 7.39
-     - 5.32
+     - 142
      -
    * - ``test=ptp``
      - 52
-     - 2.05
-     - 1.84
+     - 52
      - ``tod_pps``
    * - ``test=tod_sweep``
      - 38
-     - 1.27
-     - 1.23
+     - 38
      -
    * - ``test=reset_fab``
      - 33
-     - 2.89
-     - 1.16
+     - 24
      - R-17
    * - ``test=reset_core``
      - 35
-     - 1.35
-     - 1.24
+     - 32
      - R-17
    * - ``test=reset_tod_apb``
      - 43
-     - 2.77
-     - 1.59
-     -
+     - 41
+     - ToD wrap
    * - ``test=grants``
      - 40
-     - 2.46
-     - 1.41
+     - 35
      -
    * - ``test=errors``
      - 36
-     - 1.79
-     - 1.23
+     - 30
      - strobe
    * - ``test=contexts``
      - 54
-     - 3.49
-     - 2.24
+     - 38
      -
    * - ``test=registers,scan``
      - 70
-     - 3.60
-     - 2.34
+     - 59
      - ``+scan``
    * - All
      - 593
-     - 32.3
-     - 21.7
+     - 525
      -
 
-Before these changes the twelve runs simulated 557 us. The wall time
-follows the machine's load more than the runs, so the simulated time is
-the figure to watch.
+The wall times below are medians of three rounds in which the sign-off
+command's bench binaries of release 1.0 and of this bench ran one after the
+other, as sign-off starts them. Other jobs kept the machine's load average
+at 9 to 10 throughout, so no figure is for an idle machine. The second row
+adds a second bench of four runs at a time beside the measured one.
 
-The first run's coverage group reached 99.3% of lines (1409 of 1419) and
-99.3% of branches (444 of 447). The scan input of the clock muxes and the cut
-of a frame in progress at a moved strobe (``tdm_scheduler``, the branch for
-a strobe realignment) are now reached. Three branches are not:
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Machine
+     - Release 1.0 (s)
+     - This bench (s)
+   * - Other jobs running
+     - 22.8
+     - 17.9
+   * - Other jobs and a second bench running
+     - 27.1
+     - 19.2
+
+The sign-off run of the bench, coverage and mutants groups on this bench
+reached 99.5% of lines (1412 of 1419) and 99.6% of branches (445 of 447).
+The wrap into the next second when the offset is added to a sample taken
+less than 10 ns before a second boundary (``time_base``) is now reached by
+``reset_tod_apb``, whose time-side reset ends so that the first sample after
+it is the last tod_clk edge of a second. Two branches are not reached:
 
 - ``apb_regs``, the end of an access with ``apb_pslverr`` when the core side
   enters reset while the control side still waits for the previous
-  handshake to finish. It was not reached before either.
-- ``time_base``, the wrap into the next second when the offset is added to a
-  sample taken less than 10 ns before a second boundary. With the boundary
-  on a tod_clk edge only the sample of the edge 8 ns before it wraps, and no
-  run samples at that edge, while the earlier bench, with the boundary at a
-  random nanosecond, reached it. We found no way to place the block's
-  sampling edge from the ports, so this stays a miss.
+  handshake to finish.
 - ``time_base``, the carry into the top bits of the ToD copy's nanoseconds,
   which happens once in 2^19 ns (524 us) of ToD. No run's ToD crosses such a
-  point, before or after these changes.
+  point.
 
-The mutants group caught 28 of 30 mutants over all modules (one more proved
-equivalent and one set aside, both redrawn) and 20 of 20 in control logic.
-The clock-mux mutant that survived every earlier run (``clk_test``
-inverted) is now caught by ``test=registers,scan``. The two survivors are the two
-described under Mutants that no input reaches.
+The same run's mutants group caught 28 of 30 mutants over all modules (one
+more proved equivalent and one set aside, both redrawn) and 20 of 20 in
+control logic. The two survivors are the two described under Mutants that no
+input reaches.
 
 Checks seen to fail
 -------------------
@@ -442,7 +475,8 @@ is kept.
    * - The clock muxes pass ``scan_clk`` inverted
      - ``registers`` with ``+scan``
      - 14 failures, each an output that changes 5 ns after a rising edge of
-       ``scan_clk``
+       ``scan_clk``. The outputs are now sampled every 100 ps, and the
+       failures are the same 14, found at 5.1 ns
    * - The ingress pushes no frame-end record for a frame cut by a fabric
        reset
      - ``reset_fab``
@@ -467,6 +501,16 @@ is kept.
      - ``tod_time`` at the ``tod_pps`` edge reads 999,999,992 ns, and all 105
        corrections checked against ``tod_pps`` fail by 7,827 ps, while the
        check against the model passes at 173 ps
+   * - A ToD sample taken less than 10 ns before a second boundary keeps its
+       seconds when the offset carries it into the next second
+     - ``reset_tod_apb``
+     - 10 failures: five frames that leave 3 to 42 ns after the boundary are
+       corrected 1 s short, against the model and against ``tod_pps``
+   * - A ``tod_pps`` edge that falls between two samples of the time side is
+       not kept for the next sample
+     - ``reset_tod_apb``
+     - ``PPS_COUNT`` reads 0 where the pulse at the boundary, 3.4 tod_clk
+       cycles after the time-side reset, must count
 
 The last row is the case that only the ``tod_pps`` check can see, since the
 source and the expected values share the misreading.
