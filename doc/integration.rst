@@ -119,14 +119,17 @@ and 1.25% on VSS, which leaves the chip level 1.51% (about 10.6 mV of the
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into ``build/handoff``
-and reads them back. A whole run copied into the flow's folder is taken as it
-stands with ``make handoff HANDOFF_AS_BUILT=1``. Another layout, such as an
-ECO's, is named by its folder, for example
-``make handoff HANDOFF_LAYOUT_DIR=build/eco1``, which must hold its
-``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and ``final.spef``.
-It is taken as it stands, and its views and checks go into ``handoff`` in that
-folder. Every file below starts with ``ribwort_mpcp``.
+``make handoff`` writes the views of release 1.1, the ECO's final layout,
+into ``build/eco1/flow/handoff`` and reads them back. Make builds the ECO's
+layout first where it is missing or older than its sources, and rewrites only
+the views whose inputs changed. Release 1.0's views, from the flow's own
+layout, are written into ``build/handoff`` by
+``make handoff HANDOFF_LAYOUT_DIR=build/flow``. A whole run copied into either
+folder is taken as it stands with ``HANDOFF_AS_BUILT=1``. Any other folder
+that holds a ``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and
+``final.spef`` can be named by ``HANDOFF_LAYOUT_DIR``. It is always taken as it
+stands, and its views and checks go into ``handoff`` in that folder. Every file
+below starts with ``ribwort_mpcp``.
 
 .. list-table::
    :header-rows: 1

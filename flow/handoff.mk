@@ -2,16 +2,22 @@
 
 # LAYOUT TAKEN
 # HANDOFF_LAYOUT_DIR names the folder of the layout handed off, which must hold its final.odb,
-# final.def, final.v, final.gds and final.spef. The flow's own folder is brought up to date first.
-# HANDOFF_AS_BUILT=1 takes it as it stands, for a whole run copied in, whose sources make would
-# otherwise find newer than its netlist. Any other folder, such as an ECO's, is always taken as it
-# stands, and its views and checks go into a folder of its own. Files taken as they stand are named
-# by their absolute paths, which no stage's rule matches.
-HANDOFF_LAYOUT_DIR ?= $(FLOW_OUT)
+# final.def, final.v, final.gds and final.spef. Release 1.1's layout, the ECO's folder, is taken
+# unless another is named, and HANDOFF_LAYOUT_DIR=$(FLOW_OUT) takes release 1.0's. Either of the
+# two is brought up to date first, and the views are rewritten only where a file they come from
+# changed. HANDOFF_AS_BUILT=1 takes it as it stands, for a whole run copied in, whose sources make
+# would otherwise find newer than its netlist. Any other folder is always taken as it stands.
+# Files taken as they stand are named by their absolute paths, which no stage's rule matches.
+HANDOFF_LAYOUT_DIR ?= $(ECO_FLOW)
 HANDOFF_FLOW_LAYOUT := $(if $(filter-out $(abspath $(FLOW_OUT)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
-HANDOFF_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),$(if $(HANDOFF_AS_BUILT),$(abspath $(FLOW_OUT)),$(FLOW_OUT)),$(abspath $(HANDOFF_LAYOUT_DIR)))
+HANDOFF_ECO_LAYOUT := $(if $(filter-out $(abspath $(ECO_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
+HANDOFF_BUILT_LAYOUT := $(if $(HANDOFF_AS_BUILT),,$(if $(HANDOFF_FLOW_LAYOUT),$(FLOW_OUT),$(if $(HANDOFF_ECO_LAYOUT),$(ECO_FLOW))))
+HANDOFF_LAYOUT := $(or $(HANDOFF_BUILT_LAYOUT),$(abspath $(HANDOFF_LAYOUT_DIR)))
 HANDOFF_OUT ?= $(if $(HANDOFF_FLOW_LAYOUT),$(BUILD)/handoff,$(HANDOFF_LAYOUT_DIR)/handoff)
 HANDOFF_CHECKS_DIR ?= $(if $(HANDOFF_FLOW_LAYOUT),$(CHECKS_DIR),$(HANDOFF_OUT)/checks)
+
+# The ECO's layout is built whole, its picture and timing included, before its views.
+HANDOFF_LAYOUT_TARGET := $(if $(HANDOFF_BUILT_LAYOUT),$(if $(HANDOFF_ECO_LAYOUT),eco1-layout))
 
 # The layout tool's sessions read the layout's folder, and load the cell flavours of its netlist.
 HANDOFF_SESSION = env FLOW_OUT=$(abspath $(HANDOFF_LAYOUT_DIR)) FLOW_NETLIST=$(HANDOFF_LAYOUT_DIR)/final.v $(FLOW_RUN)
@@ -31,12 +37,12 @@ HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/$(TOP),.gds .lef .v .pg.v .spef .eas
   $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_MODELS)
 
 .PHONY: handoff handoff-check handoff-compare
-handoff: $(HANDOFF_VIEWS) handoff-check handoff-compare
+handoff: $(HANDOFF_LAYOUT_TARGET) $(HANDOFF_VIEWS) handoff-check handoff-compare
 
 # COPIED VIEWS
 # The netlist is the final stage's, without supply pins and without taps and fillers. One
-# extraction serves every corner, since the kit has one set of rules. In the flow's folder the
-# timing run writes it.
+# extraction serves every corner, since the kit has one set of rules. In a folder that make builds,
+# the timing run writes it.
 $(HANDOFF_OUT)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -45,7 +51,7 @@ $(HANDOFF_OUT)/$(TOP).v: $(HANDOFF_LAYOUT)/final.odb
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LAYOUT_DIR)/final.v $@
 
-$(HANDOFF_OUT)/$(TOP).spef: $(if $(HANDOFF_FLOW_LAYOUT),$(HANDOFF_LAYOUT)/timing.figures,$(HANDOFF_LAYOUT)/final.spef)
+$(HANDOFF_OUT)/$(TOP).spef: $(if $(HANDOFF_BUILT_LAYOUT),$(HANDOFF_LAYOUT)/timing.figures,$(HANDOFF_LAYOUT)/final.spef)
 	@mkdir -p $(@D)
 	cp $(HANDOFF_LAYOUT_DIR)/final.spef $@
 

@@ -71,8 +71,9 @@ design. `build/` holds every result.
 | `make bench` | the twelve bench runs in Verilator |
 | `make place` | synthesis and layout to detailed placement |
 | `make layout` | the whole flow to the routed database, GDS and picture |
-| `make handoff` | the hand-off views of the final layout in `build/handoff` (GDS, LEF, netlist with and without supplies, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally), read back and checked, and every model compared with flat timing at SS, TT and FF; `HANDOFF_LAYOUT_DIR=FOLDER` takes another layout, such as an ECO's |
-| `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains, corrections at the ports bounded without clock latency) rewritten from the build |
+| `make handoff` | release 1.1's hand-off views in `build/eco1/flow/handoff`, from the ECO's layout, which is built first where it is missing or out of date (GDS, LEF, netlist with and without supplies, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally), read back and checked, and every model compared with flat timing at SS, TT and FF |
+| `make handoff HANDOFF_LAYOUT_DIR=build/flow` | release 1.0's views, from the flow's own layout, in `build/handoff`; any other folder with a final layout is taken as it stands, its views in its own `handoff` folder |
+| `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains, corrections at the ports bounded without clock latency) rewritten from the layout handed off |
 | `make handoff-faults` | each hand-off check run once on a view with a planted defect, which it must catch |
 | `make checks` | the project's own checks (scan shift, four-state reset, hold buffers, SLVT share, clock trees, utilization, east register spread) |
 | `make signoff` | the whole flow from a clean checkout and a full `signoff` run |
