@@ -6,6 +6,61 @@ copy is a hard macro with its own four functional clocks, four resets and a
 scan interface. These notes say what the chip level must provide and what it
 gets.
 
+Releases
+--------
+
+Release 1.1 is the release handed off. It differs from release 1.0 (commit
+fae3534, run r15) in the stamp log entry only. Bits ``[7:5]`` of a PTP entry
+carry the frame's messageType, and bit ``[8]`` of an MPCPDU entry marks a
+DISCOVERY GATE, where release 1.0 writes 0 (Ribwort-MPCP interface, Stamp
+log). Software that reads the log must take these fields as new in release
+1.1.
+
+Release 1.1's layout is release 1.0's routed layout with an ECO (Release 1.1
+ECO). The pins, outline, floorplan, power grid and clock tree are release
+1.0's. No existing cell was moved or resized, and the four gates that loaded
+``log_entry[8:5]`` with 0 were removed. The 60 new flops, all on core_clk,
+were placed in the gaps left by fillers, clocked from existing leaves of the
+tree and stitched into the core_clk scan chains. For the top this means:
+
+- The abstract has the same size and the same pins, supply straps included,
+  as release 1.0's, and the east pin order is unchanged. Only the
+  obstructions differ.
+- core_clk reaches 60 more sinks. Its mean arrival at SS is 0.6 ps later than
+  in release 1.0, and the hand-off constraints count from release 1.1's own.
+- The twelve core_clk chains hold 1,058 or 1,059 flops, against 1,053 or 1,054
+  in release 1.0, so the scan patterns must be generated again.
+- Every view is release 1.1's own: the GDS, netlists, SPEF, models and
+  constraints must all be taken together, never mixed with release 1.0's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (runs r15, r16)
+     - Release 1.1 (run r18)
+   * - Logic cells in the netlist
+     - 53,622
+     - 54,126
+   * - Cells in the supply netlist, taps and fillers included
+     - 338,937
+     - 337,058
+   * - core_clk sinks
+     - 12,654
+     - 12,714
+   * - Hold buffers needed, all corners and modes
+     - 4,279, 2.99% of the area
+     - 4,297, 2.97% of the area
+   * - Largest model error against the layout tool, hold and setup
+     - 0.3 ps and 1.0 ps
+     - 0.3 ps and 1.0 ps
+   * - Planted defects caught by the hand-off checks
+     - 13 of 13
+     - 13 of 13
+
+The figures of release 1.1 below come from the hand-off of its layout in run
+r18. Those of the power, the drop and the DRC sample are release 1.0's.
+
 Clocks
 ------
 
@@ -241,9 +296,10 @@ for the whole arc. A top that derates every cell exempts the block:
 
 In shift, ``scan_clk`` reaches the block's registers about 400 ps after its pin
 at SS, so the scan and data inputs must hold well after the edge at the pin.
-The shift models give that hold exactly. Those of run r15 ask for up to 232 ps
-at ``scan_in`` and 218 ps at the data inputs at SS, and its capture model
-192 ps at ``scan_en``. A top that feeds
+The shift models give that hold exactly. Those of release 1.1 (run r18) ask
+for up to 207 ps at ``scan_in`` and 193 ps at the data inputs at SS, and its
+capture model 167 ps at ``scan_en``, with the pins driven at 0 ps of
+transition. A top that feeds
 ``scan_in`` from its own registers on ``scan_clk`` puts a lockup latch or
 enough delay in front of each input.
 
@@ -258,13 +314,14 @@ The model writer leaves out exceptions with ``-to``, such as the bound on
 which such a bound leaves out. A top that applies the block's bound at the
 block's pins therefore reads a slack that differs from flat timing by the
 insertion of the register behind each port. At ``scan_out`` the model is too
-tight, by 95 to 253 ps on run r15's layout. At the raw resets and ``scan_in``
-it is optimistic, by up to 274 ps and 214 ps, which a top must not accept.
+tight, by 95 to 254 ps on release 1.1's layout (run r18). At the raw resets
+and ``scan_in`` it is optimistic, by up to 275 ps and 214 ps, which a top must
+not accept.
 
 The top therefore bounds each of these ports by the block's limit plus the
-figure in the table below, and then reads flat timing's slack. On run r15's
-layout, for example, ``rst_core_n`` in the functional scene at SS is bounded
-by 800 - 185.2 = 614.8 ps, and ``scan_out[1]`` by 10,000 + 240.5 ps. The
+figure in the table below, and then reads flat timing's slack. With release
+1.1's models, for example, ``rst_core_n`` in the functional scene at SS is
+bounded by 800 - 185.2 = 614.8 ps, and ``scan_out[1]`` by 10,000 + 240.7 ps. The
 figures hold for clock pins driven at 0 ps of transition, as the comparison
 drives them. Other transitions were not measured.
 
@@ -592,9 +649,9 @@ propagated, or a port slack more than 15 ps from the layout tool's.
 The supply netlist must hold every component of the final DEF with the same
 master, give each one's ``VDD`` and ``VSS`` pins exactly those nets, and match
 the netlist without supplies cell for cell and connection for connection.
-Cells that only it holds may have no signal pins. On run r15's layout it holds
-338,937 cells, the 53,622 of the netlist, 280,790 fillers and 4,525 taps, and
-all 677,874 supply pins are on their rails. The netlist is linked at TT and
+Cells that only it holds may have no signal pins. On release 1.1's layout
+(run r18) it holds 337,058 cells, the 54,126 of the netlist, 278,407 fillers
+and 4,525 taps, and all 674,116 supply pins are on their rails. The netlist is linked at TT and
 annotated with the parasitics, which must cover every driver that has a load.
 OpenSTA reads each model alone and times it inside a top that only
 instantiates it. OpenROAD reads the abstract with the kit's technology LEF
@@ -605,22 +662,23 @@ check gives its interface and on that edge's layer. VDD and VSS must cover the
 layout's supply pins, every layer that the layout uses must carry an
 obstruction, and the size must be the die's. Clock-to-output and minimum
 periods must fall from SS to TT to FF. Any difference fails the target. The
-models' figures stand in ``build/handoff/readback/figures.txt``.
+models' figures stand in ``readback/figures.txt`` in the views' folder.
 
 Last, every mode's model at SS, TT and FF is timed at its ports beside flat
 timing of the same layout, in the layout tool and in OpenSTA, each in a
 session with only its corner loaded (``make handoff-compare``). Each port's
 hold, setup and clock-to-output and each clock's insertion must lie within
 5 ps or 2% of the layout tool's, the timer that wrote the model. The table
-stands in ``build/handoff/compare/models.rst``, the figures that decide hold
-first. On run r15's layout every model lies within 0.3 ps of the layout
-tool's flat timing in the figures that decide hold and within 1.0 ps in
-those that decide setup, at every port and at SS, TT and FF (run record
-r16).
+stands in ``compare/models.rst`` in the views' folder, the figures that
+decide hold first. On release 1.1's layout (run r18) every model lies within
+0.3 ps of the layout tool's flat timing in the figures that decide hold and
+within 1.0 ps in those that decide setup, at every port and at SS, TT and FF,
+as on release 1.0's (run record r16).
 
 ``make handoff-faults`` runs each of these checks once on a copy of the
-views with one defect planted, and each must fail there. On the views of run
-r15 all thirteen planted defects were caught (run record r16).
+views with one defect planted, and each must fail there. All thirteen
+planted defects were caught on release 1.1's views in run r18, as on release
+1.0's (run record r16).
 
 East pin order
 --------------
@@ -1148,7 +1206,8 @@ For capture, ``scan_en`` falls for one pulse of ``scan_clk`` with
 ``scan_en`` is held at 1 as well. In capture it is timed as an input on
 ``scan_clk``, with the tester's 5 ns either side of the edge, and must reach
 every scan flop and clock gate within the 10 ns period. The worst setup slack
-of capture at SS is 685 ps in run r15. Both test modes hold their inputs to the
+of capture at SS is 686 ps on release 1.1's layout, against 685 ps in
+release 1.0 (run r15). Both test modes hold their inputs to the
 ``scan_clk`` edge at the block's registers, which the tree places about
 400 ps after the pin at SS, so the models ask for the input hold given
 under Timing models. Capture paths between the four trees are ordinary paths
@@ -1242,7 +1301,7 @@ Estimates and limits
 - The memories' insides are not checked by DRC or LVS. Sign-off traces the
   metal to their pins.
 - The DRC deck runs on a sample of 52 of the die's 260 windows. Three draws
-  passed on run r15's layout, and the deck's M4 to M9 rules passed over the
+  passed on release 1.0's layout (run r15), and the deck's M4 to M9 rules passed over the
   whole die.
 - The RTL comparison rests on random cycles for 32 of 47,144 compare points
   in the framer.
