@@ -266,6 +266,87 @@ from the source paths that the east pins, hold tally and models name in their
 first lines. All thirteen planted defects were caught, and the integration
 notes' five generated tables were rewritten unchanged.
 
+Release 1.1's views in run r18
+------------------------------
+
+Release 1.1's layout, the ECO's final folder of the sign-off build, was
+handed off as it stands, with its views, checks and logs in a build folder
+of their own and nothing written into the layout's folder (its listing with
+times was the same before and after)::
+
+    make handoff HANDOFF_LAYOUT_DIR=ECO_FOLDER HANDOFF_OUT=build/handoff-eco1
+    make handoff-faults HANDOFF_LAYOUT_DIR=ECO_FOLDER HANDOFF_OUT=build/handoff-eco1
+    make handoff-doc HANDOFF_LAYOUT_DIR=ECO_FOLDER HANDOFF_OUT=build/handoff-eco1 HANDOFF_RUN=r18
+
+Each ran with ``make -j 4`` under ``taskset`` on four cores, so that up to
+four sessions of four threads shared those cores. The three took 19.6, 2.1 and
+2.5 minutes beside other runs on the machine. The hand-off scripts were those
+of commit 0d04cdb. The default layout added since does not change the rules
+for a folder named on the command line. No layout stage ran.
+
+Every check passed. Lines from the read-back::
+
+    pg netlist: 337058 cells, 54126 of them with logic, 42 ports
+    supply pins: 674116 of 674116 on VDD and VSS
+    netlist: 584 ports, 54126 cells
+    parasitics: 430 drivers without a wire, 0 of them with loads, 0 in part
+    func SS: 1044 port slacks against the committed file; inputs within 0.008 ps (fab_tdata[125] slack_min); ... 23.735 ps lost (fab_credit[4] slack_min), spread 49.8 ps
+    ribwort_mpcp.lef: 584 pins, netlist: 584 ports
+    all    4297 buffers, 275.74 um2, 2.97% of the standard-cell area, within the limit of 8%
+
+All thirteen planted defects were caught on release 1.1's views, the two
+model cases again with 254 and 791 figures out of bounds, and ``make handoff-doc`` rewrote the five generated
+tables of the integration notes from this layout.
+
+Against release 1.0's abstract, every pin shape, the supply straps and the
+size are unchanged, and only the obstructions differ. The east pin lists
+are equal. The figures that moved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (above)
+     - Release 1.1 (run r18)
+   * - Logic cells, and all cells of the supply netlist
+     - 53,622 and 338,937
+     - 54,126 and 337,058
+   * - core_clk sinks, and mean arrival at SS
+     - 12,654, 244.1 ps
+     - 12,714, 244.7 ps
+   * - Hold buffers needed, all scenes
+     - 4,279 (2.99%)
+     - 4,297 (2.97%)
+   * - Worst hold slack of the hold check at SS, func
+     - 30.8 ps
+     - 43.0 ps
+   * - Model less layout tool, largest, hold and setup
+     - -0.3 and +1.0 ps
+     - -0.3 and +1.0 ps
+   * - Model less OpenSTA, largest outside shift
+     - +10.5 ps
+     - +10.5 ps
+   * - Port-bound corrections, range over all ports
+     - -274.1 to +253.0 ps
+     - -275.3 to +253.8 ps
+   * - Largest change of one port's correction
+     -
+     - 1.7 ps (``scan_in[7]``, func, SS)
+   * - core_clk scan chains
+     - 1,053 or 1,054 flops
+     - 1,058 or 1,059 flops
+   * - Shift hold at ``scan_in``, data inputs, and capture hold at ``scan_en``, SS
+     - 206, 192, 166 ps
+     - 207, 193, 167 ps
+   * - Minimum period of core_clk in the func model, SS
+     - 768 ps
+     - 776 ps
+
+The integration notes had given the shift models' input holds as 232, 218
+and 192 ps, figures that no run in this record gives. They now give release
+1.1's 207, 193 and 167 ps, measured with the pins driven at 0 ps of
+transition.
+
 What failed or went unchecked
 -----------------------------
 
@@ -277,3 +358,10 @@ What failed or went unchecked
 - The comparison drives every input and clock pin at 0 ps of transition and
   loads every output with 4 fF. The models' other table entries were not
   compared.
+- Release 1.1's layout was taken as it stands. The default ``make handoff``,
+  which builds the ECO's layout first where it is missing or out of date, was
+  tried with ``make -n`` only, on a build without the ECO's folder and on a
+  folder of empty files with the layout's times. The stage's content stamps were held old
+  there with ``-o``, since ``make -n`` counts every stamp as remade.
+- Release 1.0's views were not written again after the make change.
+- Power, IR drop and DRC of release 1.1 are not part of the hand-off run.
