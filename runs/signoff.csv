@@ -15,3 +15,19 @@ ribwort_mpcp,setup_slack_ns,0.025451
 ribwort_mpcp,synth_cells,43986
 ribwort_mpcp,timed_endpoints,111635
 ribwort_mpcp,wire_length_um,490962
+ribwort_mpcp-eco1,bench_frame_gbps,68.825
+ribwort_mpcp-eco1,bench_ptp_worst_error_ps,173
+ribwort_mpcp-eco1,bench_small_frame_gbps,57.009
+ribwort_mpcp-eco1,cell_area_um2,9548.27
+ribwort_mpcp-eco1,core_area_um2,23431
+ribwort_mpcp-eco1,die_area_um2,24138.7
+ribwort_mpcp-eco1,excepted_endpoints,928
+ribwort_mpcp-eco1,exceptions,29
+ribwort_mpcp-eco1,hold_slack_ns,0.006899
+ribwort_mpcp-eco1,max_delays_ns,10.8
+ribwort_mpcp-eco1,period_ns,0.8
+ribwort_mpcp-eco1,power_mw,115.986
+ribwort_mpcp-eco1,setup_slack_ns,0.027264
+ribwort_mpcp-eco1,synth_cells,44253
+ribwort_mpcp-eco1,timed_endpoints,112055
+ribwort_mpcp-eco1,wire_length_um,506485
