@@ -23,8 +23,8 @@ async_resets: $(BUILD)/synth/$(TOP).synth.v
 	python3 scripts/check_async_resets.py $<
 
 # PICTURE
-# The README's picture is the routed layout, scaled down.
-doc/layout.png: $(FLOW_OUT)/routed.png
+# The README's picture is the latest release's routed layout, scaled down.
+doc/layout.png: $(ECO_FLOW)/routed.png
 	convert $< -resize 330x -colors 64 $@
 
 # SIGN-OFF
