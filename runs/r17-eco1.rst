@@ -8,9 +8,12 @@ The patched copy (``eco/eco1-rtl.patch`` on release 1.0's RTL) was
 synthesized with release 1.0's script in 14 s. ``flow/eco_cones.py`` compared
 it with the netlist of run r15's routed layout, and ``flow/eco.tcl`` ran five
 times on run r15's ``final.odb``, each time from the start, with four threads.
-The fourth and fifth runs were complete. The fifth, with every fix below, took
-4 min 42 s and 7.9 GB. On its layout, sign-off ran the frozen, equiv, size,
-structure, slack, electrical, clocks and goals groups with ``--only``.
+Runs 3 and 4 routed the whole change before a later check stopped them. The
+fifth, with every fix below, took 4 min 42 s and 7.9 GB. ``make eco1-layout``
+later ran the same stage on the layout that ``make`` had rebuilt for release
+1.0 and wrote the same DEF, byte for byte. On run 5's layout, sign-off ran the
+frozen, equiv, size, structure, slack, electrical, clocks and goals groups
+with ``--only``, and ``make eco1-checks`` ran the project's checks.
 
 Cone search
 -----------
@@ -38,29 +41,31 @@ Stage runs
      - Fix
    * - 1
      - stopped at the chain walk
-     - The chain list was read as a Tcl list, which takes the escapes out of
-       ``beat_data\[2\]``, so no flop matched the database's names.
-     - The list is split on white space, and new flops are created with the
-       database's escaped names.
+     - The database keeps escaped names (``beat_data\[2\]``), and the walk
+       compared them with plain ones.
+     - New flops are created under escaped names, and names are compared as
+       the database writes them.
    * - 2
+     - stopped at the chain walk
+     - The chain list was read as a Tcl list, which takes the escapes out
+       again.
+     - The list is split on white space.
+   * - 3
      - stopped at the supply check, after routing (setup +21.7 ps, hold
        +7.9 ps)
      - The repair marked every net not to be touched, VDD and VSS too, and
        ``global_connect`` then skipped 557,566 supply pins of new cells and
        fillers.
-     - The stage marks only start cells and nets that are not marked yet, and
-       takes exactly those marks off before the fill.
-   * - 3
-     - not finished
-     - Review findings R-22 and R-25 taken in: fillers out and incremental
-       global route started before the first edit, start fillers put back by
-       name, test controls freed for the slew repair.
-     - Run again with the fix of run 2.
+     - The marks are taken off before the fill.
    * - 4
-     - stopped at the port buffer check
-     - Taking every mark off took the port buffers' own marks too (542 ports
-       reported without a buffer of their own).
-     - As in run 2's fix, only the stage's own marks come off.
+     - stopped at the port buffer check (setup +21.9 ps, hold +7.8 ps)
+     - Review findings R-22 and R-25 were taken in here: fillers out and
+       incremental global route started before the first edit, start fillers
+       put back by name, test controls freed for the slew repair. Taking
+       every mark off, as run 3's fix did, took the port buffers' own marks
+       too (542 ports reported without a buffer of their own).
+     - The stage marks only start cells and nets that are not marked yet, and
+       takes exactly those marks off.
    * - 5
      - complete
      -
@@ -113,6 +118,39 @@ Sign-off on run 5's layout
    * - electrical
      - pass, 19 of 19
 
+   * - clocks
+     - pass, 24 of 24: worst skew 30.7 ps and latency 300 ps as sign-off
+       measures them
+   * - goals
+     - cells_added 508 (at most 800), nets_rerouted 1,271 (at most 2,500),
+       cells_moved 0; the bench and die area goals failed only because the
+       bench and placement groups were not in this run
+
+The project's checks on run 5's layout (``make eco1-checks``, 34 minutes)
+all passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Release 1.1
+   * - scan_shift
+     - 16 chains, 1,348 bits through each
+   * - four_state
+     - no control output unknown, both runs
+   * - hold_buffers
+     - 275.74 um2, 2.97% of the other standard cells
+   * - slvt_share
+     - 3.35%
+   * - clock_tree
+     - core_clk skew 31.4 / 22.1 / 18.8 ps, insertion 262.6 ps at SS
+   * - utilization
+     - 54.27% at the start
+   * - east_spread
+     - 9.0 ps
+   * - async_resets
+     - none of 15,465 registers
+
 Not run here: the bench, coverage and mutants of the patched copy, whose
-bench patch came later, and DRC, IR, power and the project's checks, which
-the whole sign-off run r18 covers.
+bench patch came later, and DRC, IR and power, which the whole sign-off run
+r18 covers.

@@ -15,3 +15,9 @@ r14a-capture,2026-12-21,final,0.0,0.0,5.4,0,0,
 r14b-straps,2026-12-21,pdn,,,,,,
 r14c-mesh-clear,2026-12-21,final,0.0,0.0,4.8,0,0,9594.1
 r15-release,2026-12-21,final,0.0,0.0,6.9,0,0,9476.6
+r16-handoff-checks,2026-12-21,handoff,,,,,,
+r17a-eco-chains,2026-12-21,eco,,,,,,
+r17b-eco-supplies,2026-12-21,eco,0.0,0.0,7.9,0,0,
+r17c-eco-order,2026-12-21,eco,,,,,,
+r17d-eco-port-buffers,2026-12-21,eco,0.0,0.0,7.8,0,0,
+r17e-eco,2026-12-21,eco,0.0,0.0,6.9,0,0,9548.3
