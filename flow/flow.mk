@@ -60,6 +60,12 @@ $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place_detail.odb $(FLOW_OUT)/inputs/cts.sum
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/inputs/route.sum
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/route.odb $(FLOW_OUT)/inputs/final.sum
 
+# Files that a stage writes beside its database, for rules that read them.
+$(FLOW_OUT)/scan_chains.txt: $(FLOW_OUT)/scan_stitch.odb
+	@test -f $@
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
+	@test -f $@
+
 $(FLOW_OUT)/%.odb:
 	@mkdir -p $(@D)
 	$(FLOW_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_OUT)/$*.log; test $${PIPESTATUS[0]} -eq 0
