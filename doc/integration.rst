@@ -59,7 +59,7 @@ tree and stitched into the core_clk scan chains. For the top this means:
      - 13 of 13
 
 The figures of release 1.1 below come from the hand-off of its layout in run
-r18. Those of the power, the drop and the DRC sample are release 1.0's.
+r18, and the power and the drop from its sign-off in the same run.
 
 Clocks
 ------
@@ -131,45 +131,59 @@ the ten memories.
    :header-rows: 1
 
    * - Figure
-     - Run r15
+     - Release 1.1 (run r18)
+     - Release 1.0 (run r15)
      - Limit
    * - Static drop on VDD
+     - 1.48%
      - 1.49%
      - 3%
    * - Static drop on VSS
+     - 1.24%
      - 1.25%
      - 3%
    * - Power on the sign-off workload
+     - 115.2 mW
      - 115.8 mW
      -
 
+Release 1.0's figures come from the bench of its time. The same layout gave
+115.1 mW in run r18 with today's bench, whose workload's activity differs.
+
 Sign-off adds each memory's stated power to the power that its Liberty view
-gives, so run r15's 115.8 mW holds the memories twice:
+gives, so the total holds the memories twice:
 
 .. list-table::
    :header-rows: 1
 
-   * - Part of run r15's power
-     - mW
+   * - Part of the power (mW)
+     - Release 1.1 (run r18)
+     - Release 1.0 (run r15)
    * - Standard cells (clock tree 5.1, sequential 11.1, combinational 5.0)
      - 21.2
+     - 21.2
    * - Memories, from their Liberty views
+     - 52.0
      - 52.7
    * - Memories, the stated 4 and 5 mW each
      - 42.0
-   * - Sign-off's total (``macro_power_mw`` is the two memory rows, 94.7)
+     - 42.0
+   * - Sign-off's total (``macro_power_mw`` is the two memory rows, 94.0 and
+       94.7)
+     - 115.2
      - 115.8
 
-A chip power budget should take 63.2 mW: the standard cells and the stated
-memory powers. The Liberty power of the memories comes from a typical-only
-abstract and the kit's placeholder view, and the stated figures replace it.
-The IR drop below is computed with the whole 115.8 mW, so it is pessimistic
-by the 52.7 mW of the Liberty memory power, about 45% of the current.
+A chip power budget should take 63.2 mW for either release: the standard
+cells and the stated memory powers. The Liberty power of the memories comes
+from a typical-only abstract and the kit's placeholder view, and the stated
+figures replace it. The IR drop is computed with the whole total, so it is
+pessimistic by the Liberty memory power, 52.0 mW in release 1.1, about 45% of
+the current.
 
 The drop counts from the straps' top ends, so the top's own drop down to the
-straps comes on top of it. Of the 3% per rail the block takes 1.49% on VDD
-and 1.25% on VSS, which leaves the chip level 1.51% (about 10.6 mV of the
-0.7 V supply) on VDD and 1.75% on VSS above the straps.
+straps comes on top of it. Of the 3% per rail release 1.1 takes 1.48% on VDD
+and 1.24% on VSS, which leaves the chip level 1.52% (about 10.6 mV of the
+0.7 V supply) on VDD and 1.76% on VSS above the straps.
 
 Hand-off views
 --------------
@@ -1301,8 +1315,9 @@ Estimates and limits
 - The memories' insides are not checked by DRC or LVS. Sign-off traces the
   metal to their pins.
 - The DRC deck runs on a sample of 52 of the die's 260 windows. Three draws
-  passed on release 1.0's layout (run r15), and the deck's M4 to M9 rules passed over the
-  whole die.
+  passed on release 1.1's layout (run r18) and three on release 1.0's (run
+  r15). The deck's M4 to M9 rules passed over the whole die on release 1.0's
+  layout; no whole-die run was made on release 1.1's.
 - The RTL comparison rests on random cycles for 32 of 47,144 compare points
   in the framer.
 - One SPEF serves every corner, since the kit has one set of extraction

@@ -439,6 +439,14 @@ adds a second bench of four runs at a time beside the measured one.
      - 27.1
      - 19.2
 
+Run r18 measured the same on an idle machine (load average under 1.2) and
+as sign-off counts it. Sign-off's own total of the twelve runs
+(``rtl_simulation_s``) was 26.0 s idle for this bench against 34.6 s for
+release 1.0's, and 25.0 s in run r18's whole sign-off, with a load average of
+14 to 19, against 40 s in run r15. Run one after another, the twelve runs
+took 24.2 s idle, 33.6 s with release 1.0's bench and 24.9 s with release
+1.1's patched bench. The ``lengths`` run takes 7 to 8 s of each total.
+
 The sign-off run of the bench, coverage and mutants groups on this bench
 reached 99.5% of lines (1412 of 1419) and 99.6% of branches (445 of 447).
 The wrap into the next second when the offset is added to a sample taken

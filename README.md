@@ -10,39 +10,55 @@ SRAM macros, closed at 1.25 GHz at SS 0.63 V 100 C.
 
 ![Routed layout](doc/layout.png)
 
-**Status: release 1.0, commit fae3534.** Run r15 closed the review's open
-cases on the fixed outline and the frozen RTL: a third timing mode for scan
-capture, the memory strap ends that the sampled DRC had missed, and margin
-on the core_clk tree. It ran `make signoff` with `--release` from a clean
-checkout of the release commit and ended **SIGNOFF PASS** with the release
-bars: 30 groups passed, none is open, and every project check passed.
+**Status: release 1.1, an ECO on release 1.0.** Release 1.1 adds the
+messageType of a PTP entry and the kind of GATE of an MPCPDU entry to the
+stamp log (bits `[8:5]`, see the interface note's Stamp log). It is made as an
+ECO on release 1.0's routed database (`doc/eco.rst`): 60 new flops and 448
+other cells in the whitespace, no start cell moved. Run r18 ran the sign-off
+command with `--release` on both configurations, `signoff/ribwort_mpcp.toml`
+(release 1.0's layout, rebuilt by `make` exactly) and
+`signoff/ribwort_mpcp_eco1.toml` (release 1.1): both ended SIGNOFF PASS,
+with every project check passing on each.
+
+Release 1.0 is commit fae3534 (tag `release-1.0`), signed off by run r15.
+Its RTL, bench of that time, constraints and layout scripts are unchanged
+in this tree, and `make` rebuilds its routed database byte for byte; the bench
+has since gained the checks listed below, which run on both releases.
 
 ## Targets and results
 
-All figures come from run r15 on the layout of commit 9385505, which the
-release commit fae3534 rebuilds unchanged (it adds only the recorded
-figures and notes). The run record is `runs/r15-release.rst`, and the
-recorded figures are in `runs/signoff.csv`.
+Release 1.1's figures come from run r18 on commit d3998b1 (record
+`runs/r18-signoff.rst`; the ECO stage is run record r17). Release 1.0's are
+run r15's (`runs/r15-release.rst`). The recorded figures of both are in
+`runs/signoff.csv`.
 
-| Target | Limit | Result | Measured by |
-|---|---|---|---|
-| Setup and hold, func, shift and capture, SS, TT and FF with 5% OCV | no negative slack | met: worst setup +25.5 ps (func, SS), worst hold +6.9 ps (FF) | `signoff` slack |
-| Hold buffers, all corners and modes | under 8% of standard-cell area | 2.99% (274.7 um2, 4,279 cells); by mode and corner in `doc/integration.rst` | `make hold_buffers` |
-| core_clk skew, SS / TT / FF | 80 ps | 30.5 / 21.2 / 18.2 ps | `make clock_tree` |
-| fab_clk skew, SS / TT / FF | 80 ps | 17.6 / 15.1 / 16.9 ps | `make clock_tree` |
-| core_clk insertion delay, SS | 350 ps | 261.4 ps | `make clock_tree` |
-| East port registers about their mean arrival | 20 ps | 8.7 ps | `make east_spread` |
-| SLVT share of cells | 25% | 3.28% | `make slvt_share` |
-| Outline and starting utilization | 3:2, long edges east and west, 54% | 126.856 x 190.284 um (24,138.667104 um2), 54.06% | `make utilization`, `signoff` goals |
-| Signal and supply layers | M1 to M7, M8 and M9 | M2 to M7 routed, mesh on M8 and M9 | `signoff` routing |
-| Static IR drop per rail | 3% | 1.49% on VDD, 1.25% on VSS (fed over the 46 M9 pin shapes of each rail; estimate, as the memory powers are) | `signoff` ir |
-| Power on the sustained workload | none | 115.8 mW (estimate, with the memories' stated powers) | `signoff` power |
-| Frame throughput, sustained workload | at least 68.6 Gb/s | 68.825 Gb/s | bench `test=workload` |
-| MPCP stamps | exact | exact in every run | bench |
-| PTP correction | within 800 ps | 173 ps at a fixed phase, 405.4 ps worst over the phase sweep | bench `test=ptp`, `test=tod_sweep` |
-| Fixed latency, decision to east output register | 6 cycles, every port | held by an RTL assertion in every bench run | bench |
-| Placed instances | about 50,000 | 52,350 after detailed placement | flow |
-| Scan | 16 chains, each in one domain | 16 chains flush 1,348 bits each | `make scan_shift` |
+| Target | Limit | Release 1.1 (r18) | Release 1.0 (r15) | Measured by |
+|---|---|---|---|---|
+| Setup and hold, func, shift and capture, SS, TT and FF with 5% OCV | no negative slack | worst setup +27.3 ps (func, SS), worst hold +6.9 ps (FF) | +25.5 ps, +6.9 ps | `signoff` slack |
+| Hold buffers, all corners and modes, releases 1.0 and 1.1 together | under 8% of standard-cell area | 2.97% (275.7 um2, 4,297 cells) | 2.99% (274.7 um2, 4,279 cells) | `make hold_buffers` |
+| core_clk skew, SS / TT / FF | 80 ps | 31.4 / 22.1 / 18.8 ps | 30.5 / 21.2 / 18.2 ps | `make clock_tree` |
+| fab_clk skew, SS / TT / FF | 80 ps | 17.6 / 15.1 / 16.9 ps | 17.6 / 15.1 / 16.9 ps | `make clock_tree` |
+| core_clk insertion delay, SS | 350 ps | 262.6 ps | 261.4 ps | `make clock_tree` |
+| East port registers about their mean arrival | 20 ps | 9.0 ps | 8.7 ps | `make east_spread` |
+| SLVT share of cells | 25% | 3.35% | 3.28% | `make slvt_share` |
+| Outline and starting utilization | 3:2, long edges east and west, 54% | 126.856 x 190.284 um (24,138.667104 um2), 54.27% | the same outline, 54.06% | `make utilization`, `signoff` goals |
+| Signal and supply layers | M1 to M7, M8 and M9 | M2 to M7 routed, mesh on M8 and M9 | the same | `signoff` routing |
+| Static IR drop per rail | 3% | 1.48% on VDD, 1.24% on VSS (estimate, pessimistic: see Power in the integration notes) | 1.49% on VDD, 1.25% on VSS | `signoff` ir |
+| Power on the sustained workload | none | 115.2 mW, of which the memories' stated powers 42.0 mW and their Liberty power 52.0 mW are both counted; a chip budget takes 63.2 mW (estimate) | 115.8 mW, with 52.7 mW of Liberty memory power | `signoff` power |
+| Frame throughput, sustained workload | at least 68.6 Gb/s | 68.825 Gb/s | 68.825 Gb/s | bench `test=workload` |
+| MPCP stamps and stamp log entries | exact | exact in every run, bits `[15:5]` of every entry checked | exact | bench |
+| PTP correction | within 800 ps | 173 ps at a fixed phase | 173 ps, 405.4 ps worst over the phase sweep | bench `test=ptp`, `test=tod_sweep` |
+| Fixed latency, decision to east output register | 6 cycles, every port | held by an RTL assertion in every bench run | the same | bench |
+| Placed instances | about 50,000 | 52,350 at detailed placement (release 1.0's), 54,116 standard cells at sign-off | 52,350 and 53,612 | flow, `signoff` placed_cells |
+| Scan | 16 chains, each in one domain | 16 chains flush 1,348 bits each; core_clk chains of 1,058 or 1,059 flops | the same, core_clk chains of 1,053 or 1,054 | `make scan_shift` |
+| ECO: cells added, nets rerouted, start cells moved | at most 800, 2,500 and 0 (the ECO plan's) | 508, 1,271 and 0 | - | `signoff` frozen, goals |
+
+The two instance counts take different cells. The flow's 52,350 counts every
+instance of the detailed placement, before the clock tree and hold repair:
+47,815 standard cells, 4,525 tap cells and the 10 memories. Sign-off's
+`placed_cells` counts the routed layout's standard cells without taps,
+fillers and memories, clock tree and hold cells included: 53,612 in release
+1.0 and 54,116 in release 1.1.
 
 ## Layout of the repository
 
@@ -67,7 +83,7 @@ design. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants through `signoff`, the flow through detailed placement, the floorplan check, equivalence of the placed netlist with the RTL, and an early sign-off run |
+| `make ci` | the test command: bench, coverage and mutants through `signoff`, the lock, design and bench of release 1.1's patched copy, the flow through detailed placement, the floorplan check, equivalence of the placed netlist with the RTL, and an early sign-off run |
 | `make bench` | the twelve bench runs in Verilator |
 | `make place` | synthesis and layout to detailed placement |
 | `make layout` | the whole flow to the routed database, GDS and picture |
@@ -76,44 +92,54 @@ design. `build/` holds every result.
 | `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains, corrections at the ports bounded without clock latency) rewritten from the layout handed off |
 | `make handoff-faults` | each hand-off check run once on a view with a planted defect, which it must catch |
 | `make checks` | the project's own checks (scan shift, four-state reset, hold buffers, SLVT share, clock trees, utilization, east register spread) |
-| `make signoff` | the whole flow from a clean checkout and a full `signoff` run |
+| `make eco1-layout` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, and the ECO stage on release 1.0's routed database, with GDS, picture and timing |
+| `make eco1-checks` | the project's own checks on release 1.1's layout and netlists |
+| `make signoff` | the whole flow from a clean checkout, the ECO, and for each release the project's checks beside a full `signoff` run (`make -j2 signoff` runs the two releases side by side) |
 
 ## What is closed and what is open
 
-Run r15's `signoff run --release` passed all 30 groups that apply: lock,
-rebuilt, size, placement, structure, design, lvs, equiv, grid, macros,
-crossings, bench, coverage, parasitics, electrical, slack, corners, routing,
-rtl, power, ir, drc, gatesim, mutants, exceptions, constrained, clocks, sdc,
-goals and record. Frozen, antenna, levels and faults do not apply.
-`signoff/pending` is empty. Coverage is 99.30% of lines and 99.33% of
-branches, and mutants 28 of 30 in the full draw and 20 of 20 in control
-logic.
+Both releases are signed off. Run r18 (`runs/r18-signoff.rst`) built
+release 1.0 and the ECO from a clean checkout, and `signoff run --release`
+ended SIGNOFF PASS on each configuration: 29 groups passed on release 1.0 and
+30 on release 1.1. In that checkout, which lay outside the project's tree,
+the lock group found no locked limits to compare with; it passed on both
+configurations in a run of its own from the project's tree at the same
+commit. Every project check passed on both releases, and the pending list
+is empty.
 
-Closed in this release:
+Closed in release 1.1:
 
-- Scan capture is a timing mode of its own (`constraints/capture.sdc`):
-  `scan_clk` on all four trees, `scan_en` timed as an input, no exception
-  between the trees. Before repair only 41 scan enable pins missed hold in
-  capture alone, since the trees are level under `scan_clk`. The layout
-  repairs hold in all three modes (run record r14).
-- The queue memories' supply straps start 96 nm in from the edge, and the
-  memory columns stand where no mesh strap covers a strap's end in part. A
-  run of the deck's M4 to M9 rules over the whole die found 32 M4.S.2
-  markers and M4.W.3 on 56 via arrays on r11's layout, and neither on r15's. Sign-off's drc passed on
-  r15's layout with two more window draws (`--seed 1`, `--seed 2`).
-- core_clk insertion at SS fell from 347.2 to 261.4 ps: each clock mux
-  stands at the centre of its sinks and the trees use SLVT buffers (run
-  record r12).
-- The flow's hold tally and the layout check count the same cells (4,279,
-  274.7 um2), by name as each stage leaves them.
-- The bench covers the review's cases 3 and 4 (a frame cut at beat 40 by a
-  one-side reset, the tod_clk edge that a `tod_time` value names) and a
-  strobe moved in mid-frame, and sign-off runs its test-mode phase with
-  `scan_clk` at 10 ns. Review rows R-17 to R-19.
-- The hand-off views read alone: an SDC per mode and corner with the port
-  delays resolved, read back without the sign-off installation, a model per
-  mode and corner compared with flat timing, and the abstract checked
-  against the layout (run record r13).
+- The stamp log fields, as an ECO on release 1.0's database (`doc/eco.rst`,
+  run record r17). Synthesis of the patched copy keeps every register's
+  name. The ECO copies the cones of the 60 new and 4 changed registers, hangs
+  each new flop on a leaf of its own clock (48 below their contexts' clock
+  gates, 12 on the free core_clk tree), stitches five into each core_clk
+  chain, and repairs and routes only what it touched. Sign-off's frozen
+  check keeps ports, pins, pin order, outline, placement and clock tree, and
+  equiv proves the layout's netlist equal to the patched copy's synthesis.
+  The design review's rows R-20 to R-28 give the plan's review and its
+  fixes.
+- `make signoff` runs the project's checks beside each sign-off run and fails
+  at its end if a check failed. A planted failing check (half the die in the
+  utilization check) showed it: the sign-off command still ran and make
+  exited non-zero.
+- Every layout stage's content stamp now holds every file that the stage
+  sources (the setup and the layout tool's hooks among them), without the
+  files' paths.
+- The bench reaches the ToD sample within 10 ns before a second boundary
+  (`time_base`), in `reset_tod_apb`, with every stamp of that second checked.
+  Sign-off's total of its runs is 25.0 s on the loaded machine of run r18
+  and 26.0 s on an idle one, against 40 s (run r15) and 34.6 s for release
+  1.0's bench; the limit is 40 s.
+- The hand-off: release 1.1's views come from the ECO's layout, with a
+  supply netlist for LVS, every mode's model compared with flat timing at
+  SS, TT and FF (within 0.3 ps on hold and 1.0 ps on setup), the ports
+  bounded without clock latency measured and corrected in the integration
+  notes, and `make handoff-faults` catching 13 planted defects on release
+  1.0's and on release 1.1's views (run record r16).
+- The integration notes split the power into standard cells, the memories'
+  Liberty power and their stated powers, and name the figure for a chip
+  budget.
 
 These are weaker than the verdict suggests:
 
@@ -121,17 +147,25 @@ These are weaker than the verdict suggests:
   figure that touches it (timing, power and IR drop) is an estimate, and its
   inside is not checked by DRC or LVS. ASAP7 has no LVS deck: sign-off traces
   the metal to the cells' pins.
-- The DRC deck runs on 52 of the die's 260 windows in each draw. Three draws
-  passed; the whole-die runs covered only the M4 to M9 rules.
-- Two mutants survive: `queue_reader` `doomed[2]` and `tdm_scheduler`
-  `tail_now[2]`. `doc/verification.rst` argues that no legal input reaches
-  either.
-- One branch is no longer covered: a ToD sample taken within 10 ns before a
-  second boundary (`time_base.v` line 124).
+- The DRC deck runs on 52 of the die's 260 windows in each draw. On release
+  1.1's layout three draws passed in run r18 (the default, `--seed 1` and
+  `--seed 2`), and on release 1.0's the same three in run r15. The deck's M4
+  to M9 rules ran over the whole die only on release 1.0's layout.
+- Two mutants survive in release 1.0's draw: `queue_reader` `doomed[2]` and
+  `tdm_scheduler` `tail_now[2]`. `doc/verification.rst` argues that no legal
+  input reaches either. Release 1.1's copy keeps the same two and no
+  other (28 of 30 caught, 20 of 20 in control logic). Its draw held no
+  mutant in the new fields' logic; five planted there by hand were each
+  caught by the bench's check of the log entries (run record r18).
+- Two branches are not reached: an APB access ended with an error while the
+  core side enters reset during the previous handshake, and the carry into
+  the top bits of the ToD copy's nanoseconds.
 - The rtl group's comparison rests on random cycles for 32 of 47,144 compare
-  points in the framer.
-- The bench runs took 40 s in all in the record run, on a loaded machine;
-  sign-off notes that more makes gatesim and mutants slow.
+  points in the framer (32 of 47,324 in release 1.1).
+- `apb_penable` is not read: an access starts on `apb_psel`, which a slave
+  that keeps to the protocol strictly would not do. The sign-off
+  configurations list it as an unread input with that reason; the interface
+  note does not say it.
 - In the test modes the inputs must hold well after the scan_clk edge at the
   pin, since the tree takes about 400 ps at SS. The models give that hold,
   and the integration notes say how a top meets it.
@@ -140,9 +174,12 @@ These are weaker than the verdict suggests:
   and the netlist without supplies, not by LVS.
 - At the ports that the block bounds without clock latency (the raw resets,
   and `scan_in` and `scan_out` in the functional mode) the models hold the
-  block's clock insertion: on r15's layout a top reads the resets and
-  `scan_in` up to 274 ps optimistic and `scan_out` up to 253 ps too tight.
-  The integration notes give each port's correction (run record r16).
+  block's clock insertion: a top reads the resets and `scan_in` up to 275 ps
+  optimistic and `scan_out` up to 254 ps too tight. The integration notes
+  give each port's correction (run record r16).
+- The ECO has no spare cells to use, so it changes every layer. Its new
+  cells sit up to 10 um from where their logic would place them, and one
+  scan link runs 91 um.
 
 ## Tools
 
