@@ -210,6 +210,23 @@ one after another, and adds their wall times. The bench is a quarter
 faster than release 1.0's, and 14 s under sign-off's 40 s. The
 ``lengths`` run takes 7 to 8 s of it.
 
+Hand-off and CI
+---------------
+
+``make handoff THREADS=4`` then ran on this run's build, with the layout
+folder of release 1.1 as its default. It wrote every view, and each
+read-back and model comparison passed (22 PASS lines, the supply netlist's
+among them: 674,116 supply pins, all on VDD and VSS). It took 62 minutes,
+the first 20 beside CI. ``make handoff-doc HANDOFF_RUN=r18`` rewrote the
+integration notes' generated tables from these views, and they came out the
+same as the committed ones, which the hand-off of run r18's layout in the
+earlier build had written (run record r16).
+
+``.ci/run`` ran in a fresh clone of commit d3998b1 with an empty HOME and
+passed 6 of 6 steps (function, eco_function, place, floorplan, equivalence,
+early) in 19 minutes, beside the hand-off and the mutant builds. The commits
+after it change only the README, the notes and runs/.
+
 What was not checked
 --------------------
 
