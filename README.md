@@ -21,9 +21,9 @@ command with `--release` on both configurations, `signoff/ribwort_mpcp.toml`
 with every project check passing on each.
 
 Release 1.0 is commit fae3534 (tag `release-1.0`), signed off by run r15.
-Its RTL, bench of that time, constraints and layout scripts are unchanged
-in this tree, and `make` rebuilds its routed database byte for byte; the bench
-has since gained the checks listed below, which run on both releases.
+Its RTL, constraints and layout scripts are unchanged in this tree, and
+`make` rebuilds its routed database byte for byte. The bench has since gained
+the checks listed below, and it runs on both releases.
 
 ## Targets and results
 
