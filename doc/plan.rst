@@ -367,3 +367,210 @@ Test
 Full scan, 16 chains, each within one clock domain, stitched by location after
 the first global placement. No chain ends on a synchronizer's first stage.
 The scan ports stand in the RTL with ``scan_out`` tied low until stitching.
+
+Release 2.0
+-----------
+
+Release 1.1 had to touch every layer, because release 1.0 has no spare
+cells. Release 2.0 is the next base layout: release 1.1's function, laid out
+anew on release 1.1's outline and pins, with spare cells placed so that the
+next fix after tape-out can be made in metal alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Configuration
+     - Netlist
+     - Layout
+   * - 1.0
+     - ``signoff/ribwort_mpcp.toml``
+     - ``build/synth``
+     - ``build/flow``, the flow on ``rtl/``
+   * - 1.1
+     - ``signoff/ribwort_mpcp_eco1.toml``
+     - ``build/eco1/synth``
+     - ``build/eco1/flow``, the ECO on release 1.0's routed database
+   * - 2.0
+     - ``signoff/ribwort_mpcp_r2.toml``
+     - ``build/eco1/synth``
+     - ``build/r2/flow``, the flow with spares on the same netlist
+
+Sources
+~~~~~~~
+
+``rtl/`` stays release 1.0's, so that make rebuilds release 1.0's routed
+database byte for byte from the same files and scripts as run r15. Release
+2.0's RTL and bench are release 1.1's, made by applying ``eco/eco1-rtl.patch``
+and ``eco/eco1-bench.patch`` to a copy in ``build/eco1/src``, and release 2.0
+takes release 1.1's synthesis unchanged. Folding the patch into ``rtl/`` would
+need a reverse patch to rebuild release 1.0, and the synthesis reads its
+sources by path. A later release that changes the RTL again folds the patch
+in and keeps release 1.0 and 1.1 as tags of their own commits.
+
+The layout scripts are shared. What release 2.0 does differently is set by
+make for its build folder only: the fixed outline, the spare stage, and where
+the stitching starts. Release 1.0's stages read none of these settings. Every
+whole sign-off run compares the SHA-256 of release 1.0's rebuilt ``final.def``
+with run r15's.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze. The floorplan stage takes release 1.1's
+die, 126.856 x 190.284 um, and its core, (1.080, 1.080) to (125.766, 189.000)
+um, as given. Derived again from release 1.1's netlist at 54%, the die would
+be about 127.096 x 190.644 um (24,230 um2), outside the die-area goal, and
+every pin would move. Release 1.1's synthesized cells start at 54.27% of that
+core, which the utilization check accepts. The pin stage places the pins from
+the die and the port list alone, so the same ports give the same pin shapes
+and east order. Release 2.0's configuration proves this with a [frozen] table
+against release 1.1's ``final.def`` that keeps ``ports``, ``pins``,
+``pin_order`` and ``outline``. Chain lengths, clock arrivals and timing models
+may change, and the integration notes list what a top sees change.
+
+Spare cells
+~~~~~~~~~~~
+
+Spares go in as a stage of their own, ``spares``, after global placement and
+before the chains are stitched. They are placed in clusters, each in one row,
+and are fixed. Every spare instance and net is named ``spare_<cluster>_...``,
+so that later scripts find them by name.
+
+A cluster's gates are the kinds that a small fix needs, chosen from the cells
+that release 1.1's synthesis and ECO used most (counts from the synthesized
+netlist and the ECO's added cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Per cluster
+     - Synthesis / ECO use
+     - Why
+   * - ``INVx1``
+     - 2
+     - 7,803 / 74
+     - most used in both, polarity fixes
+   * - ``BUFx2``
+     - 1
+     - 16 / 46
+     - repeater, fanout split
+   * - ``HB1xp67``
+     - 1
+     - (hold repair) / 18
+     - delay for a hold fix
+   * - ``NAND2x1``
+     - 1
+     - 369 / 15
+     - gating and decode terms
+   * - ``NOR2x1``
+     - 1
+     - 539 / 1
+     - gating and decode terms
+   * - ``AOI22x1``
+     - 1
+     - 25 / 2
+     - two-way select with an inverted output
+   * - ``OAI22x1``
+     - 1
+     - 601 / 56
+     - third most used in the ECO
+   * - ``XOR2x1``
+     - 1
+     - 634 / 0
+     - parity and compare bits (XOR2 is used 3.4 times as often as XNOR2)
+   * - ``OA332x1``
+     - 1
+     - 4,585 / 105
+     - the ECO's most used cell, synthesis's most used complex gate
+
+All are RVT, as most of the synthesized logic is. Their inputs go to
+``TIELOx1`` cells of the cluster, at most ten inputs a tie, and their outputs
+have no net. The gates, the ties and the tie nets are set not to be touched,
+so that repair neither sizes nor buffers them. A cluster's gates take 1.1 um2.
+
+A cluster's flops are ``SDFHx1`` scan flops, two for each clock domain that
+has a flop within 30 um of the cluster, so every domain gets spare flops near
+its own logic, tod_clk and apb_clk included. A spare flop is set up as any
+other flop before stitching:
+
+- ``D`` on a tie of the cluster;
+- ``SE`` on ``scan_en``;
+- ``CLK`` on its domain's clock net at the clock mux output, above every clock
+  gate, so that the tree builder takes it as an ordinary sink and a fix can
+  use it as a free-running register;
+- ``SI`` and ``QN`` left to the stitching, which takes spare flops with the
+  others of their domain, by location.
+
+Spare flops are fixed but may be touched, because the tree builder must
+rewire their clock pins. Their data input on a tie and their output only on
+the next scan input mean that using one needs only new data and output wires,
+and it is tested like any other flop.
+
+The clusters stand on a staggered grid, 40 um apart in x and 20 um in y with
+every second row shifted by 20 um. Its points are at most 20 um (Manhattan)
+from any point of the core. A grid point inside a macro or its keep-out moves
+to the nearest free stretch of row. The stage then measures the coverage with
+the cells where they actually stand, and adds a cluster beside each cell or
+flop that is still uncovered, until every target holds:
+
+- every placed standard cell has a spare gate of each kind within 30 um, cell
+  centre to cell centre;
+- every flop has a spare flop of its own domain within 30 um;
+- the spares take at most 2% of the standard-cell area.
+
+A free stretch is one that holds no fixed or firm cell (taps, the east port
+registers), lies outside every macro keep-out and the channel blockage, and
+fits the cluster whole. The global placement's own cells there are moved
+aside by the detailed placement. With about 30 clusters of two to eight flops
+the spares are expected to take about 75 um2, against about 190 um2 for 2% of
+release 1.1's cell area.
+
+Spare check
+~~~~~~~~~~~
+
+``make spares`` reads the routed layout and judges:
+
+- coverage of every kind and of every domain, with the worst distance and the
+  cell that sets it;
+- the area share, and the counts by kind and domain;
+- spare gates: every input on a tie, every output without a load;
+- spare flops: ``D`` on a tie, ``SE`` on ``scan_en``, ``SI`` from the chain's
+  previous flop (through buffers) or its scan input, ``QN`` only to the next
+  flop's ``SI`` or the scan output, and ``CLK`` on a leaf of its domain's tree
+  with no clock gate above it.
+
+It takes a list of spares that a later fix has used, one per line. A used
+spare is held to no tie or load rule, and still counts in the area and the
+coverage. The check is seen to fail on three planted faults on the routed
+layout: a cluster removed, a spare gate's input left floating, and a spare
+flop taken out of its chain.
+
+The hold tally leaves unused spares out of its base, so that they do not
+dilute the share, and counts a used spare buffer listed as a delay as a hold
+cell. The spare map (``doc/spare_map.rst``) is generated from the routed
+layout and lists each cluster's place, contents and domains.
+
+Layout and closure
+~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs the same stages and settings as release 1.0, with the spare
+stage after global placement. The spare flops add about 2% of sinks, almost
+all on core_clk, all ungated. The netlist is 0.2 points fuller than release
+1.0's, at 54.27%, and the spares add about 0.3 points. Release 1.0 closed at
++25.5 ps setup and +6.9 ps hold, so we expect the same flow to close without
+new settings. Violations left at the end are mended by a scripted ECO stage on
+the routed database, as in release 1.1.
+
+Equivalence compares the routed netlist with the RTL in functional mode, with
+``scan_en`` held at 0. A spare flop then feeds nothing but the scan input of
+the next flop, which the scan mux ignores, and the scan outputs, which are not
+compared. The rtl and equiv groups of release 2.0's first sign-off run show
+whether they accept the extra registers.
+
+CI runs the flow through placement, the floorplan check, equivalence and the
+early sign-off run on release 2.0, and keeps the lock, design and bench
+groups for all three configurations. ``make signoff`` rebuilds and signs off
+all three releases, each with its own project checks. ``make handoff``
+writes release 2.0's views.
