@@ -408,11 +408,13 @@ need a reverse patch to rebuild release 1.0, and the synthesis reads its
 sources by path. A later release that changes the RTL again folds the patch
 in and keeps release 1.0 and 1.1 as tags of their own commits.
 
-The layout scripts are shared. What release 2.0 does differently is set by
-make for its build folder only: the fixed outline, the spare stage, and where
-the stitching starts. Release 1.0's stages read none of these settings. Every
-whole sign-off run compares the SHA-256 of release 1.0's rebuilt ``final.def``
-with run r15's.
+The layout scripts are shared, so that a fix to the flow reaches every
+release. What release 2.0 does differently is set by a make of its own,
+called with release 2.0's build folder, netlist, fixed die and spare stage on
+its command line, so that no setting reaches a target of release 1.0 or 1.1.
+Release 1.0's stages read none of these settings, and their defaults leave
+its path unchanged. Every whole sign-off run compares the SHA-256 of release
+1.0's rebuilt ``final.def`` with run r15's and fails if they differ.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -451,7 +453,7 @@ netlist and the ECO's added cells):
    * - ``INVx1``
      - 2
      - 7,803 / 74
-     - most used in both, polarity fixes
+     - most used in synthesis, second in the ECO, polarity fixes
    * - ``BUFx2``
      - 1
      - 16 / 46
@@ -488,11 +490,13 @@ netlist and the ECO's added cells):
 All are RVT, as most of the synthesized logic is. Their inputs go to
 ``TIELOx1`` cells of the cluster, at most ten inputs a tie, and their outputs
 have no net. The gates, the ties and the tie nets are set not to be touched,
-so that repair neither sizes nor buffers them. A cluster's gates take 1.1 um2.
+so that repair neither sizes nor buffers them. A cluster's gates are 3.78 um
+wide and take 1.02 um2, 1.15 um2 with their three ties.
 
 A cluster's flops are ``SDFHx1`` scan flops, two for each clock domain that
 has a flop within 30 um of the cluster, so every domain gets spare flops near
-its own logic, tod_clk and apb_clk included. A spare flop is set up as any
+its own logic, tod_clk and apb_clk included. Each domain's pair has a tie of
+its own for the data inputs. A spare flop is set up as any
 other flop before stitching:
 
 - ``D`` on a tie of the cluster;
@@ -509,23 +513,31 @@ the next scan input mean that using one needs only new data and output wires,
 and it is tested like any other flop.
 
 The clusters stand on a staggered grid, 40 um apart in x and 20 um in y with
-every second row shifted by 20 um. Its points are at most 20 um (Manhattan)
-from any point of the core. A grid point inside a macro or its keep-out moves
-to the nearest free stretch of row. The stage then measures the coverage with
-the cells where they actually stand, and adds a cluster beside each cell or
-flop that is still uncovered, until every target holds:
+every second row shifted by 20 um, whose points lie within 20 um (Manhattan)
+of every point between them. The grid runs past the core, and its outer points
+are pulled in to 5 um inside the edges. A cluster is placed in pieces: the
+gates with their ties, and each domain's flops with their tie. Each piece takes
+the free stretch of row nearest the grid point, within 15 um in y, so a point
+inside a macro, a keep-out, the channel blockage or the east port band ends up
+beside it. The stage then measures the coverage with the cells where they
+stand after global placement, and adds a cluster beside the worst cell or
+flop still uncovered, until all are within 25 um. The 5 um left of the 30 um
+target is for legalization and for the buffers that the tree and the repairs
+add later. The targets are judged on the routed layout:
 
 - every placed standard cell has a spare gate of each kind within 30 um, cell
   centre to cell centre;
 - every flop has a spare flop of its own domain within 30 um;
 - the spares take at most 2% of the standard-cell area.
 
-A free stretch is one that holds no fixed or firm cell (taps, the east port
-registers), lies outside every macro keep-out and the channel blockage, and
-fits the cluster whole. The global placement's own cells there are moved
-aside by the detailed placement. With about 30 clusters of two to eight flops
-the spares are expected to take about 75 um2, against about 190 um2 for 2% of
-release 1.1's cell area.
+A free stretch is one that holds no fixed or firm cell (taps, end caps, the
+east port registers), lies outside every macro keep-out and the channel
+blockage, and fits the piece whole. The global placement's own cells there are
+moved aside by the detailed placement. The grid alone needs at least 35
+clusters. In run r19 the stage placed 42 on the grid and 9 more beside
+uncovered cells, with 180 spare flops (102 core_clk, 52 fab_clk, 12 tod_clk,
+14 apb_clk). The spares took 128.3 um2, 1.41% of the 9,074 um2 of cells at
+that stage.
 
 Spare check
 ~~~~~~~~~~~
@@ -541,23 +553,32 @@ Spare check
   flop's ``SI`` or the scan output, and ``CLK`` on a leaf of its domain's tree
   with no clock gate above it.
 
-It takes a list of spares that a later fix has used, one per line. A used
-spare is held to no tie or load rule, and still counts in the area and the
-coverage. The check is seen to fail on three planted faults on the routed
-layout: a cluster removed, a spare gate's input left floating, and a spare
-flop taken out of its chain.
+It takes a list of spares that a later fix has used, one per line, with the
+word ``delay`` after any spare that the fix uses as a hold delay (a buffer, a
+delay cell, or each of a pair of inverters). A used spare is held to no tie or
+load rule. It still counts in the area, and it no longer counts in the
+coverage, which is that of the free spares. The check is seen to fail on three
+planted faults on the routed layout: a cluster removed, a spare gate's input
+left floating, and a spare flop taken out of its chain.
 
-The hold tally leaves unused spares out of its base, so that they do not
-dilute the share, and counts a used spare buffer listed as a delay as a hold
-cell. The spare map (``doc/spare_map.rst``) is generated from the routed
+Hold cells are found by name, so an unused spare buffer or delay cell is never
+one. The hold tally leaves unused spares out of its base, so that they do not
+dilute the share, and counts every used spare listed as a delay as a hold
+cell. The spare flops' own scan hops take hold buffers like any other, and
+these count in the tally. The spare map (``doc/spare_map.rst``) is generated from the routed
 layout and lists each cluster's place, contents and domains.
 
 Layout and closure
 ~~~~~~~~~~~~~~~~~~
 
 Release 2.0 runs the same stages and settings as release 1.0, with the spare
-stage after global placement. The spare flops add about 2% of sinks, almost
-all on core_clk, all ungated. The netlist is 0.2 points fuller than release
+stage after global placement. The spare flops add 180 sinks, about 1.2% of the
+flops, all ungated: 102 on core_clk, 52 on fab_clk and 26 on the two slow
+clocks. A spare flop sits above every clock gate, so its clock arrives one
+gate's delay (30 to 100 ps) ahead of a gated neighbour. In shift this costs
+hold on the hop into that neighbour, which the hold repair mends as it does
+elsewhere. The tree builder balances all sinks together, so the skew and
+insertion figures are rechecked on the routed layout. The netlist is 0.2 points fuller than release
 1.0's, at 54.27%, and the spares add about 0.3 points. Release 1.0 closed at
 +25.5 ps setup and +6.9 ps hold, so we expect the same flow to close without
 new settings. Violations left at the end are mended by a scripted ECO stage on
@@ -570,7 +591,8 @@ compared. The rtl and equiv groups of release 2.0's first sign-off run show
 whether they accept the extra registers.
 
 CI runs the flow through placement, the floorplan check, equivalence and the
-early sign-off run on release 2.0, and keeps the lock, design and bench
-groups for all three configurations. ``make signoff`` rebuilds and signs off
+early sign-off run on release 2.0. It keeps the lock, design and bench groups
+for every configuration, and runs coverage and mutants on release 2.0's, whose
+RTL and bench are release 1.1's. ``make signoff`` rebuilds and signs off
 all three releases, each with its own project checks. ``make handoff``
 writes release 2.0's views.
