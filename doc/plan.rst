@@ -406,7 +406,8 @@ and ``eco/eco1-bench.patch`` to a copy in ``build/eco1/src``, and release 2.0
 takes release 1.1's synthesis unchanged. Folding the patch into ``rtl/`` would
 need a reverse patch to rebuild release 1.0, and the synthesis reads its
 sources by path. A later release that changes the RTL again folds the patch
-in and keeps release 1.0 and 1.1 as tags of their own commits.
+in, and releases 1.0 and 1.1 are then rebuilt from their own commits, which
+the README names under Releases.
 
 The layout scripts are shared, so that a fix to the flow reaches every
 release. What release 2.0 does differently is set by a make of its own,

@@ -20,10 +20,21 @@ command with `--release` on both configurations, `signoff/ribwort_mpcp.toml`
 `signoff/ribwort_mpcp_eco1.toml` (release 1.1): both ended SIGNOFF PASS,
 with every project check passing on each.
 
-Release 1.0 is commit fae3534 (tag `release-1.0`), signed off by run r15.
-Its RTL, constraints and layout scripts are unchanged in this tree, and
-`make` rebuilds its routed database byte for byte. The bench has since gained
-the checks listed below, and it runs on both releases.
+## Releases
+
+A release is named by its commit. It is rebuilt by running its command in a
+clean checkout of that commit with an empty build folder.
+
+| Release | Commit | Sign-off run | Configuration | Rebuilt by |
+|---|---|---|---|---|
+| 1.0 | `fae35346061e7aa24b0ecf0a650e53e8d5e78840` | r15, and r18 rebuilt its layout byte for byte from commit d3998b1 | `signoff/ribwort_mpcp.toml` | `make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | `d3998b1ce1a7c12b1d559746b94ec128778e768f` | r18 | `signoff/ribwort_mpcp_eco1.toml` | `make signoff SIGNOFF_FLAGS=--release` |
+
+The commits after release 1.1, up to f9c358a, change only the README, the
+notes and the run records. Release 1.0's RTL, constraints and layout scripts
+are unchanged in this tree, and `make` rebuilds its routed database byte for
+byte, as run r18 showed. The bench has since gained the checks listed below,
+and it runs on both releases.
 
 ## Targets and results
 
