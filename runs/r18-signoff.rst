@@ -151,26 +151,45 @@ bench's check of the log entries' new bits, as in::
 The project's checks
 --------------------
 
-Release 1.0's, every one passing with run r15's figures::
+The lines below are copied in order from the run's ``checks.log`` (release
+1.0) and ``eco1-checks.log`` (release 1.1) in ``build/signoff``. make
+printed each file again after its sign-off run's verdict, and the run's make
+output holds the same lines. The FIGURE lines and the tables by chain, scene
+and clock are left out. The four_state check simulates twice, once with the
+inputs held still and once with the line running, and prints a PASS line for
+each. The check of asynchronous resets runs beside the seven others and is
+not in their count.
+
+Release 1.0's, on the rebuilt layout, with run r15's figures::
 
     PASS scan_shift: 16 chains, 1348 bits through each after exactly its length
+    inputs still: 2243 core, 1434 fabric and 174 control samples from reset to 2000 core cycles after it
+    PASS four_state: no control output unknown after reset
+    line running: 2243 core, 1434 fabric and 174 control samples from reset to 2000 core cycles after it
+    PASS four_state: no control output unknown after reset
+    PASS none of 15405 registers has an asynchronous clear or preset
+    4279 hold buffers, 1069 needed in some scene, 3210 in none
     PASS hold_buffers: 274.69 um2 of hold buffers is 2.99% of the 9201.9 um2 of other standard cells, limit 8%
     PASS slvt_share: 3.28% of standard cells are SLVT, limit 25%
     PASS clock_tree: core_clk and fab_clk skew within 80 ps and core_clk insertion within 350 ps at SS, TT and FF
     PASS utilization: 54.06% at the start against 54%, die 3:2 upright, 24138.667104 um2
     PASS east_spread: east port registers within 8.7 ps of their mean clock arrival, limit 20 ps
-    PASS none of 15405 registers has an asynchronous clear or preset
+    7 passed, 0 failed
 
 Release 1.1's, on the ECO's layout and the patched copy's netlists::
 
     PASS scan_shift: 16 chains, 1348 bits through each after exactly its length
+    inputs still: 2243 core, 1434 fabric and 174 control samples from reset to 2000 core cycles after it
     PASS four_state: no control output unknown after reset
+    line running: 2243 core, 1434 fabric and 174 control samples from reset to 2000 core cycles after it
     PASS four_state: no control output unknown after reset
+    4297 hold buffers, 1064 needed in some scene, 3233 in none
     PASS hold_buffers: 275.74 um2 of hold buffers is 2.97% of the 9272.5 um2 of other standard cells, limit 8%
     PASS slvt_share: 3.35% of standard cells are SLVT, limit 25%
     PASS clock_tree: core_clk and fab_clk skew within 80 ps and core_clk insertion within 350 ps at SS, TT and FF
     PASS utilization: 54.27% at the start against 54%, die 3:2 upright, 24138.667104 um2
     PASS east_spread: east port registers within 9.0 ps of their mean clock arrival, limit 20 ps
+    7 passed, 0 failed
     PASS none of 15465 registers has an asynchronous clear or preset
 
 core_clk skew at SS, TT and FF is 31.4, 22.1 and 18.8 ps on release 1.1
