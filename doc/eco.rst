@@ -140,7 +140,8 @@ Sign-off
 --------
 
 ``signoff/ribwort_mpcp_eco1.toml`` names the design ``ribwort_mpcp-eco1``,
-includes the same locked limits, points at ``eco/design.json`` and the ECO's
-layout, and freezes ports, pins, pin order, outline, placement and the clock
-tree against release 1.0's ``final.def``. Every locked limit applies, and the
-project's own checks run on the ECO's layout as on release 1.0's.
+includes the same locked limits and the same shared entries as release 1.0's
+configuration, points at ``eco/design.json`` and the ECO's layout, and
+freezes ports, pins, pin order, outline, placement and the clock tree against
+release 1.0's ``final.def``. Every locked limit applies, and the project's own
+checks run on the ECO's layout as on release 1.0's.

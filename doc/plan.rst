@@ -396,6 +396,13 @@ next fix after tape-out can be made in metal alone.
      - ``build/eco1/synth``
      - ``build/r2/flow``, the flow with spares on the same netlist
 
+Every configuration includes the locked limits and then
+``signoff/ribwort_mpcp.common.toml``, which holds what the releases share:
+the modes, the port drivers, loads and test-mode budgets, the macros and
+their rebuilt views, the scan insertion, the crossings and the unread inputs.
+A configuration itself keeps only its name, design description, build paths,
+frozen table and goals, and release 2.0's repeats none of the shared entries.
+
 Sources
 ~~~~~~~
 

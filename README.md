@@ -81,7 +81,7 @@ fillers and memories, clock tree and hold cells included: 53,612 in release
 | `constraints/` | one SDC per mode (`func`, `shift`, `capture`) |
 | `flow/` | one Tcl script per layout stage, from floorplan to GDS |
 | `scripts/` | the project's own checks and the floorplan check |
-| `signoff/` | the sign-off configuration, locked limits and pending list |
+| `signoff/` | one sign-off configuration per release, the entries they share (`ribwort_mpcp.common.toml`), locked limits and pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | the plan, the interface, integration notes, verification and the design review |
 | `runs/` | the table of runs and a record of each run that decided something |
@@ -174,9 +174,9 @@ These are weaker than the verdict suggests:
 - The rtl group's comparison rests on random cycles for 32 of 47,144 compare
   points in the framer (32 of 47,324 in release 1.1).
 - `apb_penable` is not read: an access starts on `apb_psel`, which a slave
-  that keeps to the protocol strictly would not do. The sign-off
-  configurations list it as an unread input with that reason; the interface
-  note does not say it.
+  that keeps to the protocol strictly would not do. The entries that the
+  sign-off configurations share list it as an unread input with that
+  reason; the interface note does not say it.
 - In the test modes the inputs must hold well after the scan_clk edge at the
   pin, since the tree takes about 400 ps at SS. The models give that hold,
   and the integration notes say how a top meets it.
