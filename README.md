@@ -46,7 +46,7 @@ run r15's (`runs/r15-release.rst`). The recorded figures of both are in
 | Target | Limit | Release 1.1 (r18) | Release 1.0 (r15) | Measured by |
 |---|---|---|---|---|
 | Setup and hold, func, shift and capture, SS, TT and FF with 5% OCV | no negative slack | worst setup +27.3 ps (func, SS), worst hold +6.9 ps (FF) | +25.5 ps, +6.9 ps | `signoff` slack |
-| Hold buffers, all corners and modes, releases 1.0 and 1.1 together | under 8% of standard-cell area | 2.97% (275.7 um2, 4,297 cells) | 2.99% (274.7 um2, 4,279 cells) | `make hold_buffers` |
+| Hold buffers for all corners and modes, each release's own layout | under 8% of the other standard cells' area | 2.97% (275.7 um2, 4,297 cells), run r18 | 2.99% (274.7 um2, 4,279 cells), run r15 and again run r18 | `make hold_buffers` |
 | core_clk skew, SS / TT / FF | 80 ps | 31.4 / 22.1 / 18.8 ps | 30.5 / 21.2 / 18.2 ps | `make clock_tree` |
 | fab_clk skew, SS / TT / FF | 80 ps | 17.6 / 15.1 / 16.9 ps | 17.6 / 15.1 / 16.9 ps | `make clock_tree` |
 | core_clk insertion delay, SS | 350 ps | 262.6 ps | 261.4 ps | `make clock_tree` |
