@@ -13,6 +13,7 @@ all: place
 -include scripts/checks.mk
 -include ci.mk
 -include flow/eco.mk
+-include flow/release2.mk
 -include flow/handoff.mk
 
 # RESETS

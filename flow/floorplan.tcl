@@ -34,6 +34,15 @@ set width [expr {(5.0 * $margin + sqrt($margin * $margin + 6.0 * $core_target)) 
 set width [expr {0.002 * ceil($width / 0.002)}]
 set height [expr {1.5 * $width}]
 
+set die_line [format "die: width W from (W - 2 x %.2f)(1.5 W - 2 x %.2f) = %.1f, W = %.3f um, height 1.5 W = %.3f um" \
+  $margin $margin $core_target $width $height]
+
+# A release after RTL freeze keeps the frozen die, which FLOW_DIE gives, whatever its netlist.
+if {[info exists ::env(FLOW_DIE)] && $::env(FLOW_DIE) ne ""} {
+  lassign $::env(FLOW_DIE) width height
+  set die_line [format "die: fixed at RTL freeze, W = %.3f um, height %.3f um" $width $height]
+}
+
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
@@ -44,8 +53,7 @@ set derivation [list \
   [format "standard cells: %d instances, %.1f um2" $cell_count $cell_area] \
   [format "macros: %d instances, %.1f um2" $macro_count $macro_area] \
   [format "core target: (%.1f + %.1f) / %.2f = %.1f um2" $cell_area $macro_area $utilization $core_target] \
-  [format "die: width W from (W - 2 x %.2f)(1.5 W - 2 x %.2f) = %.1f, W = %.3f um, height 1.5 W = %.3f um" \
-     $margin $margin $core_target $width $height] \
+  $die_line \
   [format "core after snapping to rows and sites: %.3f x %.3f um at (%.3f, %.3f), %.1f um2" \
      [expr {[$core dx] / double([dbu])}] [expr {[$core dy] / double([dbu])}] \
      [expr {[$core xMin] / double([dbu])}] [expr {[$core yMin] / double([dbu])}] $core_area] \

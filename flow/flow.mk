@@ -7,14 +7,19 @@ FLOW_CAPTURE_SDC ?= constraints/capture.sdc
 FLOW_MACRO_LEFS ?= macros/dual_clock_ram_128x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
 FLOW_MACRO_LIBS ?= macros/dual_clock_ram_128x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 FLOW_EXTRA_VTS ?=
+FLOW_DIE ?=
+FLOW_SPARES ?= 0
 FLOW_PICTURE_RUN ?= openroad -no_init -no_splash -exit
 
 -include tools/layout.mk
 FLOW_RUN ?= openroad -no_init -no_splash -exit
 
-export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_CAPTURE_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS
+export FLOW_OUT FLOW_NETLIST FLOW_SDC FLOW_SHIFT_SDC FLOW_CAPTURE_SDC FLOW_MACRO_LEFS FLOW_MACRO_LIBS FLOW_EXTRA_VTS \
+  FLOW_DIE FLOW_SPARES
 
-FLOW_STAGES := floorplan pins macros pdn scan_swap place_global scan_stitch place_detail cts route final
+# A base with spares places them after global placement, before the chains are stitched.
+FLOW_STAGES := floorplan pins macros pdn scan_swap place_global $(if $(filter 1,$(FLOW_SPARES)),spares) \
+  scan_stitch place_detail cts route final
 FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flow/setup.tcl
 
 # CONTENT STAMPS
@@ -34,13 +39,14 @@ endef
 FLOW_COMMON_INPUTS := $(FLOW_LIBRARY_INPUTS) $(FLOW_HOOKS)
 FLOW_MODE_SDCS := $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC)
 
-$(eval $(call flow_stamp,floorplan,$(FLOW_COMMON_INPUTS) flow/floorplan.tcl,$(FLOW_EXTRA_VTS)))
+$(eval $(call flow_stamp,floorplan,$(FLOW_COMMON_INPUTS) flow/floorplan.tcl,$(FLOW_EXTRA_VTS) $(FLOW_DIE)))
 $(eval $(call flow_stamp,pins,$(FLOW_COMMON_INPUTS) flow/pins.tcl,))
 $(eval $(call flow_stamp,macros,$(FLOW_COMMON_INPUTS) flow/macros.tcl scripts/flow_checks.tcl,))
 $(eval $(call flow_stamp,pdn,$(FLOW_COMMON_INPUTS) flow/pdn.tcl scripts/flow_checks.tcl,))
 $(eval $(call flow_stamp,scan_swap,$(FLOW_COMMON_INPUTS) flow/scan_swap.tcl,))
 $(eval $(call flow_stamp,place_global,$(FLOW_COMMON_INPUTS) flow/place_global.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
-$(eval $(call flow_stamp,scan_stitch,$(FLOW_COMMON_INPUTS) flow/scan_stitch.tcl,))
+$(eval $(call flow_stamp,spares,$(FLOW_COMMON_INPUTS) flow/spares.tcl,))
+$(eval $(call flow_stamp,scan_stitch,$(FLOW_COMMON_INPUTS) flow/scan_stitch.tcl,$(FLOW_SPARES)))
 $(eval $(call flow_stamp,place_detail,$(FLOW_COMMON_INPUTS) flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
 $(eval $(call flow_stamp,cts,$(FLOW_COMMON_INPUTS) flow/cts.tcl scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
 $(eval $(call flow_stamp,route,$(FLOW_COMMON_INPUTS) flow/route.tcl scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
@@ -54,7 +60,9 @@ $(FLOW_OUT)/macros.odb: $(FLOW_OUT)/pins.odb $(FLOW_OUT)/inputs/macros.sum
 $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/macros.odb $(FLOW_OUT)/inputs/pdn.sum
 $(FLOW_OUT)/scan_swap.odb: $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/inputs/scan_swap.sum
 $(FLOW_OUT)/place_global.odb: $(FLOW_OUT)/scan_swap.odb $(FLOW_OUT)/inputs/place_global.sum
-$(FLOW_OUT)/scan_stitch.odb: $(FLOW_OUT)/place_global.odb $(FLOW_OUT)/inputs/scan_stitch.sum
+$(FLOW_OUT)/spares.odb: $(FLOW_OUT)/place_global.odb $(FLOW_OUT)/inputs/spares.sum
+$(FLOW_OUT)/scan_stitch.odb: $(FLOW_OUT)/$(if $(filter 1,$(FLOW_SPARES)),spares,place_global).odb \
+  $(FLOW_OUT)/inputs/scan_stitch.sum
 $(FLOW_OUT)/place_detail.odb: $(FLOW_OUT)/scan_stitch.odb $(FLOW_OUT)/inputs/place_detail.sum
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/place_detail.odb $(FLOW_OUT)/inputs/cts.sum
 $(FLOW_OUT)/route.odb: $(FLOW_OUT)/cts.odb $(FLOW_OUT)/inputs/route.sum

@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 4
 
-load_stage place_global
+# A base with spares stitches the spares stage's database, which holds the spare flops.
+load_stage [expr {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ? "spares" : "place_global"}]
 set block [ord::get_db_block]
 set chain_count 16
 
