@@ -29,18 +29,19 @@ doc/layout.png: $(ECO_FLOW)/routed.png
 	convert $< -resize 330x -colors 64 $@
 
 # SIGN-OFF
-# Release 1.0's layout and release 1.1's ECO on it, each through the project's own checks and
-# the sign-off command side by side. A failed check does not stop the sign-off run, but fails the
-# target at its end. A run that moves the main figures is made with SIGNOFF_FLAGS=--record, which
-# rewrites runs/signoff.csv.
+# Release 1.0's layout, release 1.1's ECO on it and release 2.0's layout, each through the
+# project's own checks and the sign-off command side by side. A failed check does not stop the
+# sign-off run, but fails the target at its end. A run that moves the main figures is made with
+# SIGNOFF_FLAGS=--record, which rewrites runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)-eco1
+SIGNOFF_R2_OUT := $(BUILD)/signoff/$(TOP)-r2
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-release1.0 signoff-eco1
-signoff: signoff-release1.0 signoff-eco1
+.PHONY: signoff signoff-release1.0 signoff-eco1 signoff-r2 release1.0-identity
+signoff: signoff-release1.0 signoff-eco1 signoff-r2
 
-signoff-release1.0: layout check-macros
+signoff-release1.0: layout check-macros release1.0-identity
 	@mkdir -p $(BUILD)/signoff
 	{ $(MAKE) --no-print-directory -k checks async_resets > $(BUILD)/signoff/checks.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/checks.status; } & \
@@ -57,3 +58,22 @@ signoff-eco1: eco1-layout check-macros
 	wait; cat $(BUILD)/signoff/eco1-checks.log; exit $$status
 	@test "$$(cat $(BUILD)/signoff/eco1-checks.status)" = 0 \
 	  || { echo "FAIL: a project check failed on the ECO's layout, see above"; exit 1; }
+
+# Release 2.0's drop-in is judged against release 1.1's routed DEF, so the ECO is built first.
+signoff-r2: r2-layout eco1 check-macros
+	@mkdir -p $(BUILD)/signoff
+	{ $(MAKE) --no-print-directory -k r2-checks > $(BUILD)/signoff/r2-checks.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/r2-checks.status; } & \
+	signoff run signoff/$(TOP)_r2.toml -j $(THREADS) --out $(SIGNOFF_R2_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	wait; cat $(BUILD)/signoff/r2-checks.log; exit $$status
+	@test "$$(cat $(BUILD)/signoff/r2-checks.status)" = 0 \
+	  || { echo "FAIL: a project check failed on release 2.0's layout, see above"; exit 1; }
+
+# RELEASE 1.0 REBUILT
+# Release 1.0's routed DEF must come out of the shared scripts exactly as in run r15.
+RELEASE_1_0_DEF_SHA256 := 8c6c028bc49b0693e2a8ae55ca2923d5f6f3abc33efd5d91477d00103a73196b
+
+release1.0-identity: $(FLOW_OUT)/final.def
+	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
+	if [ "$$sum" = $(RELEASE_1_0_DEF_SHA256) ]; then echo "PASS release 1.0 rebuilt: final.def $$sum"; \
+	else echo "FAIL release 1.0 rebuilt: final.def $$sum, run r15 had $(RELEASE_1_0_DEF_SHA256)"; exit 1; fi

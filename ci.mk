@@ -2,7 +2,8 @@
 CI_DIR := $(BUILD)/ci
 CI_LOGS := $(CI_DIR)/logs
 
-# The bench passes on the RTL, so mutants run with it, and coverage joins them with the RTL frozen.
+# Release 2.0's RTL and bench are release 1.1's patched copy. Coverage and mutants run on it, and
+# every configuration gets the lock, the design description and its bench.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 -include tools/equivalence.mk
@@ -11,17 +12,20 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Each step records its verdict and wall time in a result file and never stops make itself, so
 # that every step reports. The function checks run beside the layout, and the steps that read
 # the placed design wait for it. The equivalence check waits for the floorplan check as well, so
-# that no two runs of make judge the layout stamps at once.
-CI_STEPS := function eco_function place floorplan equivalence early
+# that no two runs of make judge the layout stamps at once. The layout steps are release 2.0's.
+CI_STEPS := function release1.0_function eco_function place floorplan equivalence early
 
-CI_COMMAND_function = signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
-# Release 1.1's patched copy gets the lock, the design description and its bench.
+CI_COMMAND_function = $(MAKE) --no-print-directory eco1-source \
+  && signoff run signoff/$(TOP)_r2.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
+CI_COMMAND_release1.0_function = signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) \
+  --out $(CI_DIR)/release1.0_function
 CI_COMMAND_eco_function = $(MAKE) --no-print-directory eco1-source \
   && signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco_function
-CI_COMMAND_place = $(MAKE) --no-print-directory place
-CI_COMMAND_floorplan = $(MAKE) --no-print-directory check_floorplan
-CI_COMMAND_equivalence = $(MAKE) --no-print-directory equivalence
-CI_COMMAND_early = signoff run signoff/$(TOP).toml -j $(THREADS) --early $(FLOW_OUT)/place_detail.def --out $(CI_DIR)/early
+CI_COMMAND_place = $(MAKE) --no-print-directory r2-place
+CI_COMMAND_floorplan = $(MAKE) --no-print-directory r2-floorplan-check
+CI_COMMAND_equivalence = $(MAKE) --no-print-directory r2-equivalence
+CI_COMMAND_early = signoff run signoff/$(TOP)_r2.toml -j $(THREADS) --early $(R2_FLOW)/place_detail.def \
+  --out $(CI_DIR)/early
 
 CI_NEEDS_floorplan := place
 CI_NEEDS_equivalence := place
@@ -53,9 +57,12 @@ endef
 $(foreach step,$(CI_STEPS),$(eval $(call ci_step,$(step))))
 
 # SUMMARY
+# The patched copy is made once, before the steps that read it run side by side.
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR)/*.result $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	-@$(MAKE) --no-print-directory eco1-source > $(CI_LOGS)/source.log 2>&1
 	-@$(MAKE) --no-print-directory -j 3 $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).result)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -5,7 +5,11 @@ The plan was reviewed against the requirements by reading it through three
 times: normal operation, then limits, errors and mode changes, then the
 budgets. A second reading later added the rows from R-15 on, and rows from
 R-20 on come from an independent reading of the plan in Release 1.1 ECO
-against the requirements, with concrete cases. Each row gives
+against the requirements, with concrete cases. Rows from R-29 on come from two
+independent readings of the plan's Release 2.0 section, each with only the
+requirements and the plan: four cases before the section was final, and
+seven from a second reading that worked the spares against the outline, the
+hold tally, equivalence, scan, the clock trees and release 1.0's rebuild. Each row gives
 the case that failed, what the plan now does, and the test or run that covers
 it.
 
@@ -304,3 +308,105 @@ it.
        of the patches.
      - The bench patch checks ``[15:5]`` of every entry and fails on
        release 1.0's RTL.
+   * - R-29
+     - high
+     - The floorplan stage divides cells and macros by 0.54 each run. Release
+       1.1's cells start at 54.27% of the frozen core, so the derived die is
+       about 127.096 x 190.644 um (24,230 um2), outside the die-area goal, and
+       every pin moves.
+     - The outline was fixed at RTL freeze. Release 2.0's floorplan takes the
+       die as given (126.856 x 190.284 um) and the core snaps as before.
+     - Sign-off ``frozen`` (``outline``, ``pins``, ``pin_order``, ``ports``
+       against release 1.1's DEF) and ``goals`` (``die_area_um2``) on release
+       2.0's layout.
+   * - R-30
+     - high
+     - A spare flop set not to be touched stops the tree builder. Hung on a
+       leaf after the tree, its clock pin is open at stitching, and inserted
+       after stitching it is in no chain.
+     - Spare flops go in before stitching, clock pin on the domain's net at
+       the mux output, fixed but free to the tree builder. Only gates and ties
+       are not to be touched.
+     - The tree stage of release 2.0's flow, and the spare check's clock and
+       chain rules.
+   * - R-31
+     - medium
+     - One tie-and-load rule for flops and gates either fails a correct
+       chained spare flop or misses a floating scan input, and fails the first
+       metal fix that uses a spare.
+     - Own pin rules for spare flops, a list of used spares held to no tie or
+       load rule, unused spares out of the tally's base.
+     - ``make spares-faults``: a floating gate input and a flop out of its
+       chain are caught, and a used spare with a floating input passes.
+   * - R-32
+     - medium
+     - Spare flops by region leave tod_clk and apb_clk without any. A fix that
+       adds a state bit in the APB logic finds only core_clk spares.
+     - Each cluster holds two flops of every domain with a flop within 30 um,
+       and the check measures flop coverage per domain.
+     - ``make spares`` on release 2.0's layout, coverage by domain.
+   * - R-33
+     - medium
+     - Coverage was built at global placement with no margin and judged on
+       the routed layout. A tod_clk flop 29.8 um from its spare, moved 0.5 um
+       by legalization, fails the check. The grid's "20 um from any point"
+       does not hold at the core's edges (24 to 26 um).
+     - The stage builds coverage to 25 um with the cells where they stand,
+       adding clusters where needed, and the check judges 30 um on the routed
+       layout. The plan states the grid's bound between its points only.
+     - ``make spares`` on release 2.0's routed layout.
+   * - R-34
+     - medium
+     - Target-specific make variables reach every prerequisite. A release 2.0
+       target that depends on release 1.1's DEF would rebuild release 1.0 and
+       1.1 with spares.
+     - Release 2.0's flow runs in a make of its own, with its folder, netlist,
+       die and spare stage on that make's command line. Nothing of release
+       1.0 or 1.1 is built inside it.
+     - ``make release1.0-identity`` in every whole sign-off run.
+   * - R-35
+     - medium
+     - The shared layout scripts change for release 2.0, and only a whole run
+       would notice a drift in release 1.0's database.
+     - No copy of the scripts is kept, so that a fix to the flow reaches every
+       release. Release 1.0's stages read none of release 2.0's settings, and
+       ``make signoff`` fails when release 1.0's ``final.def`` differs from run
+       r15's by its SHA-256.
+     - ``make release1.0-identity``, run after the scripts changed (run r19)
+       and in every whole sign-off run.
+   * - R-36
+     - medium
+     - CI kept only lock, design and bench for the patched RTL, so a mutant
+       surviving in release 1.1's new logic would show only at sign-off.
+     - CI runs coverage and mutants on release 2.0's configuration, whose RTL
+       and bench are release 1.1's, and lock, design and bench on every
+       configuration.
+     - ``make ci``.
+   * - R-37
+     - low
+     - The plan said the spare flops sit almost all on core_clk, and did not
+       budget the shift hold on a hop from an ungated spare into a gated
+       flop, whose clock arrives 30 to 100 ps later.
+     - The plan gives the spare flops by domain. Their scan hops get hold
+       cells from the same repair, counted in the tally, and skew and
+       insertion are judged on the routed layout.
+     - The project's ``hold_buffers`` and ``clock_tree`` checks and sign-off
+       ``clocks`` on release 2.0's layout.
+   * - R-38
+     - low
+     - The used-spare list had no role, so a spare used as a hold delay could
+       not be told from one used as logic. Unused spare buffers could be taken
+       for hold cells, and a used spare still counted as coverage.
+     - The list takes ``delay`` after a spare used as a delay, and every such
+       spare counts as a hold cell. Hold cells are found by name. Coverage is
+       that of the free spares.
+     - ``make spares-faults`` and the ``hold_buffers`` check.
+   * - R-39
+     - low
+     - The plan's figures were off: about 30 clusters (the grid needs at least
+       35), 2% of a post-repair area, INVx1 as the ECO's most used cell, and
+       no rule for a grid point in the channel blockage or the east band.
+     - The plan gives run r19's counts and area against the cell area at the
+       spare stage, the ECO's counts as they are, and places every piece of a
+       cluster in the nearest free stretch, whatever made the point busy.
+     - The spare stage's report in run r19.

@@ -16,3 +16,21 @@ r2-route: $(ECO_NETLIST)
 
 r2-layout: $(ECO_NETLIST)
 	$(R2_MAKE) layout
+
+# CI STEPS
+r2-floorplan-check: r2-place
+	$(R2_MAKE) check_floorplan
+
+r2-equivalence: r2-place
+	$(R2_MAKE) DESIGN=$(ECO_DESIGN) SYNTH_DIR=$(ECO_OUT)/synth EQUIVALENCE_DIR=$(R2_OUT)/equivalence equivalence
+
+# CHECKS
+# The project's checks on release 2.0's layout, netlists and RTL, in a folder of their own, with
+# the spare check among them. The utilization is the netlist's on release 2.0's own floorplan.
+R2_CHECK_SETTINGS = CHECK_OUT_DIR=$(R2_FLOW) CHECKS_DIR=$(R2_OUT)/checks \
+  FOUR_STATE_RTL="$(ECO_RTL)" UTILIZATION_NETLIST=$(ECO_NETLIST) UTILIZATION_FLOORPLAN=$(R2_FLOW)/floorplan.def
+
+.PHONY: r2-floorplan-check r2-equivalence r2-checks
+r2-checks: r2-layout
+	$(MAKE) --no-print-directory -k checks $(R2_CHECK_SETTINGS)
+	python3 scripts/check_async_resets.py $(ECO_NETLIST)

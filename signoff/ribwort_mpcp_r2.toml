@@ -1,0 +1,19 @@
+include = ["signoff/ribwort_mpcp.limits.toml", "signoff/ribwort_mpcp.common.toml"]
+name = "ribwort_mpcp-r2"
+design = "eco/design.json"
+
+[vars]
+layout = "build/r2/flow/final"
+
+[files]
+synth = "build/eco1/synth/ribwort_mpcp.synth.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# DROP-IN
+# Release 2.0 is laid out anew with spare cells, in release 1.1's place in the chip. Its cells,
+# trees and chains are its own, and its ports, pins and outline must be release 1.1's.
+[frozen]
+start = "build/eco1/flow/final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip takes release 2.0 in place of release 1.1 without change at its pins: same port list, pin shapes, east pin order, die and core"
