@@ -603,10 +603,11 @@ proc record_hold_tally {stage} {
     set master [$inst getMaster]
     set area [expr {$area + [$master getWidth] * [$master getHeight] / $scale}]
   }
+  # Unused spare cells are no part of the logic that the hold cells serve.
   set total 0.0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[is_standard_cell $master]} {
+    if {[is_standard_cell $master] && ![string match spare_* [$inst getName]]} {
       set total [expr {$total + [$master getWidth] * [$master getHeight] / $scale}]
     }
   }
