@@ -113,6 +113,17 @@ clock_tree: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).txt
 east_spread: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).txt)
 	$(call judge,east_spread,python3 scripts/east_spread.py $(TIMING_DIR))
 
+# SPARE CELLS
+# SPARES_USED names the spares that a fix has taken, one a line, with the word delay after a
+# buffer or delay cell used as a hold delay.
+SPARES_USED ?=
+SPARES_USED_OPTION = $(if $(SPARES_USED),--used $(SPARES_USED))
+
+.PHONY: spares
+spares:
+	$(call judge,spares,python3 scripts/check_spares.py $(SPARES_USED_OPTION) $(CHECK_LAYOUT).def $(SCAN_CHAIN_LIST) \
+	  $(CHECK_LEFS))
+
 # NETLIST AND FLOORPLAN FIGURES
 slvt_share: $(call OWN_INPUTS,$(SLVT_NETLIST))
 	$(call judge,slvt_share,python3 scripts/slvt_share.py $(SLVT_NETLIST))
@@ -174,3 +185,15 @@ checks-faults: $(FAULT_INPUTS)
 	  fi; \
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
+
+# RELEASE 2.0
+# Release 2.0's layout carries spare cells, so its checks add the spare check to the list that
+# release 1.0 and 1.1 run. Its netlist and RTL are release 1.1's.
+R2_FLOW ?= $(BUILD)/r2/flow
+R2_CHECKS := $(CHECKS) spares
+R2_CHECK_SETTINGS = CHECK_OUT_DIR=$(R2_FLOW) CHECKS_DIR=$(BUILD)/r2/checks CHECKS="$(R2_CHECKS)" \
+  FOUR_STATE_RTL="$(ECO_RTL)" UTILIZATION_NETLIST=$(ECO_NETLIST)
+
+.PHONY: r2-checks
+r2-checks:
+	$(MAKE) --no-print-directory -k checks $(R2_CHECK_SETTINGS)
