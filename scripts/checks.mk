@@ -186,6 +186,12 @@ checks-faults: $(FAULT_INPUTS)
 	done; \
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
 
+# Each spare fault is planted in a copy of the layout and must add its own failure to what the
+# check says of the layout itself. The used spare case must leave the verdict as it was.
+.PHONY: spares-faults
+spares-faults:
+	MAKE="$(MAKE)" bash scripts/spare_faults.sh $(CHECK_LAYOUT).def $(FAULTS_DIR)/spares
+
 # RELEASE 2.0
 # Release 2.0's layout carries spare cells, so its checks add the spare check to the list that
 # release 1.0 and 1.1 run. Its netlist and RTL are release 1.1's.
@@ -194,6 +200,10 @@ R2_CHECKS := $(CHECKS) spares
 R2_CHECK_SETTINGS = CHECK_OUT_DIR=$(R2_FLOW) CHECKS_DIR=$(BUILD)/r2/checks CHECKS="$(R2_CHECKS)" \
   FOUR_STATE_RTL="$(ECO_RTL)" UTILIZATION_NETLIST=$(ECO_NETLIST)
 
-.PHONY: r2-checks
+.PHONY: r2-checks r2-checks-faults
 r2-checks:
 	$(MAKE) --no-print-directory -k checks $(R2_CHECK_SETTINGS)
+
+r2-checks-faults:
+	$(MAKE) --no-print-directory checks-faults $(R2_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory spares-faults $(R2_CHECK_SETTINGS)

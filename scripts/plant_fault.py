@@ -94,6 +94,77 @@ def east_clock_from_port(layout, out):
     return text
 
 
+# SPARE CELLS
+# The spare faults name what they spoil on a target line, for the fault run to look for.
+def section(text, name):
+    start = re.search(rf"^{name} (\d+) ;\n", text, flags=re.M)
+    end = re.search(rf"^END {name}\b", text, flags=re.M)
+    if not start or not end:
+        fail(f"no {name} section in the layout")
+    return start, end
+
+
+def recount(text, name, change):
+    start, _ = section(text, name)
+    return text[:start.start()] + f"{name} {int(start.group(1)) + change} ;\n" + text[start.end():]
+
+
+def spare_cluster_removed(layout, out):
+    """The spare cluster farthest from any other goes, with its nets and every connection to it."""
+    text = read(layout)
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, flags=re.M)
+    if not units:
+        fail(f"{layout} gives no units")
+    start, end = section(text, "COMPONENTS")
+    places = {}
+    for found in re.finditer(r"^\s+- spare_(\d+)_\S+ \S+ [^;]*?\( (-?\d+) (-?\d+) \)", text[start.end():end.start()], flags=re.M):
+        places.setdefault(int(found.group(1)), []).append((int(found.group(2)), int(found.group(3))))
+    if len(places) < 2:
+        fail(f"{layout} has {len(places)} spare clusters, too few to drop one")
+    centres = {cluster: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for cluster, points in places.items()}
+
+    def isolation(cluster):
+        x, y = centres[cluster]
+        return min(abs(x - other[0]) + abs(y - other[1]) for key, other in centres.items() if key != cluster)
+
+    cluster = max(sorted(centres), key=isolation)
+    components, count = re.subn(rf"^\s+- spare_{cluster}_\S+ [^;]*;\n", "", text[start.end():end.start()], flags=re.M)
+    text = recount(text[:start.end()] + components + text[end.start():], "COMPONENTS", -count)
+    start, end = section(text, "NETS")
+    nets, dropped = re.subn(rf"^\s+- spare_{cluster}_\S+ [^;]*;\n", "", text[start.end():end.start()], flags=re.M)
+    nets, cut = re.subn(rf" ?\( spare_{cluster}_\S+ \S+ \)", "", nets)
+    text = recount(text[:start.end()] + nets + text[end.start():], "NETS", -dropped)
+    print(f"target cluster {cluster}, {count} cells and {dropped} nets dropped, {cut} other connections cut, "
+          f"{isolation(cluster) / int(units.group(1)):.1f} um from the nearest other cluster")
+    return text
+
+
+def spare_input_floating(layout, out):
+    """One input of a spare NAND2 comes off its tie."""
+    text = read(layout)
+    found = re.search(r"^\s+- spare_(\d+)_tie_\d+ [^;]*?( \( (spare_\1_nand2) (A) \))", text, flags=re.M)
+    if not found:
+        fail(f"no spare NAND2 with its input A on a tie in {layout}")
+    print(f"target {found.group(3)} {found.group(4)}")
+    return text[:found.start(2)] + text[found.end(2):]
+
+
+def spare_flop_off_chain(layout, out):
+    """One spare flop takes its scan input from its own data tie instead of the chain."""
+    text = read(layout)
+    found = re.search(r" \( (spare_\d+_flop_\w+?_\d+) SI \)", text)
+    if not found:
+        fail(f"no spare flop with its scan input on a net in {layout}")
+    flop = found.group(1)
+    text = text[:found.start()] + text[found.end():]
+    tie, count = re.subn(rf"^(\s+- (spare_\d+_tie_\d+) [^;]*?\( {flop} D \))", rf"\g<1> ( {flop} SI )", text, count=1, flags=re.M)
+    if count != 1:
+        fail(f"the data input of {flop} is on no tie in {layout}")
+    print(f"target {flop}")
+    return tie
+
+
 FAULTS = {
     "scan_enable_low": scan_enable_low,
     "all_slvt": all_slvt,
@@ -101,6 +172,9 @@ FAULTS = {
     "half_die": half_die,
     "buffers_as_hold": buffers_as_hold,
     "east_clock_from_port": east_clock_from_port,
+    "spare_cluster_removed": spare_cluster_removed,
+    "spare_input_floating": spare_input_floating,
+    "spare_flop_off_chain": spare_flop_off_chain,
 }
 
 
