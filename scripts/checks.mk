@@ -105,7 +105,7 @@ $(TIMING_DIR)/holds_%.txt: $(TIMING_DIR)/parasitics.spef scripts/hold_buffers.tc
 	mv $@.part $@
 
 hold_buffers: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(TIMING_DIR)/holds_$(corner)_$(mode).txt))
-	$(call judge,hold_buffers,python3 scripts/hold_buffers.py $(TIMING_DIR) $(CHECKS_DIR)/hold_buffers.table)
+	$(call judge,hold_buffers,python3 scripts/hold_buffers.py $(SPARES_USED_OPTION) $(TIMING_DIR) $(CHECKS_DIR)/hold_buffers.table)
 
 clock_tree: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).txt)
 	$(call judge,clock_tree,python3 scripts/clock_tree.py $(TIMING_DIR))
@@ -115,7 +115,7 @@ east_spread: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).tx
 
 # SPARE CELLS
 # SPARES_USED names the spares that a fix has taken, one a line, with the word delay after a
-# buffer or delay cell used as a hold delay.
+# buffer or delay cell used as a hold delay. The hold tally reads the same list.
 SPARES_USED ?=
 SPARES_USED_OPTION = $(if $(SPARES_USED),--used $(SPARES_USED))
 

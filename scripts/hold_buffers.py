@@ -1,4 +1,7 @@
+import argparse
 import sys
+
+from check_spares import read_used
 
 LIMIT_PCT = 8.0
 CORNERS = ["SS", "TT", "FF"]
@@ -11,7 +14,7 @@ def fail(message):
 
 
 def read_scene(path):
-    scene = {"holds": {}}
+    scene = {"holds": {}, "spares": {}}
     try:
         lines = open(path).read().splitlines()
     except OSError as error:
@@ -27,6 +30,11 @@ def read_scene(path):
             scene["holds"][name] = (master, float(area), head,
                                     None if slack == "none" else float(slack),
                                     0.0 if delay == "none" else float(delay))
+        elif fields[:1] == ["spare"] and len(fields) == 6:
+            name, master, area, slack, delay = fields[1:]
+            scene["spares"][name] = (master, float(area), name,
+                                     None if slack == "none" else float(slack),
+                                     0.0 if delay == "none" else float(delay))
         else:
             fail(f"unparsed line in {path}: {line}")
     if "cells" not in scene or "layout" not in scene:
@@ -35,15 +43,34 @@ def read_scene(path):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        fail("usage: hold_buffers.py TIMING_FOLDER [TABLE]")
-    folder = sys.argv[1]
+    parser = argparse.ArgumentParser(description="Hold buffer area of a layout against its other standard cells.")
+    parser.add_argument("folder", help="the timing folder with holds_<corner>_<mode>.txt")
+    parser.add_argument("table", nargs="?")
+    parser.add_argument("--used", help="spares that a fix has used, one a line, with delay for a hold delay")
+    options = parser.parse_args()
+    used = read_used(options.used) if options.used else {}
+    folder = options.folder
     table = [f"{'corner':6s} {'mode':8s} {'needed':>7s} {'area_um2':>9s} {'worst_slack_ps':>15s}"]
     scenes = {(corner, mode): read_scene(f"{folder}/holds_{corner}_{mode}.txt") for corner in CORNERS for mode in MODES}
     first = scenes[(CORNERS[0], MODES[0])]
     for key, scene in scenes.items():
-        if scene["layout"] != first["layout"] or scene["cells"] != first["cells"] or scene["holds"].keys() != first["holds"].keys():
+        if scene["layout"] != first["layout"] or scene["cells"] != first["cells"] or scene["holds"].keys() != first["holds"].keys() \
+                or scene["spares"].keys() != first["spares"].keys():
             fail(f"scene {key[0]} {key[1]} read another layout than {first['layout']}")
+
+    # SPARES
+    # A spare that a fix took as a hold delay counts as a hold cell. Spares not used at all stay
+    # out of the base, so that they do not dilute the share.
+    delays = [name for name, delay in used.items() if delay]
+    for name in delays:
+        if name not in first["spares"]:
+            fail(f"the used list takes {name} as a delay, which {first['layout']} has no spare of")
+        if not first["spares"][name][0].startswith(("BUF", "HB")):
+            fail(f"the used list takes {name} as a delay, which is no buffer or delay cell")
+    for scene in scenes.values():
+        scene["holds"].update((name, scene["spares"][name]) for name in delays)
+    idle = [name for name in first["spares"] if name not in used]
+    idle_area = sum(first["spares"][name][1] for name in idle)
 
     # NEED BY SCENE
     # A buffer is needed in a scene when the hold slack through it, less the delay of its chain
@@ -68,20 +95,23 @@ def main():
     holds = first["holds"]
     count, cell_area = first["cells"]
     hold_area = sum(entry[1] for entry in holds.values())
-    spare = len(holds) - len(needed_anywhere)
+    unneeded = len(holds) - len(needed_anywhere)
 
     # The share is taken of the other standard cells, as they stood before any hold repair.
-    base_area = cell_area - hold_area
+    base_area = cell_area - hold_area - idle_area
     share = 100.0 * hold_area / base_area
     masters = {}
     for entry in holds.values():
         masters[entry[0]] = masters.get(entry[0], 0) + 1
-    print(f"{len(holds)} hold buffers, {len(needed_anywhere)} needed in some scene, {spare} in none")
+    print(f"{len(holds)} hold buffers, {len(needed_anywhere)} needed in some scene, {unneeded} in none")
+    if first["spares"]:
+        print(f"{len(idle)} unused spares of {idle_area:.2f} um2 left out of the base, "
+              f"{len(delays)} used spares counted as hold cells")
     print("cells " + ", ".join(f"{name} {number}" for name, number in sorted(masters.items())))
     print(f"FIGURE hold_buffer_area_pct {share:.3f}")
-    if len(sys.argv) == 3:
+    if options.table:
         table.append(f"all {len(holds)} {hold_area:.2f} {share:.2f}")
-        with open(sys.argv[2], "w") as handle:
+        with open(options.table, "w") as handle:
             handle.write("\n".join(table) + "\n")
     verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
     print(f"{verdict} hold_buffers: {hold_area:.2f} um2 of hold buffers is {share:.2f}% of the {base_area:.1f} um2 "

@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set cell_area 0.0
 set cell_count 0
 set holds {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [is_physical_only $master]} {
@@ -21,6 +22,8 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {[regexp {^hold(_end)?\d*$} [$inst getName]]} {
     lappend holds $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    lappend spares $inst
   }
 }
 
@@ -71,9 +74,13 @@ proc property_ps {pin name} {
   return $value
 }
 
-set lines [list "corner $corner" "mode $mode" "layout [setting CHECK_DEF]" [format "cells %d %.3f" $cell_count $cell_area]]
-foreach inst $holds {
+# A spare buffer or delay cell that a fix has taken as a hold delay is timed as a hold cell, so
+# every spare with an input A and an output Y is timed the same way.
+proc timing {inst} {
   set name [$inst getName]
+  if {[$inst findITerm A] eq "NULL" || [$inst findITerm Y] eq "NULL"} {
+    return "none none"
+  }
   set input [get_pins $name/A]
   set output [get_pins $name/Y]
   set delays {}
@@ -85,8 +92,18 @@ foreach inst $holds {
     }
   }
   set delay [expr {[llength $delays] ? [tcl::mathfunc::min {*}$delays] : "none"}]
-  lappend lines [format "hold %s %s %.4f %s %s %s" $name [[$inst getMaster] getName] [area_um2 [$inst getMaster]] \
-    [dict get $head $name] [property_ps $output slack_min] $delay]
+  return "[property_ps $output slack_min] $delay"
+}
+
+set lines [list "corner $corner" "mode $mode" "layout [setting CHECK_DEF]" [format "cells %d %.3f" $cell_count $cell_area]]
+foreach inst $holds {
+  set name [$inst getName]
+  lappend lines [format "hold %s %s %.4f %s %s" $name [[$inst getMaster] getName] [area_um2 [$inst getMaster]] \
+    [dict get $head $name] [timing $inst]]
+}
+foreach inst $spares {
+  lappend lines [format "spare %s %s %.4f %s" [$inst getName] [[$inst getMaster] getName] [area_um2 [$inst getMaster]] \
+    [timing $inst]]
 }
 write_lines $lines
-puts "Hold buffers at $corner in $mode: [llength $holds] of $cell_count cells"
+puts "Hold buffers at $corner in $mode: [llength $holds] of $cell_count cells, [llength $spares] spares"
