@@ -207,3 +207,13 @@ r2-checks:
 r2-checks-faults:
 	$(MAKE) --no-print-directory checks-faults $(R2_CHECK_SETTINGS)
 	$(MAKE) --no-print-directory spares-faults $(R2_CHECK_SETTINGS)
+
+# SPARE MAP
+# Written from release 2.0's routed layout, for the run named in SPARE_MAP_RUN (r19, say).
+SPARE_MAP_LAYOUT ?= $(R2_FLOW)/final.def
+SPARE_MAP_RUN ?=
+
+.PHONY: spare-map
+spare-map:
+	@test -n "$(SPARE_MAP_RUN)" || { echo "ERROR name the run that wrote $(SPARE_MAP_LAYOUT) in SPARE_MAP_RUN"; exit 1; }
+	python3 scripts/spare_map.py $(SPARE_MAP_LAYOUT) $(SPARE_MAP_RUN) doc/spare_map.rst $(CHECK_LEFS)

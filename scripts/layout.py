@@ -88,7 +88,9 @@ class Layout:
         self.net_of = {}
         self.read_components(self.section(text, "COMPONENTS"), masters)
         self.read_ports(self.section(text, "PINS"))
-        self.read_nets(self.section(text, "NETS"))
+        nets = self.section(text, "NETS")
+        self.routed = re.search(r"^\s*\+ ROUTED ", nets, flags=re.M) is not None
+        self.read_nets(nets)
 
     def section(self, text, name):
         start = re.search(rf"^{name} \d+ ;", text, flags=re.M)
