@@ -17,6 +17,8 @@ DELAY_KINDS = ("buf", "delay")
 SPARE = re.compile(r"^spare_(\d+)_(?:(inv)_\d+|(" + "|".join(kind for kind in GATES if kind != "inv")
                    + r")|flop_(" + "|".join(DOMAINS) + r")_\d+|(tie)_\d+)$")
 
+# Repair buffers scan_en and the scan paths with inverter pairs and hold cells too, so every trace
+# passes them and counts the inversions.
 BUFFER = re.compile(r"^(BUF|HB|INV|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -93,12 +95,12 @@ class Connectivity:
     def pin_net(self, instance, pin):
         return self.design.net_of.get((instance, pin))
 
-    def up(self, net, through=BUFFER):
+    def up(self, net):
         """The first driver above a net that is not a buffer, and the inversions on the way."""
         inversions = 0
         for _ in range(STEP_LIMIT):
             source = self.driver.get(net)
-            if source is None or source[0] == "PIN" or not through.match(self.master(source[0])):
+            if source is None or source[0] == "PIN" or not BUFFER.match(self.master(source[0])):
                 return source, inversions
             inversions += bool(INVERTER.match(self.master(source[0])))
             net = self.pin_net(source[0], "A")
@@ -140,7 +142,7 @@ class Connectivity:
         gates = []
         inversions = 0
         for _ in range(STEP_LIMIT):
-            source, steps = self.up(net, BUFFER)
+            source, steps = self.up(net)
             inversions += steps
             if source is None:
                 return None, gates, inversions, "nothing"
@@ -155,8 +157,7 @@ class Connectivity:
 
 
 def is_register(master):
-    return master.kind == "cell" and "CLK" in master.pins and ("Q" in master.pins or "QN" in master.pins) \
-        and "GCLK" not in master.pins
+    return master.kind == "cell" and "CLK" in master.pins and ("Q" in master.pins or "QN" in master.pins)
 
 
 def output_pin(master):
@@ -341,7 +342,7 @@ def main():
             breaks(name, f"drives net {net}, not {name}")
         others = [instance for instance, pin in wiring.loads.get(net, []) if instance not in spares]
         if others:
-            breaks(name, f"drives {listed(others)}, which are no spares")
+            breaks(name, f"drives {listed(others)} besides spares")
 
     # GATES
     for name, spare in spares.items():

@@ -83,7 +83,7 @@ if target=$(plant spare_input_floating); then
   if [ $status -eq $real ] && ! grep -q "^$gate:" "$report" \
     && [ "$(grep '^FAIL' "$report")" = "$(grep '^FAIL' "$faults/layout/spares.log")" ]; then
     caught=$((caught + 1))
-    echo "passed  used_floating: $gate on the used list, $(grep -m 1 '^\(PASS\|FAIL\)' "$report" | cut -c 1-120)"
+    echo "passed  used_floating: $gate on the used list gives the layout's own verdict, $(grep -m 1 '^\(PASS\|FAIL\)' "$report" | cut -c 1-100)"
   else
     missed=$((missed + 1))
     echo "MISSED  used_floating (exit $status against $real), see $report"
