@@ -105,6 +105,10 @@ design. `build/` holds every result.
 | `make checks` | the project's own checks (scan shift, four-state reset, hold buffers, SLVT share, clock trees, utilization, east register spread) |
 | `make eco1-layout` | release 1.1: the patched copy in `build/eco1/src`, its synthesis, and the ECO stage on release 1.0's routed database, with GDS, picture and timing |
 | `make eco1-checks` | the project's own checks on release 1.1's layout and netlists |
+| `make r2-checks` | the checks of `R2_CHECKS`, the project's own and the spare check, on release 2.0's layout in `build/r2/flow` |
+| `make spares CHECK_OUT_DIR=build/r2/flow` | the spare check alone: every gate kind within 30 um of every cell, a spare flop of each domain within 30 um of every flop, spares within 2% of the cell area, and every spare wired as set (`SPARES_USED=<file>` names the spares a fix has used) |
+| `make r2-checks-faults` | each check run once on a planted defect in release 2.0's inputs, the spare check on a cluster removed, a spare input floating and a spare flop off its chain, and once more with that floating input on the used list, where it must keep the layout's own verdict |
+| `make spare-map SPARE_MAP_RUN=rNN` | `doc/spare_map.rst` from release 2.0's routed layout, for the run that wrote it |
 | `make signoff` | the whole flow from a clean checkout, the ECO, and for each release the project's checks beside a full `signoff` run (`make -j2 signoff` runs the two releases side by side) |
 
 ## What is closed and what is open
