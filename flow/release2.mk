@@ -27,10 +27,14 @@ r2-equivalence: r2-place
 # CHECKS
 # The project's checks on release 2.0's layout, netlists and RTL, in a folder of their own, with
 # the spare check among them. The utilization is the netlist's on release 2.0's own floorplan.
-R2_CHECK_SETTINGS = CHECK_OUT_DIR=$(R2_FLOW) CHECKS_DIR=$(R2_OUT)/checks \
+R2_CHECK_SETTINGS = CHECK_OUT_DIR=$(R2_FLOW) CHECKS_DIR=$(R2_OUT)/checks CHECKS="$(R2_CHECKS)" \
   FOUR_STATE_RTL="$(ECO_RTL)" UTILIZATION_NETLIST=$(ECO_NETLIST) UTILIZATION_FLOORPLAN=$(R2_FLOW)/floorplan.def
 
-.PHONY: r2-floorplan-check r2-equivalence r2-checks
+.PHONY: r2-floorplan-check r2-equivalence r2-checks r2-checks-faults
 r2-checks: r2-layout
 	$(MAKE) --no-print-directory -k checks $(R2_CHECK_SETTINGS)
 	python3 scripts/check_async_resets.py $(ECO_NETLIST)
+
+r2-checks-faults: r2-layout
+	$(MAKE) --no-print-directory checks-faults $(R2_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory spares-faults $(R2_CHECK_SETTINGS)

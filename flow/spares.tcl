@@ -102,9 +102,10 @@ foreach port $functional_clocks {
 set scan_enable [$block findNet scan_en]
 
 # FREE ROW STRETCHES
-# Fixed and firm cells (taps, end caps, the east port registers) and the blockages are in the way.
-# The macros' keep-outs are already cut out of the rows. Cells of the global placement are not:
-# the detailed placement moves them aside.
+# Fixed and firm cells (taps, end caps, the east port registers) are in the way. The macros'
+# keep-outs are already cut out of the rows. The channel's blockage is soft and a spare piece may
+# stand in it, since the buffers there need spares too. Cells of the global placement are not in
+# the way: the detailed placement moves them aside.
 set rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -124,17 +125,19 @@ foreach inst [$block getInsts] {
     take [$box yMin] [$box xMin] [$box xMax]
   }
 }
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  foreach row $rows {
-    set y [lindex $row 0]
-    if {$y < [$box yMax] && $y + $row_height > [$box yMin]} {
-      take $y [$box xMin] [$box xMax]
-    }
+# Every stretch of row must be near a spare, not only the cells of the global placement: the tree
+# and the repairs add buffers later, some where no cell stood, such as in the channel between the
+# memory columns. Points every 2 um along every fourth row stand for the rows.
+set places {}
+for {set index 0} {$index < [llength $rows]} {incr index 4} {
+  lassign [lindex $rows $index] row_y row_x0 row_x1
+  for {set x [expr {$row_x0 + [dbu]}]} {$x < $row_x1} {incr x [expr {2 * [dbu]}]} {
+    lappend places [list $x [expr {$row_y + $row_height / 2}]]
   }
 }
+puts "[llength $places] points stand for the rows"
 
-# The nearest free stretch of a row that holds the whole cluster, centred on the point if it can.
+# The nearest free stretch of a row that holds the whole piece, centred on the point if it can.
 proc free_spot {point width} {
   lassign $point x y
   set best ""
@@ -199,9 +202,10 @@ proc add_cluster {point} {
     set master [$::db findMaster $name]
     set pins [input_pins $master]
     if {$tie eq "" || $load + [llength $pins] > $tie_inputs} {
-      set tie ${prefix}_tie_[llength $ties]
+      set number [llength $ties]
+      set tie ${prefix}_low_$number
       lappend ties $tie
-      lappend piece [list $tie $tie_master {}]
+      lappend piece [list ${prefix}_tie_$number $tie_master [list [list L $tie]]]
       set load 0
     }
     lappend piece [list ${prefix}_$kind $master [lmap pin $pins {list $pin $tie}]]
@@ -209,11 +213,12 @@ proc add_cluster {point} {
   }
   lappend pieces $piece
   foreach domain $domains {
-    set tie ${prefix}_tie_[llength $ties]
+    set number [llength $ties]
+    set tie ${prefix}_low_$number
     lappend ties $tie
-    set piece [list [list $tie $tie_master {}]]
-    for {set number 0} {$number < $flops_per_domain} {incr number} {
-      lappend piece [list ${prefix}_flop_${domain}_$number $flop_master [list [list D $tie]] $domain]
+    set piece [list [list ${prefix}_tie_$number $tie_master [list [list L $tie]]]]
+    for {set index 0} {$index < $flops_per_domain} {incr index} {
+      lappend piece [list ${prefix}_flop_${domain}_$index $flop_master [list [list D $tie]] $domain]
     }
     lappend pieces $piece
   }
@@ -222,7 +227,9 @@ proc add_cluster {point} {
     odb::dbNet_create $block $tie
   }
 
-  # Each piece takes the free stretch nearest the point, so a cluster may span a few rows.
+  # Each piece takes the free stretch nearest the point, so a cluster may span a few rows. The
+  # gates' piece stands for the cluster in the report and in the coverage's first sieve.
+  set boxes {}
   foreach piece $pieces {
     set width 0
     foreach entry $piece {
@@ -230,6 +237,7 @@ proc add_cluster {point} {
     }
     lassign [free_spot $point $width] x y orient
     take $y $x [expr {$x + $width}]
+    lappend boxes [list $x $y [expr {$x + $width}] [expr {$y + $::row_height}]]
     foreach entry $piece {
       lassign $entry name master pins domain
       set inst [odb::dbInst_create $block $master $name]
@@ -241,7 +249,6 @@ proc add_cluster {point} {
         [$inst findITerm [lindex $pin_tie 0]] connect [$block findNet [lindex $pin_tie 1]]
       }
       if {$master eq $tie_master} {
-        [$inst findITerm L] connect [$block findNet $name]
         $inst setDoNotTouch 1
       } elseif {$master eq $flop_master} {
         [$inst findITerm SE] connect $scan_enable
@@ -256,7 +263,8 @@ proc add_cluster {point} {
   foreach tie $ties {
     [$block findNet $tie] setDoNotTouch 1
   }
-  lappend ::clusters [list $prefix {*}$point $domains]
+  lassign [lindex $boxes 0] x0 y0 x1 y1
+  lappend ::clusters [list $prefix [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $domains $boxes]
 }
 
 # COVERAGE
@@ -276,7 +284,7 @@ proc uncovered {limit} {
   set margin [expr {8 * [dbu]}]
   set centres [lmap cluster $::clusters {lrange $cluster 1 2}]
   set misses {}
-  foreach cell $::cells {
+  foreach cell [concat $::cells $::places] {
     if {[llength $centres] && [nearest $cell $centres] <= $limit - $margin} {
       continue
     }
@@ -303,7 +311,7 @@ proc uncovered {limit} {
 # A staggered grid, 40 um by 20 um with every second row shifted by 20 um, lies within 20 um
 # (Manhattan) of every point. It runs past the core and its outer points are pulled in to 5 um
 # inside the edge, where one within 15 um of a kept point is dropped. Points with no cell within
-# reach are left out too.
+# reach, and no stretch of row, are left out too.
 set core [$block getCoreArea]
 set inset [expr {5 * [dbu]}]
 set points {}
@@ -326,7 +334,7 @@ for {set row -1} {[$core yMin] + ($row - 1) * $pitch_y <= [$core yMax]} {incr ro
   }
 }
 foreach point $points {
-  foreach cell $cells {
+  foreach cell [concat $cells $places] {
     if {[manhattan $cell $point] <= $reach} {
       add_cluster $point
       break
@@ -337,7 +345,7 @@ puts "[llength $clusters] clusters on the grid"
 
 # FILL-INS
 # A cluster goes beside the worst cell still out of reach, until none is.
-for {set round 0} {$round < 40} {incr round} {
+for {set round 0} {$round < 80} {incr round} {
   set misses [uncovered $target]
   if {![llength $misses]} {
     break
@@ -375,10 +383,13 @@ set lines [list \
   [format "spare_area_um2 %.1f" $spare_area] \
   [format "cell_area_um2 %.1f" $cell_area] \
   [format "spare_share_pct %.2f" $share] \
-  "counts $counts"]
+  "counts $counts" \
+  "# cluster, centre of its gates in um, rows it spans, domains of its flops"]
 foreach entry $clusters {
-  lassign $entry name x y domains
-  lappend lines [format "%s %.3f %.3f %s" $name [expr {$x / double([dbu])}] [expr {$y / double([dbu])}] $domains]
+  lassign $entry name x y domains boxes
+  set rows_used [llength [lsort -unique [lmap box $boxes {lindex $box 1}]]]
+  lappend lines [format "%s %.3f %.3f %d %s" $name [expr {$x / double([dbu])}] [expr {$y / double([dbu])}] \
+    $rows_used $domains]
 }
 set file [open $out/spares.txt w]
 puts $file [join $lines \n]

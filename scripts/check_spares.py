@@ -325,10 +325,11 @@ def main():
         net = wiring.pin_net(spare.component.name, pin)
         if net is None:
             return f"input {pin} floats"
-        found = re.match(r"^spare_(\d+)_tie_\d+$", net)
+        found = re.match(r"^spare_(\d+)_low_(\d+)$", net)
         source = wiring.driver.get(net)
-        if not found or int(found.group(1)) != spare.cluster or source is None or source[0] != net \
-                or not wiring.master(net).startswith("TIELO"):
+        tie = f"spare_{found.group(1)}_tie_{found.group(2)}" if found else None
+        if not found or int(found.group(1)) != spare.cluster or source is None or source[0] != tie \
+                or not wiring.master(tie).startswith("TIELO"):
             return f"input {pin} on net {net}, not a tie of cluster {spare.cluster}"
         return None
 
@@ -338,8 +339,9 @@ def main():
         net = wiring.pin_net(name, "L")
         if net is None:
             continue
-        if net != name:
-            breaks(name, f"drives net {net}, not {name}")
+        own = re.sub(r"_tie_(\d+)$", r"_low_\1", name)
+        if net != own:
+            breaks(name, f"drives net {net}, not {own}")
         others = [instance for instance, pin in wiring.loads.get(net, []) if instance not in spares]
         if others:
             breaks(name, f"drives {listed(others)} besides spares")

@@ -192,25 +192,13 @@ checks-faults: $(FAULT_INPUTS)
 spares-faults:
 	MAKE="$(MAKE)" bash scripts/spare_faults.sh $(CHECK_LAYOUT).def $(FAULTS_DIR)/spares
 
-# RELEASE 2.0
 # Release 2.0's layout carries spare cells, so its checks add the spare check to the list that
-# release 1.0 and 1.1 run. Its netlist and RTL are release 1.1's.
-R2_FLOW ?= $(BUILD)/r2/flow
+# release 1.0 and 1.1 run.
 R2_CHECKS := $(CHECKS) spares
-R2_CHECK_SETTINGS = CHECK_OUT_DIR=$(R2_FLOW) CHECKS_DIR=$(BUILD)/r2/checks CHECKS="$(R2_CHECKS)" \
-  FOUR_STATE_RTL="$(ECO_RTL)" UTILIZATION_NETLIST=$(ECO_NETLIST)
-
-.PHONY: r2-checks r2-checks-faults
-r2-checks:
-	$(MAKE) --no-print-directory -k checks $(R2_CHECK_SETTINGS)
-
-r2-checks-faults:
-	$(MAKE) --no-print-directory checks-faults $(R2_CHECK_SETTINGS)
-	$(MAKE) --no-print-directory spares-faults $(R2_CHECK_SETTINGS)
 
 # SPARE MAP
 # Written from release 2.0's routed layout, for the run named in SPARE_MAP_RUN (r19, say).
-SPARE_MAP_LAYOUT ?= $(R2_FLOW)/final.def
+SPARE_MAP_LAYOUT ?= $(BUILD)/r2/flow/final.def
 SPARE_MAP_RUN ?=
 
 .PHONY: spare-map

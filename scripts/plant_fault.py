@@ -143,7 +143,7 @@ def spare_cluster_removed(layout, out):
 def spare_input_floating(layout, out):
     """One input of a spare NAND2 comes off its tie."""
     text = read(layout)
-    found = re.search(r"^\s+- spare_(\d+)_tie_\d+ [^;]*?( \( (spare_\1_nand2) (A) \))", text, flags=re.M)
+    found = re.search(r"^\s+- spare_(\d+)_low_\d+ [^;]*?( \( (spare_\1_nand2) (A) \))", text, flags=re.M)
     if not found:
         fail(f"no spare NAND2 with its input A on a tie in {layout}")
     print(f"target {found.group(3)} {found.group(4)}")
@@ -158,7 +158,7 @@ def spare_flop_off_chain(layout, out):
         fail(f"no spare flop with its scan input on a net in {layout}")
     flop = found.group(1)
     text = text[:found.start()] + text[found.end():]
-    tie, count = re.subn(rf"^(\s+- (spare_\d+_tie_\d+) [^;]*?\( {flop} D \))", rf"\g<1> ( {flop} SI )", text, count=1, flags=re.M)
+    tie, count = re.subn(rf"^(\s+- (spare_\d+_low_\d+) [^;]*?\( {flop} D \))", rf"\g<1> ( {flop} SI )", text, count=1, flags=re.M)
     if count != 1:
         fail(f"the data input of {flop} is on no tie in {layout}")
     print(f"target {flop}")
