@@ -23,3 +23,4 @@ r17d-eco-port-buffers,2026-12-21,eco,0.0,0.0,7.8,0,0,
 r17e-eco,2026-12-21,eco,0.0,0.0,6.9,0,0,9548.3
 r18-release1.0,2026-12-21,final,0.0,0.0,6.9,0,0,9476.6
 r18-eco1,2026-12-21,eco,0.0,0.0,6.9,0,0,9548.3
+r19-release2.0,2026-12-21,final,0.0,0.0,5.2,0,0,9650.5
