@@ -351,10 +351,13 @@ it.
        the routed layout. A tod_clk flop 29.8 um from its spare, moved 0.5 um
        by legalization, fails the check. The grid's "20 um from any point"
        does not hold at the core's edges (24 to 26 um).
-     - The stage builds coverage to 25 um with the cells where they stand,
-       adding clusters where needed, and the check judges 30 um on the routed
-       layout. The plan states the grid's bound between its points only.
-     - ``make spares`` on release 2.0's routed layout.
+     - The stage builds coverage to 25 um, of the cells where they stand and
+       of points along the rows, adding clusters where needed, and the check
+       judges 30 um on the routed layout. Run r19, which covered the cells
+       alone, left buffers that the tree put in the channel 33 um from a
+       spare. The plan states the grid's bound between its points only.
+     - ``make spares`` on release 2.0's routed layout (run r20: 25.5 um for
+       the gates, 23.4 um for the flops).
    * - R-34
      - medium
      - Target-specific make variables reach every prerequisite. A release 2.0
@@ -406,7 +409,7 @@ it.
      - The plan's figures were off: about 30 clusters (the grid needs at least
        35), 2% of a post-repair area, INVx1 as the ECO's most used cell, and
        no rule for a grid point in the channel blockage or the east band.
-     - The plan gives run r19's counts and area against the cell area at the
+     - The plan gives run r20's counts and area against the cell area at the
        spare stage, the ECO's counts as they are, and places every piece of a
        cluster in the nearest free stretch, whatever made the point busy.
-     - The spare stage's report in run r19.
+     - The spare stage's report in run r20.

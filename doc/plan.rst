@@ -527,9 +527,11 @@ are pulled in to 5 um inside the edges. A cluster is placed in pieces: the
 gates with their ties, and each domain's flops with their tie. Each piece takes
 the free stretch of row nearest the grid point, within 15 um in y, so a point
 inside a macro, a keep-out, the channel blockage or the east port band ends up
-beside it. The stage then measures the coverage with the cells where they
-stand after global placement, and adds a cluster beside the worst cell or
-flop still uncovered, until all are within 25 um. The 5 um left of the 30 um
+beside it. The stage then measures the coverage of the cells where they
+stand after global placement and of points every 2 um along every fourth row,
+and adds a cluster beside the worst cell, flop or point still uncovered,
+until all are within 25 um. The row points stand for the buffers that the
+tree and the repairs add later, some where no cell stood before. The 5 um left of the 30 um
 target is for legalization and for the buffers that the tree and the repairs
 add later. The targets are judged on the routed layout:
 
@@ -539,13 +541,17 @@ add later. The targets are judged on the routed layout:
 - the spares take at most 2% of the standard-cell area.
 
 A free stretch is one that holds no fixed or firm cell (taps, end caps, the
-east port registers), lies outside every macro keep-out and the channel
-blockage, and fits the piece whole. The global placement's own cells there are
+east port registers), lies outside every macro keep-out, and fits the piece
+whole. The channel between the memory columns is open to spares, since its
+blockage is soft and the buffers placed in it need spares as well. The global placement's own cells there are
 moved aside by the detailed placement. The grid alone needs at least 35
-clusters. In run r19 the stage placed 42 on the grid and 9 more beside
-uncovered cells, with 180 spare flops (102 core_clk, 52 fab_clk, 12 tod_clk,
-14 apb_clk). The spares took 128.3 um2, 1.41% of the 9,074 um2 of cells at
-that stage.
+clusters. In run r20 the stage placed 42 on the grid and one more beside an
+uncovered cell at the east edge, with 156 spare flops (86 core_clk, 44
+fab_clk, 12 tod_clk, 14 apb_clk). The spares took 109.8 um2, 1.21% of the
+9,055.5 um2 of cells at that stage and 1.13% of the routed cells. Run r19,
+which covered the cells alone and kept the pieces out of the channel, needed
+51 clusters and still left the buffers that the tree later put in the channel
+33 um from a spare.
 
 Spare check
 ~~~~~~~~~~~
@@ -580,8 +586,8 @@ Layout and closure
 ~~~~~~~~~~~~~~~~~~
 
 Release 2.0 runs the same stages and settings as release 1.0, with the spare
-stage after global placement. The spare flops add 180 sinks, about 1.2% of the
-flops, all ungated: 102 on core_clk, 52 on fab_clk and 26 on the two slow
+stage after global placement. The spare flops add 156 sinks, about 1% of the
+flops, all ungated: 86 on core_clk, 44 on fab_clk and 26 on the two slow
 clocks. A spare flop sits above every clock gate, so its clock arrives one
 gate's delay (30 to 100 ps) ahead of a gated neighbour. In shift this costs
 hold on the hop into that neighbour, which the hold repair mends as it does
