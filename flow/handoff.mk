@@ -2,22 +2,37 @@
 
 # LAYOUT TAKEN
 # HANDOFF_LAYOUT_DIR names the folder of the layout handed off, which must hold its final.odb,
-# final.def, final.v, final.gds and final.spef. Release 1.1's layout, the ECO's folder, is taken
-# unless another is named, and HANDOFF_LAYOUT_DIR=$(FLOW_OUT) takes release 1.0's. Either of the
-# two is brought up to date first, and the views are rewritten only where a file they come from
-# changed. HANDOFF_AS_BUILT=1 takes it as it stands, for a whole run copied in, whose sources make
-# would otherwise find newer than its netlist. Any other folder is always taken as it stands.
-# Files taken as they stand are named by their absolute paths, which no stage's rule matches.
-HANDOFF_LAYOUT_DIR ?= $(ECO_FLOW)
+# final.def, final.v, final.gds and final.spef. Release 2.0's layout is taken unless another is
+# named, HANDOFF_LAYOUT_DIR=$(ECO_FLOW) takes release 1.1's and HANDOFF_LAYOUT_DIR=$(FLOW_OUT)
+# release 1.0's. Each of the three is brought up to date first, and the views are rewritten only
+# where a file they come from changed. HANDOFF_AS_BUILT=1 takes it as it stands, for a whole run
+# copied in, whose sources make would otherwise find newer than its netlist. Any other folder is
+# always taken as it stands. Files taken as they stand are named by their absolute paths, which
+# no stage's rule matches.
+HANDOFF_LAYOUT_DIR ?= $(R2_FLOW)
 HANDOFF_FLOW_LAYOUT := $(if $(filter-out $(abspath $(FLOW_OUT)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
 HANDOFF_ECO_LAYOUT := $(if $(filter-out $(abspath $(ECO_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
-HANDOFF_BUILT_LAYOUT := $(if $(HANDOFF_AS_BUILT),,$(if $(HANDOFF_FLOW_LAYOUT),$(FLOW_OUT),$(if $(HANDOFF_ECO_LAYOUT),$(ECO_FLOW))))
+HANDOFF_R2_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),,$(if $(filter-out $(abspath $(R2_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1))
+HANDOFF_BUILT_LAYOUT := $(if $(HANDOFF_AS_BUILT),,$(if $(HANDOFF_FLOW_LAYOUT),$(FLOW_OUT),$(if $(HANDOFF_ECO_LAYOUT),$(ECO_FLOW),\
+  $(if $(HANDOFF_R2_LAYOUT),$(R2_FLOW)))))
 HANDOFF_LAYOUT := $(or $(HANDOFF_BUILT_LAYOUT),$(abspath $(HANDOFF_LAYOUT_DIR)))
 HANDOFF_OUT ?= $(if $(HANDOFF_FLOW_LAYOUT),$(BUILD)/handoff,$(HANDOFF_LAYOUT_DIR)/handoff)
 HANDOFF_CHECKS_DIR ?= $(if $(HANDOFF_FLOW_LAYOUT),$(CHECKS_DIR),$(HANDOFF_OUT)/checks)
 
-# The ECO's layout is built whole, its picture and timing included, before its views.
-HANDOFF_LAYOUT_TARGET := $(if $(HANDOFF_BUILT_LAYOUT),$(if $(HANDOFF_ECO_LAYOUT),eco1-layout))
+# The ECO's layout and release 2.0's are built whole, their pictures and timing included, before
+# their views.
+HANDOFF_LAYOUT_TARGET := $(if $(HANDOFF_BUILT_LAYOUT),$(if $(HANDOFF_ECO_LAYOUT),eco1-layout,$(if $(HANDOFF_R2_LAYOUT),r2-layout)))
+
+# Release 2.0's layout is built by a make of its own, whose folder is the flow's there, so its
+# files have no rules here. The views reach them through r2-layout, and a stage whose inputs did
+# not change keeps its files, so the views that read them are not written again.
+ifneq ($(and $(HANDOFF_R2_LAYOUT),$(HANDOFF_BUILT_LAYOUT)),)
+$(R2_FLOW)/final.odb: r2-layout
+	@test -f $@
+
+$(R2_FLOW)/final.gds $(R2_FLOW)/timing.figures: $(R2_FLOW)/final.odb
+	@test -f $@
+endif
 
 # The layout tool's sessions read the layout's folder, and load the cell flavours of its netlist.
 HANDOFF_SESSION = env FLOW_OUT=$(abspath $(HANDOFF_LAYOUT_DIR)) FLOW_NETLIST=$(HANDOFF_LAYOUT_DIR)/final.v $(FLOW_RUN)
