@@ -136,7 +136,9 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # HOLD TALLY
 # The hold buffer check times the final layout at each corner and mode alone, counts the hold
-# buffers that each needs and writes its table. HANDOFF_HOLD_TABLE names another table.
+# buffers that each needs and writes its table. HANDOFF_HOLD_TABLE names another table. The tally
+# takes the table's scenes, and its share of the standard cells of the final layout other than
+# hold buffers and unused spares, with the sizes of the check's LEFs.
 HANDOFF_HOLD_TABLE ?= $(HANDOFF_CHECKS_DIR)/hold_buffers.table
 HANDOFF_CHECKS = CHECK_LAYOUT=$(HANDOFF_LAYOUT_DIR)/final CHECKS_DIR=$(HANDOFF_CHECKS_DIR)
 
@@ -144,9 +146,9 @@ $(HANDOFF_CHECKS_DIR)/hold_buffers.table: $(HANDOFF_LAYOUT)/final.odb
 	$(MAKE) --no-print-directory hold_buffers $(HANDOFF_CHECKS)
 	@test -f $@ || { echo "FAIL handoff: the hold buffer check wrote no $@"; exit 1; }
 
-$(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) flow/handoff_tables.py
+$(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) $(HANDOFF_LAYOUT)/final.odb flow/handoff_tables.py
 	@mkdir -p $(@D)
-	python3 flow/handoff_tables.py holds $(HANDOFF_HOLD_TABLE) $@.part
+	python3 flow/handoff_tables.py holds $(HANDOFF_HOLD_TABLE) $(HANDOFF_LAYOUT_DIR)/final.def $@.part $(CHECK_LEFS)
 	mv $@.part $@
 	cat $@
 
@@ -242,10 +244,11 @@ HANDOFF_CLOCK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLOCKS)/clo
 HANDOFF_CHAINS ?= $(HANDOFF_LAYOUT_DIR)/scan_chains.txt
 
 .PHONY: handoff-doc
-handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(HANDOFF_COMPARE_DIR)/models.rst flow/handoff_tables.py
+handoff-doc: $(addprefix $(HANDOFF_OUT)/$(TOP),.east_pins .hold_tally) $(HANDOFF_COMPARE_DIR)/models.rst \
+    flow/handoff_tables.py
 	$(if $(HANDOFF_AS_BUILT),,$(MAKE) --no-print-directory $(HANDOFF_CLOCK_FILES) $(HANDOFF_CHECKS))
 	python3 flow/handoff_tables.py doc doc/integration.rst "$(HANDOFF_RUN)" $(HANDOFF_OUT)/$(TOP).east_pins \
-	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_CLOCKS) $(HANDOFF_CHAINS) $(HANDOFF_COMPARE_DIR)/bounds.txt
+	  $(HANDOFF_OUT)/$(TOP).hold_tally $(HANDOFF_CLOCKS) $(HANDOFF_CHAINS) $(HANDOFF_COMPARE_DIR)/bounds.txt
 
 # BAD INPUTS
 # Each check of the hand-off runs once on a copy of the views with one planted defect, and must
@@ -253,9 +256,10 @@ handoff-doc: $(HANDOFF_OUT)/$(TOP).east_pins $(HANDOFF_HOLD_TABLE) $(HANDOFF_COM
 # or with inputs 30 ps early; an abstract without its M5 obstruction, with a pin on M6 or with a
 # supply strap missing; a model as the layout tool wrote it, the slow model in place of the fast
 # one, or one without the arc of a bounded port; a supply netlist with a cell off VDD, or with a
-# register's input moved; and a hold table without a scene.
+# register's input moved; a hold table without a scene, and a layout with a hold buffer named as a
+# spare, which the tally would leave out.
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
 	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(HANDOFF_SESSION)" \
-	  FLOW_OUT=$(HANDOFF_LAYOUT_DIR) \
+	  FLOW_OUT=$(HANDOFF_LAYOUT_DIR) HANDOFF_LEFS="$(CHECK_LEFS)" \
 	  HANDOFF_HOLD_TABLE=$(HANDOFF_HOLD_TABLE) flow/handoff_faults.sh $(HANDOFF_OUT) $(HANDOFF_OUT)/faults $(HANDOFF_LOGS)

@@ -150,7 +150,15 @@ judge pg_logic "^FAIL handoff_pg:" python3 flow/handoff_pg.py "$folder/$top.pg.v
 # HOLD TABLE
 folder=$(prepare hold_table)
 grep -v '^TT *capture' "${HANDOFF_HOLD_TABLE}" > "$folder/hold_buffers.table"
-judge hold_table "^FAIL handoff_tables:" python3 flow/handoff_tables.py holds "$folder/hold_buffers.table" "$folder/tally"
+judge hold_table "^FAIL handoff_tables:" python3 flow/handoff_tables.py holds "$folder/hold_buffers.table" \
+  "$FLOW_OUT/final.def" "$folder/tally" $HANDOFF_LEFS
+
+# A hold buffer renamed as a spare, which the tally would leave out of both its count and its base.
+folder=$(prepare hold_spare)
+sed -E '0,/^ *- hold[0-9]+ /s/^( *- )(hold[0-9]+ )/\1spare_\2/' "$FLOW_OUT/final.def" > "$folder/final.def"
+judge hold_spare "^FAIL handoff_tables:" python3 flow/handoff_tables.py holds "${HANDOFF_HOLD_TABLE}" \
+  "$folder/final.def" "$folder/tally" $HANDOFF_LEFS
+rm -f "$folder/final.def"
 
 echo "$caught passed, $missed failed"
 test $missed -eq 0

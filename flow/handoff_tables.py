@@ -80,17 +80,16 @@ def read_east(path):
 
 # HOLD TABLE
 # corner mode needed area_um2 worst_slack_ps for each scene, then all count area_um2 share_pct.
-def read_holds(path):
+HOLD_HEADER = ["corner", "mode", "needed", "area_um2", "worst_slack_ps"]
+
+
+def read_scenes(path, lines):
     scenes = {}
-    total = None
-    for line in read_text(path).splitlines():
+    for line in lines:
         fields = line.split()
-        if not fields or fields == ["corner", "mode", "needed", "area_um2", "worst_slack_ps"]:
+        if not fields or fields == HOLD_HEADER:
             continue
         try:
-            if fields[0] == "all" and len(fields) == 4 and total is None:
-                total = (int(fields[1]), float(fields[2]), float(fields[3]))
-                continue
             if len(fields) == 5 and fields[0] in CORNERS and fields[1] in MODES and (fields[0], fields[1]) not in scenes:
                 worst = None if fields[4] == "-" else float(fields[4])
                 scenes[(fields[0], fields[1])] = (int(fields[2]), float(fields[3]), worst)
@@ -99,24 +98,112 @@ def read_holds(path):
             pass
         fail(f"unparsed line in {path}: {line}")
     missing = [f"{corner} {mode}" for corner in CORNERS for mode in MODES if (corner, mode) not in scenes]
-    if missing or total is None:
-        fail(f"{path} lacks {', '.join(missing) if missing else 'its all line'}")
-    return scenes, total
+    if missing:
+        fail(f"{path} lacks {', '.join(missing)}")
+    return scenes
 
 
-def write_holds(path, out_path):
-    scenes, (count, area, share) = read_holds(path)
+def read_holds(path):
+    lines = read_text(path).splitlines()
+    totals = [line.split() for line in lines if line.split()[:1] == ["all"]]
+    if len(totals) != 1 or len(totals[0]) != 4:
+        fail(f"{path} has no single all line")
+    try:
+        total = (int(totals[0][1]), float(totals[0][2]), float(totals[0][3]))
+    except ValueError:
+        fail(f"unparsed line in {path}: {' '.join(totals[0])}")
+    return read_scenes(path, [line for line in lines if line.split()[:1] != ["all"]]), total
+
+
+# CELLS OF THE LAYOUT
+# Each component of the final DEF with its master's area from the LEFs. Memories, taps, end caps,
+# fillers and decaps are no standard cells here, as in the hold buffer check, which also finds
+# hold buffers by name. Spares are found by their prefix, so none is ever a hold buffer.
+HOLD_NAME = re.compile(r"^hold(_end)?\d*$")
+SPARE_PREFIX = "spare_"
+PHYSICAL_CLASSES = {"BLOCK", "CORE WELLTAP", "CORE SPACER", "ENDCAP", "ENDCAP PRE", "ENDCAP POST"}
+
+
+def master_areas(lef_paths):
+    areas = {}
+    for path in lef_paths:
+        master = kind = size = None
+        for line in read_text(path).splitlines():
+            fields = line.split()
+            if fields[:1] == ["MACRO"] and len(fields) == 2:
+                master, kind, size = fields[1], None, None
+            elif master and fields[:1] == ["CLASS"] and kind is None:
+                kind = " ".join(fields[1:]).rstrip(" ;")
+            elif master and fields[:1] == ["SIZE"] and len(fields) >= 4 and fields[2] == "BY":
+                size = float(fields[1]) * float(fields[3])
+            elif master and fields == ["END", master]:
+                if size is None:
+                    fail(f"{master} has no size in {path}")
+                physical = kind in PHYSICAL_CLASSES or re.match(r"^(FILLER|DECAP|TAPCELL)", master)
+                areas[master] = None if physical else size
+                master = None
+    if not areas:
+        fail(f"no cell sizes in {' '.join(lef_paths)}")
+    return areas
+
+
+def layout_cells(def_path, lef_paths):
+    areas = master_areas(lef_paths)
+    section = re.search(r"^COMPONENTS (\d+) ;\n(.*?)^END COMPONENTS", read_text(def_path), re.M | re.S)
+    if not section:
+        fail(f"{def_path} has no components")
+    cells = {}
+    found = 0
+    for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", section.group(2), re.M):
+        found += 1
+        if master not in areas:
+            fail(f"{name} in {def_path} is a {master}, which no LEF sizes")
+        if areas[master] is not None:
+            cells[name] = areas[master]
+    if found != int(section.group(1)):
+        fail(f"{def_path} declares {section.group(1)} components and lists {found}")
+    return cells
+
+
+# HOLD TALLY
+# The share is taken of the standard cells less the hold buffers and the unused spares, so that
+# spares placed for later fixes do not dilute it. Every spare is unused while no fix has taken
+# one. The final DEF must hold exactly the hold buffers that the check's table counts, whose
+# area the check sums after rounding each buffer's to four places.
+def write_holds(path, def_path, out_path, lef_paths):
+    scenes, (count, area, _) = read_holds(path)
+    cells = layout_cells(def_path, lef_paths)
+    holds = [size for name, size in cells.items() if HOLD_NAME.match(name)]
+    spares = [size for name, size in cells.items() if name.startswith(SPARE_PREFIX)]
+    if len(holds) != count or abs(sum(holds) - area) > 0.005 + 0.00005 * count:
+        fail(f"{path} counts {count} hold buffers of {area:.2f} um2, and {def_path} holds "
+             f"{len(holds)} of {sum(holds):.2f} um2")
+    base = sum(cells.values()) - sum(holds) - sum(spares)
+    share = 100.0 * sum(holds) / base
     lines = [f"# Hold buffers that the final layout needs at each corner and mode timed alone, from {path}",
-             f"# written by {SCRIPT}",
+             f"# against the standard cells of {def_path}, written by {SCRIPT}",
              f"{'corner':6s} {'mode':8s} {'needed':>7s} {'area_um2':>9s} {'worst_slack_ps':>15s}"]
     for corner in CORNERS:
         for mode in MODES:
             needed, scene_area, worst = scenes[(corner, mode)]
             lines.append(f"{corner:6s} {mode:8s} {needed:7d} {scene_area:9.2f} {'-' if worst is None else f'{worst:.1f}':>15s}")
     verdict = "within" if share <= HOLD_LIMIT_PCT else "over"
-    lines.append(f"all    {count} buffers, {area:.2f} um2, {share:.2f}% of the standard-cell area, "
-                 f"{verdict} the limit of {HOLD_LIMIT_PCT:.0f}%")
+    lines.append(f"all    {count} buffers, {sum(holds):.2f} um2, {share:.2f}% of the {base:.2f} um2 of other "
+                 f"standard cells, {verdict} the limit of {HOLD_LIMIT_PCT:.0f}%")
+    lines.append(f"spares {len(spares)} unused cells, {sum(spares):.2f} um2, none a hold buffer, left out of the base")
     open(out_path, "w").write("\n".join(lines) + "\n")
+
+
+def read_tally(path):
+    text = read_text(path)
+    total = re.search(r"^all +(\d+) buffers, ([\d.]+) um2, ([\d.]+)% of the ([\d.]+) um2 of other standard cells,",
+                      text, re.M)
+    spares = re.search(r"^spares (\d+) unused cells, ([\d.]+) um2,", text, re.M)
+    if not total or not spares:
+        fail(f"{path} lacks its all or spares line")
+    rows = [line for line in text.splitlines() if not line.startswith("#") and line.split()[:1] not in (["all"], ["spares"])]
+    return read_scenes(path, rows), (int(total.group(1)), float(total.group(2)), float(total.group(3)),
+                                     float(total.group(4))), (int(spares.group(1)), float(spares.group(2)))
 
 
 # DOCUMENT TABLES
@@ -142,15 +229,17 @@ def east_table(path, run):
 
 
 def hold_table(path, run):
-    scenes, (count, area, share) = read_holds(path)
+    scenes, (count, area, share, base), (spares, spare_area) = read_tally(path)
     rows = []
     for mode in MODES:
         for corner in CORNERS:
             needed, scene_area, worst = scenes[(corner, mode)]
             rows.append([mode, corner, str(needed), f"{scene_area:.2f}", "-" if worst is None else f"{worst:.1f}"])
-    rows.append(["all", "", str(count), f"{area:.2f}", f"{share:.2f}% of the cell area"])
-    intro = (f"The table is generated by ``make handoff-doc`` (``{SCRIPT}``) from the hold buffer check's table "
-             f"on the final layout of run {run}. The limit is {HOLD_LIMIT_PCT:.0f}% of the standard-cell area.")
+    rows.append(["all", "", str(count), f"{area:.2f}", f"{share:.2f}% of {base:,.1f} um2"])
+    intro = (f"The table is generated by ``make handoff-doc`` (``{SCRIPT}``) from the hand-off's hold tally "
+             f"on the final layout of run {run}. The share is taken of the standard cells other than hold "
+             f"buffers and unused spares ({spares:,} cells, {spare_area:.1f} um2), and no spare counts as a hold "
+             f"buffer. The limit is {HOLD_LIMIT_PCT:.0f}% of that area.")
     return [intro, ""] + list_table(["Mode", "Corner", "Buffers needed", "Area (um2)", "Worst hold slack (ps)"], rows)
 
 
@@ -403,22 +492,22 @@ def main():
     arguments = sys.argv[2:]
     if command == "east" and len(arguments) == 2:
         write_east(*arguments)
-    elif command == "holds" and len(arguments) == 2:
-        write_holds(*arguments)
+    elif command == "holds" and len(arguments) >= 4:
+        write_holds(*arguments[:3], arguments[3:])
     elif command == "doc" and len(arguments) == 7:
-        doc, run, east, holds, clocks, chains, bounds = arguments
+        doc, run, east, tally, clocks, chains, bounds = arguments
         if not re.match(r"^r\d+$", run):
             fail(f"name the run whose layout the tables show, such as r13, not '{run}'")
         # A table given as '-' keeps what the document holds.
-        makers = {"east pins": (east_table, east), "hold buffers": (hold_table, holds),
+        makers = {"east pins": (east_table, east), "hold buffers": (hold_table, tally),
                   "clock arrivals": (clock_table, clocks), "scan chains": (scan_table, chains),
                   "port bounds": (bound_table, bounds)}
         rewrite_doc(doc, {name: maker(path, run) for name, (maker, path) in makers.items() if path != "-"})
     elif command == "compare" and len(arguments) == 2:
         compare(*arguments)
     else:
-        fail("usage: handoff_tables.py east DEF OUT | holds TABLE OUT | doc DOC RUN EAST HOLDS CLOCK_FOLDER CHAINS BOUNDS"
-             " | compare FOLDER SCENES")
+        fail("usage: handoff_tables.py east DEF OUT | holds TABLE DEF OUT LEF... | doc DOC RUN EAST TALLY CLOCK_FOLDER "
+             "CHAINS BOUNDS | compare FOLDER SCENES")
 
 
 if __name__ == "__main__":
