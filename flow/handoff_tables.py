@@ -387,6 +387,11 @@ def compare(folder, scenes):
                          "Flat slack, OpenSTA (ps)", "Model slack (ps)", "Flat less model (ps)"], bound_rows)
     print("\n".join(lines))
     write_corrections(f"{folder}/bounds.txt", corrections)
+    corners = {}
+    for scene in scenes.split():
+        mode, corner = scene.rsplit("_", 1)
+        corners.setdefault(mode, []).append(corner)
+    print("compared " + ", ".join(f"{mode} at {' '.join(names)}" for mode, names in corners.items()), file=sys.stderr)
     if misses:
         print(f"FAIL handoff_tables: {len(misses)} model figures lie more than 5 ps and 2% from flat timing, "
               f"such as {misses[0]}", file=sys.stderr)
