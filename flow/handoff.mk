@@ -57,26 +57,32 @@ handoff: $(HANDOFF_LAYOUT_TARGET) $(HANDOFF_VIEWS) handoff-check handoff-compare
 # COPIED VIEWS
 # The netlist is the final stage's, without supply pins and without taps and fillers. One
 # extraction serves every corner, since the kit has one set of rules. In a folder that make builds,
-# the timing run writes it.
+# the timing run writes it. A net that the layout names as a cell is renamed in both netlists and
+# the parasitics, because Verilog keeps nets and cells in one scope.
 $(HANDOFF_OUT)/$(TOP).gds: $(HANDOFF_LAYOUT)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF_OUT)/$(TOP).v: $(HANDOFF_LAYOUT)/final.odb
+$(HANDOFF_OUT)/$(TOP).v: $(HANDOFF_LAYOUT)/final.odb flow/handoff_names.py
 	@mkdir -p $(@D)
-	cp $(HANDOFF_LAYOUT_DIR)/final.v $@
+	python3 flow/handoff_names.py verilog $(HANDOFF_LAYOUT_DIR)/final.v $@.part
+	mv $@.part $@
 
-$(HANDOFF_OUT)/$(TOP).spef: $(if $(HANDOFF_BUILT_LAYOUT),$(HANDOFF_LAYOUT)/timing.figures,$(HANDOFF_LAYOUT)/final.spef)
+$(HANDOFF_OUT)/$(TOP).spef: $(if $(HANDOFF_BUILT_LAYOUT),$(HANDOFF_LAYOUT)/timing.figures,$(HANDOFF_LAYOUT)/final.spef) \
+    flow/handoff_names.py
 	@mkdir -p $(@D)
-	cp $(HANDOFF_LAYOUT_DIR)/final.spef $@
+	python3 flow/handoff_names.py spef $(HANDOFF_LAYOUT_DIR)/final.spef $@.part
+	mv $@.part $@
 
 # The netlist for LVS at the top has every cell of the layout, taps and fillers among them, with
 # its supply pins on VDD and VSS.
-$(HANDOFF_OUT)/$(TOP).pg.v: $(HANDOFF_LAYOUT)/final.odb flow/handoff_pg.tcl flow/setup.tcl
+$(HANDOFF_OUT)/$(TOP).pg.v: $(HANDOFF_LAYOUT)/final.odb flow/handoff_pg.tcl flow/setup.tcl flow/handoff_names.py
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	HANDOFF_PG_NETLIST=$@.part $(HANDOFF_SESSION) flow/handoff_pg.tcl > $(HANDOFF_LOGS)/pg.log 2>&1 \
 	  || { tail -n 20 $(HANDOFF_LOGS)/pg.log; exit 1; }
-	mv $@.part $@
+	python3 flow/handoff_names.py verilog $@.part $@.named
+	rm $@.part
+	mv $@.named $@
 
 # The east pins as the final layout places them, with their layers.
 $(HANDOFF_OUT)/$(TOP).east_pins: $(HANDOFF_LAYOUT)/final.odb flow/handoff_tables.py
@@ -154,7 +160,8 @@ $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) $(HANDOFF_LAYOUT)/final.
 
 # READ-BACK
 # The supply netlist must give every cell VDD and VSS, hold every component of the final layout
-# and match the netlist's cells and connections otherwise. The netlist is linked and annotated
+# and match the netlist's cells and connections otherwise, and neither netlist may name a net or
+# port as a cell. The netlist is linked and annotated
 # with the parasitics, each mode's and corner's constraints are read on it without the sign-off
 # installation, each model is read and timed alone, and the abstract is read on the kit's
 # technology against the final layout. Pins must match the netlist's ports in each.
@@ -256,8 +263,8 @@ handoff-doc: $(addprefix $(HANDOFF_OUT)/$(TOP),.east_pins .hold_tally) $(HANDOFF
 # or with inputs 30 ps early; an abstract without its M5 obstruction, with a pin on M6 or with a
 # supply strap missing; a model as the layout tool wrote it, the slow model in place of the fast
 # one, or one without the arc of a bounded port; a supply netlist with a cell off VDD, or with a
-# register's input moved; a hold table without a scene, and a layout with a hold buffer named as a
-# spare, which the tally would leave out.
+# register's input moved, or with a net named as a cell; a hold table without a scene, and a layout
+# with a hold buffer named as a spare, which the tally would leave out.
 .PHONY: handoff-faults
 handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
 	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(HANDOFF_SESSION)" \

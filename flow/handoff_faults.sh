@@ -147,6 +147,18 @@ awk '!done && previous ~ /^    \.QN\(/ && /^    \.D\(/ {
      { previous = $0; print }' "$views/$top.pg.v" > "$folder/$top.pg.v"
 judge pg_logic "^FAIL handoff_pg:" python3 flow/handoff_pg.py "$folder/$top.pg.v" "$views/$top.v" "$FLOW_OUT/final.def"
 
+# The first cell's name given to a new wire as well.
+folder=$(prepare pg_name)
+spoil "$folder" $top.pg.v
+python3 - "$views/$top.pg.v" "$folder/$top.pg.v" <<'END'
+import re, sys
+text = open(sys.argv[1]).read()
+cell = re.search(r"^\s+\w+ (\w+) \(\.", text, re.M).group(1)
+start = re.search(r"^\s*wire ", text, re.M).start()
+open(sys.argv[2], "w").write(text[:start] + f" wire {cell};\n" + text[start:])
+END
+judge pg_name "^FAIL handoff_pg:" python3 flow/handoff_pg.py "$folder/$top.pg.v" "$views/$top.v" "$FLOW_OUT/final.def"
+
 # HOLD TABLE
 folder=$(prepare hold_table)
 grep -v '^TT *capture' "${HANDOFF_HOLD_TABLE}" > "$folder/hold_buffers.table"

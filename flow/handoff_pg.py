@@ -150,6 +150,12 @@ def main():
     if pg_assigns != assigns:
         faults.append(f"{len(pg_assigns)} assigns against the netlist's {len(assigns)}")
 
+    # Nets and cells in one scope
+    for netlist, names, instances in ((pg_path, pg_wires | set(pg_ports), pg_cells), (logic_path, wires | set(ports), cells)):
+        shared = sorted(names & set(instances))
+        if shared:
+            faults.append(f"{len(shared)} nets or ports of {netlist} are named as cells, such as {shared[0]}")
+
     # Supply pins on every cell
     unpowered = []
     for name, (cell, pins) in pg_cells.items():
@@ -203,7 +209,8 @@ def main():
         for fault in faults:
             print(f"FAIL handoff_pg: {fault}")
         sys.exit(1)
-    print("PASS handoff_pg: every cell on VDD and VSS, logic equal to the netlist, every layout component present")
+    print("PASS handoff_pg: every cell on VDD and VSS, logic equal to the netlist, every layout component present, "
+          "no net named as a cell")
 
 
 if __name__ == "__main__":
