@@ -9,29 +9,37 @@ gets.
 Releases
 --------
 
-Release 1.1 is the release handed off. It differs from release 1.0 (commit
-fae3534, run r15) in the stamp log entry only. Bits ``[7:5]`` of a PTP entry
-carry the frame's messageType, and bit ``[8]`` of an MPCPDU entry marks a
-DISCOVERY GATE, where release 1.0 writes 0 (Ribwort-MPCP interface, Stamp
-log). Software that reads the log must take these fields as new in release
-1.1.
+Release 2.0 is the release handed off. Its function is release 1.1's, from
+the same synthesized netlist, laid out anew on release 1.1's die and pins
+with spare cells, so that the next fix after tape-out can be made in metal
+alone (Ribwort-MPCP plan, Release 2.0). Its layout is that of run r19.
 
+Release 1.1 (run r18) differs from release 1.0 (commit fae3534, run r15) in
+the stamp log entry only. Bits ``[7:5]`` of a PTP entry carry the frame's
+messageType, and bit ``[8]`` of an MPCPDU entry marks a DISCOVERY GATE,
+where release 1.0 writes 0 (Ribwort-MPCP interface, Stamp log). Software
+that reads the log must take these fields as new from release 1.1 on.
 Release 1.1's layout is release 1.0's routed layout with an ECO (Release 1.1
-ECO). The pins, outline, floorplan, power grid and clock tree are release
-1.0's. No existing cell was moved or resized, and the four gates that loaded
-``log_entry[8:5]`` with 0 were removed. The 60 new flops, all on core_clk,
-were placed in the gaps left by fillers, clocked from existing leaves of the
-tree and stitched into the core_clk scan chains. For the top this means:
+ECO), on release 1.0's pins, outline, floorplan, power grid and clock tree.
 
-- The abstract has the same size and the same pins, supply straps included,
-  as release 1.0's, and the east pin order is unchanged. Only the
-  obstructions differ.
-- core_clk reaches 60 more sinks. Its mean arrival at SS is 0.6 ps later than
-  in release 1.0, and the hand-off constraints count from release 1.1's own.
-- The twelve core_clk chains hold 1,058 or 1,059 flops, against 1,053 or 1,054
-  in release 1.0, so the scan patterns must be generated again.
-- Every view is release 1.1's own: the GDS, netlists, SPEF, models and
-  constraints must all be taken together, never mixed with release 1.0's.
+Against release 1.1, a top sees the following in release 2.0:
+
+- The die, 126.856 x 190.284 um, and the pins are release 1.1's. The
+  abstract's pins, supply straps included, have release 1.1's shapes and
+  layers, and the east pin order is unchanged. Only the obstructions differ.
+- Placement, clock trees, routing and hold buffers are new, so every view is
+  release 2.0's own. The GDS, netlists, SPEF, models and constraints must be
+  taken together, never mixed with release 1.1's.
+- The clock arrivals moved by up to 17.6 ps, and the hand-off constraints
+  count from release 2.0's own (Clock arrivals).
+- The 180 spare flops are stitched into the chains of their domains, and the
+  stitching gave chains 0 and 13 to core_clk and chains 1 and 12 to fab_clk,
+  the other way round from release 1.1. Every chain is longer, so the scan
+  patterns must be generated again (Test interface).
+- The models moved with the layout, and so did the corrections at the ports
+  bounded without clock latency (Timing models).
+- The hold tally leaves the unused spare cells out of its base (Hold
+  buffers).
 
 .. list-table::
    :header-rows: 1
@@ -39,27 +47,81 @@ tree and stitched into the core_clk scan chains. For the top this means:
    * - Figure
      - Release 1.0 (runs r15, r16)
      - Release 1.1 (run r18)
+     - Release 2.0 (run r19)
    * - Logic cells in the netlist
      - 53,622
      - 54,126
+     - 54,489, spares and their ties included
    * - Cells in the supply netlist, taps and fillers included
      - 338,937
      - 337,058
+     - 333,661
    * - core_clk sinks
      - 12,654
      - 12,714
+     - 12,816
+   * - Spare cells and their ties
+     - none
+     - none
+     - 933, 128.3 um2 in 51 clusters
    * - Hold buffers needed, all corners and modes
      - 4,279, 2.99% of the area
      - 4,297, 2.97% of the area
+     - 4,206, 2.95% of the area less unused spares
    * - Largest model error against the layout tool, hold and setup
      - 0.3 ps and 1.0 ps
      - 0.3 ps and 1.0 ps
+     - 0.1 ps and 1.0 ps
    * - Planted defects caught by the hand-off checks
      - 13 of 13
      - 13 of 13
+     - 15 of 15
 
-The figures of release 1.1 below come from the hand-off of its layout in run
-r18, and the power and the drop from its sign-off in the same run.
+The figures of release 2.0 below come from the hand-off of run r19's layout.
+Those of release 1.1 come from the hand-off of its layout in run r18, and
+its power and drop from its sign-off in the same run. Release 2.0's power,
+drop and DRC come from its own whole sign-off run, which these notes do not
+hold yet.
+
+Spare cells
+~~~~~~~~~~~
+
+Release 2.0 holds 51 clusters of spare cells, spread so that every cell has
+spare gates, and every flop spare flops of its own domain, near it
+(Ribwort-MPCP plan, Spare cells). Each cluster holds two ``INVx1`` and one
+each of ``BUFx2``, ``HB1xp67``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
+``OAI22x1``, ``XOR2x1`` and ``OA332x1``, all RVT, and two ``SDFHx1`` scan
+flops for each clock domain that has a flop near it. The spare map (Spare
+map) gives each cluster's place and contents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cells in run r19's layout
+     - Cells
+     - Area (um2)
+   * - Gates
+     - 510
+     - 52.05
+   * - Scan flops: 102 on core_clk, 52 on fab_clk, 12 on tod_clk, 14 on
+       apb_clk
+     - 180
+     - 65.61
+   * - ``TIELOx1`` ties
+     - 243
+     - 10.63
+   * - All
+     - 933
+     - 128.29
+
+Every spare instance is named ``spare_<cluster>_...``. A spare gate's inputs
+are tied low by the ties of its cluster and its output is left open, so no
+spare gate drives the block's logic. A spare flop is an ordinary scan flop,
+with its data input tied low, its clock taken from its domain's tree above
+every clock gate, and its scan input and output in its domain's chain. The
+top sees the spares only in the longer chains and in the views. A later fix
+that takes spares changes metal alone, and the top then takes that
+release's views whole.
 
 Clocks
 ------
@@ -127,6 +189,9 @@ The macro powers are the specification's estimates: 4 mW for each
 ``dual_clock_ram_128x64`` and 5 mW for each ``fakeram_256x64``, 42.0 mW for
 the ten memories.
 
+The figures below are release 1.1's and release 1.0's. Release 2.0's come
+from its own whole sign-off run, which these notes do not hold yet.
+
 .. list-table::
    :header-rows: 1
 
@@ -188,17 +253,20 @@ and 1.24% on VSS, which leaves the chip level 1.52% (about 10.6 mV of the
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1, the ECO's final layout,
-into ``build/eco1/flow/handoff`` and reads them back. Make builds the ECO's
-layout first where it is missing or older than its sources, and rewrites only
-the views whose inputs changed. Release 1.0's views, from the flow's own
-layout, are written into ``build/handoff`` by
-``make handoff HANDOFF_LAYOUT_DIR=build/flow``. A whole run copied into either
-folder is taken as it stands with ``HANDOFF_AS_BUILT=1``. Any other folder
-that holds a ``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and
-``final.spef`` can be named by ``HANDOFF_LAYOUT_DIR``. It is always taken as it
-stands, and its views and checks go into ``handoff`` in that folder. Every file
-below starts with ``ribwort_mpcp``.
+``make handoff`` writes the views of release 2.0, the layout in
+``build/r2/flow``, into ``build/r2/flow/handoff`` and reads them back. Make
+first runs ``make r2-layout``, which builds release 2.0's layout where it is
+missing or its sources changed, and then rewrites only the views whose
+inputs changed. Release 1.1's views, from the ECO's layout, are written into
+``build/eco1/flow/handoff`` by
+``make handoff HANDOFF_LAYOUT_DIR=build/eco1/flow``, and release 1.0's into
+``build/handoff`` by ``make handoff HANDOFF_LAYOUT_DIR=build/flow``. A
+whole run copied into any of these folders is taken as it stands with
+``HANDOFF_AS_BUILT=1``. Any other folder that holds a ``final.odb``,
+``final.def``, ``final.v``, ``final.gds`` and ``final.spef`` can be named by
+``HANDOFF_LAYOUT_DIR``. It is always taken as it stands, and its views and
+checks go into ``handoff`` in that folder. Every file below starts with
+``ribwort_mpcp``.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +305,16 @@ below starts with ``ribwort_mpcp``.
        and its layer.
    * - ``.hold_tally``
      - The hold buffers that each corner and mode needs when timed alone,
-       against the limit of 8% of the standard-cell area.
+       against the limit of 8% of the standard-cell area less the unused
+       spares.
+
+Release 2.0's layout names the net of each spare tie after the tie cell,
+which a Verilog module does not allow, and which makes the SPEF read a node
+of the net as a pin of the cell. The hand-off therefore renames these 243
+nets with ``_net`` in both netlists and in the SPEF, so that
+``spare_12_tie_0`` drives ``spare_12_tie_0_net``. Cell names stay as laid
+out, and no other net is renamed. The GDS, the abstract and the models name
+no such net.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -310,12 +387,82 @@ for the whole arc. A top that derates every cell exempts the block:
 
 In shift, ``scan_clk`` reaches the block's registers about 400 ps after its pin
 at SS, so the scan and data inputs must hold well after the edge at the pin.
-The shift models give that hold exactly. Those of release 1.1 (run r18) ask
-for up to 207 ps at ``scan_in`` and 193 ps at the data inputs at SS, and its
-capture model 167 ps at ``scan_en``, with the pins driven at 0 ps of
-transition. A top that feeds
-``scan_in`` from its own registers on ``scan_clk`` puts a lockup latch or
-enough delay in front of each input.
+The shift models give that hold exactly. Those of run r19's layout ask for
+up to 212 ps at ``scan_in`` and 188 ps at the data inputs at SS, and its
+capture model 194 ps at ``scan_en``, with the pins driven at 0 ps of
+transition. Release 1.1's asked for 207, 193 and 167 ps (run r18). A top
+that feeds ``scan_in`` from its own registers on ``scan_clk`` puts a lockup
+latch or enough delay in front of each input.
+
+Release 2.0's models differ from release 1.1's wherever the new placement,
+tree and routing moved a path. The table sets the read-back's figures at SS
+of both releases side by side for the groups that moved most, in ps, with the
+east outputs for reference. Clock-to-output is given as earliest to latest,
+and setup and hold as the largest of the group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Ports
+     - Figure at SS
+     - Release 1.1 (run r18)
+     - Release 2.0 (run r19)
+   * - func
+     - ``pcs_tx_word*``
+     - clock to output
+     - 306 to 388
+     - 301 to 388
+   * - func
+     - ``fab_tready``, ``fab_credit*``
+     - clock to output
+     - 337 to 506
+     - 346 to 524
+   * - func
+     - ``apb_prdata*``, ``apb_pready``, ``apb_pslverr``
+     - clock to output
+     - 267 to 451
+     - 264 to 347
+   * - func
+     - ``fab_*`` inputs
+     - setup / hold
+     - 256 / 104
+     - 331 / 94
+   * - func
+     - ``apb_*`` inputs
+     - setup / hold
+     - 833 / 26
+     - 589 / 12
+   * - func
+     - ``dba_grant_*`` inputs
+     - setup / hold
+     - 30 / 115
+     - 17 / 128
+   * - func
+     - core_clk, fab_clk, tod_clk, apb_clk
+     - minimum period
+     - 776, 886, 2203, 1258
+     - 763, 878, 2055, 1022
+   * - shift
+     - ``scan_out*``
+     - clock to output
+     - 420 to 822
+     - 405 to 701
+   * - shift
+     - ``scan_in*``
+     - setup / hold
+     - 11 / 207
+     - -18 / 212
+   * - capture
+     - ``scan_en``
+     - setup / hold
+     - 782 / 167
+     - 808 / 194
+   * - shift, capture
+     - scan_clk
+     - minimum period
+     - 2263
+     - 2115
 
 Ports bounded without clock latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -328,16 +475,18 @@ The model writer leaves out exceptions with ``-to``, such as the bound on
 which such a bound leaves out. A top that applies the block's bound at the
 block's pins therefore reads a slack that differs from flat timing by the
 insertion of the register behind each port. At ``scan_out`` the model is too
-tight, by 95 to 254 ps on release 1.1's layout (run r18). At the raw resets
-and ``scan_in`` it is optimistic, by up to 275 ps and 214 ps, which a top must
-not accept.
+tight, by 99 to 259 ps on run r19's layout. At the raw resets and ``scan_in``
+it is optimistic, by up to 264 ps and 212 ps, which a top must not accept.
+Release 1.1's models gave 95 to 254 ps, 275 ps and 214 ps (run r18), and the
+figures of each port moved with the new tree, so a top takes them from the
+release that it reads.
 
 The top therefore bounds each of these ports by the block's limit plus the
 figure in the table below, and then reads flat timing's slack. With release
-1.1's models, for example, ``rst_core_n`` in the functional scene at SS is
-bounded by 800 - 185.2 = 614.8 ps, and ``scan_out[1]`` by 10,000 + 240.7 ps. The
-figures hold for clock pins driven at 0 ps of transition, as the comparison
-drives them. Other transitions were not measured.
+2.0's models, for example, ``rst_core_n`` in the functional scene at SS is
+bounded by 800 - 185.6 = 614.4 ps, and ``scan_out[1]`` by 10,000 + 242.0
+ps. The figures hold for clock pins driven at 0 ps of transition, as the
+comparison drives them. Other transitions were not measured.
 
 .. generated table: port bounds
 
@@ -663,10 +812,13 @@ propagated, or a port slack more than 15 ps from the layout tool's.
 The supply netlist must hold every component of the final DEF with the same
 master, give each one's ``VDD`` and ``VSS`` pins exactly those nets, and match
 the netlist without supplies cell for cell and connection for connection.
-Cells that only it holds may have no signal pins. On release 1.1's layout
-(run r18) it holds 337,058 cells, the 54,126 of the netlist, 278,407 fillers
-and 4,525 taps, and all 674,116 supply pins are on their rails. The netlist is linked at TT and
-annotated with the parasitics, which must cover every driver that has a load.
+Cells that only it holds may have no signal pins, and neither netlist may
+give a net or port the name of a cell. On run r19's layout it holds 333,661
+cells, the 54,489 of the netlist, 274,647 fillers and 4,525 taps, and all
+667,322 supply pins are on their rails (release 1.1 in run r18: 337,058
+cells, 54,126 of the netlist, 278,407 fillers). The netlist is linked at TT
+and annotated with the parasitics, which must cover every driver that has a
+load.
 OpenSTA reads each model alone and times it inside a top that only
 instantiates it. OpenROAD reads the abstract with the kit's technology LEF
 beside the final DEF. The pins of the abstract and of every model must be the
@@ -684,15 +836,20 @@ session with only its corner loaded (``make handoff-compare``). Each port's
 hold, setup and clock-to-output and each clock's insertion must lie within
 5 ps or 2% of the layout tool's, the timer that wrote the model. The table
 stands in ``compare/models.rst`` in the views' folder, the figures that
-decide hold first. On release 1.1's layout (run r18) every model lies within
-0.3 ps of the layout tool's flat timing in the figures that decide hold and
-within 1.0 ps in those that decide setup, at every port and at SS, TT and FF,
-as on release 1.0's (run record r16).
+decide hold first. Every mode is compared at SS, TT and FF, nine scenes in
+all, and the target names them as it ends. On run r19's layout every model
+lies within 0.1 ps of the layout tool's flat timing in the figures that
+decide hold and within 1.0 ps in those that decide setup, at every port
+and in every scene. On release 1.1's layout (run r18) the same figures were
+0.3 ps and 1.0 ps.
 
 ``make handoff-faults`` runs each of these checks once on a copy of the
-views with one defect planted, and each must fail there. All thirteen
-planted defects were caught on release 1.1's views in run r18, as on release
-1.0's (run record r16).
+views with one defect planted, and each must fail there. Two defects were
+added for release 2.0: a wire given a cell's name in the supply netlist, and
+a layout whose hold buffer is renamed as a spare, which the hold tally must
+refuse rather than leave out. All fifteen were caught on release 2.0's
+views of run r19's layout. Release 1.1's views caught the thirteen of that
+time in run r18.
 
 East pin order
 --------------
@@ -1021,6 +1178,136 @@ Heights are pin centres above the die's south edge.
 Clock arrivals
 --------------
 
+Release 2.0's trees were built anew, with the spare flops among their sinks,
+so every clock arrives at other times than in release 1.1. The table sets
+the late arrivals of run r19's layout beside those of release 1.1 (run r18),
+from the same measurement as the generated table below. The mean arrival
+moved by at most 14.5 ps and the latest arrival, the insertion that a top
+balances against, by at most 17.6 ps, both for tod_clk at SS, which now
+arrives earlier. The skews of core_clk and fab_clk stay well within the
+80 ps that the clock tree check allows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean, 1.1 (ps)
+     - Mean, 2.0 (ps)
+     - Moved (ps)
+     - Latest, 1.1 (ps)
+     - Latest, 2.0 (ps)
+     - Skew, 1.1 (ps)
+     - Skew, 2.0 (ps)
+   * - core_clk
+     - SS
+     - 244.7
+     - 247.3
+     - +2.6
+     - 262.6
+     - 266.7
+     - 31.4
+     - 29.5
+   * - core_clk
+     - TT
+     - 184.6
+     - 186.9
+     - +2.4
+     - 198.0
+     - 201.9
+     - 22.1
+     - 24.4
+   * - core_clk
+     - FF
+     - 153.3
+     - 155.1
+     - +1.8
+     - 164.1
+     - 168.0
+     - 18.8
+     - 21.5
+   * - fab_clk
+     - SS
+     - 227.5
+     - 227.8
+     - +0.3
+     - 237.0
+     - 241.3
+     - 17.6
+     - 25.0
+   * - fab_clk
+     - TT
+     - 172.6
+     - 173.6
+     - +1.1
+     - 182.0
+     - 185.6
+     - 15.1
+     - 18.9
+   * - fab_clk
+     - FF
+     - 144.1
+     - 145.5
+     - +1.4
+     - 153.5
+     - 157.5
+     - 16.9
+     - 17.2
+   * - tod_clk
+     - SS
+     - 172.8
+     - 158.4
+     - -14.5
+     - 176.6
+     - 159.1
+     - 5.5
+     - 2.2
+   * - tod_clk
+     - TT
+     - 126.4
+     - 115.5
+     - -10.9
+     - 130.4
+     - 118.0
+     - 5.6
+     - 3.6
+   * - tod_clk
+     - FF
+     - 101.5
+     - 92.7
+     - -8.8
+     - 107.5
+     - 97.0
+     - 8.1
+     - 5.9
+   * - apb_clk
+     - SS
+     - 156.9
+     - 157.5
+     - +0.7
+     - 159.5
+     - 159.7
+     - 4.0
+     - 12.4
+   * - apb_clk
+     - TT
+     - 114.6
+     - 117.7
+     - +3.1
+     - 116.0
+     - 118.5
+     - 2.8
+     - 2.8
+   * - apb_clk
+     - FF
+     - 92.3
+     - 97.0
+     - +4.6
+     - 93.9
+     - 99.6
+     - 3.3
+     - 4.1
+
 .. generated table: clock arrivals
 
 The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
@@ -1141,6 +1428,17 @@ block's clock pin, without derates. Skew is the spread of these arrivals.
 Hold buffers
 ------------
 
+The hold tally of the hand-off counts the hold buffers of the final layout
+by name, as the hold buffer check does, and takes their share of the other
+standard cells. It leaves the unused spare cells out of that base, so that
+cells placed for later fixes do not dilute the share, and counts no spare as
+a hold buffer, although each cluster holds an ``HB1xp67``. The final DEF
+must hold exactly the buffers that the check's table counts. In run r19's
+layout the 4,206 buffers take 273.26 um2, 2.95% of the 9,249.0 um2 of other
+standard cells. With the spares in the base, as the hold buffer check
+counted them on the same layout, they take 2.91%. Release 1.1 needed 4,297
+buffers, 2.97% (run r18), and held no spares.
+
 .. generated table: hold buffers
 
 The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
@@ -1222,12 +1520,108 @@ For capture, ``scan_en`` falls for one pulse of ``scan_clk`` with
 ``scan_en`` is held at 1 as well. In capture it is timed as an input on
 ``scan_clk``, with the tester's 5 ns either side of the edge, and must reach
 every scan flop and clock gate within the 10 ns period. The worst setup slack
-of capture at SS is 686 ps on release 1.1's layout, against 685 ps in
-release 1.0 (run r15). Both test modes hold their inputs to the
+of capture at SS is 695 ps on run r19's layout, by the layout tool's own
+timing in that run, against 686 ps on release 1.1's and 685 ps in release
+1.0 (run r15). Both test modes hold their inputs to the
 ``scan_clk`` edge at the block's registers, which the tree places about
 400 ps after the pin at SS, so the models ask for the input hold given
 under Timing models. Capture paths between the four trees are ordinary paths
 of ``scan_clk``, closed at SS, TT and FF with the other modes.
+
+The spare flops lengthen every chain. Release 2.0's chains hold 15,645
+flops against release 1.1's 15,465, of which 102 more on core_clk, 52 on
+fab_clk, 12 on tod_clk and 14 on apb_clk. The stitching also swapped the
+domains of two pairs of chains, so a tester program that maps chains to
+domains must be changed with the patterns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Release 1.1 (run r18), domain
+     - Flops
+     - Release 2.0 (run r19), domain
+     - Flops
+   * - 0
+     - fab_clk
+     - 1,283
+     - core_clk
+     - 1,067
+   * - 1
+     - core_clk
+     - 1,058
+     - fab_clk
+     - 1,309
+   * - 2
+     - tod_clk
+     - 102
+     - tod_clk
+     - 114
+   * - 3
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,067
+   * - 4
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,067
+   * - 5
+     - core_clk
+     - 1,058
+     - core_clk
+     - 1,067
+   * - 6
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,067
+   * - 7
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,068
+   * - 8
+     - core_clk
+     - 1,058
+     - core_clk
+     - 1,067
+   * - 9
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,067
+   * - 10
+     - apb_clk
+     - 92
+     - apb_clk
+     - 106
+   * - 11
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,067
+   * - 12
+     - core_clk
+     - 1,058
+     - fab_clk
+     - 1,310
+   * - 13
+     - fab_clk
+     - 1,284
+     - core_clk
+     - 1,067
+   * - 14
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,067
+   * - 15
+     - core_clk
+     - 1,059
+     - core_clk
+     - 1,068
 
 .. generated table: scan chains
 
@@ -1319,7 +1713,9 @@ Estimates and limits
 - The DRC deck runs on a sample of 52 of the die's 260 windows. Three draws
   passed on release 1.1's layout (run r18) and three on release 1.0's (run
   r15). The deck's M4 to M9 rules passed over the whole die on release 1.0's
-  layout; no whole-die run was made on release 1.1's.
+  layout. No whole-die run was made on release 1.1's, and no DRC result of
+  release 2.0's layout stands in these notes, since it comes from release
+  2.0's own sign-off run.
 - The RTL comparison rests on random cycles for 32 of 47,144 compare points
   in the framer.
 - One SPEF serves every corner, since the kit has one set of extraction

@@ -98,8 +98,8 @@ design. `build/` holds every result.
 | `make bench` | the twelve bench runs in Verilator |
 | `make place` | synthesis and layout to detailed placement |
 | `make layout` | the whole flow to the routed database, GDS and picture |
-| `make handoff` | release 1.1's hand-off views in `build/eco1/flow/handoff`, from the ECO's layout, which is built first where it is missing or out of date (GDS, LEF, netlist with and without supplies, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally), read back and checked, and every model compared with flat timing at SS, TT and FF |
-| `make handoff HANDOFF_LAYOUT_DIR=build/flow` | release 1.0's views, from the flow's own layout, in `build/handoff`; any other folder with a final layout is taken as it stands, its views in its own `handoff` folder |
+| `make handoff` | release 2.0's hand-off views in `build/r2/flow/handoff`, from release 2.0's layout, which `make r2-layout` builds first where it is missing or its sources changed (GDS, LEF, netlist with and without supplies, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally without the unused spares), read back and checked, and every model compared with flat timing at SS, TT and FF |
+| `make handoff HANDOFF_LAYOUT_DIR=build/eco1/flow` | release 1.1's views, from the ECO's layout, in `build/eco1/flow/handoff`; `HANDOFF_LAYOUT_DIR=build/flow` gives release 1.0's in `build/handoff`, and any other folder with a final layout is taken as it stands, its views in its own `handoff` folder |
 | `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains, corrections at the ports bounded without clock latency) rewritten from the layout handed off |
 | `make handoff-faults` | each hand-off check run once on a view with a planted defect, which it must catch |
 | `make checks` | the project's own checks (scan shift, four-state reset, hold buffers, SLVT share, clock trees, utilization, east register spread) |
@@ -146,12 +146,13 @@ Closed in release 1.1:
   Sign-off's total of its runs is 25.0 s on the loaded machine of run r18
   and 26.0 s on an idle one, against 40 s (run r15) and 34.6 s for release
   1.0's bench; the limit is 40 s.
-- The hand-off: release 1.1's views come from the ECO's layout, with a
+- The hand-off: release 2.0's views come from its layout of run r19, with a
   supply netlist for LVS, every mode's model compared with flat timing at
-  SS, TT and FF (within 0.3 ps on hold and 1.0 ps on setup), the ports
+  SS, TT and FF (within 0.1 ps on hold and 1.0 ps on setup), the ports
   bounded without clock latency measured and corrected in the integration
-  notes, and `make handoff-faults` catching 13 planted defects on release
-  1.0's and on release 1.1's views (run record r16).
+  notes, and `make handoff-faults` catching all 15 planted defects on its
+  views. Release 1.1's and 1.0's views caught the 13 defects of that time
+  (runs r18 and r16).
 - The integration notes split the power into standard cells, the memories'
   Liberty power and their stated powers, and name the figure for a chip
   budget.
