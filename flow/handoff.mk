@@ -161,10 +161,10 @@ $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) $(HANDOFF_LAYOUT)/final.
 # READ-BACK
 # The supply netlist must give every cell VDD and VSS, hold every component of the final layout
 # and match the netlist's cells and connections otherwise, and neither netlist may name a net or
-# port as a cell. The netlist is linked and annotated
-# with the parasitics, each mode's and corner's constraints are read on it without the sign-off
-# installation, each model is read and timed alone, and the abstract is read on the kit's
-# technology against the final layout. Pins must match the netlist's ports in each.
+# port as a cell. The netlist is linked and annotated with the parasitics, each mode's and
+# corner's constraints are read on it without the sign-off installation, each model is read and
+# timed alone, and the abstract is read on the kit's technology against the final layout. Pins
+# must match the netlist's ports in each.
 # HANDOFF_CHECK_VIEWS points the read-back at another folder of views.
 HANDOFF_CHECK_VIEWS ?= $(HANDOFF_OUT)
 HANDOFF_CHECK_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))

@@ -151,7 +151,8 @@ def main():
         faults.append(f"{len(pg_assigns)} assigns against the netlist's {len(assigns)}")
 
     # Nets and cells in one scope
-    for netlist, names, instances in ((pg_path, pg_wires | set(pg_ports), pg_cells), (logic_path, wires | set(ports), cells)):
+    for netlist, names, instances in ((pg_path, pg_wires | set(pg_ports), pg_cells),
+                                      (logic_path, wires | set(ports), cells)):
         shared = sorted(names & set(instances))
         if shared:
             faults.append(f"{len(shared)} nets or ports of {netlist} are named as cells, such as {shared[0]}")
