@@ -31,3 +31,19 @@ ribwort_mpcp-eco1,setup_slack_ns,0.027264
 ribwort_mpcp-eco1,synth_cells,44253
 ribwort_mpcp-eco1,timed_endpoints,112055
 ribwort_mpcp-eco1,wire_length_um,506485
+ribwort_mpcp-r2,bench_frame_gbps,68.825
+ribwort_mpcp-r2,bench_ptp_worst_error_ps,173
+ribwort_mpcp-r2,bench_small_frame_gbps,57.009
+ribwort_mpcp-r2,cell_area_um2,9734.47
+ribwort_mpcp-r2,core_area_um2,23431
+ribwort_mpcp-r2,die_area_um2,24138.7
+ribwort_mpcp-r2,excepted_endpoints,928
+ribwort_mpcp-r2,exceptions,29
+ribwort_mpcp-r2,hold_slack_ns,0.00717
+ribwort_mpcp-r2,max_delays_ns,10.8
+ribwort_mpcp-r2,period_ns,0.8
+ribwort_mpcp-r2,power_mw,115.176
+ribwort_mpcp-r2,setup_slack_ns,0.030789
+ribwort_mpcp-r2,synth_cells,44253
+ribwort_mpcp-r2,timed_endpoints,112679
+ribwort_mpcp-r2,wire_length_um,469038
