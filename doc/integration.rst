@@ -12,7 +12,7 @@ Releases
 Release 2.0 is the release handed off. Its function is release 1.1's, from
 the same synthesized netlist, laid out anew on release 1.1's die and pins
 with spare cells, so that the next fix after tape-out can be made in metal
-alone (Ribwort-MPCP plan, Release 2.0). Its layout is that of run r19.
+alone (Ribwort-MPCP plan, Release 2.0). Its layout is that of run r20.
 
 Release 1.1 (run r18) differs from release 1.0 (commit fae3534, run r15) in
 the stamp log entry only. Bits ``[7:5]`` of a PTP entry carry the frame's
@@ -30,9 +30,9 @@ Against release 1.1, a top sees the following in release 2.0:
 - Placement, clock trees, routing and hold buffers are new, so every view is
   release 2.0's own. The GDS, netlists, SPEF, models and constraints must be
   taken together, never mixed with release 1.1's.
-- The clock arrivals moved by up to 17.6 ps, and the hand-off constraints
+- The clock arrivals moved by up to 10.7 ps, and the hand-off constraints
   count from release 2.0's own (Clock arrivals).
-- The 180 spare flops are stitched into the chains of their domains, and the
+- The 156 spare flops are stitched into the chains of their domains, and the
   stitching gave chains 0 and 13 to core_clk and chains 1 and 12 to fab_clk,
   the other way round from release 1.1. Every chain is longer, so the scan
   patterns must be generated again (Test interface).
@@ -47,46 +47,47 @@ Against release 1.1, a top sees the following in release 2.0:
    * - Figure
      - Release 1.0 (runs r15, r16)
      - Release 1.1 (run r18)
-     - Release 2.0 (run r19)
+     - Release 2.0 (run r20)
    * - Logic cells in the netlist
      - 53,622
      - 54,126
-     - 54,489, spares and their ties included
+     - 56,049, spares and their ties included
    * - Cells in the supply netlist, taps and fillers included
      - 338,937
      - 337,058
-     - 333,661
+     - 332,686
    * - core_clk sinks
      - 12,654
      - 12,714
-     - 12,816
+     - 12,800
    * - Spare cells and their ties
      - none
      - none
-     - 933, 128.3 um2 in 51 clusters
+     - 793, 109.8 um2 in 43 clusters
    * - Hold buffers needed, all corners and modes
      - 4,279, 2.99% of the area
      - 4,297, 2.97% of the area
-     - 4,206, 2.95% of the area less unused spares
+     - 5,974, 4.13% of the area less unused spares
    * - Largest model error against the layout tool, hold and setup
      - 0.3 ps and 1.0 ps
      - 0.3 ps and 1.0 ps
-     - 0.1 ps and 1.0 ps
+     - 0.4 ps and 1.1 ps
    * - Planted defects caught by the hand-off checks
      - 13 of 13
      - 13 of 13
      - 15 of 15
 
-The figures of release 2.0 below come from the hand-off of run r19's layout.
-Those of release 1.1 come from the hand-off of its layout in run r18, and
-its power and drop from its sign-off in the same run. Release 2.0's power,
-drop and DRC come from its own whole sign-off run, which these notes do not
-hold yet.
+The figures of release 2.0 below come from the hand-off of run r20's layout,
+and its power, drop and DRC from the sign-off of the same run. Those of
+release 1.1 come from the hand-off of its layout in run r18, and its power
+and drop from its sign-off in the same run. Release 2.0's sign-off passed
+with a worst setup slack of +30.8 ps (functional mode at SS) and a worst
+hold slack of +7.2 ps (FF).
 
 Spare cells
 ~~~~~~~~~~~
 
-Release 2.0 holds 51 clusters of spare cells, spread so that every cell has
+Release 2.0 holds 43 clusters of spare cells, spread so that every cell has
 spare gates, and every flop spare flops of its own domain, near it
 (Ribwort-MPCP plan, Spare cells). Each cluster holds two ``INVx1`` and one
 each of ``BUFx2``, ``HB1xp67``, ``NAND2x1``, ``NOR2x1``, ``AOI22x1``,
@@ -97,31 +98,31 @@ map) gives each cluster's place and contents.
 .. list-table::
    :header-rows: 1
 
-   * - Spare cells in run r19's layout
+   * - Spare cells in run r20's layout
      - Cells
      - Area (um2)
    * - Gates
-     - 510
-     - 52.05
-   * - Scan flops: 102 on core_clk, 52 on fab_clk, 12 on tod_clk, 14 on
+     - 430
+     - 43.89
+   * - Scan flops: 86 on core_clk, 44 on fab_clk, 12 on tod_clk, 14 on
        apb_clk
-     - 180
-     - 65.61
+     - 156
+     - 56.86
    * - ``TIELOx1`` ties
-     - 243
-     - 10.63
+     - 207
+     - 9.05
    * - All
-     - 933
-     - 128.29
+     - 793
+     - 109.80
 
 Every spare instance is named ``spare_<cluster>_...``. A spare gate's inputs
 are tied low by the ties of its cluster and its output is left open, so no
 spare gate drives the block's logic. A spare flop is an ordinary scan flop,
 with its data input tied low, its clock taken from its domain's tree above
 every clock gate, and its scan input and output in its domain's chain. The
-top sees the spares only in the longer chains and in the views. A later fix
-that takes spares changes metal alone, and the top then takes that
-release's views whole.
+spares take 1.13% of the 9,734.5 um2 of standard cells. The top sees them
+only in the longer chains and in the views. A later fix that takes spares
+changes metal alone, and the top then takes that release's views whole.
 
 Clocks
 ------
@@ -189,25 +190,29 @@ The macro powers are the specification's estimates: 4 mW for each
 ``dual_clock_ram_128x64`` and 5 mW for each ``fakeram_256x64``, 42.0 mW for
 the ten memories.
 
-The figures below are release 1.1's and release 1.0's. Release 2.0's come
-from its own whole sign-off run, which these notes do not hold yet.
+Release 2.0's figures come from its sign-off in run r20, and those of
+releases 1.1 and 1.0 from their sign-offs in runs r18 and r15.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Release 2.0 (run r20)
      - Release 1.1 (run r18)
      - Release 1.0 (run r15)
      - Limit
    * - Static drop on VDD
      - 1.48%
+     - 1.48%
      - 1.49%
      - 3%
    * - Static drop on VSS
      - 1.24%
+     - 1.24%
      - 1.25%
      - 3%
    * - Power on the sign-off workload
+     - 115.2 mW
      - 115.2 mW
      - 115.8 mW
      -
@@ -222,33 +227,44 @@ gives, so the total holds the memories twice:
    :header-rows: 1
 
    * - Part of the power (mW)
+     - Release 2.0 (run r20)
      - Release 1.1 (run r18)
      - Release 1.0 (run r15)
-   * - Standard cells (clock tree 5.1, sequential 11.1, combinational 5.0)
+   * - Standard cells
+     - 21.2
      - 21.2
      - 21.2
    * - Memories, from their Liberty views
+     - 52.0
      - 52.0
      - 52.7
    * - Memories, the stated 4 and 5 mW each
      - 42.0
      - 42.0
-   * - Sign-off's total (``macro_power_mw`` is the two memory rows, 94.0 and
-       94.7)
+     - 42.0
+   * - Sign-off's total (``macro_power_mw`` is the two memory rows, 94.0,
+       94.0 and 94.7)
+     - 115.2
      - 115.2
      - 115.8
 
-A chip power budget should take 63.2 mW for either release: the standard
-cells and the stated memory powers. The Liberty power of the memories comes
-from a typical-only abstract and the kit's placeholder view, and the stated
-figures replace it. The IR drop is computed with the whole total, so it is
-pessimistic by the Liberty memory power, 52.0 mW in release 1.1, about 45% of
-the current.
+The standard cells' power splits into 5.1 mW in the clock tree, 11.3 mW in
+sequential and 4.8 mW in combinational cells in run r20, and into 5.1, 11.1
+and 5.0 mW in run r18.
+
+A chip power budget should take about 63.2 mW for any of the three
+releases: the standard cells and the stated memory powers. This is an
+estimate. The Liberty power of the memories comes from a typical-only
+abstract and the kit's placeholder view, and the stated figures replace it.
+The IR drop is computed with the whole total, so it is pessimistic by the
+Liberty memory power, 52.0 mW in releases 1.1 and 2.0, about 45% of the
+current.
 
 The drop counts from the straps' top ends, so the top's own drop down to the
-straps comes on top of it. Of the 3% per rail release 1.1 takes 1.48% on VDD
-and 1.24% on VSS, which leaves the chip level 1.52% (about 10.6 mV of the
-0.7 V supply) on VDD and 1.76% on VSS above the straps.
+straps comes on top of it. Of the 3% per rail release 2.0 takes 1.48% on VDD
+and 1.24% on VSS (run r20), as release 1.1 did. This leaves the chip level
+1.52% (about 10.7 mV of the 0.7 V supply) on VDD and 1.76% on VSS above the
+straps.
 
 Hand-off views
 --------------
@@ -308,13 +324,10 @@ checks go into ``handoff`` in that folder. Every file below starts with
        against the limit of 8% of the standard-cell area less the unused
        spares.
 
-Release 2.0's layout names the net of each spare tie after the tie cell,
-which a Verilog module does not allow, and which makes the SPEF read a node
-of the net as a pin of the cell. The hand-off therefore renames these 243
-nets with ``_net`` in both netlists and in the SPEF, so that
-``spare_12_tie_0`` drives ``spare_12_tie_0_net``. Cell names stay as laid
-out, and no other net is renamed. The GDS, the abstract and the models name
-no such net.
+Release 2.0's layout names each spare tie's net ``spare_<cluster>_low_<n>``
+and its cell ``spare_<cluster>_tie_<n>``, so the hand-off's renaming step
+finds nothing to rename, and the hand-off still checks that no net or port is
+named as a cell.
 
 Reading the views
 ~~~~~~~~~~~~~~~~~
@@ -385,11 +398,11 @@ for the whole arc. A top that derates every cell exempts the block:
    set_timing_derate -early 1.0 -cell_delay [get_lib_cells */ribwort_mpcp]
    set_timing_derate -late 1.0 -cell_delay [get_lib_cells */ribwort_mpcp]
 
-In shift, ``scan_clk`` reaches the block's registers about 400 ps after its pin
-at SS, so the scan and data inputs must hold well after the edge at the pin.
-The shift models give that hold exactly. Those of run r19's layout ask for
-up to 212 ps at ``scan_in`` and 188 ps at the data inputs at SS, and its
-capture model 194 ps at ``scan_en``, with the pins driven at 0 ps of
+In shift, ``scan_clk`` reaches the block's registers about 305 ps after its pin
+at SS (run r20), so the scan and data inputs must hold well after the edge at
+the pin. The shift models give that hold exactly. Those of run r20's layout
+ask for up to 205 ps at ``scan_in`` and 206 ps at the data inputs at SS, and
+its capture model 161 ps at ``scan_en``, with the pins driven at 0 ps of
 transition. Release 1.1's asked for 207, 193 and 167 ps (run r18). A top
 that feeds ``scan_in`` from its own registers on ``scan_clk`` puts a lockup
 latch or enough delay in front of each input.
@@ -407,62 +420,62 @@ and setup and hold as the largest of the group.
      - Ports
      - Figure at SS
      - Release 1.1 (run r18)
-     - Release 2.0 (run r19)
+     - Release 2.0 (run r20)
    * - func
      - ``pcs_tx_word*``
      - clock to output
      - 306 to 388
-     - 301 to 388
+     - 295 to 386
    * - func
      - ``fab_tready``, ``fab_credit*``
      - clock to output
      - 337 to 506
-     - 346 to 524
+     - 344 to 509
    * - func
      - ``apb_prdata*``, ``apb_pready``, ``apb_pslverr``
      - clock to output
      - 267 to 451
-     - 264 to 347
+     - 265 to 345
    * - func
      - ``fab_*`` inputs
      - setup / hold
      - 256 / 104
-     - 331 / 94
+     - 223 / 111
    * - func
      - ``apb_*`` inputs
      - setup / hold
      - 833 / 26
-     - 589 / 12
+     - 603 / 29
    * - func
      - ``dba_grant_*`` inputs
      - setup / hold
      - 30 / 115
-     - 17 / 128
+     - 54 / 97
    * - func
      - core_clk, fab_clk, tod_clk, apb_clk
      - minimum period
      - 776, 886, 2203, 1258
-     - 763, 878, 2055, 1022
+     - 764, 866, 2053, 1044
    * - shift
      - ``scan_out*``
      - clock to output
      - 420 to 822
-     - 405 to 701
+     - 404 to 637
    * - shift
      - ``scan_in*``
      - setup / hold
      - 11 / 207
-     - -18 / 212
+     - 11 / 205
    * - capture
      - ``scan_en``
      - setup / hold
      - 782 / 167
-     - 808 / 194
+     - 744 / 161
    * - shift, capture
      - scan_clk
      - minimum period
      - 2263
-     - 2115
+     - 2113
 
 Ports bounded without clock latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -475,8 +488,8 @@ The model writer leaves out exceptions with ``-to``, such as the bound on
 which such a bound leaves out. A top that applies the block's bound at the
 block's pins therefore reads a slack that differs from flat timing by the
 insertion of the register behind each port. At ``scan_out`` the model is too
-tight, by 99 to 259 ps on run r19's layout. At the raw resets and ``scan_in``
-it is optimistic, by up to 264 ps and 212 ps, which a top must not accept.
+tight, by 100 to 262 ps on run r20's layout. At the raw resets and ``scan_in``
+it is optimistic, by up to 271 ps and 216 ps, which a top must not accept.
 Release 1.1's models gave 95 to 254 ps, 275 ps and 214 ps (run r18), and the
 figures of each port moved with the new tree, so a top takes them from the
 release that it reads.
@@ -484,7 +497,7 @@ release that it reads.
 The top therefore bounds each of these ports by the block's limit plus the
 figure in the table below, and then reads flat timing's slack. With release
 2.0's models, for example, ``rst_core_n`` in the functional scene at SS is
-bounded by 800 - 185.6 = 614.4 ps, and ``scan_out[1]`` by 10,000 + 242.0
+bounded by 800 - 185.0 = 615.0 ps, and ``scan_out[1]`` by 10,000 + 240.9
 ps. The figures hold for clock pins driven at 0 ps of transition, as the
 comparison drives them. Other transitions were not measured.
 
@@ -807,15 +820,15 @@ with ``/opt/signoff`` hidden, and every port must keep the committed file's
 slack as above. OpenSTA then reads it on the netlist and the parasitics, with
 ``/opt/signoff`` hidden again. Any warning, such as an object that matches
 nothing, fails, as does a clock of the committed file that is missing or not
-propagated, or a port slack more than 15 ps from the layout tool's.
+propagated, or a port slack more than 20 ps from the layout tool's.
 
 The supply netlist must hold every component of the final DEF with the same
 master, give each one's ``VDD`` and ``VSS`` pins exactly those nets, and match
 the netlist without supplies cell for cell and connection for connection.
 Cells that only it holds may have no signal pins, and neither netlist may
-give a net or port the name of a cell. On run r19's layout it holds 333,661
-cells, the 54,489 of the netlist, 274,647 fillers and 4,525 taps, and all
-667,322 supply pins are on their rails (release 1.1 in run r18: 337,058
+give a net or port the name of a cell. On run r20's layout it holds 332,686
+cells, the 56,049 of the netlist, 272,112 fillers and 4,525 taps, and all
+665,372 supply pins are on their rails (release 1.1 in run r18: 337,058
 cells, 54,126 of the netlist, 278,407 fillers). The netlist is linked at TT
 and annotated with the parasitics, which must cover every driver that has a
 load.
@@ -837,9 +850,9 @@ hold, setup and clock-to-output and each clock's insertion must lie within
 5 ps or 2% of the layout tool's, the timer that wrote the model. The table
 stands in ``compare/models.rst`` in the views' folder, the figures that
 decide hold first. Every mode is compared at SS, TT and FF, nine scenes in
-all, and the target names them as it ends. On run r19's layout every model
-lies within 0.1 ps of the layout tool's flat timing in the figures that
-decide hold and within 1.0 ps in those that decide setup, at every port
+all, and the target names them as it ends. On run r20's layout every model
+lies within 0.4 ps of the layout tool's flat timing in the figures that
+decide hold and within 1.1 ps in those that decide setup, at every port
 and in every scene. On release 1.1's layout (run r18) the same figures were
 0.3 ps and 1.0 ps.
 
@@ -848,7 +861,7 @@ views with one defect planted, and each must fail there. Two defects were
 added for release 2.0: a wire given a cell's name in the supply netlist, and
 a layout whose hold buffer is renamed as a spare, which the hold tally must
 refuse rather than leave out. All fifteen were caught on release 2.0's
-views of run r19's layout. Release 1.1's views caught the thirteen of that
+views of run r20's layout. Release 1.1's views caught the thirteen of that
 time in run r18.
 
 East pin order
@@ -1180,10 +1193,10 @@ Clock arrivals
 
 Release 2.0's trees were built anew, with the spare flops among their sinks,
 so every clock arrives at other times than in release 1.1. The table sets
-the late arrivals of run r19's layout beside those of release 1.1 (run r18),
+the late arrivals of run r20's layout beside those of release 1.1 (run r18),
 from the same measurement as the generated table below. The mean arrival
-moved by at most 14.5 ps and the latest arrival, the insertion that a top
-balances against, by at most 17.6 ps, both for tod_clk at SS, which now
+moved by at most 7.8 ps and the latest arrival, the insertion that a top
+balances against, by at most 10.7 ps, both for tod_clk at SS, which now
 arrives earlier. The skews of core_clk and fab_clk stay well within the
 80 ps that the clock tree check allows.
 
@@ -1202,111 +1215,111 @@ arrives earlier. The skews of core_clk and fab_clk stay well within the
    * - core_clk
      - SS
      - 244.7
-     - 247.3
+     - 247.4
      - +2.6
      - 262.6
-     - 266.7
+     - 265.7
      - 31.4
-     - 29.5
+     - 32.1
    * - core_clk
      - TT
      - 184.6
-     - 186.9
+     - 187.0
      - +2.4
      - 198.0
-     - 201.9
+     - 202.1
      - 22.1
-     - 24.4
+     - 26.3
    * - core_clk
      - FF
      - 153.3
-     - 155.1
-     - +1.8
+     - 155.4
+     - +2.1
      - 164.1
-     - 168.0
+     - 171.9
      - 18.8
-     - 21.5
+     - 28.9
    * - fab_clk
      - SS
      - 227.5
-     - 227.8
-     - +0.3
+     - 229.1
+     - +1.6
      - 237.0
-     - 241.3
+     - 237.8
      - 17.6
-     - 25.0
+     - 16.2
    * - fab_clk
      - TT
      - 172.6
-     - 173.6
-     - +1.1
+     - 175.3
+     - +2.7
      - 182.0
-     - 185.6
+     - 184.5
      - 15.1
-     - 18.9
+     - 14.0
    * - fab_clk
      - FF
      - 144.1
-     - 145.5
-     - +1.4
+     - 147.5
+     - +3.4
      - 153.5
-     - 157.5
+     - 157.3
      - 16.9
-     - 17.2
+     - 15.0
    * - tod_clk
      - SS
      - 172.8
-     - 158.4
-     - -14.5
+     - 165.1
+     - -7.8
      - 176.6
-     - 159.1
+     - 166.0
      - 5.5
-     - 2.2
+     - 4.7
    * - tod_clk
      - TT
      - 126.4
-     - 115.5
-     - -10.9
+     - 120.3
+     - -6.1
      - 130.4
-     - 118.0
+     - 121.7
      - 5.6
-     - 3.6
+     - 2.2
    * - tod_clk
      - FF
      - 101.5
-     - 92.7
-     - -8.8
+     - 96.5
+     - -5.0
      - 107.5
-     - 97.0
+     - 99.5
      - 8.1
-     - 5.9
+     - 4.2
    * - apb_clk
      - SS
      - 156.9
-     - 157.5
-     - +0.7
+     - 157.6
+     - +0.8
      - 159.5
-     - 159.7
+     - 161.1
      - 4.0
-     - 12.4
+     - 11.5
    * - apb_clk
      - TT
      - 114.6
      - 117.7
      - +3.1
      - 116.0
-     - 118.5
+     - 118.7
      - 2.8
-     - 2.8
+     - 2.6
    * - apb_clk
      - FF
      - 92.3
-     - 97.0
-     - +4.6
+     - 96.8
+     - +4.5
      - 93.9
-     - 99.6
+     - 101.2
      - 3.3
-     - 4.1
+     - 5.5
 
 .. generated table: clock arrivals
 
@@ -1433,11 +1446,11 @@ by name, as the hold buffer check does, and takes their share of the other
 standard cells. It leaves the unused spare cells out of that base, so that
 cells placed for later fixes do not dilute the share, and counts no spare as
 a hold buffer, although each cluster holds an ``HB1xp67``. The final DEF
-must hold exactly the buffers that the check's table counts. In run r19's
-layout the 4,206 buffers take 273.26 um2, 2.95% of the 9,249.0 um2 of other
-standard cells. With the spares in the base, as the hold buffer check
-counted them on the same layout, they take 2.91%. Release 1.1 needed 4,297
-buffers, 2.97% (run r18), and held no spares.
+must hold exactly the buffers that the check's table counts. In run r20's
+layout the 5,974 buffers take 381.88 um2, 4.13% of the 9,242.8 um2 of other
+standard cells. The hold buffer check now also leaves the 793 unused spares
+out of its base and gave the same 4.13% on this layout. Release 1.1 needed
+4,297 buffers, 2.97% (run r18), and held no spares.
 
 .. generated table: hold buffers
 
@@ -1520,16 +1533,16 @@ For capture, ``scan_en`` falls for one pulse of ``scan_clk`` with
 ``scan_en`` is held at 1 as well. In capture it is timed as an input on
 ``scan_clk``, with the tester's 5 ns either side of the edge, and must reach
 every scan flop and clock gate within the 10 ns period. The worst setup slack
-of capture at SS is 695 ps on run r19's layout, by the layout tool's own
+of capture at SS is 696.5 ps on run r20's layout, by the layout tool's own
 timing in that run, against 686 ps on release 1.1's and 685 ps in release
 1.0 (run r15). Both test modes hold their inputs to the
 ``scan_clk`` edge at the block's registers, which the tree places about
-400 ps after the pin at SS, so the models ask for the input hold given
+305 ps after the pin at SS, so the models ask for the input hold given
 under Timing models. Capture paths between the four trees are ordinary paths
 of ``scan_clk``, closed at SS, TT and FF with the other modes.
 
-The spare flops lengthen every chain. Release 2.0's chains hold 15,645
-flops against release 1.1's 15,465, of which 102 more on core_clk, 52 on
+The spare flops lengthen every chain. Release 2.0's chains hold 15,621
+flops against release 1.1's 15,465, of which 86 more on core_clk, 44 on
 fab_clk, 12 on tod_clk and 14 on apb_clk. The stitching also swapped the
 domains of two pairs of chains, so a tester program that maps chains to
 domains must be changed with the patterns:
@@ -1540,18 +1553,18 @@ domains must be changed with the patterns:
    * - Chain
      - Release 1.1 (run r18), domain
      - Flops
-     - Release 2.0 (run r19), domain
+     - Release 2.0 (run r20), domain
      - Flops
    * - 0
      - fab_clk
      - 1,283
      - core_clk
-     - 1,067
+     - 1,065
    * - 1
      - core_clk
      - 1,058
      - fab_clk
-     - 1,309
+     - 1,305
    * - 2
      - tod_clk
      - 102
@@ -1561,37 +1574,37 @@ domains must be changed with the patterns:
      - core_clk
      - 1,059
      - core_clk
-     - 1,067
+     - 1,066
    * - 4
      - core_clk
      - 1,059
      - core_clk
-     - 1,067
+     - 1,066
    * - 5
      - core_clk
      - 1,058
      - core_clk
-     - 1,067
+     - 1,066
    * - 6
      - core_clk
      - 1,059
      - core_clk
-     - 1,067
+     - 1,066
    * - 7
      - core_clk
      - 1,059
      - core_clk
-     - 1,068
+     - 1,066
    * - 8
      - core_clk
      - 1,058
      - core_clk
-     - 1,067
+     - 1,065
    * - 9
      - core_clk
      - 1,059
      - core_clk
-     - 1,067
+     - 1,066
    * - 10
      - apb_clk
      - 92
@@ -1601,27 +1614,27 @@ domains must be changed with the patterns:
      - core_clk
      - 1,059
      - core_clk
-     - 1,067
+     - 1,066
    * - 12
      - core_clk
      - 1,058
      - fab_clk
-     - 1,310
+     - 1,306
    * - 13
      - fab_clk
      - 1,284
      - core_clk
-     - 1,067
+     - 1,066
    * - 14
      - core_clk
      - 1,059
      - core_clk
-     - 1,067
+     - 1,066
    * - 15
      - core_clk
      - 1,059
      - core_clk
-     - 1,068
+     - 1,066
 
 .. generated table: scan chains
 
@@ -1711,11 +1724,12 @@ Estimates and limits
 - The memories' insides are not checked by DRC or LVS. Sign-off traces the
   metal to their pins.
 - The DRC deck runs on a sample of 52 of the die's 260 windows. Three draws
+  passed on release 2.0's layout in run r20. The default draw ran in its
+  sign-off, and ``--seed 1`` and ``--seed 2`` in separate runs. Three draws
   passed on release 1.1's layout (run r18) and three on release 1.0's (run
   r15). The deck's M4 to M9 rules passed over the whole die on release 1.0's
-  layout. No whole-die run was made on release 1.1's, and no DRC result of
-  release 2.0's layout stands in these notes, since it comes from release
-  2.0's own sign-off run.
+  layout. No whole-die run was made on release 1.1's layout, nor in run r20
+  on release 2.0's.
 - The RTL comparison rests on random cycles for 32 of 47,144 compare points
   in the framer.
 - One SPEF serves every corner, since the kit has one set of extraction
