@@ -135,8 +135,11 @@ utilization:
 # Each check runs once on a copy of its input with a planted defect, and must give its own FAIL
 # verdict there. A check that passes or cannot run on its bad input is reported.
 FAULTS_DIR := $(CHECKS_DIR)/faults
+# The planted east port stands in for the RTL list's own copy, which is the patched one in
+# release 1.1's and 2.0's checks.
+FAULT_EAST_PORT := $(filter %rtl/east_port.v,$(FOUR_STATE_RTL))
 FAULT_RUNS := scan_shift:SCAN_NETLIST=$(FAULTS_DIR)/scan_enable_low.v \
-	four_state:FOUR_STATE_SWAP=rtl/east_port.v:$(FAULTS_DIR)/east_port.v \
+	four_state:FOUR_STATE_SWAP=$(FAULT_EAST_PORT):$(FAULTS_DIR)/east_port.v \
 	hold_buffers:CHECK_LAYOUT=$(FAULTS_DIR)/buffers_as_hold \
 	slvt_share:SLVT_NETLIST=$(FAULTS_DIR)/all_slvt.v \
 	clock_tree:CHECK_LAYOUT=$(FAULTS_DIR)/east_clock_from_port \
@@ -151,7 +154,7 @@ $(FAULTS_DIR)/scan_enable_low.v: $(call OWN_INPUTS,$(SCAN_NETLIST)) scripts/plan
 	@mkdir -p $(@D)
 	python3 scripts/plant_fault.py scan_enable_low $(SCAN_NETLIST) $(SCAN_CHAIN_LIST) $@
 
-$(FAULTS_DIR)/east_port.v: rtl/east_port.v scripts/plant_fault.py
+$(FAULTS_DIR)/east_port.v: $(FAULT_EAST_PORT) scripts/plant_fault.py
 	@mkdir -p $(@D)
 	python3 scripts/plant_fault.py east_port_unreset $< $@
 
