@@ -150,8 +150,10 @@ DRC draws
 
 Sign-off's DRC samples 52 of the die's 260 windows. Besides the default draw
 of the whole run, ``--only drc --seed 1`` and ``--seed 2`` passed, each in a
-run of its own (56,009 and 59,043 markers in the rules that stock blocks
-break too, none judged).
+run of its own (56,009 and 57,970 markers in the rules that stock blocks
+break too, none judged; the default draw had 59,043). This record first gave
+59,043 for ``--seed 2``, the default draw's count; run r21's ``--seed 2`` on
+the same layout gave 57,970.
 
 Hand-off
 --------
