@@ -14,6 +14,7 @@ all: place
 -include ci.mk
 -include flow/eco.mk
 -include flow/release2.mk
+-include flow/release21.mk
 -include flow/handoff.mk
 
 # RESETS
@@ -36,10 +37,11 @@ doc/layout.png: $(R2_FLOW)/routed.png
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)-eco1
 SIGNOFF_R2_OUT := $(BUILD)/signoff/$(TOP)-r2
+SIGNOFF_R21_OUT := $(BUILD)/signoff/$(TOP)-r21
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-release1.0 signoff-eco1 signoff-r2 release1.0-identity
-signoff: signoff-release1.0 signoff-eco1 signoff-r2
+.PHONY: signoff signoff-release1.0 signoff-eco1 signoff-r2 signoff-r21 release1.0-identity release2.0-identity
+signoff: signoff-release1.0 signoff-eco1 signoff-r2 signoff-r21
 
 signoff-release1.0: layout check-macros release1.0-identity
 	@mkdir -p $(BUILD)/signoff
@@ -69,6 +71,18 @@ signoff-r2: r2-layout eco1 check-macros
 	@test "$$(cat $(BUILD)/signoff/r2-checks.status)" = 0 \
 	  || { echo "FAIL: a project check failed on release 2.0's layout, see above"; exit 1; }
 
+# Release 2.1 is judged against release 2.0's routed DEF, which must be run r20's.
+signoff-r21: r21-layout check-macros release2.0-identity
+	@mkdir -p $(BUILD)/signoff
+	{ $(MAKE) --no-print-directory -k r21-checks > $(BUILD)/signoff/r21-checks.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/r21-checks.status; } & \
+	signoff run signoff/$(TOP)_r21.toml -j $(THREADS) --out $(SIGNOFF_R21_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	wait; cat $(BUILD)/signoff/r21-checks.log; exit $$status
+	@test "$$(cat $(BUILD)/signoff/r21-checks.status)" = 0 \
+	  || { echo "FAIL: a project check failed on release 2.1's layout, see above"; exit 1; }
+	$(MAKE) --no-print-directory r21-drc-draws
+	$(MAKE) --no-print-directory r21-drc-windows
+
 # RELEASE 1.0 REBUILT
 # Release 1.0's routed DEF must come out of the shared scripts exactly as in run r15.
 RELEASE_1_0_DEF_SHA256 := 8c6c028bc49b0693e2a8ae55ca2923d5f6f3abc33efd5d91477d00103a73196b
@@ -77,3 +91,12 @@ release1.0-identity: $(FLOW_OUT)/final.def
 	@sum=$$(sha256sum < $< | cut -d' ' -f1); \
 	if [ "$$sum" = $(RELEASE_1_0_DEF_SHA256) ]; then echo "PASS release 1.0 rebuilt: final.def $$sum"; \
 	else echo "FAIL release 1.0 rebuilt: final.def $$sum, run r15 had $(RELEASE_1_0_DEF_SHA256)"; exit 1; fi
+
+# RELEASE 2.0 REBUILT
+# Release 2.1's ECO starts from release 2.0's routed DEF as run r20 wrote it.
+RELEASE_2_0_DEF_SHA256 := 343c08a7304a1ded16d9c6619b82c0bcbae61193b30ec8e98f4b33f9211eea0f
+
+release2.0-identity: r2-layout
+	@sum=$$(sha256sum < $(R2_FLOW)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" = $(RELEASE_2_0_DEF_SHA256) ]; then echo "PASS release 2.0 rebuilt: final.def $$sum"; \
+	else echo "FAIL release 2.0 rebuilt: final.def $$sum, run r20 had $(RELEASE_2_0_DEF_SHA256)"; exit 1; fi

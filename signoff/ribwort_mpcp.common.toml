@@ -102,11 +102,6 @@ reason = "registers are whole words, so the byte offset is ignored, and protecti
 
 [[allow]]
 what = "unread_input"
-names = ["apb_penable"]
-reason = "an access starts at apb_psel and apb_pready rises only after the core-side handshake, several cycles after the setup phase"
-
-[[allow]]
-what = "unread_input"
 names = ["fab_tkeep[0]"]
 reason = "every beat holds at least one byte from lane 0, so lane 0 is always valid"
 

@@ -8,3 +8,10 @@ layout = "build/flow/final"
 synth = "build/synth/ribwort_mpcp.synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
+
+# UNREAD INPUTS
+# Releases up to 2.0 start an access in the setup phase and never read apb_penable.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts at apb_psel and apb_pready rises only after the core-side handshake, several cycles after the setup phase"

@@ -31,3 +31,10 @@ max = 2500
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# UNREAD INPUTS
+# Releases up to 2.0 start an access in the setup phase and never read apb_penable.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts at apb_psel and apb_pready rises only after the core-side handshake, several cycles after the setup phase"

@@ -17,3 +17,10 @@ gds = "$layout.gds"
 start = "build/eco1/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip takes release 2.0 in place of release 1.1 without change at its pins: same port list, pin shapes, east pin order, die and core"
+
+# UNREAD INPUTS
+# Releases up to 2.0 start an access in the setup phase and never read apb_penable.
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "an access starts at apb_psel and apb_pready rises only after the core-side handshake, several cycles after the setup phase"
