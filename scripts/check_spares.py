@@ -243,6 +243,7 @@ def main():
         spares[name] = Spare(component, int(cluster), kind, domain)
 
     unknown = sorted(name for name in used if name not in spares)
+    tied = sorted(name for name in used if name in spares and spares[name].kind == "tie")
     misused = sorted(name for name, delay in used.items() if delay and name in spares and spares[name].kind not in DELAY_KINDS)
 
     # AREA
@@ -253,7 +254,8 @@ def main():
     clusters = sorted({spare.cluster for spare in spares.values()})
 
     # COVERAGE
-    # Used spares still count, since they stand where they were placed.
+    # The reach target belongs to the placement, which a metal-only fix cannot change, so it is
+    # judged with every spare as placed. The reach left to the unused spares is reported beside it.
     cells = [(name, component.centre()) for name, component in design.components.items()
              if component.master.kind == "cell" and component.x is not None and name not in spares]
     domain_of = {}
@@ -263,51 +265,73 @@ def main():
     print(f"layout {options.layout}")
     print(f"{len(clusters)} clusters, {len(spares)} spare cells, {spare_area:.2f} um2 of "
           f"{cell_area:.1f} um2 of standard cells")
-    print(f"{'kind':8s} {'spares':>6s} {'worst um':>9s}  set by")
+    print(f"reach judged with all spares as placed, limit {REACH_LIMIT_UM:.0f} um; unused spares' reach reported only")
+    print(f"{'kind':8s} {'spares':>6s} {'unused':>6s} {'all um':>7s} {'unused um':>9s}  set by")
     failures = []
     missing = []
     far = []
+    thin = []
     worst_gate = 0.0
+    worst_gate_unused = 0.0
     for kind in GATES:
-        sites = [spare.component.centre() for spare in spares.values() if spare.kind == kind and spare.component.x is not None]
+        sites = [(name, spare.component.centre()) for name, spare in spares.items()
+                 if spare.kind == kind and spare.component.x is not None]
+        free = [site for name, site in sites if name not in used]
         if not sites:
             missing.append(kind)
-            worst_gate = float("inf")
-            print(f"{kind:8s} {0:6d} {'-':>9s}")
+            worst_gate = worst_gate_unused = float("inf")
+            print(f"{kind:8s} {0:6d} {0:6d} {'-':>7s} {'-':>9s}")
             continue
-        worst, setter = worst_distance(cells, Sites(sites))
+        worst, setter = worst_distance(cells, Sites([site for name, site in sites]))
+        left, left_setter = worst_distance(cells, Sites(free)) if free else (float("inf"), "-")
         worst_gate = max(worst_gate, worst)
-        print(f"{kind:8s} {len(sites):6d} {worst:9.1f}  {setter}")
+        worst_gate_unused = max(worst_gate_unused, left)
+        print(f"{kind:8s} {len(sites):6d} {len(free):6d} {worst:7.1f} {left:9.1f}  {setter}"
+              + (f", unused {left_setter}" if left_setter != setter else ""))
         if worst > REACH_LIMIT_UM:
             far.append(f"{kind} {worst:.1f} um from {setter}")
+        if left > REACH_LIMIT_UM:
+            thin.append(f"{kind} {left:.1f} um from {left_setter}")
     if missing:
         failures.append(f"no spare {', '.join(missing)}")
     if far:
         failures.append(f"gate coverage over {REACH_LIMIT_UM:.0f} um: {', '.join(far)}")
 
-    print(f"{'domain':8s} {'flops':>6s} {'spares':>6s} {'worst um':>9s}  set by")
+    print(f"{'domain':8s} {'flops':>6s} {'spares':>6s} {'unused':>6s} {'all um':>7s} {'unused um':>9s}  set by")
     missing = []
     far = []
     worst_flop = 0.0
+    worst_flop_unused = 0.0
     for domain in DOMAINS:
         flops = [(name, design.components[name].centre()) for name, found in domain_of.items()
                  if found == domain and name not in spares and design.components[name].x is not None]
-        sites = [spare.component.centre() for spare in spares.values()
+        sites = [(name, spare.component.centre()) for name, spare in spares.items()
                  if spare.kind == "flop" and spare.domain == domain and spare.component.x is not None]
+        free = [site for name, site in sites if name not in used]
         if not sites:
             missing.append(domain)
-            worst_flop = float("inf")
-            print(f"{domain:8s} {len(flops):6d} {0:6d} {'-':>9s}")
+            worst_flop = worst_flop_unused = float("inf")
+            print(f"{domain:8s} {len(flops):6d} {0:6d} {0:6d} {'-':>7s} {'-':>9s}")
             continue
-        worst, setter = worst_distance(flops, Sites(sites)) if flops else (0.0, "-")
+        worst, setter = worst_distance(flops, Sites([site for name, site in sites])) if flops else (0.0, "-")
+        if not flops:
+            left, left_setter = 0.0, "-"
+        else:
+            left, left_setter = worst_distance(flops, Sites(free)) if free else (float("inf"), "-")
         worst_flop = max(worst_flop, worst)
-        print(f"{domain:8s} {len(flops):6d} {len(sites):6d} {worst:9.1f}  {setter}")
+        worst_flop_unused = max(worst_flop_unused, left)
+        print(f"{domain:8s} {len(flops):6d} {len(sites):6d} {len(free):6d} {worst:7.1f} {left:9.1f}  {setter}"
+              + (f", unused {left_setter}" if left_setter != setter else ""))
         if worst > REACH_LIMIT_UM:
             far.append(f"{domain} {worst:.1f} um from {setter}")
+        if left > REACH_LIMIT_UM:
+            thin.append(f"{domain} flop {left:.1f} um from {left_setter}")
     if missing:
         failures.append(f"no spare flop of {', '.join(missing)}")
     if far:
         failures.append(f"flop coverage over {REACH_LIMIT_UM:.0f} um: {', '.join(far)}")
+    if thin:
+        print(f"NOTE the unused spares reach past {REACH_LIMIT_UM:.0f} um: {', '.join(thin)}")
     untraced = sorted(name for name, found in domain_of.items() if found is None and name not in spares)
     if untraced:
         failures.append(f"{len(untraced)} registers trace to no clock domain ({listed(untraced)})")
@@ -316,6 +340,8 @@ def main():
     print(f"FIGURE spare_area_pct {share:.3f}")
     print(f"FIGURE spare_gate_reach_um {worst_gate:.1f}")
     print(f"FIGURE spare_flop_reach_um {worst_flop:.1f}")
+    print(f"FIGURE spare_gate_reach_unused_um {worst_gate_unused:.1f}")
+    print(f"FIGURE spare_flop_reach_unused_um {worst_flop_unused:.1f}")
     if share > AREA_LIMIT_PCT:
         failures.append(f"spares take {share:.2f}% of the standard-cell area, limit {AREA_LIMIT_PCT:.0f}%")
 
@@ -346,19 +372,42 @@ def main():
         if others:
             breaks(name, f"drives {listed(others)} besides spares")
 
+    # USED SPARES
+    # A used spare is held to the wiring its fix gave it. A used buffer fed straight from an input
+    # port stands as that port's buffer, so the port net must reach nothing else.
+    def feed_of(spare, pin):
+        """What is wrong with a used spare input's net, or None."""
+        name = spare.component.name
+        net = wiring.pin_net(name, pin)
+        if net is None:
+            return f"input {pin} floats"
+        source = wiring.driver.get(net)
+        if re.match(r"^spare_\d+_low_\d+$", net) or (source and source[0] != "PIN" and wiring.master(source[0]).startswith("TIE")):
+            return f"input {pin} on tie net {net}"
+        if source is None:
+            return f"input {pin} on net {net}, which has no driver"
+        if source[0] == "PIN" and spare.kind in DELAY_KINDS:
+            others = [f"{instance} {load}" for instance, load in wiring.loads.get(net, []) if (instance, load) != (name, pin)]
+            if others:
+                return f"input {pin} on port net {net}, which also reaches {listed(others)}"
+        return None
+
     # GATES
     for name, spare in spares.items():
-        if spare.kind not in GATES or name in used:
+        if spare.kind not in GATES:
             continue
         for pin, direction in spare.component.master.pins.items():
             if direction == "INPUT":
-                problem = tie_of(spare, pin)
+                problem = feed_of(spare, pin) if name in used else tie_of(spare, pin)
                 if problem:
                     breaks(name, problem)
             elif direction == "OUTPUT":
                 net = wiring.pin_net(name, pin)
-                if net and wiring.loads.get(net):
-                    breaks(name, f"output {pin} drives {listed(instance + ' ' + load for instance, load in wiring.loads[net])}")
+                loads = wiring.loads.get(net, []) if net else []
+                if name in used and not loads:
+                    breaks(name, f"output {pin} drives nothing")
+                elif name not in used and loads:
+                    breaks(name, f"output {pin} drives {listed(instance + ' ' + load for instance, load in loads)}")
 
     # CHAINS
     # Walk every chain from its scan input, so that a spare flop off every chain shows.
@@ -382,10 +431,9 @@ def main():
     for name, spare in spares.items():
         if spare.kind != "flop":
             continue
-        if name not in used:
-            problem = tie_of(spare, "D")
-            if problem:
-                breaks(name, problem)
+        problem = feed_of(spare, "D") if name in used else tie_of(spare, "D")
+        if problem:
+            breaks(name, problem)
 
         source, inversions = wiring.up(wiring.pin_net(name, "SE"))
         if source != ("PIN", "scan_en") or inversions % 2:
@@ -419,6 +467,8 @@ def main():
             breaks(name, f"QN to {chained[0][0]} of {domain_of.get(chained[0][0])}")
         if others and name not in used:
             breaks(name, f"QN drives {listed(others)} besides the chain")
+        elif not others and name in used:
+            breaks(name, "QN drives nothing besides the chain")
 
         if name not in chain_of:
             breaks(name, "on no chain from a scan input")
@@ -453,6 +503,8 @@ def main():
             failures.append(f"{len(names)} {group}s break their rules ({listed(names)})")
     if unknown:
         failures.append(f"the used list names {listed(unknown)}, no spare of the layout")
+    if tied:
+        failures.append(f"the used list names the tie cells {listed(tied)}, which are no spares")
     if misused:
         failures.append(f"the used list takes {listed(misused)} as a delay, which is no buffer or delay cell")
     if failures:
@@ -462,7 +514,7 @@ def main():
     flops = sum(1 for spare in spares.values() if spare.kind == "flop")
     print(f"PASS spares: {len(clusters)} clusters, every cell within {REACH_LIMIT_UM:.0f} um of each gate kind and "
           f"every flop of a spare flop of its domain, {share:.2f}% of the standard-cell area, {gates} gates and "
-          f"{flops} flops wired as set, {len(used)} of them used")
+          f"{flops} flops wired as set, {len(used)} of them used and wired by their fix")
 
 
 if __name__ == "__main__":

@@ -190,21 +190,27 @@ checks-faults: $(FAULT_INPUTS)
 	echo "$$caught passed, $$missed failed"; test $$missed -eq 0
 
 # Each spare fault is planted in a copy of the layout and must add its own failure to what the
-# check says of the layout itself. The used spare case must leave the verdict as it was.
+# check says of the layout itself. The used spare cases add a spare to the given list and break
+# one rule of its wiring.
 .PHONY: spares-faults
 spares-faults:
-	MAKE="$(MAKE)" bash scripts/spare_faults.sh $(CHECK_LAYOUT).def $(FAULTS_DIR)/spares
+	MAKE="$(MAKE)" bash scripts/spare_faults.sh $(CHECK_LAYOUT).def $(FAULTS_DIR)/spares $(SPARES_USED)
 
 # Release 2.0's layout carries spare cells, so its checks add the spare check to the list that
 # release 1.0 and 1.1 run.
 R2_CHECKS := $(CHECKS) spares
 
 # SPARE MAP
-# Written from release 2.0's routed layout, for the run named in SPARE_MAP_RUN (r19, say).
+# Written from release 2.0's routed layout, for the run named in SPARE_MAP_RUN (r19, say). A later
+# release's map marks the spares on its used list and goes to a file of its own.
 SPARE_MAP_LAYOUT ?= $(BUILD)/r2/flow/final.def
 SPARE_MAP_RUN ?=
+SPARE_MAP_RELEASE ?= 2.0
+SPARE_MAP_USED ?=
+SPARE_MAP_OUT ?= doc/spare_map$(if $(filter-out 2.0,$(SPARE_MAP_RELEASE)),_r$(subst .,,$(SPARE_MAP_RELEASE))).rst
 
 .PHONY: spare-map
 spare-map:
 	@test -n "$(SPARE_MAP_RUN)" || { echo "ERROR name the run that wrote $(SPARE_MAP_LAYOUT) in SPARE_MAP_RUN"; exit 1; }
-	python3 scripts/spare_map.py $(SPARE_MAP_LAYOUT) $(SPARE_MAP_RUN) doc/spare_map.rst $(CHECK_LEFS)
+	python3 scripts/spare_map.py --release $(SPARE_MAP_RELEASE) $(if $(SPARE_MAP_USED),--used $(SPARE_MAP_USED)) \
+	  $(SPARE_MAP_LAYOUT) $(SPARE_MAP_RUN) $(SPARE_MAP_OUT) $(CHECK_LEFS)

@@ -61,10 +61,11 @@ def main():
     # SPARES
     # A spare that a fix took as a hold delay counts as a hold cell. Spares not used at all stay
     # out of the base, so that they do not dilute the share.
+    strangers = sorted(name for name in used if name not in first["spares"])
+    if strangers:
+        fail(f"the used list names {', '.join(strangers)}, which {first['layout']} has no spare of")
     delays = [name for name, delay in used.items() if delay]
     for name in delays:
-        if name not in first["spares"]:
-            fail(f"the used list takes {name} as a delay, which {first['layout']} has no spare of")
         if not first["spares"][name][0].startswith(("BUF", "HB")):
             fail(f"the used list takes {name} as a delay, which is no buffer or delay cell")
     for scene in scenes.values():
