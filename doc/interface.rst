@@ -659,6 +659,60 @@ effect. Core-side registers return to their reset values with ``rst_core_n``.
 Counters count core-side events, at most one per cycle, and wrap from 0xFFFF
 to 0. Reading does not clear them.
 
+APB access
+~~~~~~~~~~
+
+Releases up to 2.0 never read ``apb_penable``. They start an access at the
+first rising edge of apb_clk with ``apb_psel`` high and the slave idle, which
+is the edge that ends the setup phase. Release 2.1 starts it at the first edge
+with both ``apb_psel`` and ``apb_penable`` high and the slave idle, which is
+the first edge of the access phase. In release 2.1 a setup phase alone has no
+effect, whether it is held or dropped, and neither has ``apb_penable`` with
+``apb_psel`` low (a transfer to another slave).
+
+The table gives the wait states of each case, that is the access-phase edges
+at which ``apb_pready`` is sampled low, with apb_clk at 100 MHz and core_clk at
+1.25 GHz. The access completes at the next edge. A core reset is counted as
+beginning or ending at the first apb_clk edge at which the control side sees
+the change, 2 to 3 cycles after the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Release 2.0
+     - Release 2.1
+   * - Single access to a core-side register
+     - 3
+     - 4
+   * - ``ID`` read
+     - 0
+     - 1
+   * - Core-side access just after another, ``apb_psel`` held high between
+       them
+     - 4, since the slave waits for the first access's acknowledge to fall
+     - 4
+   * - Core reset that ends between the setup and access phases
+     - 0, with ``apb_pslverr`` and no effect
+     - 4, carried out
+   * - Core reset that begins between the setup and access phases
+     - 3, with ``apb_pslverr``
+     - 1, with ``apb_pslverr``
+
+An access whose setup phase ends while the control side is still in reset,
+and whose access phase starts at the first edge out of it, starts at that edge
+in both releases. It then has release 2.1's wait states in release 2.0 too.
+
+The bench checks every row for release 2.1 in the run ``test=reset_core``
+with ``+apb_phase``, which fails on release 2.0. Its checks ``SYNC_TIME
+write`` and ``SYNC_TIME read`` cover the single access, ``ID read`` the
+identifier, the three ``back-to-back`` checks the held ``apb_psel``, and the
+checks of a write across a core reset's end and start the last two rows. The
+same run also holds a setup phase for five cycles, drops one without an access
+phase, drives ``apb_penable`` without ``apb_psel``, and starts accesses in the
+first cycle after a control-side and a core reset.
+
 Stamp log
 ~~~~~~~~~
 

@@ -342,6 +342,16 @@ their kind rather than adding runs. Sign-off wants all runs under 40 s
 together, summed over the simulator's own wall times while it starts four
 runs at a time.
 
+Release 2.1's bench (``eco/r21-bench.patch``) adds the access-phase tests of
+the interface note's APB access section as ``+apb_phase`` on the
+``reset_core`` run, which sign-off then names ``test=reset_core,apb_phase``.
+They drive the APB pins directly between the harness's own accesses and check
+each case's wait states, ``apb_pslverr``, read data and register effect. The
+same patched bench fails on release 2.0's RTL at exactly the cases in which
+the releases differ, and each of the two faults planted in release 2.1's
+configuration, the access start without ``apb_penable`` and without
+``apb_psel``, fails its bench.
+
 Most of a run's wall time goes to the block's clock edges, so the bench
 saves time by simulating less and by stopping the fabric clock while it has
 nothing to do. None of these steps drops a check:

@@ -38,3 +38,15 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"       # the ECO plan's estimate: seven nets whose pins change, and three for the router's neighbours
 max = 10
+
+# PLANTED FAULTS
+# Each damages the access-start term in the patched copy, after it is built.
+[[fault]]
+name = "r21_no_penable"
+build = "sh tests/faults/r21_no_penable.sh"
+fails = "bench"
+
+[[fault]]
+name = "r21_no_psel"
+build = "sh tests/faults/r21_no_psel.sh"
+fails = "bench"
