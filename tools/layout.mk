@@ -5,3 +5,9 @@ FLOW_RUN := laypnr -no_init -no_splash -exit
 # Options and checks of the layout tool that the stages in flow/ use where the tool has them.
 FLOW_HOOKS := tools/layout_hooks.tcl
 export FLOW_HOOKS
+
+# HAND-OFF HOOKS
+# Options of the layout tool that only the hand-off's sessions take. They stay out of the layout
+# hooks, whose content every stage's stamp sums.
+HANDOFF_HOOKS := tools/handoff_hooks.tcl
+export HANDOFF_HOOKS
