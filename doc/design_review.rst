@@ -9,9 +9,12 @@ against the requirements, with concrete cases. Rows from R-29 on come from two
 independent readings of the plan's Release 2.0 section, each with only the
 requirements and the plan: four cases before the section was final, and
 seven from a second reading that worked the spares against the outline, the
-hold tally, equivalence, scan, the clock trees and release 1.0's rebuild. Each row gives
-the case that failed, what the plan now does, and the test or run that covers
-it.
+hold tally, equivalence, scan, the clock trees and release 1.0's rebuild. Rows
+from R-40 on come from two independent readings of the plan's Release 2.1
+section and the ECO notes: four cases worked against release 2.0 as built
+before the section was final, and six from a second reading against the
+ECO's result. Each row gives the case that failed, what the plan now does, and
+the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -413,3 +416,99 @@ it.
        spare stage, the ECO's counts as they are, and places every piece of a
        cluster in the nearest free stretch, whatever made the point busy.
      - The spare stage's report in run r20.
+   * - R-40
+     - high
+     - ``apb_penable`` has no port buffer in release 2.0, since the flow
+       buffers only ports with loads. Wired straight to a spare NAND2 it
+       breaks the rule that every switching input drives one buffer and
+       nothing else, and a new buffer breaks the goal of no cell added.
+       Taking ``apb_psel`` from its port net meets the same fault.
+     - The spare buffer nearest the ``apb_penable`` pin becomes its port
+       buffer, set not to be touched with the port net, and the AND takes
+       ``apb_psel`` from its port buffer's output net.
+     - The flow's port-buffer check in the ECO stage (543 ports held) and
+       sign-off's electrical and frozen groups on release 2.1 (run r25).
+   * - R-41
+     - medium
+     - Release 2.1's patch applied to release 1.1's patched copy changes the
+       source of release 2.0's netlist and the RTL that releases 1.1 and 2.0
+       name, so either release 2.0's DEF changes or their rtl checks read
+       release 2.1's RTL.
+     - Release 2.1's patches go on after release 1.1's in a copy of their own,
+       with their own design description and synthesis, which equivalence
+       takes as the reference.
+     - Release 2.0's DEF rebuilt byte for byte and the rtl and equiv groups of
+       all four configurations in one run (run r25).
+   * - R-42
+     - medium
+     - "Every core-side access completes one cycle later" is false with
+       ``apb_psel`` held across back-to-back transfers, and when a core reset
+       ends or begins between the setup and access phases.
+     - The plan says the access starts one cycle later, and the interface
+       notes give both releases' cycles for these cases in a table.
+     - The bench's ``+apb_phase`` tests in the run
+       ``test=reset_core,apb_phase``, which fail on release 2.0's RTL where
+       the releases differ.
+   * - R-43
+     - low
+     - The spare gates themselves are set not to be touched, so lifting the
+       setting on the ties alone stops the ECO at the first disconnect.
+     - The setting is lifted on the used spares and their tie nets alone, and
+       set again on the tie nets and on the spare that becomes a port buffer.
+     - The ECO stage (run r24) and the spare check with the used list.
+   * - R-44
+     - high
+     - The hand-off still took release 2.0's layout by default, so a top would
+       time release 2.1's GDS against a Liberty model in which
+       ``apb_penable`` has 0.015 fF and no arc, where the pin now drives
+       12 um of wire into a buffer (2.2 fF) and has setup and hold checks.
+       The mask-layer comparison ran in no make step, and the hold tally
+       would have counted the used spares as unused.
+     - ``make handoff`` takes release 2.1 by default, writes the mask-layer
+       list against release 2.0's GDS as one of its views, and passes the
+       ECO's used-spare list to the hold tally.
+     - ``make handoff`` and ``make handoff-faults`` on release 2.1 (run r25).
+   * - R-45
+     - medium
+     - The plan said coverage after a fix is that of the free spares, while
+       the check judges every spare as placed. Taking the buffer nearest the
+       ``apb_penable`` pin leaves the nearest free buffer 36.1 um from
+       ``u_apb_regs.log_head_hi[26]``.
+     - Reach is judged against the base's 30 um with every spare as placed,
+       which a metal fix cannot change, and the free spares' reach is
+       reported beside it. The plan gives the 36.1 um and why the nearest
+       buffer is still taken.
+     - ``make spares`` on release 2.1 with the used list (run r25).
+   * - R-46
+     - medium
+     - The check that every changed wire lies in a drawn DRC window ran outside
+       ``make signoff`` and passed on release 2.0's draws, none of which holds
+       the new wires.
+     - ``make signoff`` runs the further draws and the window check after
+       release 2.1's whole run, and the check requires each draw to be of
+       ``ribwort_mpcp-r21`` and to have read release 2.1's GDS as it stands.
+     - ``make r21-drc-windows``, seen to fail on release 2.0's draws and on a
+       single draw (run r24).
+   * - R-47
+     - low
+     - The mask-layer comparison took V0, the contact layer inside the cells,
+       as a via layer, so a change there would pass as metal-only.
+     - Only M1 to M9 and V1 to V9 count as metal and via layers.
+     - ``make handoff-faults`` (a planted poly shape fails, a planted M3
+       shape passes).
+   * - R-48
+     - low
+     - The ECO notes claimed the new path's timing at every mode and corner,
+       but the ECO stage loads only SS and FF.
+     - The notes say SS and FF, the corners that sign-off judges. Hold at TT
+       is in the project's hold tally.
+     - The ECO stage's ``eco.paths`` and sign-off's slack group (run r25).
+   * - R-49
+     - low
+     - The plan said release 2.0's scripts are not touched, while the spare
+       check, hold tally and spare map changed for the used list.
+     - The plan says release 2.0's sources and layout scripts are not
+       touched. The checks' new rules apply only with a used list, and
+       release 2.0's checks still pass as before.
+     - ``make r2-checks`` and ``make release2.0-identity`` in every whole
+       sign-off run.

@@ -145,3 +145,174 @@ configuration, points at ``eco/design.json`` and the ECO's layout, and
 freezes ports, pins, pin order, outline, placement and the clock tree against
 release 1.0's ``final.def``. Every locked limit applies, and the project's own
 checks run on the ECO's layout as on release 1.0's.
+
+Release 2.1 ECO
+===============
+
+Release 2.1 starts an APB access in the access phase, when ``apb_psel`` and
+``apb_penable`` are both high, instead of in the setup phase on ``apb_psel``
+alone. It is a metal-only change on release 2.0's routed database, made of
+three of release 2.0's spare cells. The plan's section on release 2.1 gives
+the function and the configuration. This section gives the change as made.
+
+Cone in release 2.0
+-------------------
+
+In release 2.0's netlist the access start is one gate. ``apb_psel`` drives
+only its port buffer, and the buffer's output drives only the AND4 that forms
+``access_start``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Pins
+   * - ``port_buffer_44``
+     - BUFx4
+     - ``A`` on the port ``apb_psel``, ``Y`` on ``port_net_44``
+   * - ``_046375_``
+     - AND4x1
+     - ``A`` on ``port_net_44``, ``B``, ``C`` and ``D`` on the inverted
+       outputs of ``state[1]``, ``state[0]`` and ``pready_q``, ``Y`` to the
+       start and identifier logic
+
+``apb_penable`` has a pin and no load, so it has no port buffer. Every
+release 2.0 configuration lists it as an unread input.
+
+The ECO puts ``apb_penable`` in series with ``apb_psel`` ahead of the AND4,
+which gives exactly the release 2.1 RTL's term
+``apb_psel & apb_penable & ~pready_q & (state == IDLE)``. Equivalence with
+release 2.1's own synthesis proves this.
+
+Spares and nets
+---------------
+
+``flow/eco21.tcl`` (``make r21``) finds the loads by query, picks the spares
+by distance from release 2.0's spare list and writes what it chose to
+``eco.changes`` and ``spares_used.txt``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Kind
+     - Use
+     - Distance
+   * - ``spare_5_buf``
+     - BUFx2
+     - port buffer of ``apb_penable``
+     - 12.1 um from the pin
+   * - ``spare_3_nand2``
+     - NAND2x1
+     - NAND of the two buffered inputs
+     - 14.5 um from the AND4
+   * - ``spare_3_inv_0``
+     - INVx1
+     - inverts the NAND to form the AND
+     - 13.6 um from the AND4
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pins after the ECO
+     - Routed length
+   * - ``apb_penable``
+     - port, ``spare_5_buf/A`` (new load)
+     - 12.0 um
+   * - ``eco21_apb_penable_buffered`` (new)
+     - ``spare_5_buf/Y``, ``spare_3_nand2/B``
+     - 25.4 um
+   * - ``port_net_44``
+     - ``port_buffer_44/Y``, ``spare_3_nand2/A`` (was ``_046375_/A``)
+     - 11.3 um (3.0 um before)
+   * - ``eco21_access_phase_n`` (new)
+     - ``spare_3_nand2/Y``, ``spare_3_inv_0/A``
+     - 1.1 um
+   * - ``eco21_access_phase`` (new)
+     - ``spare_3_inv_0/Y``, ``_046375_/A``
+     - 13.7 um
+   * - ``spare_5_low_0``, ``spare_3_low_0``
+     - their tie cells and the other spares of the cluster
+     - 1.3 um each
+
+The do-not-touch setting is lifted on the three spares and their two tie nets
+alone, because no connection can change while it holds. The tie nets keep the
+other spares of their clusters and get the setting back. ``spare_5_buf`` and
+the port net ``apb_penable`` are then set not to be touched, as the tree stage
+sets every port buffer, and the flow's port-buffer check passes in the stage
+(543 ports held). The new wires use M2 to M5.
+
+Estimate of rerouted nets
+-------------------------
+
+Seven nets change their pins: the two port-side nets, the three new nets and
+the two tie nets. Only these lose their wires. The detailed router may still
+move a neighbour where a new wire needs room. Release 1.1's all-layer ECO
+moved 289 neighbours for 982 changed nets, about 0.3 a net, so the estimate
+allows three more: at most 10 nets rerouted, the ceiling of the
+``nets_rerouted`` goal.
+
+Timing of the new path
+----------------------
+
+The stage times both ports' paths through the new gates on the extracted
+wires, in every mode at the SS and FF corners that sign-off judges
+(``eco.paths``). The stage does not time TT. Worst slack, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scene
+     - ``apb_psel`` setup
+     - ``apb_psel`` hold
+     - ``apb_penable`` setup
+     - ``apb_penable`` hold
+   * - func SS
+     - 4026.4
+     - 162.9
+     - 4014.1
+     - 165.4
+   * - func FF
+     - 4371.3
+     - 70.4
+     - 4367.1
+     - 71.9
+   * - shift SS
+     - 4003.2
+     - 144.7
+     - 3990.9
+     - 147.3
+   * - shift FF
+     - 4360.2
+     - 53.0
+     - 4356.0
+     - 54.5
+   * - capture SS
+     - 4003.2
+     - 144.7
+     - 3990.9
+     - 147.3
+   * - capture FF
+     - 4360.2
+     - 53.0
+     - 4356.0
+     - 54.5
+
+The inputs have half of apb_clk's 10 ns period, so the two gates cost nothing
+that matters, and the added delay only raises hold slack at the ports. No
+further spare was needed for setup or hold. The inverter that drives the moved
+load sees 2.5 fF (its Liberty limit is 46 fF) and gives a 40.9 ps rising slew
+at SS, against the 320 ps limit. The spare buffer that is now ``apb_penable``'s
+port buffer drives the 25.4 um net to the NAND2 with 4.5 fF and a 39.4 ps slew
+at SS. The stage found no slew, capacitance or fanout violation.
+
+.. figure:: eco_r21.png
+
+   The seven changed nets (M2 green, M3 red, M4 purple, M5 yellow) over the
+   cells around them, with the three used spares in orange and the cells on
+   the changed nets in light grey, drawn from release 2.1's routed DEF by
+   ``flow/eco_picture.py``. The ``apb_penable`` pin is at the bottom left,
+   ``spare_5_buf`` top left, ``spare_3_nand2`` and ``spare_3_inv_0`` on the
+   right, and ``port_buffer_44`` and the AND4 at the bottom.

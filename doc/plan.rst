@@ -569,11 +569,16 @@ Spare check
 
 It takes a list of spares that a later fix has used, one per line, with the
 word ``delay`` after any spare that the fix uses as a hold delay (a buffer, a
-delay cell, or each of a pair of inverters). A used spare is held to no tie or
-load rule. It still counts in the area, and it no longer counts in the
-coverage, which is that of the free spares. The check is seen to fail on three
-planted faults on the routed layout: a cluster removed, a spare gate's input
-left floating, and a spare flop taken out of its chain.
+delay cell, or each of a pair of inverters). A used spare is held to its new
+wiring instead of the tie and load rules: no input floating, on a tie or
+without a driver, and an output that drives a load. A used buffer fed from an
+input port must be that port's only load. A used spare still counts in the
+area. Reach is judged with every spare as placed, which a metal fix cannot
+change, and the reach of the free spares is reported beside it. The check is
+seen to fail on planted faults on the routed layout: a cluster removed, a
+spare gate's input left floating, a spare flop taken out of its chain, and,
+with a used list, a used spare left on its tie, a used spare whose output
+drives nothing and a used buffer sharing a port net.
 
 Hold cells are found by name, so an unused spare buffer or delay cell is never
 one. The hold tally leaves unused spares out of its base, so that they do not
@@ -610,3 +615,119 @@ for every configuration, and runs coverage and mutants on release 2.0's, whose
 RTL and bench are release 1.1's. ``make signoff`` rebuilds and signs off
 all three releases, each with its own project checks. ``make handoff``
 writes release 2.0's views.
+
+Release 2.1
+-----------
+
+Release 2.0's APB slave starts an access on ``apb_psel`` alone, in the setup
+phase, and never reads ``apb_penable``. An APB transfer's access phase has
+both asserted, so release 2.1 starts an access only there. The change is made
+in metal alone on release 2.0's routed database, from release 2.0's spare
+cells, and the ECO notes (``doc/eco.rst``) give its cone, spares, nets and
+timing.
+
+Function
+~~~~~~~~
+
+An access starts when ``apb_psel`` and ``apb_penable`` are both high and the
+slave is idle. A setup phase alone has no effect, nor has ``apb_penable``
+high with ``apb_psel`` low, which is a transfer to another slave. The access
+starts one apb_clk cycle later than in release 2.0, at the first edge of the
+access phase, and the identifier read gains one wait state. A core-side
+access is not simply one cycle later in every case. With ``apb_psel`` held
+across back-to-back transfers, the second can complete in the same cycle as in
+release 2.0. A core reset that ends between the setup and access phases turns
+release 2.0's error into a completed access, and one that begins between them
+ends the access with an error earlier than release 2.0. The interface notes
+give both releases' cycles in a table, and the bench tests each case.
+
+Sources
+~~~~~~~
+
+``eco/r21-rtl.patch`` changes the one line that forms the access start, and
+``eco/r21-bench.patch`` adds the bench's access-phase run. Make copies
+``rtl/``, ``tb/``, ``tests/`` and ``macros/`` to ``build/r21/src`` and applies
+release 1.1's patches and then these two. Release 2.1 has its own design
+description (``eco/r21-design.json``) and its own synthesis
+(``build/r21/synth``), which is the netlist that equivalence compares the
+changed layout with. Release 1.1's copy, its description and release 2.0's
+sources and layout scripts are not touched, so releases 1.0 and 2.0 still rebuild
+byte for byte, and every whole sign-off run compares release 2.0's
+``final.def`` with run r20's SHA-256 before release 2.1's ECO reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Configuration
+     - Netlist
+     - Layout
+   * - 2.1
+     - ``signoff/ribwort_mpcp_r21.toml``
+     - ``build/r21/synth``
+     - ``build/r21/flow``, the ECO on release 2.0's routed database
+
+ECO
+~~~
+
+The ECO stage (``flow/eco21.tcl``, ``make r21``) reads release 2.0's routed
+database and finds everything by query:
+
+- the access-start loads are the loads of ``apb_psel``'s port buffer output
+  net;
+- the spare buffer nearest the ``apb_penable`` pin becomes that input's port
+  buffer, since the flow buffers only ports with loads and release 2.0's
+  ``apb_penable`` has none. It and the port net are then set not to be
+  touched, as the tree stage sets every port buffer, and the flow's
+  port-buffer check runs in the stage;
+- the AND of the two buffered inputs is a spare NAND2 and a spare inverter,
+  the ones nearest the moved loads in release 2.0's spare list, within the
+  30 um spare reach;
+- the do-not-touch setting is lifted on the three used spares and their tie
+  nets alone, since no connection can change while it holds, and set again
+  on the tie nets, which still tie the other spares of their clusters;
+- the used inputs leave their ties, three new nets are made, the loads move to
+  the inverter's output, and only the nets whose pins changed lose their
+  wires and are routed again.
+
+No cell is added, removed, resized or moved, and no filler changes. A setup
+or hold fix of the new path would be made with further spares, in metal. The
+ECO notes give the path's slack at every mode and corner, and the driving
+inverter's slew and load.
+
+Configuration and checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/ribwort_mpcp_r21.toml`` (``ribwort_mpcp-r21``) includes the locked
+limits and the shared entries unchanged, names its own design description and
+netlist, and holds a [frozen] table against release 2.0's ``final.def`` that
+keeps ``ports``, ``pins``, ``pin_order``, ``outline``, ``placement``,
+``base_layers`` and ``clock_tree``. Its goals are zero cells added, removed,
+resized and moved, and at most the ECO plan's estimate of rerouted nets. The
+shared entries' unread-input allowance for ``apb_penable`` moves to the
+configurations of releases 1.0, 1.1 and 2.0, which do not read it.
+
+The spare check runs on release 2.1 with the used spares listed, the used ones
+held to their new wiring and the rest to the base's rules. Reach is judged
+against the base's 30 um target with every spare as placed, and the reach of
+the unused spares is reported beside it. Taking the buffer nearest the
+``apb_penable`` pin leaves the nearest free buffer 36.1 um from one register
+(``u_apb_regs.log_head_hi[26]``), where release 2.0 had 25.5 um for every kind.
+The next buffer, 27.2 um from the pin, would have left 30.0 um, but the port
+buffer should sit close to its pin, and the next fix in that corner may take
+the delay cell or a buffer 36 um away. The hold tally counts any
+used spare listed as a delay. The hand-off lists the mask layers whose shapes
+differ between release 2.0's and release 2.1's GDS, from a layer-by-layer
+comparison, and only metal and via layers may differ.
+
+Sign-off samples DRC windows, so the new wires may fall outside its draw.
+``make r21-drc-draws`` runs further ``--only drc`` draws with other seeds,
+each in a folder of its own, and ``make r21-drc-windows`` reads which windows
+each passing draw ran and fails unless every point of every changed wire lies
+in one of them.
+
+CI moves its coverage and mutants to release 2.1's RTL and bench and keeps
+the lock, design and bench groups of every configuration. Its flow through
+placement, equivalence and early run stay on release 2.0, whose layout
+release 2.1 changes only in metal. ``make signoff`` signs off all four
+releases.
