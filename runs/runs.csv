@@ -1,4 +1,4 @@
-run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+run,date,stage,setup_wns_ps_clipped_at_0,setup_tns_ps,hold_worst_slack_ps_signed,overflow,drc,area_um2
 r01-dev,2026-12-20,place_detail,-88.6,-18716.8,-8.6,0,,3973.9
 r02-preview,2026-12-20,place_detail,0.0,0.0,-8.7,0,,8491.2
 r03-trial,2026-12-20,place_detail,0.0,0.0,-8.8,0,,8611.1

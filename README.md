@@ -101,7 +101,7 @@ traced further (run record r20).
 | `signoff/` | one sign-off configuration per release, the entries they share (`ribwort_mpcp.common.toml`), locked limits and pending list |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `doc/` | the plan, the interface, integration notes, verification and the design review |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `runs/` | the table of runs (`runs.csv`) and a record of each run that decided something. In the table the setup WNS and TNS are clipped at 0, as their column names say, so a met setup reads 0.0 whatever its margin, and the hold column is the signed worst hold slack |
 
 ## Building and testing
 
