@@ -16,6 +16,7 @@ all: place
 -include flow/release2.mk
 -include flow/release21.mk
 -include flow/handoff.mk
+-include scripts/hold_trace.mk
 
 # RESETS
 # Every register must take its reset synchronously, so that a reset asserted
