@@ -9,10 +9,34 @@ gets.
 Releases
 --------
 
-Release 2.0 is the release handed off. Its function is release 1.1's, from
-the same synthesized netlist, laid out anew on release 1.1's die and pins
-with spare cells, so that the next fix after tape-out can be made in metal
-alone (Ribwort-MPCP plan, Release 2.0). Its layout is that of run r20.
+Release 2.1 is the release handed off. It is release 2.0's routed layout
+with a metal-only ECO (Release 2.1 ECO): an APB access now starts in the
+access phase, when ``apb_psel`` and ``apb_penable`` are both high, instead of
+the setup phase. Three of release 2.0's spare cells were taken, a ``BUFx2``
+as the port buffer of ``apb_penable`` and a ``NAND2x1`` and an ``INVx1`` on
+the ``apb_psel`` path ahead of the gate that starts an access.
+
+Against release 2.0, a top sees the following in release 2.1:
+
+- Nothing changes at the pins. The die, the pins, their shapes and layers
+  and the east pin order are release 2.0's.
+- ``apb_penable`` is now read. Every access takes one more ``apb_clk`` cycle
+  at its start, since the block waits for the access phase, so ``apb_pready``
+  rises one cycle later than in release 2.0. An APB master that follows the
+  protocol needs no change, while one that never raises ``apb_penable`` gets
+  no response.
+- Only metal and via layers differ from release 2.0's GDS, so the base
+  layers' masks are reused. The hand-off lists the layers that differ
+  (``.mask_layers``, below). Against release 2.0's GDS, M2 to M5 and V1 to V4
+  differ, in 2 to 33 areas a layer, and M1, V0 and every base layer are
+  unchanged.
+- The netlists, SPEF, models and constraints are release 2.1's own and must
+  be taken together.
+
+Release 2.0's function is release 1.1's, from the same synthesized netlist,
+laid out anew on release 1.1's die and pins with spare cells, so that the
+next fix after tape-out can be made in metal alone (Ribwort-MPCP plan,
+Release 2.0). Its layout is that of run r20.
 
 Release 1.1 (run r18) differs from release 1.0 (commit fae3534, run r15) in
 the stamp log entry only. Bits ``[7:5]`` of a PTP entry carry the frame's
@@ -48,34 +72,42 @@ Against release 1.1, a top sees the following in release 2.0:
      - Release 1.0 (runs r15, r16)
      - Release 1.1 (run r18)
      - Release 2.0 (run r20)
+     - Release 2.1 (run r24)
    * - Logic cells in the netlist
      - 53,622
      - 54,126
      - 56,049, spares and their ties included
+     - 56,049, the same cells
    * - Cells in the supply netlist, taps and fillers included
      - 338,937
      - 337,058
+     - 332,686
      - 332,686
    * - core_clk sinks
      - 12,654
      - 12,714
      - 12,800
+     - 12,800
    * - Spare cells and their ties
      - none
      - none
      - 793, 109.8 um2 in 43 clusters
+     - 793, of which 3 used
    * - Hold buffers needed, all corners and modes
      - 4,279, 2.99% of the area
      - 4,297, 2.97% of the area
      - 5,974, 4.13% of the area less unused spares
+     - 5,974, 4.13%, no spare used as a delay
    * - Largest model error against the layout tool, hold and setup
      - 0.3 ps and 1.0 ps
      - 0.3 ps and 1.0 ps
+     - 0.4 ps and 1.1 ps
      - 0.4 ps and 1.1 ps
    * - Planted defects caught by the hand-off checks
      - 13 of 13
      - 13 of 13
      - 15 of 15
+     - 17 of 17
 
 The figures of release 2.0 below come from the hand-off of run r20's layout,
 and its power, drop and DRC from the sign-off of the same run. Those of
@@ -269,11 +301,13 @@ straps.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0, the layout in
-``build/r2/flow``, into ``build/r2/flow/handoff`` and reads them back. Make
-first runs ``make r2-layout``, which builds release 2.0's layout where it is
+``make handoff`` writes the views of release 2.1, the layout in
+``build/r21/flow``, into ``build/r21/flow/handoff`` and reads them back. Make
+first runs ``make r21-layout``, which builds release 2.1's layout where it is
 missing or its sources changed, and then rewrites only the views whose
-inputs changed. Release 1.1's views, from the ECO's layout, are written into
+inputs changed. Release 2.0's views are written into ``build/r2/flow/handoff``
+by ``make handoff HANDOFF_LAYOUT_DIR=build/r2/flow``, after
+``make r2-layout``. Release 1.1's views, from the ECO's layout, are written into
 ``build/eco1/flow/handoff`` by
 ``make handoff HANDOFF_LAYOUT_DIR=build/eco1/flow``, and release 1.0's into
 ``build/handoff`` by ``make handoff HANDOFF_LAYOUT_DIR=build/flow``. A
@@ -323,6 +357,12 @@ checks go into ``handoff`` in that folder. Every file below starts with
      - The hold buffers that each corner and mode needs when timed alone,
        against the limit of 8% of the standard-cell area less the unused
        spares.
+   * - ``.mask_layers``
+     - The GDS layers that differ from release 2.0's GDS, by XOR of every
+       layer and datatype, with the number of differing areas and labels.
+       The step fails if a layer other than metal or via differs, or one
+       that the kit's layer map does not name. It is written for releases
+       2.0 and 2.1 only.
 
 Release 2.0's layout names each spare tie's net ``spare_<cluster>_low_<n>``
 and its cell ``spare_<cluster>_tie_<n>``, so the hand-off's renaming step
@@ -820,7 +860,20 @@ with ``/opt/signoff`` hidden, and every port must keep the committed file's
 slack as above. OpenSTA then reads it on the netlist and the parasitics, with
 ``/opt/signoff`` hidden again. Any warning, such as an object that matches
 nothing, fails, as does a clock of the committed file that is missing or not
-propagated, or a port slack more than 20 ps from the layout tool's.
+propagated, or a port slack more than 15 ps from the layout tool's.
+
+The layout tool by default times the inputs of a gate that are tied to one
+net as switching together, and OpenSTA takes them one by one. On an
+``AO32x1`` whose ``A2`` and ``A3`` share a net, this takes about 15 ps off the
+early delay at SS. On run r20's layout it put the layout tool's hold at
+``apb_psel`` 16.7 ps below OpenSTA's and at ``fab_tlast`` 14.1 ps below, and
+the tolerance had been raised to 20 ps. The session that writes the
+constraints and the port slacks now takes such inputs one by one, as the
+timer at a top does, so the resolved reference arrivals in the constraints
+and the slacks that the read-back compares come from the same delay model
+(run record r23). The Liberty models are still written with the layout tool's
+default, so a model's hold at a port behind such a gate can be up to about
+15 ps tighter than flat timing in OpenSTA gives.
 
 The supply netlist must hold every component of the final DEF with the same
 master, give each one's ``VDD`` and ``VSS`` pins exactly those nets, and match
@@ -862,7 +915,10 @@ added for release 2.0: a wire given a cell's name in the supply netlist, and
 a layout whose hold buffer is renamed as a spare, which the hold tally must
 refuse rather than leave out. All fifteen were caught on release 2.0's
 views of run r20's layout. Release 1.1's views caught the thirteen of that
-time in run r18.
+time in run r18. Release 2.1 adds two cases of the mask-layer comparison: a
+copy of release 2.0's GDS with one poly shape added must fail, and one with
+an M3 shape added must pass with M3 alone listed. All seventeen were caught
+or passed as they must on release 2.1's views (run r24).
 
 East pin order
 --------------

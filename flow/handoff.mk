@@ -2,30 +2,35 @@
 
 # LAYOUT TAKEN
 # HANDOFF_LAYOUT_DIR names the folder of the layout handed off, which must hold its final.odb,
-# final.def, final.v, final.gds and final.spef. Release 2.0's layout is taken unless another is
-# named, HANDOFF_LAYOUT_DIR=$(ECO_FLOW) takes release 1.1's and HANDOFF_LAYOUT_DIR=$(FLOW_OUT)
-# release 1.0's. Each of the three is brought up to date first, and the views are rewritten only
-# where a file they come from changed. HANDOFF_AS_BUILT=1 takes it as it stands, for a whole run
-# copied in, whose sources make would otherwise find newer than its netlist. Any other folder is
-# always taken as it stands. Files taken as they stand are named by their absolute paths, which
-# no stage's rule matches.
-HANDOFF_LAYOUT_DIR ?= $(R2_FLOW)
+# final.def, final.v, final.gds and final.spef. Release 2.1's layout is taken unless another is
+# named, HANDOFF_LAYOUT_DIR=$(R2_FLOW) takes release 2.0's, HANDOFF_LAYOUT_DIR=$(ECO_FLOW) release
+# 1.1's and HANDOFF_LAYOUT_DIR=$(FLOW_OUT) release 1.0's. Each of the four is brought up to date
+# first, and the views are rewritten only where a file they come from changed. HANDOFF_AS_BUILT=1
+# takes it as it stands, for a whole run copied in, whose sources make would otherwise find newer
+# than its netlist. Any other folder is always taken as it stands. Files taken as they stand are
+# named by their absolute paths, which no stage's rule matches.
+HANDOFF_LAYOUT_DIR ?= $(R21_FLOW)
 HANDOFF_FLOW_LAYOUT := $(if $(filter-out $(abspath $(FLOW_OUT)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
 HANDOFF_ECO_LAYOUT := $(if $(filter-out $(abspath $(ECO_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
 HANDOFF_R2_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),,$(if $(filter-out $(abspath $(R2_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1))
-HANDOFF_KNOWN_LAYOUT := $(or $(if $(HANDOFF_FLOW_LAYOUT),$(FLOW_OUT)),$(if $(HANDOFF_ECO_LAYOUT),$(ECO_FLOW)),$(if $(HANDOFF_R2_LAYOUT),$(R2_FLOW)))
+HANDOFF_R21_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),,$(if $(filter-out $(abspath $(R21_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1))
+HANDOFF_KNOWN_LAYOUT := $(or $(if $(HANDOFF_FLOW_LAYOUT),$(FLOW_OUT)),$(if $(HANDOFF_ECO_LAYOUT),$(ECO_FLOW)),\
+  $(if $(HANDOFF_R2_LAYOUT),$(R2_FLOW)),$(if $(HANDOFF_R21_LAYOUT),$(R21_FLOW)))
 HANDOFF_BUILT_LAYOUT := $(if $(HANDOFF_AS_BUILT),,$(HANDOFF_KNOWN_LAYOUT))
 HANDOFF_LAYOUT := $(or $(HANDOFF_BUILT_LAYOUT),$(abspath $(HANDOFF_LAYOUT_DIR)))
 HANDOFF_OUT ?= $(if $(HANDOFF_FLOW_LAYOUT),$(BUILD)/handoff,$(HANDOFF_LAYOUT_DIR)/handoff)
 HANDOFF_CHECKS_DIR ?= $(if $(HANDOFF_FLOW_LAYOUT),$(CHECKS_DIR),$(HANDOFF_OUT)/checks)
+HANDOFF_MASK_REFERENCE ?= $(if $(or $(HANDOFF_FLOW_LAYOUT),$(HANDOFF_ECO_LAYOUT)),,$(R2_FLOW)/final.gds)
 
-# The ECO's layout and release 2.0's are built whole, their pictures and timing included, before
-# their views.
-HANDOFF_LAYOUT_TARGET := $(if $(HANDOFF_BUILT_LAYOUT),$(if $(HANDOFF_ECO_LAYOUT),eco1-layout,$(if $(HANDOFF_R2_LAYOUT),r2-layout)))
+# The ECO's layout and the releases 2.0 and 2.1 are built whole, their pictures and timing
+# included, before their views.
+HANDOFF_LAYOUT_TARGET := $(if $(HANDOFF_BUILT_LAYOUT),$(if $(HANDOFF_ECO_LAYOUT),eco1-layout,\
+  $(if $(HANDOFF_R2_LAYOUT),r2-layout,$(if $(HANDOFF_R21_LAYOUT),r21-layout))))
 
 # Release 2.0's layout is built by a make of its own, whose folder is the flow's there, so its
 # files have no rules here. The views reach them through r2-layout, and a stage whose inputs did
-# not change keeps its files, so the views that read them are not written again.
+# not change keeps its files, so the views that read them are not written again. Release 2.1's
+# files have rules of their own here.
 ifneq ($(and $(HANDOFF_R2_LAYOUT),$(HANDOFF_BUILT_LAYOUT)),)
 $(R2_FLOW)/final.odb: r2-layout
 	@test -f $@
@@ -49,7 +54,7 @@ HANDOFF_SDCS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUT)/$(TOP).$(scene)
 HANDOFF_MODEL_SDCS := $(foreach scene,$(HANDOFF_SCENES),$(HANDOFF_OUT)/$(TOP).$(scene).model.sdc)
 HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/$(TOP)_$(mode)_$(corner).lib))
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_OUT)/$(TOP),.gds .lef .v .pg.v .spef .east_pins .hold_tally) \
-  $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_MODELS)
+  $(HANDOFF_SDCS) $(HANDOFF_MODEL_SDCS) $(HANDOFF_MODELS) $(if $(HANDOFF_MASK_REFERENCE),$(HANDOFF_OUT)/$(TOP).mask_layers)
 
 .PHONY: handoff handoff-check handoff-compare
 handoff: $(HANDOFF_LAYOUT_TARGET) $(HANDOFF_VIEWS) handoff-check handoff-compare
@@ -72,6 +77,19 @@ $(HANDOFF_OUT)/$(TOP).spef: $(if $(HANDOFF_BUILT_LAYOUT),$(HANDOFF_LAYOUT)/timin
     flow/handoff_names.py
 	@mkdir -p $(@D)
 	python3 flow/handoff_names.py spef $(HANDOFF_LAYOUT_DIR)/final.spef $@.part
+	mv $@.part $@
+
+# MASK LAYERS
+# A release made on release 2.0's layout by an ECO may change its metal and via layers alone, so
+# that the base layers' masks are reused. Every layer of the handed-off GDS is compared with
+# release 2.0's by XOR, and the list of those that differ, with the number of differing areas,
+# goes with the views. The releases 1.0 and 1.1 were laid out apart and are not compared.
+# HANDOFF_MASK_REFERENCE, set where the layout is taken, names another reference, or none.
+$(HANDOFF_OUT)/$(TOP).mask_layers: $(HANDOFF_MASK_REFERENCE) $(HANDOFF_OUT)/$(TOP).gds flow/mask_layers.py
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	$(PYTHON_EXE) flow/mask_layers.py $(HANDOFF_MASK_REFERENCE) $(HANDOFF_OUT)/$(TOP).gds $@.part \
+	  > $(HANDOFF_LOGS)/mask_layers.log 2>&1 || { tail -n 8 $(HANDOFF_LOGS)/mask_layers.log; exit 1; }
+	@tail -n 2 $(HANDOFF_LOGS)/mask_layers.log
 	mv $@.part $@
 
 # The netlist for LVS at the top has every cell of the layout, taps and fillers among them, with
@@ -145,8 +163,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # buffers that each needs and writes its table. HANDOFF_HOLD_TABLE names another table. The tally
 # takes the table's scenes, and its share of the standard cells of the final layout other than
 # hold buffers and unused spares, with the sizes of the check's LEFs.
+# Release 2.1's spares that its ECO used are named by the ECO's own list, so that they count in the
+# base, and as hold buffers where the list takes them as delays.
 HANDOFF_HOLD_TABLE ?= $(HANDOFF_CHECKS_DIR)/hold_buffers.table
-HANDOFF_CHECKS = CHECK_LAYOUT=$(HANDOFF_LAYOUT_DIR)/final CHECKS_DIR=$(HANDOFF_CHECKS_DIR)
+HANDOFF_SPARES_USED ?= $(if $(HANDOFF_R21_LAYOUT),$(R21_FLOW)/spares_used.txt)
+HANDOFF_CHECKS = CHECK_LAYOUT=$(HANDOFF_LAYOUT_DIR)/final CHECKS_DIR=$(HANDOFF_CHECKS_DIR) \
+  $(if $(HANDOFF_SPARES_USED),SPARES_USED=$(HANDOFF_SPARES_USED))
 
 $(HANDOFF_CHECKS_DIR)/hold_buffers.table: $(HANDOFF_LAYOUT)/final.odb
 	$(MAKE) --no-print-directory hold_buffers $(HANDOFF_CHECKS)
@@ -154,7 +176,8 @@ $(HANDOFF_CHECKS_DIR)/hold_buffers.table: $(HANDOFF_LAYOUT)/final.odb
 
 $(HANDOFF_OUT)/$(TOP).hold_tally: $(HANDOFF_HOLD_TABLE) $(HANDOFF_LAYOUT)/final.odb flow/handoff_tables.py
 	@mkdir -p $(@D)
-	python3 flow/handoff_tables.py holds $(HANDOFF_HOLD_TABLE) $(HANDOFF_LAYOUT_DIR)/final.def $@.part $(CHECK_LEFS)
+	python3 flow/handoff_tables.py holds $(if $(HANDOFF_SPARES_USED),--used $(HANDOFF_SPARES_USED)) \
+	  $(HANDOFF_HOLD_TABLE) $(HANDOFF_LAYOUT_DIR)/final.def $@.part $(CHECK_LEFS)
 	mv $@.part $@
 	cat $@
 
@@ -264,9 +287,14 @@ handoff-doc: $(addprefix $(HANDOFF_OUT)/$(TOP),.east_pins .hold_tally) $(HANDOFF
 # supply strap missing; a model as the layout tool wrote it, the slow model in place of the fast
 # one, or one without the arc of a bounded port; a supply netlist with a cell off VDD, or with a
 # register's input moved, or with a net named as a cell; a hold table without a scene, and a layout
-# with a hold buffer named as a spare, which the tally would leave out.
+# with a hold buffer named as a spare, which the tally would leave out; a copy of release 2.0's GDS
+# with one poly shape added, against release 2.0's. A copy with one M3 shape added must pass, with
+# M3 alone listed.
 .PHONY: handoff-faults
-handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE)
+handoff-faults: $(HANDOFF_OUT)/readback/figures.txt $(HANDOFF_COMPARE_DIR)/models.rst $(HANDOFF_HOLD_TABLE) \
+    $(if $(HANDOFF_MASK_REFERENCE),$(HANDOFF_OUT)/$(TOP).mask_layers)
 	HANDOFF_TIMER="$(HANDOFF_TIMER)" HANDOFF_READER="$(HANDOFF_READER)" FLOW_RUN="$(HANDOFF_SESSION)" \
 	  FLOW_OUT=$(HANDOFF_LAYOUT_DIR) HANDOFF_LEFS="$(CHECK_LEFS)" \
-	  HANDOFF_HOLD_TABLE=$(HANDOFF_HOLD_TABLE) flow/handoff_faults.sh $(HANDOFF_OUT) $(HANDOFF_OUT)/faults $(HANDOFF_LOGS)
+	  HANDOFF_HOLD_TABLE=$(HANDOFF_HOLD_TABLE) HANDOFF_MASK_REFERENCE=$(HANDOFF_MASK_REFERENCE) \
+	  flow/handoff_faults.sh $(HANDOFF_OUT) $(HANDOFF_OUT)/faults $(HANDOFF_LOGS)
+

@@ -124,16 +124,16 @@ proc check_netlist {} {
 # Each mode's and corner's constraints are read on the netlist and its parasitics, in a session
 # without the sign-off installation. Every object must match, the committed file's clocks must
 # stand, propagated, and every port must keep within a few picoseconds the slack that the layout
-# tool gave it with the same file, which flow/handoff_sdc.tcl has held to the committed one.
-# The two timers' delays differed by up to 11 ps on r11's port paths. On r20's they differed by
-# 17.0 ps at the hold of apb_psel at SS, a path through an AO32 stage beside a clock buffer of
-# 60 ps slew, and by 14.1 ps at fab_tlast, through three hold cells. Where this timer carries
+# tool gave it with the same file, which flow/handoff_sdc.tcl has held to the committed one. That
+# session times the inputs of a gate tied to one net one by one, as this timer does. Left to
+# switch together there, an AO32 whose A2 and A3 share a net came out about 15 ps faster at SS,
+# and the gap reached 16.7 ps at the hold of apb_psel on r20's layout. Where this timer carries
 # the mode's constants further through the logic, it leaves a port untimed that the layout tool
 # times, which is listed and counted. Where the constraints hold scan_en at 1, as in shift, this
 # timer passes no clock edge through a clock gate, whose SE pin is then held, and leaves the
 # registers behind it unclocked, where the layout tool times them. The slacks are then listed
 # but not judged here, and the layout tool's own read-back holds them to the committed file.
-set timer_gap 20.0
+set timer_gap 15.0
 
 proc check_sdc {} {
   global views top work timer_gap

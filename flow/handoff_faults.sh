@@ -172,5 +172,42 @@ judge hold_spare "^FAIL handoff_tables:" python3 flow/handoff_tables.py holds "$
   "$folder/final.def" "$folder/tally" $HANDOFF_LEFS
 rm -f "$folder/final.def"
 
+# MASK LAYERS
+# Copies of the reference GDS with one shape added at the die's centre: on poly, which must fail,
+# and on M3, which must pass with M3 alone listed.
+if [ -n "${HANDOFF_MASK_REFERENCE:-}" ]; then
+  folder=$faults/mask_layers
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  for planted in poly:7 metal:30; do
+    $PYTHON_EXE - "$HANDOFF_MASK_REFERENCE" "$folder/${planted%:*}.gds" "${planted#*:}" <<'END'
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+centre = top.bbox().center()
+top.shapes(layout.layer(int(sys.argv[3]), 0)).insert(db.Box(centre.x, centre.y, centre.x + 400, centre.y + 200))
+layout.write(sys.argv[2])
+END
+  done
+  judge mask_poly "^FAIL mask_layers:" $PYTHON_EXE flow/mask_layers.py "$HANDOFF_MASK_REFERENCE" "$folder/poly.gds" \
+    "$folder/poly.list"
+
+  $PYTHON_EXE flow/mask_layers.py "$HANDOFF_MASK_REFERENCE" "$folder/metal.gds" "$folder/metal.list" > "$faults/mask_metal.log" 2>&1
+  status=$?
+  listed=$(grep -E '^[0-9]+/[0-9]+ ' "$folder/metal.list" 2>/dev/null | cut -d' ' -f1 | tr '\n' ' ')
+  if [ $status -eq 0 ] && [ "$listed" = "30/0 " ]; then
+    caught=$((caught + 1))
+    echo "passed  mask_metal: $(grep '^30/0 ' "$folder/metal.list")"
+  else
+    missed=$((missed + 1))
+    echo "MISSED  mask_metal (exit $status, layers $listed), see $faults/mask_metal.log"
+  fi
+  rm -f "$folder"/*.gds
+else
+  echo "mask layers: this layout has no reference GDS, so no mask case runs"
+fi
+
 echo "$caught passed, $missed failed"
 test $missed -eq 0

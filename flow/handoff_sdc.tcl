@@ -6,6 +6,16 @@ set corner $::env(HANDOFF_CORNER)
 set committed constraints/$mode.sdc
 load_stage final $corner
 
+# A gate whose inputs share one net is timed with those inputs taken one by one, as the timer at
+# the top and the read-back's second timer take them. Timed as switching together, such an AO32
+# came out about 15 ps faster at SS, which alone opened a 16.7 ps gap at the hold of apb_psel.
+if {[info exists ::env(HANDOFF_HOOKS)] && $::env(HANDOFF_HOOKS) ne ""} {
+  source $::env(HANDOFF_HOOKS)
+}
+if {[info procs ::hook_plain_gate_delays] ne ""} {
+  hook_plain_gate_delays
+}
+
 proc fail {message} {
   puts "FAIL handoff_sdc: $message"
   exit 1

@@ -170,11 +170,27 @@ def layout_cells(def_path, lef_paths):
 # spares placed for later fixes do not dilute it. Every spare is unused while no fix has taken
 # one. The final DEF must hold exactly the hold buffers that the check's table counts, whose
 # area the check sums after rounding each buffer's to four places.
-def write_holds(path, def_path, out_path, lef_paths):
+def read_used(path):
+    used = {}
+    for line in read_text(path).splitlines():
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) > 2 or (len(fields) == 2 and fields[1] != "delay"):
+            fail(f"unparsed line in {path}: {line}")
+        used[fields[0]] = len(fields) == 2
+    return used
+
+
+def write_holds(path, def_path, out_path, lef_paths, used=None):
+    used = used or {}
     scenes, (count, area, _) = read_holds(path)
     cells = layout_cells(def_path, lef_paths)
-    holds = [size for name, size in cells.items() if HOLD_NAME.match(name)]
-    spares = [size for name, size in cells.items() if name.startswith(SPARE_PREFIX)]
+    strangers = sorted(name for name in used if name not in cells or not name.startswith(SPARE_PREFIX))
+    if strangers:
+        fail(f"the used list names {', '.join(strangers)}, which {def_path} has no spare of")
+    holds = [size for name, size in cells.items() if HOLD_NAME.match(name) or used.get(name)]
+    spares = [size for name, size in cells.items() if name.startswith(SPARE_PREFIX) and name not in used]
     if len(holds) != count or abs(sum(holds) - area) > 0.005 + 0.00005 * count:
         fail(f"{path} counts {count} hold buffers of {area:.2f} um2, and {def_path} holds "
              f"{len(holds)} of {sum(holds):.2f} um2")
@@ -191,6 +207,10 @@ def write_holds(path, def_path, out_path, lef_paths):
     lines.append(f"all    {count} buffers, {sum(holds):.2f} um2, {share:.2f}% of the {base:.2f} um2 of other "
                  f"standard cells, {verdict} the limit of {HOLD_LIMIT_PCT:.0f}%")
     lines.append(f"spares {len(spares)} unused cells, {sum(spares):.2f} um2, none a hold buffer, left out of the base")
+    if used:
+        delays = sorted(name for name, delay in used.items() if delay)
+        lines.append(f"# used spares {len(used)}, in the base, {len(delays)} counted as hold buffers"
+                     f"{': ' + ', '.join(delays) if delays else ''}")
     open(out_path, "w").write("\n".join(lines) + "\n")
 
 
@@ -498,7 +518,11 @@ def main():
     if command == "east" and len(arguments) == 2:
         write_east(*arguments)
     elif command == "holds" and len(arguments) >= 4:
-        write_holds(*arguments[:3], arguments[3:])
+        used = None
+        if arguments[0] == "--used":
+            used = read_used(arguments[1])
+            arguments = arguments[2:]
+        write_holds(*arguments[:3], arguments[3:], used)
     elif command == "doc" and len(arguments) == 7:
         doc, run, east, tally, clocks, chains, bounds = arguments
         if not re.match(r"^r\d+$", run):
@@ -511,7 +535,7 @@ def main():
     elif command == "compare" and len(arguments) == 2:
         compare(*arguments)
     else:
-        fail("usage: handoff_tables.py east DEF OUT | holds TABLE DEF OUT LEF... | doc DOC RUN EAST TALLY CLOCK_FOLDER "
+        fail("usage: handoff_tables.py east DEF OUT | holds [--used LIST] TABLE DEF OUT LEF... | doc DOC RUN EAST TALLY CLOCK_FOLDER "
              "CHAINS BOUNDS | compare FOLDER SCENES")
 
 
