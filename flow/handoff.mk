@@ -271,7 +271,8 @@ $(HANDOFF_COMPARE_DIR)/models.rst: $(HANDOFF_COMPARE_FILES) flow/handoff_tables.
 HANDOFF_RUN ?=
 HANDOFF_CLOCKS := $(HANDOFF_CHECKS_DIR)/timing/final
 HANDOFF_CLOCK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLOCKS)/clocks_$(corner).txt)
-HANDOFF_CHAINS ?= $(HANDOFF_LAYOUT_DIR)/scan_chains.txt
+# Release 2.1's ECO leaves the chains as release 2.0 stitched them.
+HANDOFF_CHAINS ?= $(if $(HANDOFF_R21_LAYOUT),$(R2_FLOW),$(HANDOFF_LAYOUT_DIR))/scan_chains.txt
 
 .PHONY: handoff-doc
 handoff-doc: $(addprefix $(HANDOFF_OUT)/$(TOP),.east_pins .hold_tally) $(HANDOFF_COMPARE_DIR)/models.rst \
