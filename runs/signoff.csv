@@ -47,3 +47,19 @@ ribwort_mpcp-r2,setup_slack_ns,0.030789
 ribwort_mpcp-r2,synth_cells,44253
 ribwort_mpcp-r2,timed_endpoints,112679
 ribwort_mpcp-r2,wire_length_um,469038
+ribwort_mpcp-r21,bench_frame_gbps,68.825
+ribwort_mpcp-r21,bench_ptp_worst_error_ps,173
+ribwort_mpcp-r21,bench_small_frame_gbps,57.009
+ribwort_mpcp-r21,cell_area_um2,9734.47
+ribwort_mpcp-r21,core_area_um2,23431
+ribwort_mpcp-r21,die_area_um2,24138.7
+ribwort_mpcp-r21,excepted_endpoints,928
+ribwort_mpcp-r21,exceptions,29
+ribwort_mpcp-r21,hold_slack_ns,0.00717
+ribwort_mpcp-r21,max_delays_ns,10.8
+ribwort_mpcp-r21,period_ns,0.8
+ribwort_mpcp-r21,power_mw,115.011
+ribwort_mpcp-r21,setup_slack_ns,0.030789
+ribwort_mpcp-r21,synth_cells,44252
+ribwort_mpcp-r21,timed_endpoints,112679
+ribwort_mpcp-r21,wire_length_um,469099
