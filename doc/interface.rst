@@ -704,6 +704,14 @@ An access whose setup phase ends while the control side is still in reset,
 and whose access phase starts at the first edge out of it, starts at that edge
 in both releases. It then has release 2.1's wait states in release 2.0 too.
 
+A core reset that acts on the core side before the control side has the
+answer to an access, and ends before the control side sees it, still fails the
+access. The core side answers again with an error when it leaves reset, so the
+access completes with ``apb_pslverr`` and the core-side registers hold their
+reset values. In release 2.1 the shortest such reset, acting just after the
+core side has carried the access out and ending in the last core cycle before
+an apb_clk edge, gives 5 wait states.
+
 The bench checks every row for release 2.1 in the run ``test=reset_core``
 with ``+apb_phase``, which fails on release 2.0. Its checks ``SYNC_TIME
 write`` and ``SYNC_TIME read`` cover the single access, ``ID read`` the
@@ -711,7 +719,9 @@ identifier, the three ``back-to-back`` checks the held ``apb_psel``, and the
 checks of a write across a core reset's end and start the last two rows. The
 same run also holds a setup phase for five cycles, drops one without an access
 phase, drives ``apb_penable`` without ``apb_psel``, and starts accesses in the
-first cycle after a control-side and a core reset.
+first cycle after a control-side and a core reset. Its check ``SYNC_TIME write
+inside a core reset unseen by the control side`` gives such an unseen reset the
+shortest length allowed.
 
 Stamp log
 ~~~~~~~~~

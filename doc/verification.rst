@@ -350,7 +350,11 @@ each case's wait states, ``apb_pslverr``, read data and register effect. The
 same patched bench fails on release 2.0's RTL at exactly the cases in which
 the releases differ, and each of the two faults planted in release 2.1's
 configuration, the access start without ``apb_penable`` and without
-``apb_psel``, fails its bench.
+``apb_psel``, fails its bench. The check ``SYNC_TIME write inside a core
+reset unseen by the control side`` holds the core reset for the shortest time
+allowed, from just after the core side has answered to just before the control
+side would sample it, and fails when the access hangs instead of completing
+with ``apb_pslverr``.
 
 Most of a run's wall time goes to the block's clock edges, so the bench
 saves time by simulating less and by stopping the fabric clock while it has
