@@ -27,7 +27,7 @@ async_resets: $(BUILD)/synth/$(TOP).synth.v
 
 # PICTURE
 # The README's picture is the latest release's routed layout, scaled down.
-doc/layout.png: $(R2_FLOW)/routed.png
+doc/layout.png: $(R21_FLOW)/routed.png
 	convert $< -resize 330x -colors 64 $@
 
 # SIGN-OFF
