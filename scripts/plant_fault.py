@@ -68,9 +68,11 @@ def half_die(floorplan, out):
 
 
 def buffers_as_hold(layout, out):
-    """Every buffer and inverter of the layout carries the name that hold repair gives."""
+    """Every buffer and inverter of the layout but the spares carries the name that hold repair gives."""
     text = read(layout)
-    names = re.findall(r"^\s+- (\S+) (?:BUF|INV|HB)\w+_ASAP7_75t_\w+ ", text, flags=re.M)
+    # Spares keep their names, so that a list of spares that a fix has used still names them.
+    names = [name for name in re.findall(r"^\s+- (\S+) (?:BUF|INV|HB)\w+_ASAP7_75t_\w+ ", text, flags=re.M)
+             if not name.startswith("spare_")]
     if not names:
         fail(f"no buffers in {layout}")
     renamed = {name: f"hold{900000 + index}" for index, name in enumerate(names)}
