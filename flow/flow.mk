@@ -22,6 +22,9 @@ FLOW_STAGES := floorplan pins macros pdn scan_swap place_global $(if $(filter 1,
   scan_stitch place_detail cts route final
 FLOW_LIBRARY_INPUTS := $(FLOW_NETLIST) $(FLOW_MACRO_LEFS) $(FLOW_MACRO_LIBS) flow/setup.tcl
 
+# A release may run its own script for a stage, named by FLOW_SCRIPT_<stage>.
+flow_script = $(or $(FLOW_SCRIPT_$(1)),flow/$(1).tcl)
+
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the sums of its inputs or settings change, so editing a
 # file back, or touching it, does not rerun the stage. The inputs are brought up to date first,
@@ -39,18 +42,18 @@ endef
 FLOW_COMMON_INPUTS := $(FLOW_LIBRARY_INPUTS) $(FLOW_HOOKS)
 FLOW_MODE_SDCS := $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_CAPTURE_SDC)
 
-$(eval $(call flow_stamp,floorplan,$(FLOW_COMMON_INPUTS) flow/floorplan.tcl,$(FLOW_EXTRA_VTS) $(FLOW_DIE)))
-$(eval $(call flow_stamp,pins,$(FLOW_COMMON_INPUTS) flow/pins.tcl,))
-$(eval $(call flow_stamp,macros,$(FLOW_COMMON_INPUTS) flow/macros.tcl scripts/flow_checks.tcl,))
-$(eval $(call flow_stamp,pdn,$(FLOW_COMMON_INPUTS) flow/pdn.tcl scripts/flow_checks.tcl,))
-$(eval $(call flow_stamp,scan_swap,$(FLOW_COMMON_INPUTS) flow/scan_swap.tcl,))
-$(eval $(call flow_stamp,place_global,$(FLOW_COMMON_INPUTS) flow/place_global.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
-$(eval $(call flow_stamp,spares,$(FLOW_COMMON_INPUTS) flow/spares.tcl,))
-$(eval $(call flow_stamp,scan_stitch,$(FLOW_COMMON_INPUTS) flow/scan_stitch.tcl,$(FLOW_SPARES)))
-$(eval $(call flow_stamp,place_detail,$(FLOW_COMMON_INPUTS) flow/place_detail.tcl flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
-$(eval $(call flow_stamp,cts,$(FLOW_COMMON_INPUTS) flow/cts.tcl scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
-$(eval $(call flow_stamp,route,$(FLOW_COMMON_INPUTS) flow/route.tcl scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
-$(eval $(call flow_stamp,final,$(FLOW_COMMON_INPUTS) flow/final.tcl scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,floorplan,$(FLOW_COMMON_INPUTS) $(call flow_script,floorplan),$(FLOW_EXTRA_VTS) $(FLOW_DIE)))
+$(eval $(call flow_stamp,pins,$(FLOW_COMMON_INPUTS) $(call flow_script,pins),))
+$(eval $(call flow_stamp,macros,$(FLOW_COMMON_INPUTS) $(call flow_script,macros) scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,pdn,$(FLOW_COMMON_INPUTS) $(call flow_script,pdn) scripts/flow_checks.tcl,))
+$(eval $(call flow_stamp,scan_swap,$(FLOW_COMMON_INPUTS) $(call flow_script,scan_swap),))
+$(eval $(call flow_stamp,place_global,$(FLOW_COMMON_INPUTS) $(call flow_script,place_global) scripts/flow_checks.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,spares,$(FLOW_COMMON_INPUTS) $(call flow_script,spares),))
+$(eval $(call flow_stamp,scan_stitch,$(FLOW_COMMON_INPUTS) $(call flow_script,scan_stitch),$(FLOW_SPARES)))
+$(eval $(call flow_stamp,place_detail,$(FLOW_COMMON_INPUTS) $(call flow_script,place_detail) flow/picture.tcl scripts/flow_checks.tcl $(FLOW_SDC),))
+$(eval $(call flow_stamp,cts,$(FLOW_COMMON_INPUTS) $(call flow_script,cts) scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
+$(eval $(call flow_stamp,route,$(FLOW_COMMON_INPUTS) $(call flow_script,route) scripts/flow_checks.tcl $(FLOW_MODE_SDCS),))
+$(eval $(call flow_stamp,final,$(FLOW_COMMON_INPUTS) $(call flow_script,final) scripts/flow_checks.tcl,))
 
 # STAGES
 # Each stage reads the checkpoint of the one before and writes its own database and DEF.
@@ -76,7 +79,7 @@ $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
 
 $(FLOW_OUT)/%.odb:
 	@mkdir -p $(@D)
-	$(FLOW_RUN) flow/$*.tcl 2>&1 | tee $(FLOW_OUT)/$*.log; test $${PIPESTATUS[0]} -eq 0
+	$(FLOW_RUN) $(call flow_script,$*) 2>&1 | tee $(FLOW_OUT)/$*.log; test $${PIPESTATUS[0]} -eq 0
 	@test -f $@
 
 $(FLOW_OUT)/placed.png: $(FLOW_OUT)/place_detail.odb
