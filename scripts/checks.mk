@@ -104,8 +104,12 @@ $(TIMING_DIR)/holds_%.txt: $(TIMING_DIR)/parasitics.spef scripts/hold_buffers.tc
 	  CHECK_OUT=$@.part $(CHECK_TIMER) scripts/hold_buffers.tcl > $(@:.txt=.log) 2>&1 || { grep -i -m 5 '^error' $(@:.txt=.log); exit 1; }
 	mv $@.part $@
 
+# A release may hold its hold cells to a bound below the specification's 8%.
+HOLD_LIMIT_PCT ?=
+
 hold_buffers: $(foreach corner,$(CHECK_CORNERS),$(foreach mode,$(CHECK_MODES),$(TIMING_DIR)/holds_$(corner)_$(mode).txt))
-	$(call judge,hold_buffers,python3 scripts/hold_buffers.py $(SPARES_USED_OPTION) $(TIMING_DIR) $(CHECKS_DIR)/hold_buffers.table)
+	$(call judge,hold_buffers,python3 scripts/hold_buffers.py $(SPARES_USED_OPTION) $(if $(HOLD_LIMIT_PCT),--limit $(HOLD_LIMIT_PCT)) \
+	  $(TIMING_DIR) $(CHECKS_DIR)/hold_buffers.table)
 
 clock_tree: $(foreach corner,$(CHECK_CORNERS),$(TIMING_DIR)/clocks_$(corner).txt)
 	$(call judge,clock_tree,python3 scripts/clock_tree.py $(TIMING_DIR))

@@ -47,6 +47,7 @@ def main():
     parser.add_argument("folder", help="the timing folder with holds_<corner>_<mode>.txt")
     parser.add_argument("table", nargs="?")
     parser.add_argument("--used", help="spares that a fix has used, one a line, with delay for a hold delay")
+    parser.add_argument("--limit", type=float, default=LIMIT_PCT, help="the release's own bound, in percent")
     options = parser.parse_args()
     used = read_used(options.used) if options.used else {}
     folder = options.folder
@@ -114,9 +115,9 @@ def main():
         table.append(f"all {len(holds)} {hold_area:.2f} {share:.2f}")
         with open(options.table, "w") as handle:
             handle.write("\n".join(table) + "\n")
-    verdict = "PASS" if share <= LIMIT_PCT else "FAIL"
+    verdict = "PASS" if share <= options.limit else "FAIL"
     print(f"{verdict} hold_buffers: {hold_area:.2f} um2 of hold buffers is {share:.2f}% of the {base_area:.1f} um2 "
-          f"of other standard cells, limit {LIMIT_PCT:.0f}%")
+          f"of other standard cells, limit {options.limit:g}%")
     sys.exit(0 if verdict == "PASS" else 1)
 
 
