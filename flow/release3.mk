@@ -1,0 +1,122 @@
+# RELEASE 3.0
+# Release 2.1's RTL built again with the load conditions of its registers turned into clock
+# gates. Synthesis takes no enable behind a clock mux, so it reads a copy of the RTL whose clock
+# muxes pass the functional clock, and the netlist step then puts the four muxes back and ties the
+# test enable of every inferred gate to scan_en. The restored netlist is release 3.0's.
+R3_OUT := $(BUILD)/r3
+R3_SOURCE := $(R3_OUT)/src
+R3_DESIGN := $(R3_SOURCE)/design.json
+R3_GATED_DIR := $(R3_OUT)/synth/gated
+R3_GATED_NETLIST := $(R3_GATED_DIR)/$(TOP).synth.v
+R3_NETLIST := $(R3_OUT)/synth/$(TOP).synth.v
+
+-include tools/gated.mk
+
+.PHONY: r3-source r3-synth
+r3-source: $(R3_SOURCE)/copied
+r3-synth: $(R3_NETLIST)
+
+# SYNTHESIS COPY
+# Taken from release 2.1's patched copy by its files rather than its stamp, because the stamp is
+# older than any fresh checkout and remaking it would rebuild release 2.1's source folder and
+# netlist. A missing copy is made by r21-source. Only the RTL is copied, and the description
+# still names release 2.1's bench, which holds for release 3.0.
+$(R3_SOURCE)/copied: $(R21_RTL) eco/r3-clock-mux-wire.v $(R21_DESIGN)
+	rm -rf $(R3_SOURCE)
+	mkdir -p $(R3_SOURCE)
+	cp -r $(R21_SOURCE)/rtl $(R3_SOURCE)/
+	cp eco/r3-clock-mux-wire.v $(R3_SOURCE)/rtl/clock_mux.v
+	sed 's|$(R21_SOURCE)/rtl/|$(R3_SOURCE)/rtl/|' $(R21_DESIGN) > $(R3_DESIGN)
+	test "$$(grep -c '$(R3_SOURCE)/rtl/' $(R3_DESIGN))" = "$$(grep -c '/rtl/' $(R21_DESIGN))"
+	touch $@
+
+# SYNTHESIS
+$(R3_GATED_NETLIST): $(R3_SOURCE)/copied tools/synth_gated.tcl tools/synth.tcl constraints/func.sdc $(MACRO_VIEWS)
+	mkdir -p $(@D)
+	$(GATED_SYNTHESIS) $(R3_DESIGN) constraints/func.sdc $(@D) > $(@D)/synth.log 2>&1 \
+		|| { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E "$(GATED_SYNTHESIS_SUMMARY)" $(@D)/synth.log
+
+# CLOCK MUXES AND TEST ENABLES
+$(R3_NETLIST): $(R3_GATED_NETLIST) scripts/restore_clock_muxes.py
+	python3 scripts/restore_clock_muxes.py $< $@.part --top $(TOP) | tee $(R3_OUT)/synth/restore.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	mv $@.part $@
+
+# GATES AND RESETS
+# Each inferred gate's enable and its registers' data, under each domain's reset alone and with
+# the joint reset, against release 2.1's netlist. That netlist is read as it stands and is not a
+# prerequisite, so that the check never remakes it.
+R3_GATE_LIBERTY = $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.lib*
+
+.PHONY: r3-gate-resets
+r3-gate-resets: $(R3_NETLIST) scripts/check_gate_resets.py
+	test -f $(R21_NETLIST)
+	python3 scripts/check_gate_resets.py $(R3_NETLIST) $(R21_NETLIST) --liberty '$(R3_GATE_LIBERTY)' \
+	  | tee $(R3_OUT)/synth/gate_resets.log; test $${PIPESTATUS[0]} -eq 0
+
+# RTL COPY
+# The copy differs from release 2.1's RTL in its clock mux alone, and that mux equals release
+# 2.1's while test_mode is low, as the equivalence jobs hold it. This carries their proof over to
+# release 2.1's RTL. The checker reads no RTL as a candidate, so the two muxes are compared by a
+# SAT proof of their miter.
+.PHONY: r3-copy-check
+r3-copy-check: $(R3_SOURCE)/copied
+	for file in $(filter-out %/clock_mux.v,$(R21_RTL)); do \
+	  cmp $$file $(R3_SOURCE)/rtl/$$(basename $$file) || exit 1; \
+	done
+	yosys -q -p 'read_verilog $(R21_SOURCE)/rtl/clock_mux.v; rename clock_mux release' \
+	  -p 'read_verilog $(R3_SOURCE)/rtl/clock_mux.v; rename clock_mux copy' \
+	  -p 'miter -equiv -flatten -make_assert release copy miter; hierarchy -top miter' \
+	  -p 'sat -verify -prove-asserts -set in_test_mode 0 miter'
+
+# EQUIVALENCE
+# Release 3.0's netlist against the synthesis copy through the netlist of gated synthesis, after
+# the copy is checked against release 2.1's RTL. R3_EQUIVALENCE_NETLIST takes a netlist of the
+# layout in place of the synthesized one.
+R3_EQUIVALENCE_NETLIST ?= $(R3_NETLIST)
+
+.PHONY: r3-equivalence
+r3-equivalence: $(R3_NETLIST) r3-copy-check
+	$(MAKE) --no-print-directory DESIGN=$(R3_DESIGN) GATED_SYNTH_DIR=$(R3_GATED_DIR) \
+	  GATED_CANDIDATE=$(R3_EQUIVALENCE_NETLIST) GATED_EQUIVALENCE_DIR=$(R3_OUT)/equivalence gated-equivalence
+
+# LAYOUT
+# Release 3.0's netlist laid out anew on release 2.0's outline and pins, with spares placed afresh.
+# The tree stage takes the spare flops off the tree while it is built, hangs each on a leaf outside
+# the gates and stitches the chains again leaf by leaf. Every hold repair mends only the ends that
+# miss, and the route stage gives back the sizes and flavours that setup does not need.
+R3_FLOW := $(R3_OUT)/flow
+R3_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(R3_FLOW) FLOW_NETLIST=$(R3_NETLIST) \
+  FLOW_DIE="$(R2_DIE)" FLOW_SPARES=1 FLOW_HOOKS=$(FLOW_HOOKS_R3) \
+  FLOW_SCRIPT_cts=flow/cts_r3.tcl FLOW_SCRIPT_route=flow/route_r3.tcl
+
+.PHONY: r3-place r3-route r3-layout r3-floorplan-check
+r3-place: $(R3_NETLIST)
+	$(R3_MAKE) place
+
+r3-route: $(R3_NETLIST)
+	$(R3_MAKE) final
+
+r3-layout: $(R3_NETLIST)
+	$(R3_MAKE) layout
+
+r3-floorplan-check: r3-place
+	$(R3_MAKE) check_floorplan
+
+# CHECKS
+# The project's checks on release 3.0's layout. Its chains are the ones that the tree stage
+# stitched again, and its hold cells are held to release 3.0's own bound.
+R3_CHECK_SETTINGS = CHECK_OUT_DIR=$(R3_FLOW) CHECKS_DIR=$(R3_OUT)/checks CHECKS="$(R2_CHECKS)" \
+  SCAN_CHAIN_LIST=$(R3_FLOW)/cts.scan_chains.txt HOLD_LIMIT_PCT=2.5 \
+  FOUR_STATE_RTL="$(R21_RTL)" UTILIZATION_NETLIST=$(R3_NETLIST) UTILIZATION_FLOORPLAN=$(R3_FLOW)/floorplan.def
+
+.PHONY: r3-checks r3-checks-faults
+r3-checks: r3-layout
+	$(MAKE) --no-print-directory -k checks $(R3_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory r3-gate-resets r3-equivalence
+	python3 scripts/check_async_resets.py $(R3_NETLIST)
+
+r3-checks-faults: r3-layout
+	$(MAKE) --no-print-directory checks-faults $(R3_CHECK_SETTINGS)
+	$(MAKE) --no-print-directory spares-faults $(R3_CHECK_SETTINGS)
