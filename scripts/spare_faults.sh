@@ -157,6 +157,99 @@ EOF
   sed -n 's/^target //p' "$faults/$fault.plant"
 }
 
+# SPARE FLOP UNDER A GATE
+# An unused spare flop's clock pin leaves its net for the output of a clock gate of its own
+# domain, the first that the net's buffers lead down to from the domain's root.
+gate_spare() {
+  if ! python3 - "$layout" "$faults/spare_flop_gated.def" "$used" > "$faults/spare_flop_gated.plant" 2>&1 <<'EOF'
+import re
+import sys
+
+layout, out, used_path = sys.argv[1:]
+text = open(layout).read()
+used = set()
+if used_path:
+    used = {line.split()[0] for line in open(used_path) if line.split() and not line.startswith("#")}
+
+
+def section(name):
+    start = re.search(rf"^{name} (\d+) ;\n", text, flags=re.M)
+    end = re.search(rf"^END {name}\b", text, flags=re.M)
+    if not start or not end:
+        sys.exit(f"no {name} section in {layout}")
+    return start, end
+
+
+start, end = section("COMPONENTS")
+masters = dict(re.findall(r"^\s+- (\S+) (\S+)", text[start.end():end.start()], flags=re.M))
+start, end = section("NETS")
+nets = text[start.end():end.start()]
+pins = {}
+net_of = {}
+for found in re.finditer(r"^    - (\S+) ([^;]*?)(?=\s\+\s|;)", nets, flags=re.M):
+    pins[found.group(1)] = re.findall(r"\( (\S+) (\S+) \)", found.group(2))
+    for connection in pins[found.group(1)]:
+        net_of[connection] = found.group(1)
+
+
+def driver(net):
+    for instance, pin in pins.get(net, []):
+        if instance != "PIN" and pin in ("Y", "GCLK"):
+            return instance, pin
+    return None
+
+
+# Up from the spare's clock net through buffers to the root, then down to the first gate.
+spares = sorted(name for name in masters if re.match(r"^spare_\d+_flop_\w+_\d+$", name) and name not in used)
+for spare in spares:
+    net = net_of.get((spare, "CLK"))
+    for _ in range(64):
+        source = driver(net) if net else None
+        if source is None or source[0] == "PIN" or not masters[source[0]].startswith("BUF"):
+            break
+        net = net_of.get((source[0], "A"))
+    if net is None or source is None or masters.get(source[0], "").startswith("ICG"):
+        continue
+    queue = [net]
+    gates = []
+    seen = set()
+    while queue and not gates:
+        net = queue.pop(0)
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in sorted(pins.get(net, [])):
+            master = masters.get(instance, "")
+            if master.startswith("ICG") and pin == "CLK" and (instance, "GCLK") in net_of:
+                gates.append(instance)
+            elif master.startswith("BUF") and pin == "A" and (instance, "Y") in net_of:
+                queue.append(net_of[(instance, "Y")])
+    if gates:
+        break
+else:
+    sys.exit(f"no unused spare flop whose clock root reaches a clock gate in {layout}")
+
+gate = gates[0]
+before = net_of[(spare, "CLK")]
+after = net_of[(gate, "GCLK")]
+found = re.search(rf"^    - {re.escape(before)} [^;]*;\n", nets, flags=re.M)
+statement, count = re.subn(rf" \( {re.escape(spare)} CLK \)", "", found.group(0), count=1)
+if count != 1:
+    sys.exit(f"{spare} CLK is not on net {before}")
+nets = nets[:found.start()] + statement + nets[found.end():]
+found = re.search(rf"^    - {re.escape(after)} ", nets, flags=re.M)
+nets = nets[:found.end()] + f"( {spare} CLK ) " + nets[found.end():]
+print(f"target {spare} {gate}")
+with open(out, "w") as handle:
+    handle.write(text[:start.end()] + nets + text[end.start():])
+EOF
+  then
+    cat "$faults/spare_flop_gated.plant" >&2
+    return 1
+  fi
+  sed -n 's/^target //p' "$faults/spare_flop_gated.plant"
+}
+
 # LAYOUT
 check layout "$layout"
 echo "layout  $(grep -m 1 '^\(PASS\|FAIL\|ERROR\)' "$faults/layout/spares.log" | cut -c 1-160)"
@@ -210,6 +303,16 @@ if target=$(plant spare_flop_off_chain); then
 else
   missed=$((missed + 1))
   echo "MISSED  flop_off_chain, not planted"
+fi
+
+# FLOP UNDER A GATE
+if target=$(gate_spare); then
+  spare=${target%% *}
+  check flop_gated "$faults/spare_flop_gated.def"
+  judge flop_gated $? "^$spare: .*CLK below clock gate"
+else
+  missed=$((missed + 1))
+  echo "MISSED  flop_gated, not planted"
 fi
 
 # USED SPARES
