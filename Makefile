@@ -10,11 +10,13 @@ all: place
 -include tools/tools.mk
 -include flow/flow.mk
 -include tb/bench.mk
+-include scripts/power.mk
 -include scripts/checks.mk
 -include ci.mk
 -include flow/eco.mk
 -include flow/release2.mk
 -include flow/release21.mk
+-include flow/release3.mk
 -include flow/handoff.mk
 -include scripts/hold_trace.mk
 
@@ -27,22 +29,24 @@ async_resets: $(BUILD)/synth/$(TOP).synth.v
 
 # PICTURE
 # The README's picture is the latest release's routed layout, scaled down.
-doc/layout.png: $(R21_FLOW)/routed.png
+doc/layout.png: $(R3_FLOW)/routed.png
 	convert $< -resize 330x -colors 64 $@
 
 # SIGN-OFF
-# Release 1.0's layout, release 1.1's ECO on it and release 2.0's layout, each through the
-# project's own checks and the sign-off command side by side. A failed check does not stop the
-# sign-off run, but fails the target at its end. A run that moves the main figures is made with
+# Release 1.0's layout, release 1.1's ECO on it, release 2.0's layout, release 2.1's ECO on it and
+# release 3.0's layout, each through the project's own checks and the sign-off command side by
+# side. A failed check does not stop the sign-off run, but fails the target at its end. A run that moves the main figures is made with
 # SIGNOFF_FLAGS=--record, which rewrites runs/signoff.csv.
 SIGNOFF_OUT := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ECO_OUT := $(BUILD)/signoff/$(TOP)-eco1
 SIGNOFF_R2_OUT := $(BUILD)/signoff/$(TOP)-r2
 SIGNOFF_R21_OUT := $(BUILD)/signoff/$(TOP)-r21
+SIGNOFF_R3_OUT := $(BUILD)/signoff/$(TOP)-r3
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-release1.0 signoff-eco1 signoff-r2 signoff-r21 release1.0-identity release2.0-identity
-signoff: signoff-release1.0 signoff-eco1 signoff-r2 signoff-r21
+.PHONY: signoff signoff-release1.0 signoff-eco1 signoff-r2 signoff-r21 signoff-r3
+.PHONY: release1.0-identity release2.0-identity release2.1-identity
+signoff: signoff-release1.0 signoff-eco1 signoff-r2 signoff-r21 signoff-r3
 
 signoff-release1.0: layout check-macros release1.0-identity
 	@mkdir -p $(BUILD)/signoff
@@ -73,7 +77,7 @@ signoff-r2: r2-layout eco1 check-macros
 	  || { echo "FAIL: a project check failed on release 2.0's layout, see above"; exit 1; }
 
 # Release 2.1 is judged against release 2.0's routed DEF, which must be run r20's.
-signoff-r21: r21-layout check-macros release2.0-identity
+signoff-r21: r21-layout check-macros release2.0-identity release2.1-identity
 	@mkdir -p $(BUILD)/signoff
 	{ $(MAKE) --no-print-directory -k r21-checks > $(BUILD)/signoff/r21-checks.log 2>&1; \
 	  echo $$? > $(BUILD)/signoff/r21-checks.status; } & \
@@ -83,6 +87,16 @@ signoff-r21: r21-layout check-macros release2.0-identity
 	  || { echo "FAIL: a project check failed on release 2.1's layout, see above"; exit 1; }
 	$(MAKE) --no-print-directory r21-drc-draws
 	$(MAKE) --no-print-directory r21-drc-windows
+
+# Release 3.0's drop-in is judged against release 2.1's routed DEF, which must be run r24's.
+signoff-r3: r3-layout check-macros release2.1-identity
+	@mkdir -p $(BUILD)/signoff
+	{ $(MAKE) --no-print-directory -k r3-checks > $(BUILD)/signoff/r3-checks.log 2>&1; \
+	  echo $$? > $(BUILD)/signoff/r3-checks.status; } & \
+	signoff run signoff/$(TOP)_r3.toml -j $(THREADS) --out $(SIGNOFF_R3_OUT) $(SIGNOFF_FLAGS); status=$$?; \
+	wait; cat $(BUILD)/signoff/r3-checks.log; exit $$status
+	@test "$$(cat $(BUILD)/signoff/r3-checks.status)" = 0 \
+	  || { echo "FAIL: a project check failed on release 3.0's layout, see above"; exit 1; }
 
 # RELEASE 1.0 REBUILT
 # Release 1.0's routed DEF must come out of the shared scripts exactly as in run r15.
@@ -101,3 +115,12 @@ release2.0-identity: r2-layout
 	@sum=$$(sha256sum < $(R2_FLOW)/final.def | cut -d' ' -f1); \
 	if [ "$$sum" = $(RELEASE_2_0_DEF_SHA256) ]; then echo "PASS release 2.0 rebuilt: final.def $$sum"; \
 	else echo "FAIL release 2.0 rebuilt: final.def $$sum, run r20 had $(RELEASE_2_0_DEF_SHA256)"; exit 1; fi
+
+# RELEASE 2.1 REBUILT
+# Release 3.0's frozen pins are read from release 2.1's routed DEF as run r24 wrote it.
+RELEASE_2_1_DEF_SHA256 := 7388c8a378412a0c879e3adc9141964a64cc139b8fe256ea161d2ca6d23744cd
+
+release2.1-identity: r21-layout
+	@sum=$$(sha256sum < $(R21_FLOW)/final.def | cut -d' ' -f1); \
+	if [ "$$sum" = $(RELEASE_2_1_DEF_SHA256) ]; then echo "PASS release 2.1 rebuilt: final.def $$sum"; \
+	else echo "FAIL release 2.1 rebuilt: final.def $$sum, run r24 had $(RELEASE_2_1_DEF_SHA256)"; exit 1; fi

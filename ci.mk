@@ -2,8 +2,8 @@
 CI_DIR := $(BUILD)/ci
 CI_LOGS := $(CI_DIR)/logs
 
-# Coverage and mutants run on release 2.1's patched copy, and every configuration gets the lock,
-# the design description and its bench.
+# Coverage and mutants run on release 3.0's configuration, whose bench and RTL are release 2.1's,
+# and every configuration gets the lock, the design description and its bench.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 -include tools/equivalence.mk
@@ -12,22 +12,23 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Each step records its verdict and wall time in a result file and never stops make itself, so
 # that every step reports. The function checks run beside the layout, and the steps that read
 # the placed design wait for it. The equivalence check waits for the floorplan check as well, so
-# that no two runs of make judge the layout stamps at once. The layout steps are release 2.0's,
-# whose layout release 2.1 changes in metal alone.
-CI_STEPS := function release1.0_function eco_function r2_function place floorplan equivalence early
+# that no two runs of make judge the layout stamps at once. The layout steps are release 3.0's.
+CI_STEPS := function release1.0_function eco_function r2_function r21_function place floorplan equivalence early
 
 CI_COMMAND_function = $(MAKE) --no-print-directory r21-source \
-  && signoff run signoff/$(TOP)_r21.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
+  && signoff run signoff/$(TOP)_r3.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
 CI_COMMAND_release1.0_function = signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) \
   --out $(CI_DIR)/release1.0_function
 CI_COMMAND_eco_function = $(MAKE) --no-print-directory eco1-source \
   && signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco_function
 CI_COMMAND_r2_function = $(MAKE) --no-print-directory eco1-source \
   && signoff run signoff/$(TOP)_r2.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/r2_function
-CI_COMMAND_place = $(MAKE) --no-print-directory r2-place
-CI_COMMAND_floorplan = $(MAKE) --no-print-directory r2-floorplan-check
-CI_COMMAND_equivalence = $(MAKE) --no-print-directory r2-equivalence
-CI_COMMAND_early = signoff run signoff/$(TOP)_r2.toml -j $(THREADS) --early $(R2_FLOW)/place_detail.def \
+CI_COMMAND_r21_function = $(MAKE) --no-print-directory r21-source \
+  && signoff run signoff/$(TOP)_r21.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/r21_function
+CI_COMMAND_place = $(MAKE) --no-print-directory r3-place
+CI_COMMAND_floorplan = $(MAKE) --no-print-directory r3-floorplan-check
+CI_COMMAND_equivalence = $(MAKE) --no-print-directory r3-equivalence R3_EQUIVALENCE_NETLIST=$(R3_FLOW)/place_detail.v
+CI_COMMAND_early = signoff run signoff/$(TOP)_r3.toml -j $(THREADS) --early $(R3_FLOW)/place_detail.def \
   --out $(CI_DIR)/early
 
 CI_NEEDS_floorplan := place
