@@ -28,8 +28,12 @@ async_resets: $(BUILD)/synth/$(TOP).synth.v
 	python3 scripts/check_async_resets.py $<
 
 # PICTURE
-# The README's picture is the latest release's routed layout, scaled down.
-doc/layout.png: $(R3_FLOW)/routed.png
+# The README's picture is the latest signed-off release's routed layout, scaled down.
+doc/layout.png: $(R21_FLOW)/routed.png
+	convert $< -resize 330x -colors 64 $@
+
+# Release 3.0's routed layout, while it is not signed off.
+doc/layout_r3.png: $(R3_FLOW)/routed.png
 	convert $< -resize 330x -colors 64 $@
 
 # SIGN-OFF

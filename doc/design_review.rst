@@ -512,3 +512,53 @@ the test or run that covers it.
        release 2.0's checks still pass as before.
      - ``make r2-checks`` and ``make release2.0-identity`` in every whole
        sign-off run.
+   * - R-50
+     - high
+     - Release 3.0: nothing showed that the gated netlist keeps release
+       2.1's function cycle for cycle; equivalence against release 3.0's own
+       synthesis would prove a wrong enable equal to itself.
+     - Gates come from synthesis' inference on release 2.1's RTL, and
+       release 3.0's netlist is proven equal to release 2.1's RTL with each
+       gate taken as its registers' load enable. No RTL change for power is
+       made yet.
+     - ``make r3-equivalence`` (both jobs ``EQUIVALENT``) and sign-off's
+       equiv and rtl groups on release 3.0's layout, run r27.
+   * - R-51
+     - high
+     - Release 3.0: a spare flop hung on the nearest leaf could sit behind a
+       clock gate or on the east band.
+     - Each spare flop leaves the tree while it is built and is hung on the
+       nearest leaf of its domain that no gate drives and that clocks no port
+       register; the spare check fails a spare flop below a gate.
+     - ``make r3-checks`` spare and east spread checks passed (run r27). The
+       planted spare under a gate is in ``make r3-checks-faults``, which has
+       not run yet, so the check is not yet seen to fail on it.
+   * - R-52
+     - medium
+     - Release 3.0: the power goal had two bases and missed its own 15%.
+     - Base and result are both ``clock_power_mw + sequential_power_mw +
+       combinational_power_mw`` from a sign-off run with the power group on
+       the same bench; the goal is 85% of run r25's 21.135 mW, rounded down
+       to 17.96 mW.
+     - The goal in ``signoff/ribwort_mpcp_r3.toml``; run r26 (base) and run
+       r27 (19.616 mW, goal missed, in ``signoff/pending``).
+   * - R-53
+     - high
+     - Release 3.0: a synchronous reset in a shared gate's enable could clock
+       state that a one-side reset must keep.
+     - A gate holds only registers of one load condition, resets included,
+       as synthesis infers it from release 2.1's RTL.
+     - The equivalence of R-50; ``make r3-gate-resets`` (each gate's enable
+       under each domain's reset alone, random patterns, not a proof); the
+       locked bench's resets of each domain alone in mid-traffic, in
+       sign-off's bench group on the RTL; sign-off's gatesim group on
+       release 3.0's netlist passed in run r27, and which of the bench's
+       tests it runs on the netlist was not read.
+   * - R-54
+     - low
+     - Release 3.0: "one chain per domain, 16 in all" contradicted itself.
+     - The chains stay 16, each within one clock domain, and are stitched
+       again leaf by leaf after the tree.
+     - The scan shift simulation through all 16 chains and the chain count
+       of the floorplan check (run r27); the chain lengths are in that run's
+       record.

@@ -33,3 +33,4 @@ r25-release1.0,2026-12-22,final,0.0,0.0,6.9,0,0,9476.6
 r25-eco1,2026-12-22,eco,0.0,0.0,6.9,0,0,9548.3
 r25-release2.0,2026-12-22,final,0.0,0.0,7.2,0,0,9734.5
 r25-release2.1,2026-12-22,eco,0.0,0.0,7.2,0,0,9734.5
+r27-release3.0,2026-12-22,final,0.0,0.0,-0.5,0,0,9176.8

@@ -26,6 +26,23 @@ rebuilt by `make` byte for byte), `signoff/ribwort_mpcp_eco1.toml` (release
 `signoff/ribwort_mpcp_r21.toml` (release 2.1), with every project check
 passing on each.
 
+**Release 3.0, in progress, not signed off.** Release 3.0 is release 2.1's
+RTL laid out anew on release 2.1's die and pins, with clock gates inferred by
+synthesis from the load conditions that the RTL writes, spare flops off the
+tree while it is built and scan chains stitched again leaf by leaf (the
+plan's section "Release 3.0: power recovery on a new base"). Run r27, its
+first layout and sign-off run (`runs/r27-release3.0.rst`), gave SIGNOFF FAIL
+with 27 groups passing: hold cells 1.25% of the cell area against release
+2.1's 4.13% (target 2.5%, met), setup +21.3 ps against release 2.1's
++30.8 ps, and standard-cell power 19.616 mW against release 2.1's 21.135 mW,
+short of the 17.96 mW goal. What stays open for release 3.0 stands in
+`signoff/pending`: the power goal, one hold end at FF missing by 0.5 ps, the
+missing record row, and a starting utilization of 52.71% against 54%, since
+the smaller gated netlist sits on release 2.1's fixed die. `make signoff`
+now runs release 3.0 as its fifth configuration and fails on that last
+project check, and the CI floorplan step fails on it too. Its routed layout
+is in `doc/layout_r3.png`.
+
 ## Releases
 
 A release is named by its commit. It is rebuilt by running its command in a
@@ -121,7 +138,7 @@ design. `build/` holds every result.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff` on release 2.1's configuration, lock, design and bench on release 1.0's, 1.1's and 2.0's, and release 2.0's flow through detailed placement, its floorplan check, equivalence of its placed netlist with the RTL, and an early sign-off run |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff` on release 3.0's configuration, lock, design and bench on release 1.0's, 1.1's, 2.0's and 2.1's, and release 3.0's flow through detailed placement, its floorplan check, equivalence of its placed netlist with release 2.1's RTL through the gated netlist, and an early sign-off run |
 | `make bench` | the twelve bench runs in Verilator |
 | `make place`, `make layout` | release 1.0: synthesis and layout to detailed placement, or to the routed database, GDS and picture |
 | `make r2-place`, `make r2-layout` | release 2.0: release 1.1's synthesis, laid out on the frozen die with the spare stage, in `build/r2/flow` |
@@ -140,6 +157,9 @@ design. `build/` holds every result.
 | `make r21`, `make r21-layout` | release 2.1: the patched copy in `build/r21/src`, its synthesis, and the ECO stage on release 2.0's routed database, with GDS, picture and timing in `build/r21/flow` |
 | `make r21-checks`, `make r21-checks-faults` | the project's checks on release 2.1's layout, with the spare check holding the ECO's used spares to their new wiring, and each run once on a planted defect |
 | `make r21-drc-draws`, `make r21-drc-windows` | further DRC draws of release 2.1 with `--seed 1` and `--seed 2`, and the check that every changed wire lies in a window that a passing draw ran |
+| `make r3-synth`, `make r3-layout` | release 3.0: release 2.1's RTL synthesized with inferred clock gates and its clock muxes restored, in `build/r3/synth`, and laid out on release 2.1's die and pins with spares placed afresh, in `build/r3/flow` |
+| `make r3-equivalence`, `make r3-gate-resets` | release 3.0's netlist against release 2.1's RTL in three steps (the RTL copy's clock mux, the gated netlist with its gates as load enables, the restored netlist against the gated one), and each inferred gate's enable under each domain's reset on random patterns |
+| `make r3-checks`, `make r3-checks-faults` | the project's checks on release 3.0's layout, with its hold cells held to 2.5%, and each run once on a planted defect, the spare check also on a free spare flop hung below a clock gate |
 | `make hold-trace` | release 1.0's and 2.0's clock trees built again from their placed databases, clock arrivals by branch, the pins that hold cells end on, and a trial with the spare flops off the tree (run record r22) |
 | `make signoff` | the whole flow from a clean checkout, the ECO, release 2.0's layout and release 2.1's ECO on it, release 1.0's and 2.0's rebuilt DEFs against runs r15 and r20 (`release1.0-identity`, `release2.0-identity`), for each release the project's checks beside a full `signoff` run, and release 2.1's further DRC draws and window check (`make -j3 signoff` runs the releases side by side) |
 
