@@ -530,9 +530,10 @@ the test or run that covers it.
      - Each spare flop leaves the tree while it is built and is hung on the
        nearest leaf of its domain that no gate drives and that clocks no port
        register; the spare check fails a spare flop below a gate.
-     - ``make r3-checks`` spare and east spread checks passed (run r27). The
-       planted spare under a gate is in ``make r3-checks-faults``, which has
-       not run yet, so the check is not yet seen to fail on it.
+     - ``make r3-checks`` spare and east spread checks passed (run r27), and
+       ``make spares-faults`` on release 3.0's layout caught a free spare
+       flop hung below ``u_stamper.g_context[15]``'s gate, with its seven
+       other planted cases (8 of 8).
    * - R-52
      - medium
      - Release 3.0: the power goal had two bases and missed its own 15%.

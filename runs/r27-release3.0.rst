@@ -163,8 +163,10 @@ failed: starting utilization 52.71% against 54% +- 0.5, since the gated
 netlist is smaller on the same die. Its ``make -k`` stopped before the
 gate and equivalence jobs, which then ran alone: ``r3-gate-resets`` passed
 (0 faults, a random-pattern check, not a proof), and both equivalence jobs
-ended ``EQUIVALENT``. ``make r3-checks-faults`` did not run, so the planted
-spare under a gate has not yet been seen to fail the spare check.
+ended ``EQUIVALENT``. ``make spares-faults`` with release 3.0's settings
+caught 8 of 8 planted cases, among them a free spare flop hung below the
+gate ``u_stamper.g_context[15].u_gate.u_icg`` (``CLK below clock gate``).
+The other planted faults of ``make r3-checks-faults`` did not run.
 
 Chain lengths: core_clk 12 chains of 1,066, fab_clk 1,311 and 1,312,
 tod_clk 114, apb_clk 104.
