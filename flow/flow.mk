@@ -9,6 +9,8 @@ FLOW_MACRO_LIBS ?= macros/dual_clock_ram_128x64.lib $(FLOW_HOME)/platforms/asap7
 FLOW_EXTRA_VTS ?=
 FLOW_DIE ?=
 FLOW_SPARES ?= 0
+# A release held to an earlier release's die and core names that release's outline record.
+FLOW_FROZEN_OUTLINE ?=
 FLOW_PICTURE_RUN ?= openroad -no_init -no_splash -exit
 
 -include tools/layout.mk
@@ -121,7 +123,7 @@ signoff-timing: $(FLOW_OUT)/final.odb
 	signoff run signoff/$(TOP).toml --only slack,electrical,clocks -j $(THREADS) --out $(BUILD)/signoff-timing
 
 check_floorplan: $(FLOW_OUT)/place_detail.odb
-	CHECK_DEF=$(FLOW_OUT)/placed.def CHECK_OUTLINE=$(FLOW_OUT)/outline.txt \
+	CHECK_DEF=$(FLOW_OUT)/placed.def CHECK_OUTLINE=$(FLOW_OUT)/outline.txt CHECK_FROZEN_OUTLINE=$(FLOW_FROZEN_OUTLINE) \
 	  CHECK_EAST_ORDER=$(FLOW_OUT)/east_pin_order.txt \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
