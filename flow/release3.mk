@@ -85,11 +85,12 @@ r3-equivalence: $(R3_NETLIST) r3-copy-check
 # Release 3.0's netlist laid out anew on release 2.0's outline and pins, with spares placed afresh.
 # The tree stage takes the spare flops off the tree while it is built, hangs each on a leaf outside
 # the gates and stitches the chains again leaf by leaf. Every hold repair mends only the ends that
-# miss, and the route stage gives back the sizes and flavours that setup does not need.
+# miss, and the route stage gives back the sizes and flavours that setup does not need. The final
+# stage mends by ECO the hold ends that the routed database leaves under 3 ps of hold slack.
 R3_FLOW := $(R3_OUT)/flow
 R3_MAKE = $(MAKE) --no-print-directory FLOW_OUT=$(R3_FLOW) FLOW_NETLIST=$(R3_NETLIST) \
   FLOW_DIE="$(R2_DIE)" FLOW_SPARES=1 FLOW_HOOKS=$(FLOW_HOOKS_R3) \
-  FLOW_SCRIPT_cts=flow/cts_r3.tcl FLOW_SCRIPT_route=flow/route_r3.tcl
+  FLOW_SCRIPT_cts=flow/cts_r3.tcl FLOW_SCRIPT_route=flow/route_r3.tcl FLOW_SCRIPT_final=flow/final_r3.tcl
 
 .PHONY: r3-place r3-route r3-layout r3-floorplan-check
 r3-place: $(R3_NETLIST)
