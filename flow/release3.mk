@@ -121,9 +121,34 @@ R3_CHECK_SETTINGS = CHECK_OUT_DIR=$(R3_FLOW) CHECKS_DIR=$(R3_OUT)/checks CHECKS=
 .PHONY: r3-checks r3-checks-faults
 r3-checks: r3-layout
 	$(MAKE) --no-print-directory -k checks $(R3_CHECK_SETTINGS)
-	$(MAKE) --no-print-directory r3-gate-resets r3-equivalence
+	$(MAKE) --no-print-directory r3-gate-resets r3-equivalence r3-register-checks
 	python3 scripts/check_async_resets.py $(R3_NETLIST)
 
 r3-checks-faults: r3-layout
 	$(MAKE) --no-print-directory checks-faults $(R3_CHECK_SETTINGS)
 	$(MAKE) --no-print-directory spares-faults $(R3_CHECK_SETTINGS)
+
+# REGISTER CHECKS
+# Checks of registers that no port shows, bound into release 2.1's RTL and run through every run of
+# the bench. Sign-off's mutant runs flatten the design and never see them, so they run here.
+R3_REGISTER_DIR := $(R3_OUT)/register-checks
+R3_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(R21_DESIGN)"))["bench"]["files"]))')
+
+$(R3_REGISTER_DIR)/bench: tests/r3_register_checks.sv $(R21_RTL) $(R21_DESIGN) $(BENCH_DIR)/fakeram_256x64.v
+	mkdir -p $(@D)
+	$(BENCH_VERILATOR) --top-module ribwort_mpcp_tb -Mdir $(@D)/obj -o ../bench $(R3_BENCH_FILES) \
+	  tests/r3_register_checks.sv macros/dual_clock_ram_128x64.v $(BENCH_DIR)/fakeram_256x64.v \
+	  $(R21_SOURCE)/tb/cells/ICGx1_ASAP7_75t_R.v $(R21_RTL) > $(@D)/build.log 2>&1 \
+	  || { grep -m 20 '%Error' $(@D)/build.log; exit 1; }
+
+.PHONY: r3-register-checks
+r3-register-checks: $(R3_REGISTER_DIR)/bench
+	@python3 -c 'import json; print("\n".join(json.load(open("$(R21_DESIGN)"))["bench"]["plusargs"]))' \
+	  | xargs -P $(BENCH_JOBS) -d '\n' -I{} sh -c \
+	  'run=$$(echo "{}" | tr -d "+" | tr " " ","); \
+	   $(R3_REGISTER_DIR)/bench {} +period_ns=$(BENCH_PERIOD) > $(R3_REGISTER_DIR)/$$run.log 2>&1; \
+	   if grep -q "^BENCH PASS" $(R3_REGISTER_DIR)/$$run.log && ! grep -q "%Error" $(R3_REGISTER_DIR)/$$run.log; \
+	   then echo "PASS $$run"; else echo "FAIL $$run: $$(grep -m 1 "%Error" $(R3_REGISTER_DIR)/$$run.log)"; fi' \
+	  | tee $(R3_REGISTER_DIR)/verdicts.txt
+	@test $$(grep -c '^PASS' $(R3_REGISTER_DIR)/verdicts.txt) -eq \
+	  $$(python3 -c 'import json; print(len(json.load(open("$(R21_DESIGN)"))["bench"]["plusargs"]))')
