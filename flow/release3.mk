@@ -20,11 +20,17 @@ r3-synth: $(R3_NETLIST)
 # Taken from release 2.1's patched copy by its files rather than its stamp, because the stamp is
 # older than any fresh checkout and remaking it would rebuild release 2.1's source folder and
 # netlist. A missing copy is made by r21-source. Only the RTL is copied, and the description
-# still names release 2.1's bench, which holds for release 3.0.
-$(R3_SOURCE)/copied: $(R21_RTL) eco/r3-clock-mux-wire.v $(R21_DESIGN)
+# still names release 2.1's bench, which holds for release 3.0. The power patch loads the
+# registers of eco/r3-data-enables.txt only when their next value differs, which synthesis then
+# gates; scripts/data_enables.py writes it from that list.
+R3_PATCH := eco/r3-rtl.patch
+R3_PATCHED_FILES = $(shell sed -n 's|^+++ b/rtl/||p' $(R3_PATCH))
+
+$(R3_SOURCE)/copied: $(R21_RTL) eco/r3-clock-mux-wire.v $(R21_DESIGN) $(R3_PATCH)
 	rm -rf $(R3_SOURCE)
 	mkdir -p $(R3_SOURCE)
 	cp -r $(R21_SOURCE)/rtl $(R3_SOURCE)/
+	patch -s -d $(R3_SOURCE) -p1 < $(R3_PATCH)
 	cp eco/r3-clock-mux-wire.v $(R3_SOURCE)/rtl/clock_mux.v
 	sed 's|$(R21_SOURCE)/rtl/|$(R3_SOURCE)/rtl/|' $(R21_DESIGN) > $(R3_DESIGN)
 	test "$$(grep -c '$(R3_SOURCE)/rtl/' $(R3_DESIGN))" = "$$(grep -c '/rtl/' $(R21_DESIGN))"
@@ -56,19 +62,40 @@ r3-gate-resets: $(R3_NETLIST) scripts/check_gate_resets.py
 	  | tee $(R3_OUT)/synth/gate_resets.log; test $${PIPESTATUS[0]} -eq 0
 
 # RTL COPY
-# The copy differs from release 2.1's RTL in its clock mux alone, and that mux equals release
-# 2.1's while test_mode is low, as the equivalence jobs hold it. This carries their proof over to
+# The copy differs from release 2.1's RTL in its clock mux and in the files of the power patch.
+# The mux equals release 2.1's while test_mode is low, as the equivalence jobs hold it, and the
+# patched files leave every register's next value as it was, so the jobs' proof carries over to
 # release 2.1's RTL. The checker reads no RTL as a candidate, so the two muxes are compared by a
-# SAT proof of their miter.
-.PHONY: r3-copy-check
-r3-copy-check: $(R3_SOURCE)/copied
-	for file in $(filter-out %/clock_mux.v,$(R21_RTL)); do \
+# SAT proof of their miter, and the patched design by a register-matched proof of the whole
+# flattened RTL against release 2.1's, with release 2.1's mux in both.
+R3_RTL_PROOF_DIR := $(R3_OUT)/rtl-proof
+R3_PROOF_LIBERTY = $(firstword $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_*.lib*))
+
+.PHONY: r3-copy-check r3-rtl-proof
+r3-copy-check: $(R3_SOURCE)/copied r3-rtl-proof
+	for file in $(filter-out %/clock_mux.v $(addprefix %/,$(R3_PATCHED_FILES)),$(R21_RTL)); do \
 	  cmp $$file $(R3_SOURCE)/rtl/$$(basename $$file) || exit 1; \
 	done
 	yosys -q -p 'read_verilog $(R21_SOURCE)/rtl/clock_mux.v; rename clock_mux release' \
 	  -p 'read_verilog $(R3_SOURCE)/rtl/clock_mux.v; rename clock_mux copy' \
 	  -p 'miter -equiv -flatten -make_assert release copy miter; hierarchy -top miter' \
 	  -p 'sat -verify -prove-asserts -set in_test_mode 0 miter'
+
+R3_PROOF_READ = read_liberty -lib $(R3_RTL_PROOF_DIR)/cells.lib macros/dual_clock_ram_128x64.lib \
+  $(FLOW_PLATFORM)/lib/NLDM/fakeram_256x64.lib; read_slang --ignore-assertions $(1); \
+  hierarchy -top $(TOP); proc; flatten; memory; opt_clean; rename $(TOP) $(2); design -stash $(2)
+
+r3-rtl-proof: $(R3_SOURCE)/copied
+	rm -rf $(R3_RTL_PROOF_DIR)
+	mkdir -p $(R3_RTL_PROOF_DIR)
+	zcat -f $(R3_PROOF_LIBERTY) > $(R3_RTL_PROOF_DIR)/cells.lib
+	yosys -q -l $(R3_RTL_PROOF_DIR)/proof.log \
+	  -p '$(call R3_PROOF_READ,$(R21_RTL),release)' \
+	  -p '$(call R3_PROOF_READ,$(foreach file,$(R21_RTL),$(if $(filter $(notdir $(file)),$(R3_PATCHED_FILES)),$(R3_SOURCE)/rtl/$(notdir $(file)),$(file))),copy)' \
+	  -p 'design -copy-from release -as release release; design -copy-from copy -as copy copy' \
+	  -p 'equiv_make release copy proof; hierarchy -top proof; equiv_simple; equiv_simple -seq 4; equiv_status -assert' \
+	  > /dev/null || { grep -E 'ERROR|Unproven' $(R3_RTL_PROOF_DIR)/proof.log | head -n 20; exit 1; }
+	grep -E 'Equivalence successfully proven|are proven and' $(R3_RTL_PROOF_DIR)/proof.log
 
 # EQUIVALENCE
 # Release 3.0's netlist against the synthesis copy through the netlist of gated synthesis, after

@@ -155,6 +155,25 @@ def levels(evaluator, names, nets, seed, states=None):
     return result
 
 
+def base_name(register):
+    return re.sub(r"\$_\w+$", "", register)
+
+
+# A gate may stay shut in a cycle where each of its registers already holds its next value.
+def holding(evaluator, gates, members, seed):
+    result = collections.defaultdict(dict)
+    for condition in CONDITIONS:
+        evaluator.run(forced_nets(evaluator, condition), seed)
+        for gate, registers in members.items():
+            enable = evaluator.value(gates[gate]["ENA"])
+            for register in registers:
+                pins = evaluator.registers[register]
+                state = evaluator.value(pins["QN"]) ^ MASK
+                same = (evaluator.value(pins["D"]) ^ state) ^ MASK
+                result[register][condition] = (enable | same) & MASK == MASK
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("gated", help="netlist with inferred clock gates")
@@ -179,14 +198,18 @@ def main():
         fail("no inferred gates")
     members = {name: sorted(clock_of[pins["GCLK"]]) for name, pins in inferred.items()}
     behind = [register for names in members.values() for register in names]
-    missing = [register for register in behind if register not in reference.registers]
+    # The synthesis names a register after its cell kind as well, which an enable can change.
+    by_base = {base_name(name): name for name in reference.registers}
+    missing = [register for register in behind if base_name(register) not in by_base]
     if missing:
         fail(f"{len(missing)} gated registers are not in the reference netlist, such as {missing[0]}")
+    twin = {register: by_base[base_name(register)] for register in behind}
 
     enables = levels(gated, list(inferred), [pins["ENA"] for pins in inferred.values()], options.seed)
     gated_data = levels(gated, behind, [gated.registers[name]["D"] for name in behind], options.seed)
-    reference_data = levels(reference, behind, [reference.registers[name]["D"] for name in behind], options.seed,
-                            [reference.registers[name]["QN"] for name in behind])
+    reference_data = levels(reference, behind, [reference.registers[twin[name]]["D"] for name in behind], options.seed,
+                            [reference.registers[twin[name]]["QN"] for name in behind])
+    unchanged = holding(gated, inferred, members, options.seed)
     kinds = {"0": "reset", "1": "reset", "q": "kept", "x": "loads"}
     kind = {register: {condition: kinds[value] for condition, value in reference_data[register].items()}
             for register in behind}
@@ -199,9 +222,13 @@ def main():
     opened = collections.Counter()
     shut = collections.Counter()
     for gate, registers in sorted(members.items()):
-        behaviours = {tuple(sorted(kind[register].items())) for register in registers}
-        if len(behaviours) > 1:
-            faults.append(f"MIXED {gate}: registers of unlike reset behaviour among {', '.join(registers[:4])}")
+        # Registers that a reset keeps share no gate with registers that it sets or loads. Bits
+        # that load in every cycle may differ in what the reset leaves on their inputs.
+        for condition in CONDITIONS:
+            behaviours = {kind[register][condition] for register in registers}
+            if "kept" in behaviours and len(behaviours) > 1:
+                faults.append(f"MIXED {gate}: registers of unlike reset behaviour in the {condition} reset "
+                              f"among {', '.join(registers[:4])}")
         for condition in CONDITIONS:
             enable = enables[gate][condition]
             opened[condition] += enable == "1"
@@ -213,7 +240,7 @@ def main():
                 elif enable == "1" and behaviour == "reset" and \
                         gated_data[register][condition] != reference_data[register][condition]:
                     faults.append(f"VALUE {register} takes another value in the {condition} reset")
-                elif enable != "1" and behaviour == "reset":
+                elif enable != "1" and behaviour == "reset" and not unchanged[register][condition]:
                     faults.append(f"MISSED {gate} need not open in the {condition} reset, which {register} takes")
 
     print(f"inferred gates {len(inferred)}, register bits behind them {len(behind)}, random patterns {PATTERNS}")

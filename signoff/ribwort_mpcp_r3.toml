@@ -25,3 +25,17 @@ reason = "the chip takes release 3.0 in place of release 2.1 without change at i
 figure = "standard_cell_power_mw"
 value = "clock_power_mw + sequential_power_mw + combinational_power_mw"
 max = 17.96
+
+# FAULTS
+# A gate that opens in every cycle must fail sign-off's equivalence, and a power patch that keeps
+# a register whose next value differs must fail the project's proof of the RTL copy.
+[[fault]]
+name = "r3_gate_enable"
+build = "sh tests/faults/r3_gate_enable.sh"
+fails = "equiv"
+
+[[fault]]
+name = "r3_data_enable"
+build = "sh tests/faults/r3_data_enable.sh"
+command = "make --no-print-directory r3-rtl-proof"
+says = "Unproven"
