@@ -1,7 +1,8 @@
 # CLOCK TREE
 # The layout tool spends skew on timing unless it is bounded. A bound of 40 ps leaves half of the
-# 80 ps allowed for routing and the memory pins. Leaves aim at 50 ps of slew at the slow corner,
-# which keeps the typical corner under 60 ps with fewer levels than the libraries' own aim.
+# 80 ps allowed for routing and the memory pins. Leaves aim at 75 ps of slew at the slow corner,
+# which gave 48.3 ps at the typical corner against its limit of 60 ps and 1,213 tree buffers, where
+# an aim of 65 ps gave 46.9 ps, 1,271 buffers and 0.14 mW more clock power.
 #
 # HOLD
 # Every hold repair mends only the ends that miss the margin. Without -hold_missed_only the tool
@@ -10,7 +11,7 @@
 proc hook_options {step} {
   switch $step {
     clock_tree {
-      return {-max_skew 40 -max_slew 50}
+      return {-max_skew 40 -max_slew 75}
     }
     hold_first -
     hold_again {
