@@ -187,11 +187,12 @@ puts "[llength $spare_pins] spare flop clock pins off the tree"
 # skew and slew come from the layout tool's hooks, where it has them.
 #
 # The buffers are SLVT. Each level of an LVT tree took 25 to 42 ps at SS, and SLVT took 44 ps
-# off core_clk's mean arrival there, for 28 uW more leakage at TT.
+# off core_clk's mean arrival there, for 28 uW more leakage at TT. The root cell serves every net
+# below a clock gate too, so a BUFx8 stands there: with BUFx16f, 469 of them sat behind gates.
 set_cts_config -skip_nets [lmap net $pin_nets {$net getName}]
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_SL \
+  -root_buf BUFx8_ASAP7_75t_SL \
   -buf_list $clock_buffers \
   {*}[step_options clock_tree]
 report_cts -out_file $out/cts.tree
