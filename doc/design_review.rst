@@ -519,10 +519,12 @@ the test or run that covers it.
        synthesis would prove a wrong enable equal to itself.
      - Gates come from synthesis' inference on release 2.1's RTL, and
        release 3.0's netlist is proven equal to release 2.1's RTL with each
-       gate taken as its registers' load enable. No RTL change for power is
-       made yet.
-     - ``make r3-equivalence`` (both jobs ``EQUIVALENT``) and sign-off's
-       equiv and rtl groups on release 3.0's layout, run r27.
+       gate taken as its registers' load enable. The one RTL change for
+       power, ``eco/r3-rtl.patch``, keeps every register's next value and is
+       proven equal to release 2.1's RTL with registers matched.
+     - ``make r3-equivalence`` (both jobs ``EQUIVALENT``) with
+       ``make r3-rtl-proof``, which fails on a planted patch, and sign-off's
+       equiv and rtl groups on release 3.0's layout (runs r27 and r29).
    * - R-51
      - high
      - Release 3.0: a spare flop hung on the nearest leaf could sit behind a
@@ -541,14 +543,16 @@ the test or run that covers it.
        combinational_power_mw`` from a sign-off run with the power group on
        the same bench; the goal is 85% of run r25's 21.135 mW, rounded down
        to 17.96 mW.
-     - The goal in ``signoff/ribwort_mpcp_r3.toml``; run r26 (base) and run
-       r27 (19.616 mW, goal missed, in ``signoff/pending``).
+     - The goal in ``signoff/ribwort_mpcp_r3.toml``; run r26 (base), run
+       r27 (19.616 mW) and run r28 (18.232 mW after two more changes, goal
+       missed, in ``signoff/pending``).
    * - R-53
      - high
      - Release 3.0: a synchronous reset in a shared gate's enable could clock
        state that a one-side reset must keep.
      - A gate holds only registers of one load condition, resets included,
-       as synthesis infers it from release 2.1's RTL.
+       as synthesis infers it from release 2.1's RTL. No gate holds a
+       register that a reset keeps beside one that the reset sets or loads.
      - The equivalence of R-50; ``make r3-gate-resets`` (each gate's enable
        under each domain's reset alone, random patterns, not a proof); the
        locked bench's resets of each domain alone in mid-traffic, in

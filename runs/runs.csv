@@ -34,3 +34,7 @@ r25-eco1,2026-12-22,eco,0.0,0.0,6.9,0,0,9548.3
 r25-release2.0,2026-12-22,final,0.0,0.0,7.2,0,0,9734.5
 r25-release2.1,2026-12-22,eco,0.0,0.0,7.2,0,0,9734.5
 r27-release3.0,2026-12-22,final,0.0,0.0,-0.5,0,0,9176.8
+r28-release3.0-eco,2026-12-22,final,0.0,0.0,4.2,0,0,9177.0
+r28-release3.0-data-enables,2026-12-22,final,0.0,0.0,2.7,0,0,9320.4
+r28-release3.0-tree65,2026-12-22,final,0.0,0.0,1.0,0,0,9248.5
+r28-release3.0-tree75,2026-12-22,final,0.0,0.0,1.2,0,0,9235.4
