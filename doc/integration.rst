@@ -9,7 +9,70 @@ gets.
 Releases
 --------
 
-Release 2.1 is the release handed off. It is release 2.0's routed layout
+Release 3.0 is the layout that ``make handoff`` takes by default. It is not
+signed off: its standard-cell power on the sustained workload is 18.232 mW
+against a goal of 17.96 mW (run r28), and release 2.1 stays the signed-off
+release. Release 3.0 keeps release 2.1's function register for register and
+is laid out anew on release 2.1's die, core and pins, with clock gates
+inferred from the RTL's load conditions, 19 registers loaded only when their
+value changes, and scan chains stitched again after the clock tree.
+
+Against release 2.1, a top sees the following in release 3.0:
+
+- Nothing changes at the pins. The die, the pins, their shapes and layers
+  and the east pin order are release 2.1's.
+- Placement, clock trees, routing and hold buffers are new, and every layer
+  of the GDS differs. The GDS, netlists, SPEF, models and constraints are
+  release 3.0's own and must be taken together.
+- The scan chains are new. Each of the 16 still lies within one clock
+  domain on release 2.1's scan ports, but the order and the lengths differ,
+  so release 3.0 needs test patterns of its own. The lengths are 1,066 for
+  each of the twelve core_clk chains, 1,310 and 1,311 for the two fab_clk
+  chains, 112 for the tod_clk chain and 108 for the apb_clk chain.
+- Hold cells fell from 5,974 (4.13% of the cell area) to 1,324 (1.20%), and
+  worst setup at SS is +33.4 ps against +30.8 ps.
+
+Standard-cell power on the sustained workload by unit, from sign-off's power
+group (release 2.1 from run r26's tables, release 3.0 from run r28), in mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.1
+     - Release 3.0
+   * - ``u_stamper``
+     - 7.062
+     - 6.703
+   * - ``u_framer``
+     - 3.188
+     - 2.907
+   * - ``u_queue_reader``
+     - 3.338
+     - 2.448
+   * - ``g_pair[0]`` to ``g_pair[3]``
+     - 2.715
+     - 2.239
+   * - ``u_ingress``
+     - 1.209
+     - 0.896
+   * - ``u_grant_store``
+     - 0.962
+     - 0.635
+   * - Spare flops and cells
+     - 0.307
+     - 0.528
+   * - ``u_time_base``
+     - 0.399
+     - 0.241
+   * - ``u_mpcpdu_builder``
+     - 0.336
+     - 0.176
+   * - All standard cells (clock, sequential, combinational)
+     - 21.135 (5.056, 11.275, 4.804)
+     - 18.232 (4.799, 8.499, 4.935)
+
+Release 2.1 is release 2.0's routed layout
 with a metal-only ECO (Release 2.1 ECO): an APB access now starts in the
 access phase, when ``apb_psel`` and ``apb_penable`` are both high, instead of
 the setup phase. Three of release 2.0's spare cells were taken, a ``BUFx2``

@@ -26,22 +26,32 @@ rebuilt by `make` byte for byte), `signoff/ribwort_mpcp_eco1.toml` (release
 `signoff/ribwort_mpcp_r21.toml` (release 2.1), with every project check
 passing on each.
 
-**Release 3.0, in progress, not signed off.** Release 3.0 is release 2.1's
-RTL laid out anew on release 2.1's die and pins, with clock gates inferred by
-synthesis from the load conditions that the RTL writes, spare flops off the
-tree while it is built and scan chains stitched again leaf by leaf (the
-plan's section "Release 3.0: power recovery on a new base"). Run r27, its
-first layout and sign-off run (`runs/r27-release3.0.rst`), gave SIGNOFF FAIL
-with 27 groups passing: hold cells 1.25% of the cell area against release
-2.1's 4.13% (target 2.5%, met), setup +21.3 ps against release 2.1's
-+30.8 ps, and standard-cell power 19.616 mW against release 2.1's 21.135 mW,
-short of the 17.96 mW goal. What stays open for release 3.0 stands in
-`signoff/pending`: the power goal, one hold end at FF missing by 0.5 ps, the
-missing record row, and a starting utilization of 52.71% against 54%, since
-the smaller gated netlist sits on release 2.1's fixed die. `make signoff`
-now runs release 3.0 as its fifth configuration and fails on that last
-project check, and the CI floorplan step fails on it too. Its routed layout
-is in `doc/layout_r3.png`.
+**Release 3.0, laid out, not signed off: its power goal is missed.**
+Release 3.0 is release 2.1's function, register for register, laid out anew
+on release 2.1's die and pins (the plan's section "Release 3.0: power
+recovery on a new base"). Synthesis infers clock gates from the load
+conditions that the RTL writes, a patch loads 19 low-activity registers only
+when their next value differs (`eco/r3-rtl.patch`, proven equal to release
+2.1's RTL by `make r3-rtl-proof`), the spare flops stay off the tree while it
+is built and the chains are stitched again leaf by leaf, and the final stage
+mends the last hold ends by ECO. Run r28 (`runs/r28-release3.0-power.rst`)
+measured each change on a layout of its own:
+
+| Figure | Release 2.1 (run r25) | Release 3.0 (run r28) |
+|---|---|---|
+| Standard-cell power on the workload | 21.135 mW | 18.232 mW, 86.3% (goal 17.96 mW, 85%) |
+| Clock, sequential, combinational | 5.056, 11.275, 4.804 mW | 4.799, 8.499, 4.935 mW |
+| Worst setup, worst hold | +30.8 ps, +7.2 ps | +33.4 ps, +1.2 ps |
+| Hold cells | 5,974, 4.13% | 1,324, 1.20% (target 2.5%) |
+| core_clk skew and insertion, SS | see run r25 | 41.0 ps, 299.5 ps |
+| Clock slew at TT | see run r25 | 48.3 ps (limit 60 ps) |
+
+The power goal stands in `signoff/pending` with its best figure: what is left
+sits mostly in pipelines whose registers change in nearly every cycle, which
+only a change of register values in idle cycles could gate. Release 3.0 is
+the hand-off's default layout (`make handoff`), and `make signoff` signs off
+all five releases; release 3.0's configuration ends SIGNOFF OPEN on the
+pending goal. Its routed layout is in `doc/layout_r3.png`.
 
 ## Releases
 
@@ -142,7 +152,8 @@ design. `build/` holds every result.
 | `make bench` | the twelve bench runs in Verilator |
 | `make place`, `make layout` | release 1.0: synthesis and layout to detailed placement, or to the routed database, GDS and picture |
 | `make r2-place`, `make r2-layout` | release 2.0: release 1.1's synthesis, laid out on the frozen die with the spare stage, in `build/r2/flow` |
-| `make handoff` | release 2.1's hand-off views in `build/r21/flow/handoff`, from release 2.1's layout, which `make r21-layout` builds first where it is missing or its sources changed (GDS, LEF, netlist with and without supplies, SPEF, Liberty and SDC for each mode and corner, east pin order, hold tally without the unused spares, and the mask layers that differ from release 2.0's GDS), read back and checked, and every model compared with flat timing at SS, TT and FF |
+| `make handoff` | release 3.0's hand-off views in `build/r3/flow/handoff`, from release 3.0's layout, which `make r3-layout` builds first where it is missing or its sources changed (GDS, LEF, netlist with and without supplies, SPEF, Liberty and SDC for each mode and corner, east pin order and hold tally without the unused spares), read back and checked, and every model compared with flat timing at SS, TT and FF |
+| `make handoff HANDOFF_LAYOUT_DIR=build/r21/flow` | release 2.1's views in `build/r21/flow/handoff`, with the mask layers that differ from release 2.0's GDS |
 | `make handoff HANDOFF_LAYOUT_DIR=build/r2/flow` | release 2.0's views in `build/r2/flow/handoff` |
 | `make handoff HANDOFF_LAYOUT_DIR=build/eco1/flow` | release 1.1's views, from the ECO's layout, in `build/eco1/flow/handoff`; `HANDOFF_LAYOUT_DIR=build/flow` gives release 1.0's in `build/handoff`, and any other folder with a final layout is taken as it stands, its views in its own `handoff` folder |
 | `make handoff-doc HANDOFF_RUN=rNN` | the generated tables of `doc/integration.rst` (east pins, clock arrivals, hold buffers, scan chains, corrections at the ports bounded without clock latency) rewritten from the layout handed off |
@@ -158,8 +169,10 @@ design. `build/` holds every result.
 | `make r21-checks`, `make r21-checks-faults` | the project's checks on release 2.1's layout, with the spare check holding the ECO's used spares to their new wiring, and each run once on a planted defect |
 | `make r21-drc-draws`, `make r21-drc-windows` | further DRC draws of release 2.1 with `--seed 1` and `--seed 2`, and the check that every changed wire lies in a window that a passing draw ran |
 | `make r3-synth`, `make r3-layout` | release 3.0: release 2.1's RTL synthesized with inferred clock gates and its clock muxes restored, in `build/r3/synth`, and laid out on release 2.1's die and pins with spares placed afresh, in `build/r3/flow` |
-| `make r3-equivalence`, `make r3-gate-resets` | release 3.0's netlist against release 2.1's RTL in three steps (the RTL copy's clock mux, the gated netlist with its gates as load enables, the restored netlist against the gated one), and each inferred gate's enable under each domain's reset on random patterns |
+| `make r3-equivalence`, `make r3-gate-resets` | release 3.0's netlist against release 2.1's RTL in three steps (the RTL copy's clock mux and power patch, the gated netlist with its gates as load enables, the restored netlist against the gated one), and each inferred gate's enable under each domain's reset on random patterns |
 | `make r3-checks`, `make r3-checks-faults` | the project's checks on release 3.0's layout, with its hold cells held to 2.5%, and each run once on a planted defect, the spare check also on a free spare flop hung below a clock gate |
+| `make r3-rtl-proof` | the power patch's RTL copy against release 2.1's RTL, flattened, with every register matched to its twin (part of `make r3-copy-check`) |
+| `make r3-register-checks` | all twelve bench runs with `tests/r3_register_checks.sv` bound into release 2.1's RTL: the tail byte count and the reader's taken and doomed counts (part of `make r3-checks`) |
 | `make hold-trace` | release 1.0's and 2.0's clock trees built again from their placed databases, clock arrivals by branch, the pins that hold cells end on, and a trial with the spare flops off the tree (run record r22) |
 | `make signoff` | the whole flow from a clean checkout, the ECO, release 2.0's layout and release 2.1's ECO on it, release 1.0's and 2.0's rebuilt DEFs against runs r15 and r20 (`release1.0-identity`, `release2.0-identity`), for each release the project's checks beside a full `signoff` run, and release 2.1's further DRC draws and window check (`make -j3 signoff` runs the releases side by side) |
 
