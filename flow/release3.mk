@@ -19,12 +19,15 @@ r3-synth: $(R3_NETLIST)
 # SYNTHESIS COPY
 # Taken from release 2.1's patched copy by its files rather than its stamp, because the stamp is
 # older than any fresh checkout and remaking it would rebuild release 2.1's source folder and
-# netlist. A missing copy is made by r21-source. Only the RTL is copied, and the description
+# netlist. A missing copy is made through release 2.1's stamp, which then comes first. Only the RTL is copied, and the description
 # still names release 2.1's bench, which holds for release 3.0. The power patch loads the
 # registers of eco/r3-data-enables.txt only when their next value differs, which synthesis then
 # gates; scripts/data_enables.py writes it from that list.
 R3_PATCH := eco/r3-rtl.patch
 R3_PATCHED_FILES = $(shell sed -n 's|^+++ b/rtl/||p' $(R3_PATCH))
+
+$(filter $(R21_SOURCE)/%,$(R21_RTL)): | $(R21_SOURCE)/patched
+	@test -f $@
 
 $(R3_SOURCE)/copied: $(R21_RTL) eco/r3-clock-mux-wire.v $(R21_DESIGN) $(R3_PATCH)
 	rm -rf $(R3_SOURCE)
