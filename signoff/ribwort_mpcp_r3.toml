@@ -38,4 +38,4 @@ fails = "equiv"
 name = "r3_data_enable"
 build = "sh tests/faults/r3_data_enable.sh"
 command = "make --no-print-directory r3-rtl-proof"
-says = "Unproven"
+says = "Unproven $equiv"
