@@ -49,9 +49,10 @@ measured each change on a layout of its own:
 The power goal stands in `signoff/pending` with its best figure: what is left
 sits mostly in pipelines whose registers change in nearly every cycle, which
 only a change of register values in idle cycles could gate. Release 3.0 is
-the hand-off's default layout (`make handoff`), and `make signoff` signs off
-all five releases; release 3.0's configuration ends SIGNOFF OPEN on the
-pending goal. Its routed layout is in `doc/layout_r3.png`.
+the hand-off's default layout (`make handoff`). `make signoff` runs all
+five configurations. In run r29 (`runs/r29-signoff.rst`) release 3.0's passed
+29 groups and every project check, and failed on the pending goal and
+record row. Its routed layout is in `doc/layout_r3.png`.
 
 ## Releases
 
@@ -69,8 +70,9 @@ Release 1.0's RTL and constraints are unchanged in this tree, and so are
 release 2.0's sources. The layout scripts are shared, release 2.0's own
 settings reach only its own make, and `make signoff` fails unless release
 1.0's rebuilt `final.def` has run r15's SHA-256 and release 2.0's has run
-r20's. Release 2.1's ECO stage starts from that DEF. The commits after
-2adc00b change only the README, the tools' notes and the run records, none of which a layout stage, a check or a sign-off run reads.
+r20's. Release 2.1's ECO stage starts from that DEF. Later commits add
+release 3.0, and run r29 rebuilt and signed off releases 1.0 to 2.1 again
+from commit b13870d, with the same DEFs.
 
 ## Targets and results
 
@@ -178,7 +180,33 @@ design. `build/` holds every result.
 
 ## What is closed and what is open
 
-All four releases are signed off. Run r25 (`runs/r25-signoff.rst`) built
+Release 3.0 is not signed off. Open for it:
+
+- The power goal. Three changes, each measured by sign-off's power group on
+  a layout of its own (runs r27 and r28), took standard-cell power from
+  21.135 to 18.232 mW, 86.3% against the goal of 85% (17.96 mW). The rest
+  sits mostly in the stamper's, framer's and queue reader's pipelines, whose
+  registers change in nearly every cycle. Gating them on their stage valids
+  would leave other register values in idle cycles than release 2.1's, so
+  that change was not made. The goal stands in `signoff/pending`, and so
+  release 3.0's configuration fails under `--release`.
+- The record row: no run has recorded release 3.0's figures with `--record`,
+  which waits for its sign-off.
+- The two mutant survivors below also survive in release 3.0's draw. The
+  register checks of `make r3-register-checks` kill `tail_now[2]` in a bench
+  build of their own, but sign-off's mutant runs cannot see them.
+
+Closed for release 3.0: the hold target (1.20% of the cell area against
+2.5%), the hold ECO of the final stage, setup +33.4 ps against release 2.1's
++30.8 ps, the starting utilization judged on the die that release 2.1's
+synthesis fixed (54.3%, with release 3.0's own 52.7% as a note), the proofs
+of the gated netlist and of the power patch against release 2.1's RTL, and
+the hand-off on release 3.0's layout.
+
+Releases 1.0 to 2.1 are signed off. Run r29 (`runs/r29-signoff.rst`)
+signed them off again from a new clone and an empty build folder, with the
+same DEFs, and ran release 3.0's configuration, which fails under
+`--release` on its pending goal and record row alone. Run r25 (`runs/r25-signoff.rst`) built
 release 1.0, the ECO, release 2.0 and release 2.1 from a new checkout with an
 empty build folder, and `signoff run --release` ended SIGNOFF PASS on each
 configuration, its lock group among the groups passed. Every project check
