@@ -569,6 +569,16 @@ change. A scratch build that cleared bit 2 on every decision that keeps the
 value passed all twelve runs, ``lengths`` with every last-word byte count
 among them.
 
+For release 3.0, ``tests/r3_register_checks.sv`` binds two checkers into
+release 2.1's RTL, run by ``make r3-register-checks`` through all twelve
+bench runs: the tail byte count must hold through every decision that does
+not write it, and each port's taken and doomed counts must follow a count
+kept from the reader's own reads and pops. The first fails every run when
+``tail_now[2]`` is cleared on a keeping decision. Sign-off's mutant runs
+build the bench around a flattened copy of the design, where the checkers
+have nothing to bind to, so both mutants still survive there. ``doomed[2]``
+stuck at 0 changes no signal in any run.
+
 Local runs
 ----------
 
