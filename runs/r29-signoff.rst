@@ -28,7 +28,8 @@ release 3.0's frozen table reads, and release 3.0's.
 
 Beside them, ``.ci/run`` ran in a fresh clone of commit b13870d with an empty
 HOME: 9 of 9 steps passed in 776 s (function 744 s, early 536 s,
-equivalence 242 s).
+equivalence 242 s). At commit d094194, after the fixes below, it passed 9
+of 9 again in 522 s.
 
 Results
 -------
