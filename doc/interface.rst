@@ -199,13 +199,15 @@ side too, for every register but ``ID``).
      - Control side
    * - ``rst_fab_n``
      - ``fab_tready`` and ``fab_credit`` low. Queue write pointers, frame-end
-       records and in-frame state are kept. After it, each frame that was
-       being received is ended as aborted, and its remaining beats, up to and
-       including ``fab_tlast``, are dropped with a credit each. Then one credit
-       is returned for each free entry of each port.
+       records and in-frame state are kept. Each frame that was being
+       received is ended as aborted when the reset acts. After the reset, the
+       remaining beats of each such frame, up to and including ``fab_tlast``,
+       are dropped with a credit each. Then one credit is returned for each
+       free entry of each port.
      - Carries on. A frame ended as aborted is dropped if it has not started
        on the line, else it ends with /E/. Either way it counts in
-       ``DROP_COUNT``.
+       ``DROP_COUNT``. A frame on the line that runs out of entries after the
+       reset acts ends as aborted, not as an underrun.
      - No effect.
      - No effect.
    * - ``rst_core_n``
@@ -214,8 +216,10 @@ side too, for every register but ``ID``).
      - East output idle, ``dba_grant_ready`` low. Grant rings, the stamp log,
        the MPCP time, the ToD copy, every register in the core side and the
        TDM and codeword alignment are cleared. Queue read pointers and in-frame
-       state are kept. After it, each frame whose header the reader had taken
-       is dropped up to its frame-end record, and counted.
+       state are kept. After it, each port drops the frame it was sending,
+       and the next frame of its queue if the core side had read that
+       frame's header ahead (see Credits), a disabled port too. Each counts
+       in ``DROP_COUNT``, so at most two frames a port at each reset.
      - No effect.
      - An access completes with ``apb_pslverr`` and has no effect.
    * - ``rst_tod_n``
@@ -227,7 +231,9 @@ side too, for every register but ``ID``).
    * - ``rst_apb_n``
      - No effect.
      - No effect. No register write is lost, repeated or invented: an access
-       that had not reached the core side is dropped.
+       that had not reached the core side is dropped. A ``LOG_HEAD_LO`` read
+       abandoned after it reached the core side still takes its entry from
+       the log.
      - No effect.
      - Access in progress is abandoned; ``apb_pready`` low.
 
@@ -271,15 +277,24 @@ and so on, so the word of cycle *c* belongs to port ``(c - s) mod 8``, where *s*
 is a strobe cycle. The block aligns its TDM count to the first strobe after a
 core reset, and sends only idle words until then. A later strobe that
 disagrees with the count realigns it and increments
-``STROBE_REALIGN_COUNT``. Every frame or MPCPDU in progress then ends with an
-/E/ word, and the rest of a cut frame's entries are dropped. A missing strobe
-is not an error.
+``STROBE_REALIGN_COUNT``. With *s* the cycle of that strobe, the words of
+cycles *s* to *s* + 7 still follow the old count, those of cycles *s* + 8 to
+*s* + 15 are idle, and from cycle *s* + 16 on the words follow the new count.
+Every frame or MPCPDU in progress then ends with an /E/ word in its port's
+first data slot from cycle *s* + 16 on, and the rest of a cut frame's entries
+are dropped. A cut MPCPDU or PTP event frame still writes its log entry. A PTP
+event frame cut before its correctionField is logged as uncorrected and
+counts in ``PTP_UNCORRECTED_COUNT``. The descriptor of a cut MPCPDU is not
+sent again. The cut itself counts in no counter but
+``STROBE_REALIGN_COUNT``. A missing strobe is not an error.
 
 Each port's slots are grouped in codewords of 31. The first 27 slots carry the
 port's MAC stream, the last 4 are parity slots. The PCS asserts
 ``pcs_codeword_flag`` in the slot that is the first of a new codeword. The
 block keeps a per-port codeword position aligned to the flag. Until a port has
-seen its first flag after a core reset it sends only idle words. A flag in a
+seen its first flag after a core reset it sends only idle words. That first
+flag aligns the port without counting in ``CW_REALIGN_COUNT``. A flag in the
+cycle of the first strobe after a core reset is not seen. A later flag in a
 slot whose position is not 0 realigns the position and increments
 ``CW_REALIGN_COUNT``; a missing flag is not an error. A realignment affects the
 port's next slot onwards.
@@ -320,7 +335,10 @@ A port ends a frame with a word of /E/ in all eight lanes when a data entry it
 needs has not arrived (an underrun) or when the frame was aborted on the
 fabric side after it started. Such a frame has no FCS or /T/, and the receiver
 discards it. Underruns count in ``UNDERRUN_COUNT``, aborted frames in
-``DROP_COUNT``.
+``DROP_COUNT``. A frame counts in one counter only, that of whatever ended it
+first on the line, so a frame that underran and was then aborted counts as an
+underrun. A dropped frame, or the rest of a frame ended with /E/, is discarded
+at one entry per slot of its port, and the port's next frame waits that long.
 
 Merge order
 ~~~~~~~~~~~
@@ -333,14 +351,15 @@ preference:
 3. idle.
 
 A frame may start once its header and 32 data entries, or its whole frame, are
-queued, and (for a PTP event frame) a stamp context of the port is free. Each
-port's frames and MPCPDUs leave in the order they arrived. A frame that has
-started is never interleaved with another on its port.
+queued, and (for a PTP event frame) a stamp context of the port is free. A
+port's frames leave in the order they arrived, and so do its MPCPDUs. A frame
+that has started is never interleaved with another on its port.
 
 A port that is disabled in ``PORT_ENABLE`` finishes the frame or MPCPDU in
 progress and then sends idle words. Its queue keeps its frames (they hold the
-fabric's credits), its grant ring is emptied, and descriptors that arrive for
-it are accepted, discarded and counted in ``GRANT_DISCARD_COUNT``.
+fabric's credits), but for those that a core reset drops (see Resets). Its
+grant ring is emptied without counting, and descriptors that arrive for it
+are accepted, discarded and counted in ``GRANT_DISCARD_COUNT``.
 
 Latency and stamps
 ~~~~~~~~~~~~~~~~~~
@@ -386,7 +405,9 @@ MPCPDUs
 
 An MPCPDU is a 64-byte frame (60 bytes and the FCS), 72 bytes with its
 preamble. Its preamble carries the descriptor's LLID. A descriptor with LLID
-0x7FFE (broadcast) gives a DISCOVERY GATE, any other a GATE.
+0x7FFE (broadcast) gives a DISCOVERY GATE, any other a GATE. A frame from the
+fabric that is itself an MPCPDU leaves as it came, with no timestamp and no
+log entry.
 
 .. list-table::
    :header-rows: 1
@@ -458,8 +479,8 @@ for one cycle after each transferred first beat of a frame, while the header
 entry is written. The source follows AXI4-Stream rules: it holds a beat until
 it transfers.
 
-A frame is 60 to 1518 bytes from the destination address up to the FCS, which
-the source does not send and the block adds. It is 4 to 95 beats on one
+The source sends a frame of 60 to 1518 bytes, from the destination address
+to the last data byte, and the block adds the FCS. It is 4 to 95 beats on one
 ``fab_tdest``. Every beat but the last has ``fab_tkeep`` all ones; the last has
 1 to 16 ones from lane 0 up. On the first beat ``fab_tuser[15:0]`` is the
 LLID, ``fab_tuser[47:16]`` the ingress nanoseconds and ``fab_tuser[63:48]``
@@ -473,18 +494,20 @@ Each port has 64 queue entries of 16 bytes. A frame of *b* beats takes *b* + 1
 entries (a header entry and one per beat), so a 1518-byte frame takes 96 and
 passes through the queue cut-through. The source spends one credit per entry:
 two on a frame's first beat, one on each later beat. It must not send a beat
-without the credits for it. A later beat sent without credit is dropped and its
-frame is ended as aborted. A first beat sent without credit is dropped with
-the rest of its frame, up to and including ``fab_tlast``. Such a frame never
-enters the queue, so the core side does not see it and it does not count in
-``DROP_COUNT``.
+without the credits for it. The block takes a beat whenever its queue has room
+for it, whatever the source's count. A first beat without room is dropped with
+the rest of its frame, up to and including ``fab_tlast``, and is not counted.
+A later beat without room is dropped with the rest of its frame up to
+``fab_tlast``, and the frame is ended as aborted.
 
 A high cycle of ``fab_credit[p]`` returns one entry of port *p*. Entries
 return as the core side reads or drops them, at most one per port per cycle,
-some cycles after the read. The traffic manager clears its own count when
-``rst_fab_n`` is asserted. After each fabric reset (joint or alone) the block
-returns one credit per free entry of each port, one per cycle, so that the
-source's count equals the free entries. Beats dropped on the fabric side
+some cycles after the read. The core side reads ahead of the line up to the
+head frame's header and four data entries, on a disabled port too. The
+traffic manager clears its own count when ``rst_fab_n`` is asserted. After
+each fabric reset (joint or alone) the block returns one credit per free entry
+of each port, one per cycle, so that the source's count equals the free
+entries. Beats dropped on the fabric side
 return their credits at once.
 
 Grant interface
@@ -495,19 +518,20 @@ A descriptor transfers when ``dba_grant_valid`` and
 the LLID in ``[15:0]``, the grant start time in ``[47:16]`` (MPCP time units)
 and the grant length in ``[63:48]``.
 
-Each port has a ring of 32 descriptors in the grant memory. Descriptors
-enter a shared two-entry buffer, which writes one into the memory in every
-cycle in which the MPCPDU builder does not read it. ``dba_grant_ready[p]`` is
-a register output. It is high while the core side is out of reset, port *p*'s
-ring has room for one more descriptor (counting those accepted but not yet
-written), and the buffer has room. A full ring therefore holds back only its
-own port. Since the inputs are registered before the block sees them, a ring
-with room for exactly one more shows its ready in every other cycle. The
-buffer holds back every port only while reads take the memory, at most one
-cycle for each descriptor read. So the number of cycles in which a port with
-room for two or more sees its ready low never exceeds the number of
-descriptors read so far plus two. Descriptors of one port leave as MPCPDUs in the order
-they were accepted. Descriptors for a disabled port are accepted and
+Each port has a ring of 32 descriptors in the grant memory. A port holds up to
+33 descriptors, its ring of 32 and one that the MPCPDU builder has read.
+Descriptors enter a shared two-entry buffer, which writes one into the memory
+in every cycle in which the MPCPDU builder does not read it.
+``dba_grant_ready[p]`` is a register output. It is high while the core side is
+out of reset, port *p*'s ring has room for one more descriptor (counting those
+accepted but not yet written), and the buffer has room. A full ring therefore
+holds back only its own port. Since the inputs are registered before the block
+sees them, a ring with room for exactly one more shows its ready in every other
+cycle. The buffer holds back every port only while reads take the memory, at
+most one cycle for each descriptor read. So the number of cycles in which a
+port with room for two or more sees its ready low never exceeds the number of
+descriptors read so far plus two. Descriptors of one port leave as MPCPDUs in
+the order they were accepted. Descriptors for a disabled port are accepted and
 discarded.
 
 Time
@@ -518,7 +542,12 @@ is the time of edge *e*. Between edges the ToD advances with real time. The
 block samples it continuously and keeps a copy on core_clk that advances by
 0.8 ns per core cycle and is realigned from each sample. The copy is valid from
 the first sample after a reset of the time or core side. ``STATUS.TOD_VALID``
-shows it. A rising edge of ``tod_pps`` increments ``PPS_COUNT``.
+shows it. A rising edge of ``tod_pps`` increments ``PPS_COUNT`` 10 to 70 ns
+after it. Rising edges at least 7 tod_clk cycles apart are each counted, and
+closer ones can be counted as one. An edge during a core reset is counted once
+the reset ends, except one in the first 3 tod_clk cycles after the reset acts,
+which can be lost. An edge just before the reset acts is cleared with the
+count.
 
 The MPCP time is a 32-bit count of 16 ns units. It is 0 after a core reset,
 advances every 20 core cycles, and is loaded by a write of ``MPCP_TIME``; it
@@ -586,7 +615,9 @@ effect. Core-side registers return to their reset values with ``rst_core_n``.
      - ``MPCP_TIME``
      - RW
      - 0
-     - Write loads the MPCP time; read returns it
+     - Write loads the MPCP time; read returns it. Bytes that a write leaves
+       out come from the count of up to two cycles before the load, so the
+       time can lose one step. Write it whole
    * - 0x020
      - ``STATUS``
      - RO
@@ -622,7 +653,7 @@ effect. Core-side registers return to their reset values with ``rst_core_n``.
      - ``GRANT_DISCARD_COUNT``
      - RO
      - 0
-     - ``[15:0]`` descriptors discarded for disabled ports
+     - ``[15:0]`` descriptors that arrived for a disabled port
    * - 0x094
      - ``LOG_OVERFLOW_COUNT``
      - RO
@@ -686,7 +717,10 @@ the change, 2 to 3 cycles after the pin.
    * - Single access to a core-side register
      - 3
      - 4
-   * - ``ID`` read
+   * - Access to an address not listed
+     - 3, with ``apb_pslverr``
+     - 4, with ``apb_pslverr``
+   * - ``ID`` read or write
      - 0
      - 1
    * - Core-side access just after another, ``apb_psel`` held high between
@@ -726,7 +760,8 @@ shortest length allowed.
 Stamp log
 ~~~~~~~~~
 
-Every MPCPDU and every PTP event frame that leaves writes one 64-bit entry.
+Every MPCPDU built from a descriptor and every PTP event frame that leaves
+writes one 64-bit entry.
 Release 1.1 adds the messageType of a PTP entry and the kind of GATE of an
 MPCPDU entry, in bits that release 1.0 writes as 0:
 
@@ -772,7 +807,9 @@ order, wrapping at 2^16. The log holds 256 entries. When it is full a new
 entry is dropped, its sequence number is still used, and
 ``LOG_OVERFLOW_COUNT`` increments. Entries of one port are logged in their
 departure order; the order among ports is free. A ``LOG_HEAD_LO`` read of an
-empty log returns 0 and sets ``LOG_HEAD_HI`` to 0.
+empty log returns 0 and sets ``LOG_HEAD_HI`` to 0. Port 0's first GATE entry
+after a core reset also reads 0 in ``LOG_HEAD_LO``, so software reads
+``LOG_COUNT`` first.
 
 Where requests meet
 -------------------

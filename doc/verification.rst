@@ -106,16 +106,17 @@ Runs
      - Checks
      - Covers
    * - ``workload``
-     - Untagged 1518-byte frames on all eight ports, with one GATE per port
-       every 16 frames.
+     - Untagged frames of 1514 bytes from the destination address to the
+       last data byte on all eight ports, with one GATE per port every 16
+       frames.
      - ``FIGURE frame_gbps`` over 115 codewords of every port once all ports
        send, which fails below 68.6 Gb/s. No data slot is left idle beyond the
        gap rule.
      - R-2, R-8
    * - ``small``
-     - 64-byte frames on all ports.
+     - 60-byte frames on all ports.
      - ``FIGURE small_frame_gbps`` over 22 codewords, two repeats of the
-       11-codeword pattern of 64-byte frames and parity slots, against its
+       11-codeword pattern of 60-byte frames and parity slots, against its
        ideal of 57.0 Gb/s, with the workload's margin.
      - R-8
    * - ``lengths``
@@ -141,11 +142,11 @@ Runs
      - Corrections within 800 ps in every eighth of the core period.
      - R-10
    * - ``reset_fab``
-     - ``rst_fab_n`` alone at beat 40 of a 1518-byte frame on a backlogged
+     - ``rst_fab_n`` alone at beat 40 of a 95-beat frame on a backlogged
        port, and again later. Then, on port 5 while the others send, a
        95-beat frame whose source stops after exactly 40 beats until the
        reset has begun, once already on the line and once queued behind a
-       1518-byte frame, with two frames behind it. Then on every port a frame
+       1514-byte frame, with two frames behind it. Then on every port a frame
        cut after its first one or two beats, whose header the core side has
        fetched, while the port sends MPCPDUs. APB reads the log all along.
      - The frame cut at beat 40 ends with /E/ or is absent, and with /E/ when
@@ -159,10 +160,10 @@ Runs
        against the request of an APB read of a core-side register, with
        codeword flags stopped. Then ``rst_core_n`` alone in mid-traffic, with
        APB reads during it and a descriptor and an APB access in the first
-       cycle after it, and again among 1518-byte frames half a round of
+       cycle after it, and again among 1514-byte frames half a round of
        slots later in phase. Then, on port 6 while the others send,
        ``rst_core_n`` alone with a 95-beat frame at exactly beat 40, once on
-       the line and once queued behind a 1518-byte frame, with two frames
+       the line and once queued behind a 1514-byte frame, with two frames
        behind it.
      - Each read across a short reset ends within 20 cycles with the reset
        value or ``apb_pslverr``. Idle east output and low ready during the
@@ -199,8 +200,8 @@ Runs
        beat sent without credit into a disabled port's full queue, inside a
        frame and as a frame's first beat. A slot strobe that moves on an
        idle line, and one that moves by five cycles while every port is in
-       the middle of a 1518-byte frame, with two frames queued behind each.
-       Then on every port at once a 1518-byte frame whose source pauses
+       the middle of a 1514-byte frame, with two frames queued behind each.
+       Then on every port at once a 1514-byte frame whose source pauses
        before its 32nd beat, and one that starves after 40 beats.
      - /E/ and ``UNDERRUN_COUNT``, ``CW_REALIGN_COUNT`` exactly and
        ``STROBE_REALIGN_COUNT``. Each beat without credit returns its
@@ -252,24 +253,9 @@ Readings of the interface note
 
 Where the note leaves a choice, the bench takes these readings:
 
-- A frame from the fabric is 60 to 1518 bytes without its FCS, so 64 to 1522
-  bytes on the line.
-- The first strobe and the first codeword flag after a core reset align
-  without counting. A flag on a port whose position is not 0 counts once.
 - After a strobe that moves the TDM count, each port's codeword position is
   unknown until its next flag, so ``CW_REALIGN_COUNT`` is read again then.
   The bench starts no frame on a port in that time.
-- The block cannot act on a strobe before its input register has taken it,
-  and the decision for a slot is taken 6 cycles ahead, reading inputs
-  registered by the cycle before (Ribwort-MPCP plan, Fixed latency). The
-  words of the moving strobe's cycle and the seven after it were therefore
-  decided under the old count, and the bench gives them to the old count's
-  ports. Until the strobe itself arrives, words also follow the old count.
-- A frame cut by a moved strobe ends with /E/ and counts in neither
-  ``DROP_COUNT`` (frames dropped or ended after an abort or a core reset)
-  nor ``UNDERRUN_COUNT``. Only ``STROBE_REALIGN_COUNT`` counts the event.
-  The bench moves the strobe with no MPCPDU and no PTP event frame in
-  progress, since the note does not say whether a cut one is logged.
 - ``tod_pps`` marks the second boundary, so it is high at the tod_clk edge
   whose ``tod_time`` is a whole second. The bench's source therefore places
   the boundary on an edge.
@@ -287,19 +273,14 @@ Where the note leaves a choice, the bench takes these readings:
 - The grant memory's reads can hold ``dba_grant_ready`` low for a port whose
   ring has room. The bench cannot see the reads, so it bounds them by the
   descriptors accepted for enabled ports since the core reset, less those
-  surely unread. It takes from the plan (Ribwort-MPCP plan, Units and their
-  interfaces) that each port prefetches one descriptor, so of the
-  descriptors a port still owes, all but the one on its line and the one
-  prefetched are unread. A port whose ring surely has room for two or more
-  (at most 30 descriptors not yet sent) may see its ready low in no more
-  cycles than that bound plus two.
+  surely unread. A port can hold one descriptor that the MPCPDU builder has
+  read (Ribwort-MPCP interface, Grant interface), so of the descriptors a
+  port still owes, all but the one on its line and the one read are unread. A
+  port whose ring surely has room for two or more (at most 30 descriptors not
+  yet sent) may see its ready low in no more cycles than that bound plus two.
 - A frame aborted on the fabric side before its 32nd data beat was sent has
   neither its 32 data entries nor all of its entries queued, so it cannot
   have started, and the note then wants it dropped without /E/.
-- An ``MPCP_TIME`` write honors ``apb_pstrb``: a byte left out keeps the
-  running count's byte. Since the load may restart the 20-cycle step under
-  way, the low bytes after a load of the top byte alone may lag the old
-  count by one step.
 - Test mode with ``scan_en`` low runs every side on ``scan_clk`` as in
   function, since ``test_mode`` selects ``scan_clk`` on every tree and the
   clock gates then follow their enables. The bench takes ``scan_clk`` as the
@@ -307,15 +288,6 @@ Where the note leaves a choice, the bench takes these readings:
   and the outputs, each driven from a register, change only just after them.
   It sets ``test_mode`` only while every clock is stopped and every side is
   in reset.
-- A core reset drops the frame in progress on each port and at most one more
-  whose header the reader may hold. Each counts in ``DROP_COUNT``.
-- The rest of a starved frame is discarded without counting in
-  ``DROP_COUNT``.
-- A frame ended by a beat sent without credit loses the rest of its beats up
-  to ``fab_tlast``, as after a fabric reset, and the next frame is whole.
-- A frame whose first beat is sent without credit never reaches the queue.
-  Counters count core-side events, so it does not count in ``DROP_COUNT``,
-  while a frame cut after its first beat does.
 - The MPCP time starts counting from 0 within 20 cycles before and 60 after
   ``rst_core_n`` rises.
 - The ToD copy may be valid or not from ``rst_tod_n`` or ``rst_core_n``
