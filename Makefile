@@ -17,6 +17,7 @@ all: place
 -include flow/release2.mk
 -include flow/release21.mk
 -include flow/release3.mk
+-include flow/release31.mk
 -include flow/handoff.mk
 -include scripts/hold_trace.mk
 
