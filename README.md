@@ -54,6 +54,17 @@ five configurations. In run r29 (`runs/r29-signoff.rst`) release 3.0's passed
 29 groups and every project check, and failed on the pending goal and
 record row. Its routed layout is in `doc/layout_r3.png`.
 
+**Release 3.1, in work: seven repairs of release 2.1's RTL.** Release 3.1
+is release 2.1's RTL with repairs of its queues, resets, slot count and APB
+response (`eco/r31-rtl.patch`), built on release 3.0's flow
+(`flow/release31.mk`, `signoff/ribwort_mpcp_r31.toml`). Four bench runs
+added by `eco/r31-bench.patch` each fail on release 2.1's RTL. On the
+repaired RTL 14 of the bench's 16 runs pass, and `repair_queues` and
+`repair_resets` fail on credit counts after aborted frames and reset
+overlaps and on frames cut by joint resets (run record
+`runs/r30-release3.1-repairs.rst`). Release 3.1 is not laid out, and
+neither `make signoff` nor CI runs it yet.
+
 ## Releases
 
 A release is named by its commit. It is rebuilt by running its command in a
@@ -172,6 +183,7 @@ design. `build/` holds every result.
 | `make r21-drc-draws`, `make r21-drc-windows` | further DRC draws of release 2.1 with `--seed 1` and `--seed 2`, and the check that every changed wire lies in a window that a passing draw ran |
 | `make r3-synth`, `make r3-layout` | release 3.0: release 2.1's RTL synthesized with inferred clock gates and its clock muxes restored, in `build/r3/synth`, and laid out on release 2.1's die and pins with spares placed afresh, in `build/r3/flow` |
 | `make r3-equivalence`, `make r3-gate-resets` | release 3.0's netlist against release 2.1's RTL in three steps (the RTL copy's clock mux and power patch, the gated netlist with its gates as load enables, the restored netlist against the gated one), and each inferred gate's enable under each domain's reset on random patterns |
+| `make r31-release-source`, `make r31-synth`, `make r31-layout` | release 3.1: the patched copy in `build/r31/src`, its gated synthesis with the power patch written into the build, and its layout with release 3.0's settings in `build/r31/flow` |
 | `make r3-checks`, `make r3-checks-faults` | the project's checks on release 3.0's layout, with its hold cells held to 2.5%, and each run once on a planted defect, the spare check also on a free spare flop hung below a clock gate |
 | `make r3-rtl-proof` | the power patch's RTL copy against release 2.1's RTL, flattened, with every register matched to its twin (part of `make r3-copy-check`) |
 | `make r3-register-checks` | all twelve bench runs with `tests/r3_register_checks.sv` bound into release 2.1's RTL: the tail byte count and the reader's taken and doomed counts (part of `make r3-checks`) |
