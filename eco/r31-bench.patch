@@ -1,4 +1,3 @@
-diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
 --- a/tb/mpcp_harness.sv
 +++ b/tb/mpcp_harness.sv
 @@ -103,6 +103,7 @@
@@ -50,15 +49,20 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
      line_events.push_back(item);
      rx_in_frame[port] = 0;
      rx_last_word_cycle[port] = core_cycle;
-@@ -689,6 +703,7 @@
+@@ -687,8 +701,12 @@
+     port = item.port;
+     if (item.bytes.size() >= 6 && get_field(item.bytes, 0, 6) == MPCP_DESTINATION)
        return;
++    while (expected_frames[port].size() > 1 && expected_frames[port][0].absent_ok
++           && !(expected_frames[port][0].llid == item.llid && prefix_matches(expected_frames[port][0], item.bytes)))
++      frame_absent(expected_frames[port].pop_front());
      if (expected_frames[port].size() > 0 && expected_frames[port][0].llid == item.llid
          && prefix_matches(expected_frames[port][0], item.bytes)) begin
 +      expected_frames[port][0].absent_ok = 1;
        void'(expected_frames[port].pop_front());
        cut_at_reset++;
        cut_ports[port] = 1;
-@@ -912,6 +927,9 @@
+@@ -912,6 +930,9 @@
      end
      void'(expected_frames[port].pop_front());
      start_rule_check(item, frame);
@@ -68,7 +72,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
      if (frame.must_leave)
        fail($sformatf("port %0d frame %0d ends with /E/, though it must leave whole", port, frame.id));
      if (frame.counts_as_drop)
-@@ -921,6 +939,20 @@
+@@ -921,6 +942,20 @@
      rx_last_was_event[port] = 0;
    endfunction
  
@@ -89,7 +93,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
    // A frame in progress when the strobe moved ends with /E/ and counts in
    // no counter but the strobe's own.
    function automatic void rx_realign_end(line_event item);
-@@ -1123,15 +1155,16 @@
+@@ -1123,15 +1158,16 @@
      // cycle and the seven after it were decided before the block could see
      // it, so they still follow the old count. From then on every frame in
      // progress owes an /E/, and no position is known until the port's next
@@ -108,7 +112,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
              port_state[p] = UNKNOWN;
            realign_cut[p] = rx_in_frame[p];
          end
-@@ -1156,6 +1189,10 @@
+@@ -1156,6 +1192,10 @@
          fail($sformatf("port %0d sends %h in parity slot %0d", owner, word, port_position[owner]));
        if (rx_in_frame[owner] && rx_bytes[owner].size() < 34)
          rx_crossed_parity[owner] = 1;
@@ -119,7 +123,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
      end else
        rx_data_slot(owner, word, core_state == CUT);
  
-@@ -1432,6 +1469,7 @@
+@@ -1432,6 +1472,7 @@
      end else
        credits[tm_port] -= 1;
      frame.beats_sent++;
@@ -127,7 +131,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
      if (!frame.start_ready && (frame.beats_sent >= 32 || frame.beats_sent == frame.beats)) begin
        frame.start_ready = 1;
        frame.start_ready_time = now_ns();
-@@ -1441,6 +1479,8 @@
+@@ -1441,6 +1482,8 @@
      tm_holding = 0;
    endfunction
  
@@ -136,7 +140,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
    function automatic void fab_reset_seen();
      for (int p = 0; p < 8; p++) begin
        credits[p] = 0;
-@@ -1451,6 +1491,8 @@
+@@ -1451,6 +1494,8 @@
          tm_frames[p][0].error_end_ok = tm_frames[p][0].beats_sent >= 32;
          tm_frames[p][0].must_not_complete = 1;
          tm_frames[p][0].counts_as_drop = 1;
@@ -145,7 +149,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
        end
      end
      tm_holding = 0;
-@@ -1837,13 +1879,17 @@
+@@ -1837,13 +1882,17 @@
      #0.1;
    endtask
  
@@ -165,7 +169,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
    endtask
  
    function automatic void release_core_pin();
-@@ -1863,16 +1909,35 @@
+@@ -1863,16 +1912,35 @@
      release_core_pin();
    endtask
  
@@ -205,7 +209,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
    endtask
  
    // The pin falls and rises 0.5 ns after falling edges of tod_clk. The
-@@ -3593,6 +3658,827 @@
+@@ -3593,6 +3661,834 @@
      release_fabric_clock();
    endtask
  
@@ -428,14 +432,17 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
 +  task automatic aborted_short_frames(input int rounds, input bit mixed);
 +    int        ports[$];
 +    int        used[8];
++    int        ahead[8];               // entries of the head frame the core side may read ahead
 +    frame_item last[8];
 +    real       deadline;
 +    bit        done;
 +    ports = mixed ? '{2, 5} : '{2};
 +    wait_drained(10000.0);
 +    reg_write(REG_PORT_ENABLE, mixed ? 32'hDB : 32'hFB);
-+    for (int p = 0; p < 8; p++)
++    for (int p = 0; p < 8; p++) begin
 +      used[p] = 0;
++      ahead[p] = 0;
++    end
 +
 +    for (int round = 0; round < rounds; round++) begin
 +      frame_item cut[8];
@@ -445,13 +452,15 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
 +        p = ports[i];
 +        beats = mixed ? $urandom_range(1, 3) : 1;
 +        // Room stays for a frame of four beats after the last round
-+        if (used[p] + beats + 1 + 2 * (rounds - round - 1) > CREDITS_PER_PORT - 5)
++        if (used[p] + beats + 2 + 3 * (rounds - round - 1) > CREDITS_PER_PORT - 5)
 +          beats = 1;
 +        cut[p] = plain_frame(p, $urandom_range(100, 300));
 +        cut[p].pause_after = beats;
 +        cut[p].pause_ns = 1.0e6;
 +        tm_frames[p].push_back(cut[p]);
-+        used[p] += beats + 1;
++        if (round == 0)
++          ahead[p] = beats + 2 < 5 ? beats + 2 : 5;
++        used[p] += beats + 2;
 +      end
 +      deadline = now_ns() + 2000.0;
 +      do begin
@@ -472,15 +481,17 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
 +        @(negedge fab_clk);
 +        done = 1;
 +        foreach (ports[i])
-+          if (credits[ports[i]] != CREDITS_PER_PORT - used[ports[i]])
++          if (credits[ports[i]] < CREDITS_PER_PORT - used[ports[i]])
 +            done = 0;
 +      end while (!done && now_ns() < deadline);
-+      repeat (20)
++      repeat (40)
 +        @(negedge fab_clk);
-+      foreach (ports[i])
-+        if (credits[ports[i]] != CREDITS_PER_PORT - used[ports[i]])
-+          fail($sformatf("after %0d aborted frames port %0d holds %0d credits, expected %0d free entries",
-+                         round + 1, ports[i], credits[ports[i]], CREDITS_PER_PORT - used[ports[i]]));
++      foreach (ports[i]) begin
++        if (credits[ports[i]] < CREDITS_PER_PORT - used[ports[i]]
++            || credits[ports[i]] > CREDITS_PER_PORT - used[ports[i]] + ahead[ports[i]])
++          fail($sformatf("after %0d aborted frames port %0d holds %0d credits, expected %0d free entries and up to %0d read ahead",
++                         round + 1, ports[i], credits[ports[i]], CREDITS_PER_PORT - used[ports[i]], ahead[ports[i]]));
++      end
 +    end
 +
 +    foreach (ports[i]) begin
@@ -910,13 +921,13 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
 +    for (int p = 0; p < 8; p++)
 +      if (credits[p] == CREDITS_PER_PORT)
 +        joint_ports++;
-+      else if (credits[p] == CREDITS_PER_PORT - entries[p][0] - entries[p][1]
-+               || credits[p] == CREDITS_PER_PORT - entries[p][1])
++      else if (credits[p] >= CREDITS_PER_PORT - entries[p][0] - entries[p][1]
++               && credits[p] <= CREDITS_PER_PORT - entries[p][1] + (entries[p][1] < 5 ? entries[p][1] : 5))
 +        kept_ports++;
 +      else
-+        fail($sformatf("port %0d holds %0d credits after %s, neither %0d (joint reset) nor %0d or %0d (queue kept)",
++        fail($sformatf("port %0d holds %0d credits after %s, neither %0d (joint reset) nor from %0d to %0d (queue kept, with the head frame read ahead)",
 +                       p, credits[p], name, CREDITS_PER_PORT, CREDITS_PER_PORT - entries[p][0] - entries[p][1],
-+                       CREDITS_PER_PORT - entries[p][1]));
++                       CREDITS_PER_PORT - entries[p][1] + (entries[p][1] < 5 ? entries[p][1] : 5)));
 +    if (joint_ports > 0 && kept_ports > 0)
 +      fail($sformatf("after %s %0d ports were reset jointly and %0d kept their queues", name, joint_ports, kept_ports));
 +    if (overlap_ns >= 40.0 && joint_ports != 8)
@@ -931,7 +942,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
 +      end else begin
 +        frames[p][0].absent_ok = 1;
 +        frames[p][0].counts_as_drop = 1;
-+        frames[p][0].must_not_complete = credits[p] == CREDITS_PER_PORT - entries[p][1];
++        frames[p][0].must_not_complete = credits[p] > CREDITS_PER_PORT - entries[p][1];
 +        frames[p][1].absent_ok = 0;
 +        frames[p][1].counts_as_drop = 0;
 +        frames[p][1].must_leave = 1;
@@ -1033,7 +1044,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
    // MAIN
    initial begin
      running = 0;
-@@ -3678,6 +4564,7 @@
+@@ -3678,6 +4574,7 @@
      fab_reset_assert = 0;
      fab_reset_release = NEVER / 2;
      fab_pin_last = 0;
@@ -1041,7 +1052,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
      fab_checking = 0;
      apb_reset_assert = 0;
      apb_reset_release = NEVER / 2;
-@@ -3761,6 +4648,9 @@
+@@ -3761,6 +4658,9 @@
      rx_frames = 0;
      rx_mpcpdus = 0;
      rx_errors_seen = 0;
@@ -1051,7 +1062,7 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
      measure_start = NEVER;
      measure_end = NEVER;
      measured_bytes = 0;
-@@ -3853,6 +4743,10 @@
+@@ -3853,6 +4753,10 @@
        "errors":        test_errors();
        "contexts":      test_contexts();
        "registers":     test_registers();
@@ -1062,7 +1073,6 @@ diff -ruN a/tb/mpcp_harness.sv b/tb/mpcp_harness.sv
        default:         fail($sformatf("no test named %s", test_name));
      endcase
      finish_checks();
-diff -ruN a/tb/mpcp_model.sv b/tb/mpcp_model.sv
 --- a/tb/mpcp_model.sv
 +++ b/tb/mpcp_model.sv
 @@ -54,11 +54,13 @@

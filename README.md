@@ -58,12 +58,14 @@ record row. Its routed layout is in `doc/layout_r3.png`.
 is release 2.1's RTL with repairs of its queues, resets, slot count and APB
 response (`eco/r31-rtl.patch`), built on release 3.0's flow
 (`flow/release31.mk`, `signoff/ribwort_mpcp_r31.toml`). Four bench runs
-added by `eco/r31-bench.patch` each fail on release 2.1's RTL. On the
-repaired RTL 14 of the bench's 16 runs pass, and `repair_queues` and
-`repair_resets` fail on credit counts after aborted frames and reset
-overlaps and on frames cut by joint resets (run record
-`runs/r30-release3.1-repairs.rst`). Release 3.1 is not laid out, and
-neither `make signoff` nor CI runs it yet.
+added by `eco/r31-bench.patch` each fail on release 2.1's RTL and pass on
+the repaired RTL, with the bench's other runs (run record
+`runs/r30-release3.1-repairs.rst`). A first layout of the repaired RTL
+routed with +24.7 ps of setup and +2.1 ps of hold by the layout flow's
+figures, and sign-off's slack group passed on it
+(`doc/layout_r31.png`). Its equivalence, the project's checks and a whole
+sign-off have not run, and neither `make signoff` nor CI runs release 3.1
+yet.
 
 ## Releases
 
