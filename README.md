@@ -62,7 +62,8 @@ added by `eco/r31-bench.patch` each fail on release 2.1's RTL and pass on
 the repaired RTL, with the bench's other runs (run record
 `runs/r30-release3.1-repairs.rst`). A first layout of the repaired RTL
 routed with +24.7 ps of setup and +2.1 ps of hold by the layout flow's
-figures, and sign-off's slack group passed on it
+figures, and sign-off's slack and power groups passed on it, with +31.1 ps
+of setup, +1.1 ps of hold and 18.257 mW of standard-cell power
 (`doc/layout_r31.png`). Its equivalence, the project's checks and a whole
 sign-off have not run, and neither `make signoff` nor CI runs release 3.1
 yet.
