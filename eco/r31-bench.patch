@@ -209,7 +209,7 @@
    endtask
  
    // The pin falls and rises 0.5 ns after falling edges of tod_clk. The
-@@ -3593,6 +3661,834 @@
+@@ -3593,7 +3661,857 @@
      release_fabric_clock();
    endtask
  
@@ -1042,9 +1042,32 @@
 +  endtask
 +
    // MAIN
++  task automatic run_test();
++    case (test_name)
++      "workload":      test_workload();
++      "small":         test_small();
++      "lengths":       test_lengths();
++      "ptp":           test_ptp();
++      "tod_sweep":     test_tod_sweep();
++      "reset_fab":     test_reset_fab();
++      "reset_core":    test_reset_core();
++      "reset_tod_apb": test_reset_tod_apb();
++      "grants":        test_grants();
++      "errors":        test_errors();
++      "contexts":      test_contexts();
++      "registers":     test_registers();
++      "repair_queues": test_repair_queues();
++      "repair_slots":  test_repair_slots();
++      "repair_resets": test_repair_resets();
++      "repair_apb":    test_repair_apb();
++      default:         fail($sformatf("no test named %s", test_name));
++    endcase
++  endtask
++
    initial begin
      running = 0;
-@@ -3678,6 +4574,7 @@
+     core_clk = 0;
+@@ -3678,6 +4596,7 @@
      fab_reset_assert = 0;
      fab_reset_release = NEVER / 2;
      fab_pin_last = 0;
@@ -1052,7 +1075,7 @@
      fab_checking = 0;
      apb_reset_assert = 0;
      apb_reset_release = NEVER / 2;
-@@ -3761,6 +4658,9 @@
+@@ -3761,6 +4680,9 @@
      rx_frames = 0;
      rx_mpcpdus = 0;
      rx_errors_seen = 0;
@@ -1062,17 +1085,38 @@
      measure_start = NEVER;
      measure_end = NEVER;
      measured_bytes = 0;
-@@ -3853,6 +4753,10 @@
-       "errors":        test_errors();
-       "contexts":      test_contexts();
-       "registers":     test_registers();
-+      "repair_queues": test_repair_queues();
-+      "repair_slots":  test_repair_slots();
-+      "repair_resets": test_repair_resets();
-+      "repair_apb":    test_repair_apb();
-       default:         fail($sformatf("no test named %s", test_name));
-     endcase
+@@ -3840,22 +4762,16 @@
+     power_up();
+     if ($test$plusargs("apb_phase"))
+       test_apb_phase();
+-    case (test_name)
+-      "workload":      test_workload();
+-      "small":         test_small();
+-      "lengths":       test_lengths();
+-      "ptp":           test_ptp();
+-      "tod_sweep":     test_tod_sweep();
+-      "reset_fab":     test_reset_fab();
+-      "reset_core":    test_reset_core();
+-      "reset_tod_apb": test_reset_tod_apb();
+-      "grants":        test_grants();
+-      "errors":        test_errors();
+-      "contexts":      test_contexts();
+-      "registers":     test_registers();
+-      default:         fail($sformatf("no test named %s", test_name));
+-    endcase
++    run_test();
      finish_checks();
++
++    // A repair test can follow on the same block, after the end checks of
++    // the first.
++    if ($value$plusargs("then=%s", test_name)) begin
++      set_step("");
++      run_test();
++      finish_checks();
++    end
+     report();
+   end
+ 
 --- a/tb/mpcp_model.sv
 +++ b/tb/mpcp_model.sv
 @@ -54,11 +54,13 @@

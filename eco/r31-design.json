@@ -36,7 +36,10 @@
     {"port": "rst_apb_n", "active": "low", "sync": false}
   ],
   "bench": {"top": "ribwort_mpcp_tb", "files": ["build/r31/src/tb/mpcp_model.sv", "build/r31/src/tb/mpcp_harness.sv", "build/r31/src/tb/ribwort_mpcp_tb.sv"], "inc": [], "data": [], "seconds": 30,
-            "plusargs": ["+test=workload", "+test=small", "+test=lengths", "+test=ptp", "+test=tod_sweep", "+test=reset_fab", "+test=reset_core +apb_phase", "+test=reset_tod_apb", "+test=grants", "+test=errors", "+test=contexts", "+test=registers +scan", "+test=repair_queues", "+test=repair_slots", "+test=repair_resets", "+test=repair_apb"]},
+            "plusargs": ["+test=workload", "+test=small +then=repair_queues", "+test=lengths", "+test=ptp", "+test=tod_sweep",
+                         "+test=reset_fab +then=repair_resets", "+test=reset_core +apb_phase +then=repair_apb",
+                         "+test=reset_tod_apb", "+test=grants", "+test=errors +then=repair_slots", "+test=contexts",
+                         "+test=registers +scan"]},
   "spec": "doc/interface.rst",
   "model": null,
   "macros": ["dual_clock_ram_128x64", "fakeram_256x64"],

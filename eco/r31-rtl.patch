@@ -534,7 +534,19 @@
  assign rec_valid_0   = valid_ports[0];
  assign rec_valid_1   = valid_ports[1];
  assign rec_data_0    = record_ports[11:0];
-@@ -173,45 +168,33 @@
+@@ -113,8 +108,9 @@
+             wr_gray <= gray_of(wr_ptr_ports[7*port +: 7]);
+     end
+ 
+-    // The check waits for a known reset level, so that it holds from power-up.
+-    assert property (@(posedge clk_fab) disable iff (fab_joint_reset !== 1'b0)
++    // The check waits for a known reset level and known pointers, since the
++    // pointers stay unknown from power-up until the joint reset clears them.
++    assert property (@(posedge clk_fab) disable iff (fab_joint_reset !== 1'b0 || $isunknown(wr_gray))
+         wr_ptr_ports[7*port +: 7] - binary_of(wr_gray) <= 7'd1);
+ 
+     synchronizer #(
+@@ -173,45 +169,33 @@
      assign rd_ptr_fab_ports[7*port +: 7] = rd_ptr_fab_q;
  
      // RECORD FIFO WRITE SIDE
@@ -592,7 +604,7 @@
              .scan_en   (scan_en),
              .gated_clk (entry_clk)
          );
-@@ -222,27 +205,20 @@
+@@ -222,27 +206,20 @@
          assign rec_words[12*entry +: 12] = word;
      end
  
@@ -625,7 +637,7 @@
      ) u_rec_wr_sync (
          .clk      (clk_core),
          .async_in (rec_wr_gray),
-@@ -251,8 +227,8 @@
+@@ -251,8 +228,8 @@
  
      always @(posedge clk_core) begin
          if (core_joint_reset) begin
@@ -636,7 +648,7 @@
              rec_valid_q  <= 1'b0;
          end else if (rec_load) begin
              rec_rd_index <= rec_rd_index_next;
-@@ -265,9 +241,14 @@
+@@ -265,9 +242,14 @@
  
      always @(posedge clk_core) begin
          if (rec_load)

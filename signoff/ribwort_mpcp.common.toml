@@ -56,8 +56,8 @@ reason = "queue write and read pointers in Gray code, one bit changing per step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_pair*.u_queue_pair.port_side*.rec_wr_gray*", "g_pair*.u_queue_pair.port_side*.rec_rd_gray*"]
-reason = "frame-end record FIFO pointers in Gray code, one bit changing per step"
+from = ["g_pair*.u_queue_pair.port_side*.rec_wr_gray*"]
+reason = "frame-end record FIFO write pointer in Gray code, one bit changing per step"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,5 @@
-include = ["signoff/ribwort_mpcp.limits.toml", "signoff/ribwort_mpcp.common.toml"]
+include = ["signoff/ribwort_mpcp.limits.toml", "signoff/ribwort_mpcp.common.toml",
+           "signoff/ribwort_mpcp.record_read.toml"]
 name = "ribwort_mpcp-r21"
 design = "eco/r21-design.json"
 

@@ -19,6 +19,14 @@ start = "build/r2/flow/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip takes release 3.1 in place of release 2.1 without change at its pins: same port list, pin shapes, east pin order, die and core"
 
+# CROSSINGS
+# The joint reset's handshake. The decision is set at least a core cycle before the acknowledge
+# falls, and the fabric side reads it only once it sees the acknowledge fall.
+[[crossing]]
+scheme = "synchroniser"
+from = ["join_request", "join_busy", "join_acknowledge", "join_decision"]
+reason = "request, busy, acknowledge and decision of the joint-reset handshake, each a level held until the other side answers"
+
 # POWER
 # Standard-cell power on the sustained workload, recorded without a bound. Release 2.1's standard
 # cells took 21.135 mW in run r25.
