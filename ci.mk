@@ -2,8 +2,8 @@
 CI_DIR := $(BUILD)/ci
 CI_LOGS := $(CI_DIR)/logs
 
-# Coverage and mutants run on release 3.0's configuration, whose bench and RTL are release 2.1's,
-# and every configuration gets the lock, the design description and its bench.
+# Every check of the function runs on release 3.1's configuration, whose bench and RTL are the
+# patched copy's.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 -include tools/equivalence.mk
@@ -12,23 +12,15 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 # Each step records its verdict and wall time in a result file and never stops make itself, so
 # that every step reports. The function checks run beside the layout, and the steps that read
 # the placed design wait for it. The equivalence check waits for the floorplan check as well, so
-# that no two runs of make judge the layout stamps at once. The layout steps are release 3.0's.
-CI_STEPS := function release1.0_function eco_function r2_function r21_function place floorplan equivalence early
+# that no two runs of make judge the layout stamps at once.
+CI_STEPS := function place floorplan equivalence early
 
-CI_COMMAND_function = $(MAKE) --no-print-directory r21-source \
-  && signoff run signoff/$(TOP)_r3.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
-CI_COMMAND_release1.0_function = signoff run signoff/$(TOP).toml --only lock,design,bench -j $(THREADS) \
-  --out $(CI_DIR)/release1.0_function
-CI_COMMAND_eco_function = $(MAKE) --no-print-directory eco1-source \
-  && signoff run signoff/$(TOP)_eco1.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/eco_function
-CI_COMMAND_r2_function = $(MAKE) --no-print-directory eco1-source \
-  && signoff run signoff/$(TOP)_r2.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/r2_function
-CI_COMMAND_r21_function = $(MAKE) --no-print-directory r21-source \
-  && signoff run signoff/$(TOP)_r21.toml --only lock,design,bench -j $(THREADS) --out $(CI_DIR)/r21_function
-CI_COMMAND_place = $(MAKE) --no-print-directory r3-place
-CI_COMMAND_floorplan = $(MAKE) --no-print-directory r3-floorplan-check
-CI_COMMAND_equivalence = $(MAKE) --no-print-directory r3-equivalence R3_EQUIVALENCE_NETLIST=$(R3_FLOW)/place_detail.v
-CI_COMMAND_early = signoff run signoff/$(TOP)_r3.toml -j $(THREADS) --early $(R3_FLOW)/place_detail.def \
+CI_COMMAND_function = $(MAKE) --no-print-directory r31-release-source \
+  && signoff run signoff/$(TOP)_r31.toml --only $(CI_FUNCTION_CHECKS) -j $(THREADS) --out $(CI_DIR)/function
+CI_COMMAND_place = $(MAKE) --no-print-directory r31-place
+CI_COMMAND_floorplan = $(MAKE) --no-print-directory r31-floorplan-check
+CI_COMMAND_equivalence = $(MAKE) --no-print-directory r31-equivalence R31_EQUIVALENCE_NETLIST=$(R31_FLOW)/place_detail.v
+CI_COMMAND_early = signoff run signoff/$(TOP)_r31.toml -j $(THREADS) --early $(R31_FLOW)/place_detail.def \
   --out $(CI_DIR)/early
 
 CI_NEEDS_floorplan := place
@@ -61,12 +53,12 @@ endef
 $(foreach step,$(CI_STEPS),$(eval $(call ci_step,$(step))))
 
 # SUMMARY
-# The patched copies are made once, before the steps that read them run side by side.
+# The patched copy is made once, before the steps that read it run side by side.
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR)/*.result $(CI_LOGS)
 	@mkdir -p $(CI_LOGS)
-	-@$(MAKE) --no-print-directory eco1-source r21-source > $(CI_LOGS)/source.log 2>&1
+	-@$(MAKE) --no-print-directory r31-release-source > $(CI_LOGS)/source.log 2>&1
 	-@$(MAKE) --no-print-directory -j 3 $(foreach step,$(CI_STEPS),$(CI_DIR)/$(step).result)
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

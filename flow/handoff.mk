@@ -2,36 +2,41 @@
 
 # LAYOUT TAKEN
 # HANDOFF_LAYOUT_DIR names the folder of the layout handed off, which must hold its final.odb,
-# final.def, final.v, final.gds and final.spef. Release 3.0's layout is taken unless another is
-# named, HANDOFF_LAYOUT_DIR=$(R21_FLOW) takes release 2.1's, HANDOFF_LAYOUT_DIR=$(R2_FLOW) release 2.0's, HANDOFF_LAYOUT_DIR=$(ECO_FLOW) release
-# 1.1's and HANDOFF_LAYOUT_DIR=$(FLOW_OUT) release 1.0's. Each of the four is brought up to date
+# final.def, final.v, final.gds and final.spef. Release 3.1's layout is taken unless another is
+# named, HANDOFF_LAYOUT_DIR=$(R3_FLOW) takes release 3.0's, HANDOFF_LAYOUT_DIR=$(R21_FLOW) release 2.1's, HANDOFF_LAYOUT_DIR=$(R2_FLOW) release 2.0's, HANDOFF_LAYOUT_DIR=$(ECO_FLOW) release
+# 1.1's and HANDOFF_LAYOUT_DIR=$(FLOW_OUT) release 1.0's. Each of these is brought up to date
 # first, and the views are rewritten only where a file they come from changed. HANDOFF_AS_BUILT=1
 # takes it as it stands, for a whole run copied in, whose sources make would otherwise find newer
 # than its netlist. Any other folder is always taken as it stands. Files taken as they stand are
 # named by their absolute paths, which no stage's rule matches.
-HANDOFF_LAYOUT_DIR ?= $(R3_FLOW)
+HANDOFF_LAYOUT_DIR ?= $(R31_FLOW)
 HANDOFF_FLOW_LAYOUT := $(if $(filter-out $(abspath $(FLOW_OUT)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
 HANDOFF_ECO_LAYOUT := $(if $(filter-out $(abspath $(ECO_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1)
 HANDOFF_R2_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),,$(if $(filter-out $(abspath $(R2_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1))
 HANDOFF_R21_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),,$(if $(filter-out $(abspath $(R21_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1))
 HANDOFF_R3_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),,$(if $(filter-out $(abspath $(R3_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1))
+HANDOFF_R31_LAYOUT := $(if $(HANDOFF_FLOW_LAYOUT),,$(if $(filter-out $(abspath $(R31_FLOW)),$(abspath $(HANDOFF_LAYOUT_DIR))),,1))
 HANDOFF_KNOWN_LAYOUT := $(or $(if $(HANDOFF_FLOW_LAYOUT),$(FLOW_OUT)),$(if $(HANDOFF_ECO_LAYOUT),$(ECO_FLOW)),\
-  $(if $(HANDOFF_R2_LAYOUT),$(R2_FLOW)),$(if $(HANDOFF_R21_LAYOUT),$(R21_FLOW)),$(if $(HANDOFF_R3_LAYOUT),$(R3_FLOW)))
+  $(if $(HANDOFF_R2_LAYOUT),$(R2_FLOW)),$(if $(HANDOFF_R21_LAYOUT),$(R21_FLOW)),$(if $(HANDOFF_R3_LAYOUT),$(R3_FLOW)),\
+  $(if $(HANDOFF_R31_LAYOUT),$(R31_FLOW)))
 HANDOFF_BUILT_LAYOUT := $(if $(HANDOFF_AS_BUILT),,$(HANDOFF_KNOWN_LAYOUT))
 HANDOFF_LAYOUT := $(or $(HANDOFF_BUILT_LAYOUT),$(abspath $(HANDOFF_LAYOUT_DIR)))
 HANDOFF_OUT ?= $(if $(HANDOFF_FLOW_LAYOUT),$(BUILD)/handoff,$(HANDOFF_LAYOUT_DIR)/handoff)
 HANDOFF_CHECKS_DIR ?= $(if $(HANDOFF_FLOW_LAYOUT),$(CHECKS_DIR),$(HANDOFF_OUT)/checks)
-HANDOFF_MASK_REFERENCE ?= $(if $(or $(HANDOFF_FLOW_LAYOUT),$(HANDOFF_ECO_LAYOUT),$(HANDOFF_R3_LAYOUT)),,$(R2_FLOW)/final.gds)
+HANDOFF_MASK_REFERENCE ?= $(if $(or $(HANDOFF_FLOW_LAYOUT),$(HANDOFF_ECO_LAYOUT),$(HANDOFF_R3_LAYOUT),$(HANDOFF_R31_LAYOUT)),,\
+  $(R2_FLOW)/final.gds)
 
 # The ECO's layout and the releases 2.0 and 2.1 are built whole, their pictures and timing
 # included, before their views.
 HANDOFF_LAYOUT_TARGET := $(if $(HANDOFF_BUILT_LAYOUT),$(if $(HANDOFF_ECO_LAYOUT),eco1-layout,\
-  $(if $(HANDOFF_R2_LAYOUT),r2-layout,$(if $(HANDOFF_R21_LAYOUT),r21-layout,$(if $(HANDOFF_R3_LAYOUT),r3-layout)))))
+  $(if $(HANDOFF_R2_LAYOUT),r2-layout,$(if $(HANDOFF_R21_LAYOUT),r21-layout,$(if $(HANDOFF_R3_LAYOUT),r3-layout,\
+  $(if $(HANDOFF_R31_LAYOUT),r31-layout))))))
 
 # Release 2.0's layout is built by a make of its own, whose folder is the flow's there, so its
 # files have no rules here. The views reach them through r2-layout, and a stage whose inputs did
-# not change keeps its files, so the views that read them are not written again. Release 3.0's
-# are reached the same way through r3-layout, and release 2.1's files have rules of their own.
+# not change keeps its files, so the views that read them are not written again. Releases 3.0 and
+# 3.1 are reached the same way through their own targets, and release 2.1's files have rules of
+# their own.
 ifneq ($(and $(HANDOFF_R2_LAYOUT),$(HANDOFF_BUILT_LAYOUT)),)
 $(R2_FLOW)/final.odb: r2-layout
 	@test -f $@
@@ -45,6 +50,14 @@ $(R3_FLOW)/final.odb: r3-layout
 	@test -f $@
 
 $(R3_FLOW)/final.gds $(R3_FLOW)/timing.figures: $(R3_FLOW)/final.odb
+	@test -f $@
+endif
+
+ifneq ($(and $(HANDOFF_R31_LAYOUT),$(HANDOFF_BUILT_LAYOUT)),)
+$(R31_FLOW)/final.odb: r31-layout
+	@test -f $@
+
+$(R31_FLOW)/final.gds $(R31_FLOW)/timing.figures: $(R31_FLOW)/final.odb
 	@test -f $@
 endif
 
@@ -281,7 +294,8 @@ HANDOFF_RUN ?=
 HANDOFF_CLOCKS := $(HANDOFF_CHECKS_DIR)/timing/final
 HANDOFF_CLOCK_FILES := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CLOCKS)/clocks_$(corner).txt)
 # Release 2.1's ECO leaves the chains as release 2.0 stitched them.
-HANDOFF_CHAINS ?= $(if $(HANDOFF_R3_LAYOUT),$(R3_FLOW)/cts.scan_chains.txt,$(if $(HANDOFF_R21_LAYOUT),$(R2_FLOW),$(HANDOFF_LAYOUT_DIR))/scan_chains.txt)
+HANDOFF_CHAINS ?= $(if $(HANDOFF_R3_LAYOUT),$(R3_FLOW)/cts.scan_chains.txt,$(if $(HANDOFF_R31_LAYOUT),\
+  $(R31_FLOW)/cts.scan_chains.txt,$(if $(HANDOFF_R21_LAYOUT),$(R2_FLOW),$(HANDOFF_LAYOUT_DIR))/scan_chains.txt))
 
 .PHONY: handoff-doc
 handoff-doc: $(addprefix $(HANDOFF_OUT)/$(TOP),.east_pins .hold_tally) $(HANDOFF_COMPARE_DIR)/models.rst \
