@@ -198,12 +198,12 @@ side too, for every register but ``ID``).
      - Time side
      - Control side
    * - ``rst_fab_n``
-     - ``fab_tready`` and ``fab_credit`` low. Queue write pointers, frame-end
-       records and in-frame state are kept. Each frame that was being
-       received is ended as aborted when the reset acts. After the reset, the
-       remaining beats of each such frame, up to and including ``fab_tlast``,
-       are dropped with a credit each. Then one credit is returned for each
-       free entry of each port.
+     - ``fab_tready`` and ``fab_credit`` low. Queue write pointers and
+       frame-end records are kept. Each frame that was being received is
+       ended as aborted when the reset acts, and each port's next beat after
+       the reset starts a new frame. ``fab_tready`` rises 9 to 11 ns after
+       ``rst_fab_n``, once the core side has answered whether the reset is
+       joint. Then one credit is returned for each free entry of each port.
      - Carries on. A frame ended as aborted is dropped if it has not started
        on the line, else it ends with /E/. Either way it counts in
        ``DROP_COUNT``. A frame on the line that runs out of entries after the
@@ -237,10 +237,18 @@ side too, for every register but ``ID``).
      - No effect.
      - Access in progress is abandoned; ``apb_pready`` low.
 
-Queue pointers, frame-end records, per-port in-frame state and the credit
-counts are cleared only by a joint reset (both ``rst_fab_n`` and
-``rst_core_n`` low, at power-up or together later). After it every queue is
-empty, and each port gets 64 credits.
+After every fabric reset, joint or alone, the source must abandon each frame
+that it was sending and send a first beat next on every port. It needs no
+credit for the beats that it abandons.
+
+Queue pointers, frame-end records and the credit counts are cleared only by a
+joint reset. The core side decides whether a fabric reset is joint, and both
+sides then clear or neither does. The reset is joint when the core side is in
+reset while the fabric side's request reaches it, or enters reset before it
+has answered that request. ``rst_fab_n`` and ``rst_core_n`` low together for
+at least 40 ns, as at power-up, always give a joint reset. A shorter overlap
+can be taken either way. After a joint reset every queue is empty, and each
+port gets 64 credits.
 
 East interface
 --------------
@@ -275,11 +283,16 @@ The PCS asserts ``pcs_slot_strobe`` in the cycle in which ``pcs_tx_word``
 carries port 0's word. The word of the following cycles belongs to ports 1, 2
 and so on, so the word of cycle *c* belongs to port ``(c - s) mod 8``, where *s*
 is a strobe cycle. The block aligns its TDM count to the first strobe after a
-core reset, and sends only idle words until then. A later strobe that
+core reset, and sends only idle words until then. It reads no queue or grant
+ring before that strobe, and so drops no frame. A later strobe that
 disagrees with the count realigns it and increments
 ``STROBE_REALIGN_COUNT``. With *s* the cycle of that strobe, the words of
 cycles *s* to *s* + 7 still follow the old count, those of cycles *s* + 8 to
 *s* + 15 are idle, and from cycle *s* + 16 on the words follow the new count.
+No queue or grant ring is read for cycles *s* + 8 to *s* + 15. Port 0's
+codeword position steps in cycle *s*, and every port's position follows the
+new count from then on, so a word of cycles *s* + 1 to *s* + 7 can fall in a
+slot that the new count makes a parity slot.
 Every frame or MPCPDU in progress then ends with an /E/ word in its port's
 first data slot from cycle *s* + 16 on, and the rest of a cut frame's entries
 are dropped. A cut MPCPDU or PTP event frame still writes its log entry. A PTP
@@ -351,7 +364,10 @@ preference:
 3. idle.
 
 A frame may start once its header and 32 data entries, or its whole frame, are
-queued, and (for a PTP event frame) a stamp context of the port is free. A
+queued, and (for a PTP event frame) a stamp context of the port is free. An
+entry is queued once it is written, a few fab_clk cycles after its beat
+transfers. A frame's last entry is queued two fab_clk cycles after its
+frame-end record. A
 port's frames leave in the order they arrived, and so do its MPCPDUs. A frame
 that has started is never interleaved with another on its port.
 
@@ -492,7 +508,11 @@ Credits
 
 Each port has 64 queue entries of 16 bytes. A frame of *b* beats takes *b* + 1
 entries (a header entry and one per beat), so a 1518-byte frame takes 96 and
-passes through the queue cut-through. The source spends one credit per entry:
+passes through the queue cut-through. A frame ended as aborted takes one
+entry more, an end entry without data, for which the source spends no
+credit. The block places it in a free entry whose credit it has not yet
+returned, and that credit returns when the core side drops the frame. The
+source spends one credit per entry:
 two on a frame's first beat, one on each later beat. It must not send a beat
 without the credits for it. The block takes a beat whenever its queue has room
 for it, whatever the source's count. A first beat without room is dropped with
@@ -695,11 +715,11 @@ APB access
 
 Releases up to 2.0 never read ``apb_penable``. They start an access at the
 first rising edge of apb_clk with ``apb_psel`` high and the slave idle, which
-is the edge that ends the setup phase. Release 2.1 starts it at the first edge
-with both ``apb_psel`` and ``apb_penable`` high and the slave idle, which is
-the first edge of the access phase. In release 2.1 a setup phase alone has no
-effect, whether it is held or dropped, and neither has ``apb_penable`` with
-``apb_psel`` low (a transfer to another slave).
+is the edge that ends the setup phase. Releases 2.1 and 3.1 start it at the
+first edge with both ``apb_psel`` and ``apb_penable`` high and the slave idle,
+which is the first edge of the access phase. In releases 2.1 and 3.1 a setup
+phase alone has no effect, whether it is held or dropped, and neither has
+``apb_penable`` with ``apb_psel`` low (a transfer to another slave).
 
 The table gives the wait states of each case, that is the access-phase edges
 at which ``apb_pready`` is sampled low, with apb_clk at 100 MHz and core_clk at
@@ -713,7 +733,7 @@ the change, 2 to 3 cycles after the pin.
 
    * - Case
      - Release 2.0
-     - Release 2.1
+     - Releases 2.1 and 3.1
    * - Single access to a core-side register
      - 3
      - 4
@@ -736,18 +756,22 @@ the change, 2 to 3 cycles after the pin.
 
 An access whose setup phase ends while the control side is still in reset,
 and whose access phase starts at the first edge out of it, starts at that edge
-in both releases. It then has release 2.1's wait states in release 2.0 too.
+in every release. It then has release 2.1's wait states in release 2.0 too.
 
-A core reset that acts on the core side before the control side has the
-answer to an access, and ends before the control side sees it, still fails the
-access. The core side answers again with an error when it leaves reset, so the
-access completes with ``apb_pslverr`` and the core-side registers hold their
-reset values. In release 2.1 the shortest such reset, acting just after the
+The core side writes an access's answer a core cycle before it raises its
+acknowledge, and keeps both until the control side drops its request. A core
+reset clears neither, so a read that the core side has answered returns the
+register's value. A core reset that acts on the core side before the control
+side has the answer to an access, and ends before the control side sees it,
+still fails the access. The core side answers again with an error when it
+leaves reset, so the access completes with ``apb_pslverr`` and the core-side
+registers hold their reset values. In releases 2.1 and 3.1 the shortest such
+reset, acting just after the
 core side has carried the access out and ending in the last core cycle before
 an apb_clk edge, gives 5 wait states.
 
-The bench checks every row for release 2.1 in the run ``test=reset_core``
-with ``+apb_phase``, which fails on release 2.0. Its checks ``SYNC_TIME
+The bench checks every row for releases 2.1 and 3.1 in the run
+``test=reset_core`` with ``+apb_phase``, which fails on release 2.0. Its checks ``SYNC_TIME
 write`` and ``SYNC_TIME read`` cover the single access, ``ID read`` the
 identifier, the three ``back-to-back`` checks the held ``apb_psel``, and the
 checks of a write across a core reset's end and start the last two rows. The
@@ -824,8 +848,9 @@ Where requests meet
      - Independent: the writer publishes an entry only after writing it, and
        the reader reads only published entries.
    * - Frame end and cut-through
-     - A frame's last data entry is published only after its frame-end
-       record, so the reader never passes the end of a frame.
+     - A frame's last data entry, or an aborted frame's end entry, is
+       published only after its frame-end record, so the reader never passes
+       the end of a frame.
    * - Grant ring write and read of one port
      - Reads go first at the grant memory; a descriptor waits in the input
        buffer. ``dba_grant_ready`` counts it, so it is never lost.

@@ -88,11 +88,16 @@ Each ``queue_pair`` holds two ``dual_clock_ram_128x64`` side by side as a
 128-entry queue of 128 bits. Port ``2k`` uses entries 0 to 63 and port
 ``2k + 1`` entries 64 to 127. Pointers are 7 bits (6 bits of entry and a wrap
 bit) and cross as Gray codes through two-flop synchronizers. Each port also
-has a 16-entry two-clock FIFO of frame-end records in flops. A record holds
+has a 32-entry two-clock FIFO of frame-end records in flops. A record holds
 the pointer of the frame's last entry, the valid bytes of its last beat, and
-an abort flag. The ingress pushes a record at least two fab_clk cycles before
-it publishes the write pointer past the frame's last entry, so the reader
-always sees the record first.
+an abort flag.
+
+The ingress publishes each entry as soon as it is written, but a frame's last
+entry only two fab_clk cycles after its record, so the reader always sees the
+record first. A frame that is ended as aborted ends on an end entry of its
+own, which carries no data and which its record names. The reader may
+already hold every entry that the frame wrote, and the end entry keeps the
+record ahead of the entry that it names.
 
 The header entry holds the LLID in ``[15:0]`` and the ingress time in
 ``[63:16]``; ``[127:64]`` are 0.
@@ -117,8 +122,10 @@ Sizes
      - 64 entries, 1 KB
      - half of a 128 x 128-bit pair
    * - Frame-end FIFO
-     - 16 records per port
-     - 64 entries / 5 entries per 60-byte frame = 12.8 frames
+     - 32 records per port
+     - 64 entries / 2, the fewest entries a frame takes (header and first
+       beat), so the FIFO holds a record for every frame the queue can hold
+       and needs no full flag
    * - Start threshold
      - header and 32 data entries
      - covers bytes 0 to 511, so the correctionField (to byte 33) and
@@ -184,9 +191,18 @@ since every path between the trees is then a path of one clock. Register groups 
 Each domain's reset passes through a ``reset_synchronizer`` of two plain flops,
 for assertion and release alike, and acts on the registers as a synchronous
 reset. An asynchronous assertion in a setup window can then never tear a
-register that must survive the reset, such as a queue pointer. The joint reset
-of the fabric and core sides is formed in each of the two domains from its own
-reset and a synchronized copy of the other side's raw reset.
+register that must survive the reset, such as a queue pointer.
+
+The core side decides whether a fabric reset is joint, through a four-phase
+handshake with the fabric side. From its reset on, the fabric side holds its
+logic and raises ``join_request``. The core side marks the decision
+(``join_decision``) in every cycle in which it sees the request while in its
+own reset, and acknowledges only once out of reset. After the acknowledge
+falls, the fabric side clears its queue state on a joint decision and then
+drops ``join_busy``, and the core side holds its own queue state cleared until
+it sees that. Both sides thus clear their pointers or neither does, and each
+clears only while the other holds its receivers of those pointers. Every
+fabric reset, joint or not, ends the frames being received as aborted.
 
 Crossings
 ~~~~~~~~~
@@ -202,10 +218,18 @@ Crossings
      - core_clk
      - queue write pointers, record FIFO write pointers
      - Gray code, two-flop synchronizer
+   * - fab_clk
+     - core_clk
+     - frame-end records
+     - held, read once the synchronized write pointer shows them
    * - core_clk
      - fab_clk
-     - queue read pointers, record FIFO read pointers
+     - queue read pointers
      - Gray code, two-flop synchronizer
+   * - fab_clk, core_clk
+     - core_clk, fab_clk
+     - joint-reset request, busy, acknowledge and decision
+     - four-phase handshake, two-flop synchronizers
    * - tod_clk
      - core_clk
      - ToD samples and the PPS flag

@@ -24,7 +24,9 @@ Stimulus
   transfers. Frames carry random LLIDs, and the ingress time in ``fab_tuser``
   is taken from the same time scale as the ToD source. Runs keep its queues
   topped up with filler frames, and when a run stops its sources the filler
-  frames not yet begun are withdrawn.
+  frames not yet begun are withdrawn. In release 3.1's bench it abandons
+  every frame that a fabric reset interrupts and sends a first beat next on
+  every port. Release 2.1's bench sends the rest of such a frame.
 - The DBA engine offers descriptors one per cycle to ports whose
   ``dba_grant_ready`` bit is high, and in some runs also to ports that are not
   ready, which must not take them.
@@ -327,6 +329,58 @@ reset unseen by the control side`` holds the core reset for the shortest time
 allowed, from just after the core side has answered to just before the control
 side would sample it, and fails when the access hangs instead of completing
 with ``apb_pslverr``.
+
+Release 3.1's bench (``eco/r31-bench.patch``) adds four repair tests, each
+of which follows a standard run on the same block with ``+then=NAME``, after
+that run's end checks. The twelve runs of release 3.1's design description
+are the standard ones, with ``small`` followed by ``repair_queues``,
+``reset_fab`` by ``repair_resets``, ``reset_core`` with ``+apb_phase`` by
+``repair_apb``, and ``errors`` by ``repair_slots``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Test
+     - Drives
+     - First check that fails on release 2.1
+   * - ``repair_queues``
+     - A 63-beat frame whose source holds beat 41 for 3 us, and on every
+       port a 40-beat frame whose source pauses before its last beat and
+       sends it at points swept from 440 to 720 ns. Core resets at random
+       points of a 198-byte frame with three short frames queued behind it on
+       every port, for 48 rounds. Seventeen frames of a
+       disabled port aborted by a fabric reset after their first beat, then
+       eighteen aborted after one to three beats on two ports, each followed
+       by a frame sent with credit.
+     - /E/ after 640 bytes where beat 40 had arrived 600 ns before it
+   * - ``repair_slots``
+     - The strobe moved onto the count of each port in turn while frames
+       arrive, three rounds, and onto port 1's count at 24 times from 0 to
+       46 ns into the arrival of its first frame, with and without other
+       traffic. The strobe moved onto port 7's count with
+       port 0 in a frame, each port then flagged so that port 0's flag falls
+       at its position 27, and onto each port's count among short frames and
+       MPCPDUs with and without flags.
+     - port 0 ends its frame with /E/ in parity slot 27
+   * - ``repair_resets``
+     - A fabric reset alone and a joint reset of 60 ns at beat 20 of a
+       63-beat frame, the source then starting a new frame. Twelve resets
+       among traffic, every fourth of them joint. Overlaps of ``rst_core_n``
+       and ``rst_fab_n`` in 19 steps from 0.05 to 41 ns, each side first,
+       with two frames queued on a disabled port.
+     - ``fab_tready`` high in the cycle after a first beat, and frames lost
+   * - ``repair_apb``
+     - ``rst_core_n`` low for 20 ns from 0.013 to 50 ns after a
+       ``SYNC_TIME`` read's first access-phase edge, in 251 steps of 0.2 ns,
+       each read after a write of a new value.
+     - data 0 without ``apb_pslverr``, in 99 of the 251 steps
+
+The credit checks of these tests allow the read-ahead of a disabled port's
+head frame, up to five entries, so they accept a range of counts rather than
+one. The bench's source abandons every frame that a fabric reset
+interrupts and sends a first beat next, which the standard ``reset_fab`` run
+then also checks, so that run fails on release 2.1 too.
 
 Most of a run's wall time goes to the block's clock edges, so the bench
 saves time by simulating less and by stopping the fabric clock while it has
