@@ -202,8 +202,8 @@ side too, for every register but ``ID``).
        frame-end records are kept. Each frame that was being received is
        ended as aborted when the reset acts, and each port's next beat after
        the reset starts a new frame. ``fab_tready`` rises 9 to 11 ns after
-       ``rst_fab_n``, once the core side has answered whether the reset is
-       joint. Then one credit is returned for each free entry of each port.
+       ``rst_fab_n`` rises, once the core side has answered whether the
+       reset is joint. Then one credit is returned for each free entry of each port.
      - Carries on. A frame ended as aborted is dropped if it has not started
        on the line, else it ends with /E/. Either way it counts in
        ``DROP_COUNT``. A frame on the line that runs out of entries after the
