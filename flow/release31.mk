@@ -85,7 +85,7 @@ R31_GATE_LIBERTY = $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_*_[RLS]*VT_SS_nldm_2*.l
 
 .PHONY: r31-gate-resets
 r31-gate-resets: $(R31_NETLIST) $(R31_PLAIN_NETLIST) scripts/check_gate_resets.py
-	python3 scripts/check_gate_resets.py $(R31_NETLIST) $(R31_PLAIN_NETLIST) --liberty '$(R31_GATE_LIBERTY)' \
+	python3 scripts/check_gate_resets.py $(R31_NETLIST) $(R31_PLAIN_NETLIST) --liberty '$(R31_GATE_LIBERTY)' --joint handshake \
 	  | tee $(R31_OUT)/synth/gate_resets.log; test $${PIPESTATUS[0]} -eq 0
 
 # RTL COPY

@@ -15,26 +15,47 @@ REGISTER = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_[RLS]+$")
 MACROS = ("dual_clock_ram_128x64", "fakeram_256x64")
 
 # RESETS
-# Each domain's reset is the output of its synchronizer's second stage, and the joint resets of
-# the queues also need the other side's pin low, as seen through its own synchronizer. A one-side
-# reset is the domain's reset with the other side running.
+# Each domain's reset is the output of its synchronizer's second stage. In releases up to 3.0 the
+# joint resets of the queues also need the other side's pin low, as seen through its own
+# synchronizer, and a one-side reset is the domain's reset with the other side running. From
+# release 3.1 the core side's joint reset is its handshake's decision, and the fabric side holds
+# its logic while busy and clears only after its reset. The decision can outlast the core reset,
+# but the core side then runs, so that state is not judged as a reset.
 SECOND_STAGE = "{}.second_stage$_DFF_P_"
-RESET = {
-    "core": "u_core_reset.u_sync",
-    "fab": "u_fab_reset.u_sync",
-    "tod": "u_tod_reset.u_sync",
-    "apb": "u_apb_reset.u_sync",
-    "fab_n_in_core": "u_fab_n_in_core",
-    "core_n_in_fab": "u_core_n_in_fab",
+SYNCHRONIZED = {
+    "core": SECOND_STAGE.format("u_core_reset.u_sync"),
+    "fab": SECOND_STAGE.format("u_fab_reset.u_sync"),
+    "tod": SECOND_STAGE.format("u_tod_reset.u_sync"),
+    "apb": SECOND_STAGE.format("u_apb_reset.u_sync"),
 }
-CONDITIONS = {
-    "core one-side": {"core": 1, "fab_n_in_core": 1},
-    "core joint": {"core": 1, "fab_n_in_core": 0},
-    "fab one-side": {"fab": 1, "core_n_in_fab": 1},
-    "fab joint": {"fab": 1, "core_n_in_fab": 0},
-    "tod": {"tod": 1},
-    "apb": {"apb": 1},
+SCHEMES = {
+    "pins": (
+        dict(SYNCHRONIZED, fab_n_in_core=SECOND_STAGE.format("u_fab_n_in_core"),
+             core_n_in_fab=SECOND_STAGE.format("u_core_n_in_fab")),
+        {
+            "core one-side": {"core": 1, "fab_n_in_core": 1},
+            "core joint": {"core": 1, "fab_n_in_core": 0},
+            "fab one-side": {"fab": 1, "core_n_in_fab": 1},
+            "fab joint": {"fab": 1, "core_n_in_fab": 0},
+            "tod": {"tod": 1},
+            "apb": {"apb": 1},
+        },
+    ),
+    "handshake": (
+        dict(SYNCHRONIZED, decision="join_decision$_DFF_P_", busy="join_busy$_DFF_P_",
+             clearing="join_clearing$_DFF_P_"),
+        {
+            "core one-side": {"core": 1, "decision": 0},
+            "core joint": {"core": 1, "decision": 1},
+            "fab one-side": {"fab": 1, "busy": 1, "clearing": 0},
+            "fab held": {"fab": 0, "busy": 1, "clearing": 0},
+            "fab joint": {"fab": 0, "busy": 1, "clearing": 1},
+            "tod": {"tod": 1},
+            "apb": {"apb": 1},
+        },
+    ),
 }
+RESET, CONDITIONS = SCHEMES["pins"]
 
 
 def fail(message):
@@ -136,10 +157,10 @@ def level(value, inverted_state=None):
 def forced_nets(evaluator, condition):
     forced = {}
     for signal, level in CONDITIONS[condition].items():
-        flop = SECOND_STAGE.format(RESET[signal])
+        flop = RESET[signal]
         if flop not in evaluator.registers:
-            fail(f"no synchronizer flop {flop}")
-        asserted_by_low = signal in ("core", "fab", "tod", "apb")
+            fail(f"no reset flop {flop}")
+        asserted_by_low = signal in SYNCHRONIZED
         stage = 0 if (asserted_by_low and level) or (not asserted_by_low and not level) else 1
         forced[evaluator.registers[flop]["QN"]] = MASK if stage == 0 else 0
     return forced
@@ -180,7 +201,11 @@ def main():
     parser.add_argument("reference", help="netlist of the same RTL without inferred gates")
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--seed", default="ribwort")
+    parser.add_argument("--joint", choices=sorted(SCHEMES), default="pins",
+                        help="how the joint reset of the queues is formed")
     options = parser.parse_args()
+    global RESET, CONDITIONS
+    RESET, CONDITIONS = SCHEMES[options.joint]
 
     paths = [path for pattern in options.liberty for path in sorted(glob.glob(pattern))]
     if not paths:
