@@ -9,68 +9,53 @@ gets.
 Releases
 --------
 
-Release 3.0 is the layout that ``make handoff`` takes by default. It is not
-signed off: its standard-cell power on the sustained workload is 18.232 mW
-against a goal of 17.96 mW (run r28), and release 2.1 stays the signed-off
-release. Release 3.0 keeps release 2.1's function register for register and
-is laid out anew on release 2.1's die, core and pins, with clock gates
-inferred from the RTL's load conditions, 19 registers loaded only when their
-value changes, and scan chains stitched again after the clock tree.
+Release 3.1 is the layout that ``make handoff`` takes by default, signed off
+in run r31. It is release 2.1's function with seven repairs of its queues,
+resets, slot count and APB response, laid out anew on release 2.1's die, core
+and pins with release 3.0's flow: clock gates inferred from the RTL's load
+conditions, 19 registers loaded only when their value changes, spare flops
+kept off the trees while they are built, and scan chains stitched again after
+the trees. Release 3.0 was not signed off and is not handed off.
 
-Against release 2.1, a top sees the following in release 3.0:
+Against release 2.1, a top sees the following in release 3.1:
 
 - Nothing changes at the pins. The die, the pins, their shapes and layers
   and the east pin order are release 2.1's.
+- After every ``rst_fab_n``, joint or alone, the traffic manager must
+  abandon each frame that it was sending and send a first beat next on every
+  port. ``fab_tready`` rises 9 to 11 ns after ``rst_fab_n`` rises (Resets,
+  below).
+- An APB access answers one core_clk cycle later than in release 2.1, which
+  moved no wait state in any case that the bench checks.
 - Placement, clock trees, routing and hold buffers are new, and every layer
   of the GDS differs. The GDS, netlists, SPEF, models and constraints are
-  release 3.0's own and must be taken together.
-- The scan chains are new. Each of the 16 still lies within one clock
-  domain on release 2.1's scan ports, but the order and the lengths differ,
-  so release 3.0 needs test patterns of its own. The lengths are 1,066 for
-  each of the twelve core_clk chains, 1,310 and 1,311 for the two fab_clk
-  chains, 112 for the tod_clk chain and 108 for the apb_clk chain.
-- Hold cells fell from 5,974 (4.13% of the cell area) to 1,324 (1.20%), and
-  worst setup at SS is +33.4 ps against +30.8 ps.
+  release 3.1's own and must be taken together.
+- The scan chains are new, and so is the domain of some of them: eleven
+  core_clk chains of 1,166 or 1,167 flops, three fab_clk chains of 1,347 or
+  1,348, one tod_clk chain of 118 and one apb_clk chain of 108. The table
+  under Test interface gives each chain's domain, so release 3.1 needs test
+  patterns of its own.
+- Hold cells fell from 5,974 (4.13% of the cell area) to 1,390 (1.18%).
+  Worst setup at SS is +31.1 ps against +30.8 ps, and worst hold at FF
+  +1.1 ps against +7.2 ps.
+- The cell area rose from 9,734 to 10,013 um2, most of it in the 32-record
+  frame-end FIFOs.
 
-Standard-cell power on the sustained workload by unit, from sign-off's power
-group (release 2.1 from run r26's tables, release 3.0 from run r28), in mW:
+Power on the sustained workload, from sign-off's power group (release 2.1
+from run r25, release 3.1 from run r31), in mW:
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
+   * - Part
      - Release 2.1
-     - Release 3.0
-   * - ``u_stamper``
-     - 7.062
-     - 6.703
-   * - ``u_framer``
-     - 3.188
-     - 2.907
-   * - ``u_queue_reader``
-     - 3.338
-     - 2.448
-   * - ``g_pair[0]`` to ``g_pair[3]``
-     - 2.715
-     - 2.239
-   * - ``u_ingress``
-     - 1.209
-     - 0.896
-   * - ``u_grant_store``
-     - 0.962
-     - 0.635
-   * - Spare flops and cells
-     - 0.307
-     - 0.528
-   * - ``u_time_base``
-     - 0.399
-     - 0.241
-   * - ``u_mpcpdu_builder``
-     - 0.336
-     - 0.176
-   * - All standard cells (clock, sequential, combinational)
+     - Release 3.1
+   * - Standard cells (clock, sequential, combinational)
      - 21.135 (5.056, 11.275, 4.804)
-     - 18.232 (4.799, 8.499, 4.935)
+     - 18.257 (4.853, 8.481, 4.923)
+   * - Whole block, memories included
+     - 115.0
+     - 112.1
 
 Release 2.1 is release 2.0's routed layout
 with a metal-only ECO (Release 2.1 ECO): an APB access now starts in the
@@ -239,7 +224,11 @@ Each reset may be asserted and released at any time, but must stay low for
 at least 8 cycles of its own clock. To clear the queues, ``rst_fab_n`` and
 ``rst_core_n`` must be low together for at least 40 ns, as at power-up. The
 traffic manager must clear its credit count whenever ``rst_fab_n`` is low,
-and then count the credits that the block returns.
+and then count the credits that the block returns. After every
+``rst_fab_n``, whether or not ``rst_core_n`` was low too, it must abandon
+each frame that it was sending and start every port afresh with a first
+beat. ``fab_tready`` rises 9 to 11 ns after ``rst_fab_n`` rises, while the
+two sides settle whether the reset is joint.
 
 Interfaces
 ----------
@@ -591,16 +580,15 @@ The model writer leaves out exceptions with ``-to``, such as the bound on
 which such a bound leaves out. A top that applies the block's bound at the
 block's pins therefore reads a slack that differs from flat timing by the
 insertion of the register behind each port. At ``scan_out`` the model is too
-tight, by 100 to 262 ps on run r20's layout. At the raw resets and ``scan_in``
-it is optimistic, by up to 271 ps and 216 ps, which a top must not accept.
-Release 1.1's models gave 95 to 254 ps, 275 ps and 214 ps (run r18), and the
-figures of each port moved with the new tree, so a top takes them from the
-release that it reads.
+tight, by 101 to 292 ps on run r31's layout. At the raw resets and ``scan_in``
+it is optimistic, by up to 275 ps and 256 ps, which a top must not accept.
+The figures of each port move with each new tree, so a top takes them from
+the release that it reads.
 
 The top therefore bounds each of these ports by the block's limit plus the
 figure in the table below, and then reads flat timing's slack. With release
-2.0's models, for example, ``rst_core_n`` in the functional scene at SS is
-bounded by 800 - 185.0 = 615.0 ps, and ``scan_out[1]`` by 10,000 + 240.9
+3.1's models, for example, ``rst_core_n`` in the functional scene at SS is
+bounded by 800 - 234.8 = 565.2 ps, and ``scan_out[1]`` by 10,000 + 250.1
 ps. The figures hold for clock pins driven at 0 ps of transition, as the
 comparison drives them. Other transitions were not measured.
 
@@ -608,7 +596,7 @@ comparison drives them. Other transitions were not measured.
 
 The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
 from the comparison of the models with flat timing on the final layout of run
-r24. Each figure is the layout tool's flat slack less the model's, with the
+r31. Each figure is the layout tool's flat slack less the model's, with the
 block's own bound applied to both and the clock pins driven at 0 ps of
 transition.
 
@@ -624,267 +612,267 @@ transition.
    * - func
      - ``rst_apb_n``
      - from, 800 ps
-     - -129.4
-     - -99.2
-     - -82.8
+     - -138.2
+     - -105.2
+     - -87.0
    * - func
      - ``rst_core_n``
      - from, 800 ps
-     - -185.0
-     - -144.1
-     - -122.3
+     - -234.8
+     - -181.6
+     - -152.7
    * - func
      - ``rst_fab_n``
      - from, 800 ps
-     - -186.4
-     - -147.2
-     - -126.8
+     - -204.0
+     - -157.9
+     - -132.9
    * - func
      - ``rst_tod_n``
      - from, 800 ps
-     - -136.6
-     - -102.8
-     - -84.4
+     - -136.3
+     - -103.7
+     - -85.5
    * - func
      - ``scan_in[0]``
      - from, 10000 ps
-     - -200.0
-     - -155.4
-     - -131.6
+     - -232.7
+     - -180.1
+     - -151.8
    * - func
      - ``scan_in[1]``
      - from, 10000 ps
-     - -192.0
-     - -151.4
-     - -129.9
+     - -227.7
+     - -179.0
+     - -152.9
    * - func
      - ``scan_in[2]``
      - from, 10000 ps
-     - -134.5
-     - -101.8
-     - -84.0
+     - -233.4
+     - -180.7
+     - -152.3
    * - func
      - ``scan_in[3]``
      - from, 10000 ps
-     - -200.0
-     - -155.5
-     - -131.7
+     - -137.3
+     - -104.6
+     - -86.6
    * - func
      - ``scan_in[4]``
      - from, 10000 ps
-     - -200.0
-     - -155.6
-     - -131.9
+     - -231.2
+     - -178.5
+     - -150.1
    * - func
      - ``scan_in[5]``
      - from, 10000 ps
-     - -204.1
-     - -158.5
-     - -134.0
+     - -204.8
+     - -158.1
+     - -132.6
    * - func
      - ``scan_in[6]``
      - from, 10000 ps
-     - -204.2
-     - -158.6
-     - -134.1
+     - -256.3
+     - -193.2
+     - -158.1
    * - func
      - ``scan_in[7]``
      - from, 10000 ps
-     - -215.9
-     - -168.7
-     - -144.0
+     - -240.1
+     - -182.4
+     - -150.5
    * - func
      - ``scan_in[8]``
      - from, 10000 ps
-     - -204.2
-     - -156.0
-     - -130.2
+     - -242.9
+     - -184.4
+     - -152.2
    * - func
      - ``scan_in[9]``
      - from, 10000 ps
-     - -202.3
-     - -154.7
-     - -129.2
+     - -242.4
+     - -184.7
+     - -152.7
    * - func
      - ``scan_in[10]``
      - from, 10000 ps
-     - -130.6
-     - -98.4
-     - -81.1
+     - -237.3
+     - -178.8
+     - -146.3
    * - func
      - ``scan_in[11]``
      - from, 10000 ps
-     - -201.8
-     - -154.1
-     - -128.5
+     - -236.1
+     - -180.8
+     - -150.8
    * - func
      - ``scan_in[12]``
      - from, 10000 ps
-     - -185.4
-     - -144.5
-     - -122.7
+     - -129.4
+     - -98.0
+     - -80.3
    * - func
      - ``scan_in[13]``
      - from, 10000 ps
-     - -203.6
-     - -157.5
-     - -132.8
+     - -224.7
+     - -172.2
+     - -143.6
    * - func
      - ``scan_in[14]``
      - from, 10000 ps
-     - -203.8
-     - -157.2
-     - -132.5
+     - -205.2
+     - -156.5
+     - -129.7
    * - func
      - ``scan_in[15]``
      - from, 10000 ps
-     - -203.8
-     - -157.2
-     - -132.5
+     - -238.6
+     - -182.5
+     - -152.0
    * - func
      - ``scan_out[0]``
      - to, 10000 ps
-     - +243.6
-     - +188.7
-     - +159.8
+     - +269.4
+     - +206.9
+     - +174.0
    * - func
      - ``scan_out[1]``
      - to, 10000 ps
-     - +240.9
-     - +189.0
-     - +161.8
+     - +250.1
+     - +190.2
+     - +158.3
    * - func
      - ``scan_out[2]``
      - to, 10000 ps
-     - +164.1
-     - +123.5
-     - +102.0
+     - +286.9
+     - +217.1
+     - +179.8
    * - func
      - ``scan_out[3]``
      - to, 10000 ps
-     - +243.6
-     - +188.4
-     - +159.6
+     - +165.0
+     - +123.7
+     - +100.8
    * - func
      - ``scan_out[4]``
      - to, 10000 ps
-     - +247.0
-     - +190.9
-     - +161.3
+     - +278.1
+     - +212.0
+     - +176.7
    * - func
      - ``scan_out[5]``
      - to, 10000 ps
-     - +248.4
-     - +192.1
-     - +162.3
+     - +248.9
+     - +191.2
+     - +160.6
    * - func
      - ``scan_out[6]``
      - to, 10000 ps
-     - +249.1
-     - +192.8
-     - +162.8
+     - +273.8
+     - +209.2
+     - +175.0
    * - func
      - ``scan_out[7]``
      - to, 10000 ps
-     - +239.7
-     - +183.4
-     - +153.9
+     - +292.0
+     - +221.8
+     - +183.9
    * - func
      - ``scan_out[8]``
      - to, 10000 ps
-     - +262.1
-     - +197.2
-     - +163.1
+     - +286.2
+     - +218.3
+     - +182.4
    * - func
      - ``scan_out[9]``
      - to, 10000 ps
-     - +249.2
-     - +188.6
-     - +156.9
+     - +291.5
+     - +219.2
+     - +180.4
    * - func
      - ``scan_out[10]``
      - to, 10000 ps
-     - +157.3
-     - +119.8
-     - +99.7
+     - +285.1
+     - +215.3
+     - +178.3
    * - func
      - ``scan_out[11]``
      - to, 10000 ps
-     - +248.8
-     - +191.2
-     - +161.0
+     - +292.4
+     - +219.8
+     - +180.8
    * - func
      - ``scan_out[12]``
      - to, 10000 ps
-     - +228.5
-     - +177.8
-     - +151.4
+     - +193.8
+     - +146.7
+     - +121.3
    * - func
      - ``scan_out[13]``
      - to, 10000 ps
-     - +249.3
-     - +191.7
-     - +161.5
+     - +273.1
+     - +208.4
+     - +174.3
    * - func
      - ``scan_out[14]``
      - to, 10000 ps
-     - +246.3
-     - +189.2
-     - +159.1
+     - +254.7
+     - +193.6
+     - +160.8
    * - func
      - ``scan_out[15]``
      - to, 10000 ps
-     - +245.9
-     - +188.8
-     - +158.8
+     - +289.7
+     - +218.8
+     - +181.4
    * - shift
      - ``rst_apb_n``
      - from, 800 ps
-     - -269.0
-     - -211.4
-     - -180.5
+     - -275.3
+     - -217.4
+     - -185.9
    * - shift
      - ``rst_core_n``
      - from, 800 ps
-     - -260.5
-     - -203.4
-     - -173.5
+     - -268.4
+     - -210.9
+     - -179.9
    * - shift
      - ``rst_fab_n``
      - from, 800 ps
-     - -261.8
-     - -206.6
-     - -178.0
+     - -256.2
+     - -201.4
+     - -171.8
    * - shift
      - ``rst_tod_n``
      - from, 800 ps
-     - -270.8
-     - -210.2
-     - -177.5
+     - -273.4
+     - -215.6
+     - -184.0
    * - capture
      - ``rst_apb_n``
      - from, 800 ps
-     - -269.0
-     - -211.4
-     - -180.5
+     - -275.3
+     - -217.4
+     - -185.9
    * - capture
      - ``rst_core_n``
      - from, 800 ps
-     - -260.5
-     - -203.4
-     - -173.5
+     - -268.4
+     - -210.9
+     - -179.9
    * - capture
      - ``rst_fab_n``
      - from, 800 ps
-     - -261.8
-     - -206.6
-     - -178.0
+     - -256.2
+     - -201.4
+     - -171.8
    * - capture
      - ``rst_tod_n``
      - from, 800 ps
-     - -270.8
-     - -210.2
-     - -177.5
+     - -273.4
+     - -215.6
+     - -184.0
 
 .. end of generated table
 
@@ -989,7 +977,7 @@ East pin order
 .. generated table: east pins
 
 The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
-from the final layout of run r24, and lists the pins from south to north.
+from the final layout of run r31, and lists the pins from south to north.
 Heights are pin centres above the die's south edge.
 
 .. list-table::
@@ -1443,7 +1431,7 @@ arrives earlier. The skews of core_clk and fab_clk stay well within the
 .. generated table: clock arrivals
 
 The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
-from the clock arrivals of the final layout of run r24. Arrivals are the late
+from the clock arrivals of the final layout of run r31. Arrivals are the late
 rising edge at each register and memory clock pin, from the edge at the
 block's clock pin, without derates. Skew is the spread of these arrivals.
 
@@ -1460,99 +1448,99 @@ block's clock pin, without derates. Skew is the spread of these arrivals.
      - East port registers (ps)
    * - core_clk
      - SS
-     - 12800
-     - 233.6
-     - 247.4
-     - 265.7
-     - 32.1
-     - 236.7 to 245.8
+     - 12839
+     - 248.1
+     - 279.8
+     - 303.2
+     - 55.2
+     - 270.6 to 275.5
    * - core_clk
      - TT
-     - 12800
-     - 175.9
-     - 187.0
-     - 202.1
-     - 26.3
-     - 181.7 to 188.9
+     - 12839
+     - 184.7
+     - 210.4
+     - 226.8
+     - 42.1
+     - 205.2 to 209.5
    * - core_clk
      - FF
-     - 12800
-     - 142.9
-     - 155.4
-     - 171.9
-     - 28.9
-     - 153.3 to 160.3
+     - 12839
+     - 150.9
+     - 173.4
+     - 190.2
+     - 39.3
+     - 170.6 to 175.8
    * - fab_clk
      - SS
-     - 2611
-     - 221.6
-     - 229.1
-     - 237.8
-     - 16.2
+     - 4042
+     - 233.2
+     - 245.5
+     - 272.2
+     - 38.9
      - 
    * - fab_clk
      - TT
-     - 2611
-     - 170.5
-     - 175.3
-     - 184.5
-     - 14.0
+     - 4042
+     - 179.0
+     - 185.6
+     - 211.7
+     - 32.7
      - 
    * - fab_clk
      - FF
-     - 2611
-     - 142.3
-     - 147.5
-     - 157.3
-     - 15.0
+     - 4042
+     - 147.7
+     - 153.7
+     - 180.8
+     - 33.0
      - 
    * - tod_clk
      - SS
-     - 114
-     - 161.3
-     - 165.1
-     - 166.0
-     - 4.7
+     - 118
+     - 156.1
+     - 163.2
+     - 165.8
+     - 9.7
      - 
    * - tod_clk
      - TT
-     - 114
-     - 119.5
-     - 120.3
-     - 121.7
-     - 2.2
+     - 118
+     - 117.8
+     - 121.2
+     - 122.8
+     - 5.0
      - 
    * - tod_clk
      - FF
-     - 114
-     - 95.2
-     - 96.5
-     - 99.5
-     - 4.2
-     - 
-   * - apb_clk
-     - SS
-     - 106
-     - 149.6
-     - 157.6
-     - 161.1
-     - 11.5
-     - 
-   * - apb_clk
-     - TT
-     - 106
-     - 116.1
-     - 117.7
-     - 118.8
-     - 2.6
-     - 
-   * - apb_clk
-     - FF
-     - 106
-     - 95.7
+     - 118
      - 96.8
-     - 101.2
-     - 5.5
+     - 98.9
+     - 100.0
+     - 3.2
+     - 
+   * - apb_clk
+     - SS
+     - 108
+     - 150.5
+     - 162.6
+     - 191.0
+     - 40.5
+     - 
+   * - apb_clk
+     - TT
+     - 108
+     - 112.4
+     - 120.4
+     - 143.7
+     - 31.3
+     - 
+   * - apb_clk
+     - FF
+     - 108
+     - 92.0
+     - 98.1
+     - 118.4
+     - 26.4
      - 
 
 .. end of generated table
@@ -1574,9 +1562,9 @@ out of its base and gave the same 4.13% on this layout. Release 1.1 needed
 .. generated table: hold buffers
 
 The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
-from the hand-off's hold tally on the final layout of run r24. The share is
-taken of the standard cells other than hold buffers and unused spares (790
-cells, 109.6 um2), and no spare counts as a hold buffer. The limit is 8% of
+from the hand-off's hold tally on the final layout of run r31. The share is
+taken of the standard cells other than hold buffers and unused spares (830
+cells, 117.1 um2), and no spare counts as a hold buffer. The limit is 8% of
 that area.
 
 .. list-table::
@@ -1589,54 +1577,54 @@ that area.
      - Worst hold slack (ps)
    * - func
      - SS
-     - 539
-     - 41.78
-     - 28.4
+     - 412
+     - 35.36
+     - 33.9
    * - func
      - TT
-     - 846
-     - 67.13
-     - 20.2
+     - 577
+     - 49.70
+     - 17.2
    * - func
      - FF
-     - 1390
-     - 107.83
-     - 12.2
+     - 1010
+     - 84.65
+     - 7.0
    * - shift
      - SS
-     - 226
-     - 17.53
-     - 46.8
+     - 142
+     - 11.46
+     - 52.8
    * - shift
      - TT
-     - 221
-     - 17.18
-     - 27.0
+     - 166
+     - 13.46
+     - 16.6
    * - shift
      - FF
-     - 294
-     - 22.13
-     - 11.0
+     - 257
+     - 20.98
+     - 12.3
    * - capture
      - SS
-     - 834
-     - 65.78
-     - 28.4
+     - 660
+     - 56.23
+     - 33.9
    * - capture
      - TT
-     - 941
-     - 74.96
-     - 20.2
+     - 796
+     - 68.06
+     - 17.2
    * - capture
      - FF
-     - 1468
-     - 113.40
-     - 12.2
+     - 1144
+     - 97.02
+     - 7.0
    * - all
      - 
-     - 5974
-     - 381.88
-     - 4.13% of 9,243.0 um2
+     - 1390
+     - 115.02
+     - 1.18% of 9,781.2 um2
 
 .. end of generated table
 
@@ -1758,7 +1746,7 @@ domains must be changed with the patterns:
 .. generated table: scan chains
 
 The table is generated by ``make handoff-doc`` (``flow/handoff_tables.py``)
-from the scan chains of the final layout of run r24.
+from the scan chains of the final layout of run r31.
 
 .. list-table::
    :header-rows: 1
@@ -1770,67 +1758,67 @@ from the scan chains of the final layout of run r24.
    * - ``scan_in[0]``
      - ``scan_out[0]``
      - core_clk
-     - 1065
+     - 1166
    * - ``scan_in[1]``
      - ``scan_out[1]``
      - fab_clk
-     - 1305
+     - 1347
    * - ``scan_in[2]``
      - ``scan_out[2]``
-     - tod_clk
-     - 114
+     - core_clk
+     - 1166
    * - ``scan_in[3]``
      - ``scan_out[3]``
-     - core_clk
-     - 1066
+     - tod_clk
+     - 118
    * - ``scan_in[4]``
      - ``scan_out[4]``
      - core_clk
-     - 1066
+     - 1166
    * - ``scan_in[5]``
      - ``scan_out[5]``
-     - core_clk
-     - 1066
+     - fab_clk
+     - 1347
    * - ``scan_in[6]``
      - ``scan_out[6]``
      - core_clk
-     - 1066
+     - 1167
    * - ``scan_in[7]``
      - ``scan_out[7]``
      - core_clk
-     - 1066
+     - 1166
    * - ``scan_in[8]``
      - ``scan_out[8]``
      - core_clk
-     - 1065
+     - 1166
    * - ``scan_in[9]``
      - ``scan_out[9]``
      - core_clk
-     - 1066
+     - 1166
    * - ``scan_in[10]``
      - ``scan_out[10]``
-     - apb_clk
-     - 106
+     - core_clk
+     - 1167
    * - ``scan_in[11]``
      - ``scan_out[11]``
      - core_clk
-     - 1066
+     - 1166
    * - ``scan_in[12]``
      - ``scan_out[12]``
-     - fab_clk
-     - 1306
+     - apb_clk
+     - 108
    * - ``scan_in[13]``
      - ``scan_out[13]``
      - core_clk
-     - 1066
+     - 1166
    * - ``scan_in[14]``
      - ``scan_out[14]``
-     - core_clk
-     - 1066
+     - fab_clk
+     - 1348
    * - ``scan_in[15]``
      - ``scan_out[15]``
      - core_clk
-     - 1066
+     - 1167
 
 .. end of generated table
 

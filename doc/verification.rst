@@ -382,6 +382,14 @@ one. The bench's source abandons every frame that a fabric reset
 interrupts and sends a first beat next, which the standard ``reset_fab`` run
 then also checks, so that run fails on release 2.1 too.
 
+In run r31's sign-off of release 3.1 every run passed on the RTL and on both
+netlists. The runs took 44.1 s together by sign-off's count
+(``rtl_simulation_s``), over the 40 s that sign-off asks for, since the four
+repair tests add about 17 s. They reached 99.5% of lines and 99.6% of
+branches, and caught 27 of 30 mutants over all modules and 20 of 20 in
+control logic. The three survivors are described under Mutants that no input
+reaches.
+
 Most of a run's wall time goes to the block's clock edges, so the bench
 saves time by simulating less and by stopping the fabric clock while it has
 nothing to do. None of these steps drops a check:
@@ -567,7 +575,8 @@ Mutants that no input reaches
 -----------------------------
 
 Two mutants of the sign-off draw survive every run, and we found no legal
-input that could kill them.
+input that could kill them. Release 3.1's draw leaves a third, described
+last.
 
 ``queue_reader``, ``doomed[2]`` stuck at 0. At a core reset each port loads
 the number of frames whose header the reader had taken into a 3-bit count of
@@ -604,6 +613,16 @@ kept from the reader's own reads and pops. The first fails every run when
 build the bench around a flattened copy of the design, where the checkers
 have nothing to bind to, so both mutants still survive there. ``doomed[2]``
 stuck at 0 changes no signal in any run.
+
+Release 3.1's draw also inverts the clock of one of the 32 record registers
+of a port (``record_entry[19]`` of ``g_pair[1]``'s second port) at its clock
+gate, and the mutant survives all twelve runs. The register is written from
+registers of the same fab_clk edge and read on the core side only once the
+synchronized write pointer shows the record, at least two core cycles after
+the write. An inverted clock writes the same value half a fab_clk cycle
+earlier, which no output can show in a simulation without delays. Timing
+would catch it, since the write would then be timed over half a cycle, but
+the bench cannot.
 
 Local runs
 ----------

@@ -96,7 +96,7 @@ about 20 minutes. The layout flow's own figures:
      - 10,013.4 um2
 
 Its ``final.def`` has SHA-256 09b714a9... The picture is
-``doc/layout_r31.png``. Then ``signoff run signoff/ribwort_mpcp_r31.toml
+``doc/layout.png``. Then ``signoff run signoff/ribwort_mpcp_r31.toml
 --only slack,power -j 8`` ran on it and passed both groups::
 
     PASS  slack        54 of 54 items passed, 661 s
