@@ -63,3 +63,20 @@ ribwort_mpcp-r21,setup_slack_ns,0.030789
 ribwort_mpcp-r21,synth_cells,44252
 ribwort_mpcp-r21,timed_endpoints,112679
 ribwort_mpcp-r21,wire_length_um,469099
+ribwort_mpcp-r31,bench_frame_gbps,68.825
+ribwort_mpcp-r31,bench_ptp_worst_error_ps,173
+ribwort_mpcp-r31,bench_small_frame_gbps,57.009
+ribwort_mpcp-r31,cell_area_um2,10013.4
+ribwort_mpcp-r31,core_area_um2,23431
+ribwort_mpcp-r31,die_area_um2,24138.7
+ribwort_mpcp-r31,excepted_endpoints,860
+ribwort_mpcp-r31,exceptions,29
+ribwort_mpcp-r31,hold_slack_ns,0.001133
+ribwort_mpcp-r31,max_delays_ns,10.8
+ribwort_mpcp-r31,period_ns,0.8
+ribwort_mpcp-r31,power_mw,112.126
+ribwort_mpcp-r31,setup_slack_ns,0.031149
+ribwort_mpcp-r31,standard_cell_power_mw,18.2565
+ribwort_mpcp-r31,synth_cells,42727
+ribwort_mpcp-r31,timed_endpoints,124770
+ribwort_mpcp-r31,wire_length_um,486990
