@@ -13,8 +13,9 @@ hold tally, equivalence, scan, the clock trees and release 1.0's rebuild. Rows
 from R-40 on come from two independent readings of the plan's Release 2.1
 section and the ECO notes: four cases worked against release 2.0 as built
 before the section was final, and six from a second reading against the
-ECO's result. Each row gives the case that failed, what the plan now does, and
-the test or run that covers it.
+ECO's result. Rows from R-55 on are the seven faults that a verification of
+release 2.1 at its ports found, repaired in release 3.1. Each row gives the
+case that failed, what the plan now does, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -567,3 +568,61 @@ the test or run that covers it.
      - The scan shift simulation through all 16 chains and the chain count
        of the floorplan check (run r27); the chain lengths are in that run's
        record.
+   * - R-55
+     - high
+     - Release 2.1: a frame's newest entry stayed hidden until its next beat,
+       so a frame whose source paused ended with /E/ before bytes that had
+       arrived in time.
+     - Each entry is published once written, a frame's last entry two
+       fab_clk cycles after its record.
+     - ``repair_queues`` (newest entry held, last beat sweep), runs r30 and
+       r31.
+   * - R-56
+     - high
+     - Release 2.1: after a core reset or a moved strobe the slot count
+       served a port again within fewer than 8 cycles, and the reader read
+       past the write pointer or skipped a frame's record.
+     - Queues and grant rings are served only in decision slots, so no port
+       is served twice within 8 cycles.
+     - ``repair_queues`` (48 core reset rounds) and ``repair_slots``, runs
+       r30 and r31.
+   * - R-57
+     - high
+     - Release 2.1: on a disagreeing strobe the old count's port stepped its
+       codeword position, so a word could fall in a parity slot.
+     - Port 0's position steps and takes the flag in every strobe cycle.
+     - ``repair_slots`` (strobe onto port 7's count, port 0's flag at
+       position 27), runs r30 and r31.
+   * - R-58
+     - high
+     - Release 2.1: 16 records a port, full at 15, ran out with frames
+       aborted after one beat while the queue had room.
+     - 32 records a port, one for every frame the queue can hold, and no
+       full flag.
+     - ``repair_queues`` (17 and 18 aborted frames), runs r30 and r31.
+   * - R-59
+     - high
+     - Release 2.1: a short overlap of the two resets was a joint reset on
+       one side only.
+     - The core side decides by a four-phase handshake, and both sides clear
+       or neither does.
+     - ``repair_resets`` (overlaps from 0.05 to 41 ns, each side first);
+       sign-off's crossings group with the handshake's entry and
+       ``make r31-gate-resets`` in its states, run r31.
+   * - R-60
+     - high
+     - Release 2.1: the source's rule after ``rst_fab_n`` depended on
+       ``rst_core_n``, which the traffic manager does not see.
+     - Every fabric reset ends the frames being received, and each port's
+       next beat starts a new frame.
+     - ``reset_fab`` with the source of release 3.1's bench and
+       ``repair_resets`` (fabric reset alone and joint at beat 20), runs r30
+       and r31.
+   * - R-61
+     - high
+     - Release 2.1: a core reset cleared a read's answer while the control
+       side took it, so a read returned 0 without ``apb_pslverr``.
+     - The answer is written a core cycle before the acknowledge, and a core
+       reset clears neither.
+     - ``repair_apb`` (251 reset times across 50 ns), runs r30 and r31, and
+       the response crossing's reason in sign-off's crossings group.
