@@ -173,7 +173,7 @@ R31_CHECK_SETTINGS = CHECK_OUT_DIR=$(R31_FLOW) CHECKS_DIR=$(R31_OUT)/checks CHEC
   FOUR_STATE_RTL="$(R31_RTL)" UTILIZATION_NETLIST=$(R21_NETLIST) UTILIZATION_FLOORPLAN=$(R31_FLOW)/floorplan.def
 
 .PHONY: r31-checks r31-checks-faults
-r31-checks: r31-layout
+r31-checks: r31-layout $(R21_NETLIST)
 	$(MAKE) --no-print-directory -k checks $(R31_CHECK_SETTINGS)
 	$(MAKE) --no-print-directory r31-gate-resets r31-equivalence r31-register-checks
 	python3 scripts/check_async_resets.py $(R31_NETLIST)
