@@ -14,7 +14,10 @@ SRAM macros, closed at 1.25 GHz at SS 0.63 V 100 C.
 with seven repairs, laid out anew on release 2.1's die, core and pins. Run
 r31 (`runs/r31-release3.1-signoff.rst`) built it from a new clone with an
 empty build folder, and `make signoff SIGNOFF_FLAGS=--release` ended SIGNOFF
-PASS on `signoff/ribwort_mpcp_r31.toml`, with every project check passing.
+PASS on `signoff/ribwort_mpcp_r31.toml`. One project check could not read
+release 2.1's synthesis there, which the build no longer made. With that
+rule mended (commit 3edc5a7), `make r31-checks` in the same clone passed
+every check.
 
 The repairs (`eco/r31-rtl.patch`, on a copy of the RTL after release 2.1's
 patches) are:
@@ -164,8 +167,8 @@ Closed in release 3.1:
 - Equivalence of the routed netlist with the release's RTL, the power
   patch's proof, the gates against every reset and handshake state, the
   four-state reset check and the register checks all pass.
-- Sign-off's 31 groups pass, antenna and levels being not applicable, and
-  the record row of `runs/signoff.csv` holds release 3.1's figures.
+- Sign-off's 32 groups that apply pass under `--release`, the record among
+  them, and antenna and levels are not applicable.
 
 Open, and weaker than the verdict suggests:
 
