@@ -202,8 +202,9 @@ side too, for every register but ``ID``).
        frame-end records are kept. Each frame that was being received is
        ended as aborted when the reset acts, and each port's next beat after
        the reset starts a new frame. ``fab_tready`` rises 9 to 11 ns after
-       ``rst_fab_n`` rises, once the core side has answered whether the
-       reset is joint. Then one credit is returned for each free entry of each port.
+       ``rst_fab_n`` rises after a fabric reset alone, and 17 to 20 ns after
+       the later of ``rst_fab_n`` and ``rst_core_n`` rises after a joint
+       reset. Then one credit is returned for each free entry of each port.
      - Carries on. A frame ended as aborted is dropped if it has not started
        on the line, else it ends with /E/. Either way it counts in
        ``DROP_COUNT``. A frame on the line that runs out of entries after the
@@ -295,9 +296,9 @@ new count from then on, so a word of cycles *s* + 1 to *s* + 7 can fall in a
 slot that the new count makes a parity slot.
 Every frame or MPCPDU in progress then ends with an /E/ word in its port's
 first data slot from cycle *s* + 16 on, and the rest of a cut frame's entries
-are dropped. A cut MPCPDU or PTP event frame still writes its log entry. A PTP
-event frame cut before its correctionField is logged as uncorrected and
-counts in ``PTP_UNCORRECTED_COUNT``. The descriptor of a cut MPCPDU is not
+are dropped. A cut MPCPDU or PTP event frame still writes its log entry. A cut
+PTP event frame is logged, and counted in ``PTP_UNCORRECTED_COUNT``, as it
+would have been had it left whole. The descriptor of a cut MPCPDU is not
 sent again. The cut itself counts in no counter but
 ``STROBE_REALIGN_COUNT``. A missing strobe is not an error.
 
