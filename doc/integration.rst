@@ -24,7 +24,7 @@ Against release 2.1, a top sees the following in release 3.1:
 - After every ``rst_fab_n``, joint or alone, the traffic manager must
   abandon each frame that it was sending and send a first beat next on every
   port. ``fab_tready`` rises 9 to 11 ns after ``rst_fab_n`` rises after a
-  fabric reset alone, and 17 to 20 ns after the later of ``rst_fab_n`` and
+  fabric reset alone, and 14 to 20 ns after the later of ``rst_fab_n`` and
   ``rst_core_n`` rises after a joint reset (Resets, below).
 - An APB access answers one core_clk cycle later than in release 2.1, which
   moved no wait state in any case that the bench checks.
@@ -229,7 +229,7 @@ and then count the credits that the block returns. After every
 ``rst_fab_n``, whether or not ``rst_core_n`` was low too, it must abandon
 each frame that it was sending and start every port afresh with a first
 beat. ``fab_tready`` rises 9 to 11 ns after ``rst_fab_n`` rises after a
-fabric reset alone, and 17 to 20 ns after the later of ``rst_fab_n`` and
+fabric reset alone, and 14 to 20 ns after the later of ``rst_fab_n`` and
 ``rst_core_n`` rises after a joint reset.
 
 Interfaces

@@ -202,7 +202,7 @@ side too, for every register but ``ID``).
        frame-end records are kept. Each frame that was being received is
        ended as aborted when the reset acts, and each port's next beat after
        the reset starts a new frame. ``fab_tready`` rises 9 to 11 ns after
-       ``rst_fab_n`` rises after a fabric reset alone, and 17 to 20 ns after
+       ``rst_fab_n`` rises after a fabric reset alone, and 14 to 20 ns after
        the later of ``rst_fab_n`` and ``rst_core_n`` rises after a joint
        reset. Then one credit is returned for each free entry of each port.
      - Carries on. A frame ended as aborted is dropped if it has not started
