@@ -1,6 +1,14 @@
 --- a/tb/mpcp_harness.sv
 +++ b/tb/mpcp_harness.sv
-@@ -103,6 +103,7 @@
+@@ -80,6 +80,7 @@
+   longint  apb_first_edge_ps;
+   longint  fab_first_edge_ps;
+   bit      fab_clock_held;
++  bit      tod_clock_held;
+   longint  tod_period_ps;
+   longint  tod_first_edge_ps;
+   int      measure_codewords;
+@@ -103,6 +104,7 @@
    longint  fab_reset_assert;
    longint  fab_reset_release;
    bit      fab_pin_last;
@@ -8,7 +16,7 @@
    bit      fab_checking;
    longint  apb_reset_assert;
    longint  apb_reset_release;
-@@ -212,6 +213,8 @@
+@@ -212,6 +214,8 @@
    int         old_tdm_phase;
    longint     old_count_end;                  // first cycle after the words of a moved strobe's old count
    bit         realign_cut[8];                 // frame in progress when the strobe moved, owed an /E/
@@ -17,7 +25,7 @@
    int         port_state[8];
    int         port_position[8];
  
-@@ -232,6 +235,7 @@
+@@ -232,6 +236,7 @@
    int         rx_frames;
    int         rx_mpcpdus;
    int         rx_errors_seen;
@@ -25,7 +33,7 @@
  
    // SCOREBOARD
    line_event  line_events[$];
-@@ -574,6 +578,15 @@
+@@ -574,6 +579,15 @@
    endfunction
  
    function automatic void scoreboard_reset();
@@ -41,7 +49,7 @@
      for (int p = 0; p < 8; p++) begin
        int marked;
        int limit;
-@@ -631,6 +644,7 @@
+@@ -631,6 +645,7 @@
      item.previous_end = rx_previous_end[port];
      item.llid = rx_llid[port];
      item.crossed_parity = rx_crossed_parity[port];
@@ -49,7 +57,7 @@
      line_events.push_back(item);
      rx_in_frame[port] = 0;
      rx_last_word_cycle[port] = core_cycle;
-@@ -687,8 +701,12 @@
+@@ -687,8 +702,12 @@
      port = item.port;
      if (item.bytes.size() >= 6 && get_field(item.bytes, 0, 6) == MPCP_DESTINATION)
        return;
@@ -62,7 +70,7 @@
        void'(expected_frames[port].pop_front());
        cut_at_reset++;
        cut_ports[port] = 1;
-@@ -912,6 +930,9 @@
+@@ -912,6 +931,9 @@
      end
      void'(expected_frames[port].pop_front());
      start_rule_check(item, frame);
@@ -72,7 +80,7 @@
      if (frame.must_leave)
        fail($sformatf("port %0d frame %0d ends with /E/, though it must leave whole", port, frame.id));
      if (frame.counts_as_drop)
-@@ -921,6 +942,20 @@
+@@ -921,6 +943,20 @@
      rx_last_was_event[port] = 0;
    endfunction
  
@@ -93,7 +101,7 @@
    // A frame in progress when the strobe moved ends with /E/ and counts in
    // no counter but the strobe's own.
    function automatic void rx_realign_end(line_event item);
-@@ -1123,15 +1158,16 @@
+@@ -1123,15 +1159,16 @@
      // cycle and the seven after it were decided before the block could see
      // it, so they still follow the old count. From then on every frame in
      // progress owes an /E/, and no position is known until the port's next
@@ -112,7 +120,7 @@
              port_state[p] = UNKNOWN;
            realign_cut[p] = rx_in_frame[p];
          end
-@@ -1156,6 +1192,10 @@
+@@ -1156,6 +1193,10 @@
          fail($sformatf("port %0d sends %h in parity slot %0d", owner, word, port_position[owner]));
        if (rx_in_frame[owner] && rx_bytes[owner].size() < 34)
          rx_crossed_parity[owner] = 1;
@@ -123,7 +131,7 @@
      end else
        rx_data_slot(owner, word, core_state == CUT);
  
-@@ -1432,6 +1472,7 @@
+@@ -1432,6 +1473,7 @@
      end else
        credits[tm_port] -= 1;
      frame.beats_sent++;
@@ -131,7 +139,7 @@
      if (!frame.start_ready && (frame.beats_sent >= 32 || frame.beats_sent == frame.beats)) begin
        frame.start_ready = 1;
        frame.start_ready_time = now_ns();
-@@ -1441,6 +1482,8 @@
+@@ -1441,6 +1483,8 @@
      tm_holding = 0;
    endfunction
  
@@ -140,7 +148,7 @@
    function automatic void fab_reset_seen();
      for (int p = 0; p < 8; p++) begin
        credits[p] = 0;
-@@ -1451,6 +1494,8 @@
+@@ -1451,6 +1495,8 @@
          tm_frames[p][0].error_end_ok = tm_frames[p][0].beats_sent >= 32;
          tm_frames[p][0].must_not_complete = 1;
          tm_frames[p][0].counts_as_drop = 1;
@@ -149,7 +157,7 @@
        end
      end
      tm_holding = 0;
-@@ -1837,13 +1882,17 @@
+@@ -1837,13 +1883,17 @@
      #0.1;
    endtask
  
@@ -169,7 +177,7 @@
    endtask
  
    function automatic void release_core_pin();
-@@ -1863,16 +1912,35 @@
+@@ -1863,16 +1913,35 @@
      release_core_pin();
    endtask
  
@@ -209,7 +217,74 @@
    endtask
  
    // The pin falls and rises 0.5 ns after falling edges of tod_clk. The
-@@ -3593,7 +3661,857 @@
+@@ -1938,6 +2007,13 @@
+     fab_clock_held = 0;
+   endtask
+ 
++  // The time source's clock stops low after a whole cycle, as when the
++  // timing unit loses it, and stays stopped to the end of the run.
++  task automatic stop_tod_clock();
++    tod_clock_held = 1;
++    #(real'(tod_period_ps) / 1000.0);
++  endtask
++
+   // Waits until the block, the receivers and every source have nothing left to do.
+   task automatic wait_quiet(input real limit_ns);
+     real deadline;
+@@ -2632,6 +2708,7 @@
+ 
+   task automatic test_reset_tod_apb();
+     bit [31:0] value;
++    int        uncorrected;
+     bit [31:0] old_value;
+     bit [31:0] new_value;
+     bit        error;
+@@ -2712,6 +2789,44 @@
+     reg_expect(REG_SYNC_TIME, {16'd0, value[15:0]}, "SYNC_TIME after a control-side reset");
+     expect_shadow("after the control-side resets");
+     #1500;
++
++    // Core reset with tod_clk stopped
++    // No sample can follow the reset, so STATUS.TOD_VALID must read 0 and
++    // every event frame must leave uncorrected, logged and counted. The clock
++    // stays stopped to the end of the run, because a sample taken just before
++    // it stopped would be taken into the copy once it runs again.
++    stop_sources();
++    wait_quiet(60000.0);
++    dba_on = 0;
++    stop_tod_clock();
++    assert_core_reset();
++    #300;
++    release_core_reset();
++
++    // Invalid from the release on, with no time of doubt
++    void'(tod_unsure_from.pop_back());
++    void'(tod_unsure_to.pop_back());
++    tod_invalid_to[tod_invalid_to.size() - 1] = NEVER;
++    wait_all_aligned();
++
++    expect_shadow("after a core reset with tod_clk stopped");
++    reg_read(REG_STATUS, value);
++    if (value[0])
++      fail("STATUS shows the ToD copy valid after a core reset while tod_clk is stopped");
++    uncorrected = ptp_uncorrected;
++    configure(8'hFF, 1);
++    for (int p = 0; p < 8; p++)
++      auto_mode[p] = 4;
++    auto_gate_every = 12;
++    dba_on = 1;
++    #3000;
++    reg_read(REG_STATUS, value);
++    if (value[0])
++      fail("STATUS shows the ToD copy valid with tod_clk stopped since before a core reset");
++    if (ptp_uncorrected == uncorrected)
++      fail("no event frame left while tod_clk was stopped after a core reset");
++    $display("NOTE %0d event frames left uncorrected while tod_clk was stopped after a core reset",
++             ptp_uncorrected - uncorrected);
+   endtask
+ 
+   // ACCESS PHASE
+@@ -3593,7 +3708,857 @@
      release_fabric_clock();
    endtask
  
@@ -1067,7 +1142,15 @@
    initial begin
      running = 0;
      core_clk = 0;
-@@ -3678,6 +4596,7 @@
+@@ -3648,6 +4613,7 @@
+     fab_period_ps = 1250;
+     fab_first_edge_ps = $urandom_range(100, 1200);
+     fab_clock_held = 0;
++    tod_clock_held = 0;
+     apb_period_ps = 10000;
+     apb_first_edge_ps = $urandom_range(1000, 9000);
+     tod_period_ps = test_name == "tod_sweep" ? 8004 : 8000;
+@@ -3678,6 +4644,7 @@
      fab_reset_assert = 0;
      fab_reset_release = NEVER / 2;
      fab_pin_last = 0;
@@ -1075,7 +1158,7 @@
      fab_checking = 0;
      apb_reset_assert = 0;
      apb_reset_release = NEVER / 2;
-@@ -3761,6 +4680,9 @@
+@@ -3761,6 +4728,9 @@
      rx_frames = 0;
      rx_mpcpdus = 0;
      rx_errors_seen = 0;
@@ -1085,7 +1168,16 @@
      measure_start = NEVER;
      measure_end = NEVER;
      measured_bytes = 0;
-@@ -3840,22 +4762,16 @@
+@@ -3816,6 +4786,8 @@
+       begin
+         #(real'(tod_first_edge_ps - clock_start_ps) / 1000.0);
+         forever begin
++          while (tod_clock_held)
++            #(real'(tod_period_ps) / 1000.0);
+           tod_clk = 1;
+           #(real'(tod_period_ps / 2) / 1000.0) tod_clk = 0;
+           #(real'(tod_period_ps - tod_period_ps / 2) / 1000.0);
+@@ -3840,22 +4812,16 @@
      power_up();
      if ($test$plusargs("apb_phase"))
        test_apb_phase();
