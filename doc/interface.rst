@@ -563,8 +563,11 @@ is the time of edge *e*. Between edges the ToD advances with real time. The
 block samples it continuously and keeps a copy on core_clk that advances by
 0.8 ns per core cycle and is realigned from each sample. The copy is valid from
 the first sample after a reset of the time or core side. ``STATUS.TOD_VALID``
-shows it. A rising edge of ``tod_pps`` increments ``PPS_COUNT`` 10 to 70 ns
-after it. Rising edges at least 7 tod_clk cycles apart are each counted, and
+shows it. No sample is taken while tod_clk is stopped, so after a reset the
+copy stays invalid until the clock runs again. A sample taken just before the
+clock stopped can then realign the copy once, which leaves it behind by the
+length of the stop until the next sample. A rising edge of ``tod_pps``
+increments ``PPS_COUNT`` 10 to 70 ns after it. Rising edges at least 7 tod_clk cycles apart are each counted, and
 closer ones can be counted as one. An edge during a core reset is counted once
 the reset ends, except one in the first 3 tod_clk cycles after the reset acts,
 which can be lost. An edge just before the reset acts is cleared with the

@@ -272,6 +272,11 @@ Where the note leaves a choice, the bench takes these readings:
   at the end of a run and in the ``registers`` run, each time with every
   credit back and no beat offered, and starts it again on its own grid of
   edges.
+- The note does not ask tod_clk to run without a break either. Release 3.1's
+  bench stops it, low after a whole cycle, before a core reset at the end of
+  the ``reset_tod_apb`` run, and keeps it stopped to the end. No sample can
+  follow that reset, so the copy must be invalid from its release on, with
+  none of the 150 ns of doubt below.
 - The grant memory's reads can hold ``dba_grant_ready`` low for a port whose
   ring has room. The bench cannot see the reads, so it bounds them by the
   descriptors accepted for enabled ports since the core reset, less those
@@ -336,6 +341,12 @@ that run's end checks. The twelve runs of release 3.1's design description
 are the standard ones, with ``small`` followed by ``repair_queues``,
 ``reset_fab`` by ``repair_resets``, ``reset_core`` with ``+apb_phase`` by
 ``repair_apb``, and ``errors`` by ``repair_slots``.
+
+The same patch ends the ``reset_tod_apb`` run with a core reset while
+tod_clk is stopped, once every source has finished. After it
+``STATUS.TOD_VALID`` must read 0, both at once and 3 us later, and the event
+frames sent on every port in those 3 us must all leave uncorrected, logged
+and counted. The run fails if no event frame leaves in that time.
 
 .. list-table::
    :header-rows: 1
@@ -562,6 +573,13 @@ is kept.
      - ``reset_tod_apb``
      - 10 failures: five frames that leave 3 to 42 ns after the boundary are
        corrected 1 s short, against the model and against ``tod_pps``
+   * - ``time_base`` sets the copy's valid flag in every cycle without a
+       capture instead of at a capture
+     - ``reset_tod_apb``, release 3.1's bench
+     - 250 failures after the core reset with tod_clk stopped:
+       ``STATUS.TOD_VALID`` reads 1 both times, 247 event frames are
+       corrected where they must leave uncorrected, and none is counted
+       uncorrected. Seeds 1 to 8 all fail, and the RTL passes seeds 1 to 12
    * - A ``tod_pps`` edge that falls between two samples of the time side is
        not kept for the next sample
      - ``reset_tod_apb``

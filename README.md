@@ -188,6 +188,12 @@ Open, and weaker than the verdict suggests:
   timing can see.
 - A frame whose last word leaves in the first cycle of a core reset is
   counted in `DROP_COUNT`, although it left whole. Release 2.1 does the same.
+- When tod_clk starts again after a stop, the ToD copy can be realigned once
+  from a sample taken just before the stop, so event frames are corrected
+  with a time that is behind by the length of the stop until the next
+  sample. A bench probe that restarted the clock saw this in one of twelve
+  seeds, so the bench keeps tod_clk stopped to the end of the run in which
+  it stops it.
 - After a moved strobe, the words of the seven cycles that still follow the
   old count can fall in slots that the new count makes parity slots
   (interface note, Slots).
