@@ -399,7 +399,10 @@ netlists. The runs took 44.1 s together by sign-off's count
 repair tests add about 17 s. They reached 99.5% of lines and 99.6% of
 branches, and caught 27 of 30 mutants over all modules and 20 of 20 in
 control logic. The three survivors are described under Mutants that no input
-reaches.
+reaches. Run r32 signed release 3.1 off again with the core reset while
+tod_clk is stopped, with the same coverage and mutants. Its runs took 46.8 s
+together by sign-off's count when the bench group ran alone on an idle
+machine, and 62.5 s within the whole sign-off.
 
 Most of a run's wall time goes to the block's clock edges, so the bench
 saves time by simulating less and by stopping the fabric clock while it has

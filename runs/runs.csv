@@ -41,3 +41,4 @@ r28-release3.0-tree75,2026-12-22,final,0.0,0.0,1.2,0,0,9235.4
 r29-release3.0,2026-12-22,final,0.0,0.0,1.2,0,0,9235.4
 r30-release3.1,2026-12-23,final,0.0,0.0,2.1,0,0,10013.4
 r31-release3.1,2026-12-23,final,0.0,0.0,1.1,0,0,10013.4
+r32-release3.1,2026-12-24,final,0.0,0.0,1.1,0,0,10013.4

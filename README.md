@@ -17,7 +17,11 @@ empty build folder, and `make signoff SIGNOFF_FLAGS=--release` ended SIGNOFF
 PASS on `signoff/ribwort_mpcp_r31.toml`. One project check could not read
 release 2.1's synthesis there, which the build no longer made. With that
 rule mended (commit 3edc5a7), `make r31-checks` in the same clone passed
-every check.
+every check. Run r32 (`runs/r32-release3.1-tod-valid.rst`) added a bench
+check of the ToD copy's valid flag after a core reset while tod_clk is
+stopped, rebuilt both layouts from an empty build folder to the same DEFs,
+and signed release 3.1 off again with `make signoff SIGNOFF_FLAGS=--release`,
+every project check passing.
 
 The repairs (`eco/r31-rtl.patch`, on a copy of the RTL after release 2.1's
 patches) are:
@@ -57,7 +61,7 @@ clean checkout of that commit with an empty build folder.
 | 2.0 | `1a319858b676017b0403902d727ee644ab9e14c9` | r21 (its layout first made by r20), and r25 and r29 rebuilt its layout byte for byte from later commits | `signoff/ribwort_mpcp_r2.toml` | `make signoff SIGNOFF_FLAGS=--release` |
 | 2.1 | `2adc00b021c0f197712883c939b06b3e2bf832e4` | r25 (its layout first made by r24), and r29 from a later commit | `signoff/ribwort_mpcp_r21.toml` | `make signoff SIGNOFF_FLAGS=--release` |
 | 3.0 | not released: its power goal was missed | r29 ran it, failing only on that goal and the record row | `signoff/ribwort_mpcp_r3.toml` | `make signoff` at commit 12f8e8a |
-| 3.1 | the commit that adds `runs/r31-release3.1-signoff.rst` | r31 (its layout first made by r30) | `signoff/ribwort_mpcp_r31.toml` | `make signoff SIGNOFF_FLAGS=--release` |
+| 3.1 | the commit that adds `runs/r31-release3.1-signoff.rst` | r31 (its layout first made by r30), and r32 with a new bench check | `signoff/ribwort_mpcp_r31.toml` | `make signoff SIGNOFF_FLAGS=--release` |
 
 From release 3.1 on, `make signoff` and CI run release 3.1 alone. Release
 3.1 still builds release 2.0's layout, whose routed DEF holds the frozen pins
@@ -176,8 +180,9 @@ Open, and weaker than the verdict suggests:
   17.96 mW) is not met. Release 3.1 takes 18.257 mW, 86.4%, and its
   configuration records that figure without a bound. The pending rows of
   release 3.0's configuration stay in `signoff/pending`.
-- The bench's twelve runs take 44.1 s together by sign-off's count, over the
-  40 s that sign-off asks for, since the repair tests add about 17 s.
+- The bench's twelve runs take 46.8 s together by sign-off's count on an
+  idle machine (run r32), over the 40 s that sign-off asks for, since the
+  repair tests add about 17 s. Run r31 counted 44.1 s on another machine.
 - The repair tests' credit checks accept the read-ahead of a disabled port's
   head frame, up to five entries, so they check a range rather than one
   count.
