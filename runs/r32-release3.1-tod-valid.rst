@@ -50,7 +50,9 @@ the project's checks side by side::
 
 Every project check passed, among them the register checks through all
 twelve runs. A bench-only run (``signoff run --only bench -j 4``) followed
-on an idle machine.
+on an idle machine. Then ``.ci/run`` ran in a new clone of commit 72fb3ce
+with an empty HOME, and 5 of 5 steps passed (function 1,813 s, early 604 s,
+equivalence 244 s, place 97 s, floorplan 46 s).
 
 Results
 -------
@@ -91,8 +93,4 @@ machines, so the two totals are not directly comparable.
 Not run
 -------
 
-- ``.ci/run`` did not run for this change. The function step's groups (lock,
-  design, bench, coverage and mutants) passed in a separate ``--only`` run
-  with the layout build beside it, and the other steps read nothing that
-  changed.
 - The bench does not check the copy after tod_clk starts again.
